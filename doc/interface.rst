@@ -1,0 +1,489 @@
+Interface of the reassembly cache slice
+=======================================
+
+The slice ``rac_slice`` takes TCP payload segments from the protocol engine
+on the arrival stream, delivers each connection's bytes in sequence order on
+the delivery stream, and keeps the state of cold connections in host memory
+through its AXI4 master. This page gives what you see at every port and
+register, in enough detail to verify the slice from its pins.
+
+Ports
+-----
+
+Streams (``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``arrival_tvalid``
+     - in
+     - 1
+     - beat valid
+   * - ``arrival_tready``
+     - out
+     - 1
+     - slice accepts the beat; driven from a register
+   * - ``arrival_tdata``
+     - in
+     - 256
+     - payload, byte ``i`` in bits ``8*i+7:8*i``
+   * - ``arrival_tkeep``
+     - in
+     - 32
+     - byte enables
+   * - ``arrival_tlast``
+     - in
+     - 1
+     - last beat of a segment
+   * - ``arrival_tuser``
+     - in
+     - 48
+     - connection ID in 15:0, sequence number of the first byte in 47:16
+   * - ``delivery_tvalid``
+     - out
+     - 1
+     - beat valid
+   * - ``delivery_tready``
+     - in
+     - 1
+     - queue manager accepts the beat
+   * - ``delivery_tdata``
+     - out
+     - 256
+     - payload, byte lanes as on arrival
+   * - ``delivery_tkeep``
+     - out
+     - 32
+     - bytes that carry new payload
+   * - ``delivery_tlast``
+     - out
+     - 1
+     - last beat of a delivered packet
+   * - ``delivery_tuser``
+     - out
+     - 48
+     - connection ID in 15:0, sequence number of the packet's first kept byte in 47:16
+
+Host AXI4 master (``clk_dma``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All bursts are INCR (``host_awburst``, ``host_arburst`` = 1) of 16-byte beats
+(``host_awsize``, ``host_arsize`` = 4) and never cross a 4 KB boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Outputs
+     - Inputs
+   * - write address
+     - ``host_awvalid``, ``host_awaddr[63:0]``, ``host_awid[3:0]``,
+       ``host_awlen[7:0]``, ``host_awsize[2:0]``, ``host_awburst[1:0]``
+     - ``host_awready``
+   * - write data
+     - ``host_wvalid``, ``host_wdata[127:0]``, ``host_wstrb[15:0]``,
+       ``host_wlast``
+     - ``host_wready``
+   * - write response
+     - ``host_bready``
+     - ``host_bvalid``, ``host_bid[3:0]``, ``host_bresp[1:0]``
+   * - read address
+     - ``host_arvalid``, ``host_araddr[63:0]``, ``host_arid[3:0]``,
+       ``host_arlen[7:0]``, ``host_arsize[2:0]``, ``host_arburst[1:0]``
+     - ``host_arready``
+   * - read data
+     - ``host_rready``
+     - ``host_rvalid``, ``host_rdata[127:0]``, ``host_rid[3:0]``,
+       ``host_rresp[1:0]``, ``host_rlast``
+
+Register port (``clk_cfg``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``cfg_req``
+     - in
+     - 1
+     - access request, held until ``cfg_ack``
+   * - ``cfg_we``
+     - in
+     - 1
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 16
+     - byte address, 4-byte aligned
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - access done, high for one cycle
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, valid while ``cfg_ack`` is high
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``clk_core_pll``
+     - 900 MHz from the core PLL, into controller A
+   * - ``clk_dma_pll``
+     - 1.0 GHz from the host-fabric PLL, into controller B
+   * - ``clk_cfg``
+     - 100 MHz register clock, into the cfg test mux
+   * - ``scan_clk``
+     - 100 MHz shift clock from a test pin; held low in the product
+   * - ``rst_core_n``, ``rst_dma_n``, ``rst_cfg_n``
+     - active-low reset of each domain, asserted asynchronously, released
+       synchronously inside the slice
+   * - ``test_mode``
+     - 0 in the product; 1 in scan shift and capture
+   * - ``scan_en``
+     - 1 while shifting
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - the 16 scan chains
+
+Arrival stream
+--------------
+
+A segment is one packet of 1 to 48 beats (at most 1,536 bytes), with
+``arrival_tlast`` on its last beat. ``arrival_tkeep`` is all ones on every
+beat but the last, where it holds 1 to 32 ones from byte 0 upward. So the
+segment's byte ``i`` is in beat ``i/32``, lane ``i mod 32``. ``arrival_tuser``
+is read on the first beat alone. Sequence numbers are compared modulo 2^32.
+
+The slice classifies each segment against its connection's next expected
+sequence number ``E``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment ``[S, S+L)``
+     - Outcome
+   * - ends at or before ``E``
+     - duplicate, dropped and counted (``SEG_DUP``)
+   * - starts at or before ``E`` and ends after it
+     - in order, delivered at once; ``E`` moves to ``S+L``, then past every
+       stored range that this reaches, which is then drained
+   * - starts after ``E`` and ends within ``E + 65,535``
+     - out of order, stored in pages and merged into the ranges
+   * - ends beyond ``E + 65,535``
+     - outside the window, dropped and counted (``SEG_DROP``)
+
+An out-of-order segment that lies wholly inside a stored range is a
+duplicate. One that would need a new range while ``NUM_RANGES`` ranges are
+in use, or that finds no free page above the page reserve
+(``PAGE_RESERVE``), is dropped and counted (``SEG_DROP``). Dropped bytes are
+left to TCP retransmission. A connection that was never seen takes the first
+segment's ``S`` as ``E``.
+
+The slice accepts one beat a cycle while segments are in order, and starts
+a segment at most every two cycles. ``arrival_tready`` falls while a drain
+owns the delivery output, while a miss waits for its fill, and while the
+delivery output is held by ``delivery_tready``.
+
+Delivery stream
+---------------
+
+Each delivered packet holds the bytes of one arrived segment that were not
+delivered before, in sequence order across packets of one connection. A
+segment that was spilled to host memory and brought back is delivered as one
+packet for each of its pages, because the page records keep no segment
+boundary. Bytes
+keep the lanes they arrived in, and ``delivery_tkeep`` clears the bytes that
+were already delivered, so a beat may have null bytes at its start as well
+as its end. No delivered beat has ``delivery_tkeep`` all zero: beats whose
+bytes were all delivered before are skipped. ``delivery_tuser`` carries the
+connection and the sequence number of the packet's first kept byte on every
+beat of the packet. Packets of different connections can follow each other
+in any order that keeps each connection's bytes in sequence.
+
+``delivery_tvalid`` never waits for ``delivery_tready``, and the beat holds
+until it is taken.
+
+Register port
+-------------
+
+The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` and holds all four until ``cfg_ack`` is high for one cycle. It
+lowers ``cfg_req`` in the cycle after ``cfg_ack``. A register of another
+clock domain is reached through a handshake, so ``cfg_ack`` comes 4 to 20
+``clk_cfg`` cycles after the request. An access to a domain that is in reset
+completes with read data 0 and the write is lost. An address that names no
+register reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Meaning
+   * - 0x0000
+     - ``ID``
+     - RO
+     - cfg
+     - 0x5241_4301
+     - block identity and version
+   * - 0x0004
+     - ``SCRATCH``
+     - RW
+     - cfg
+     - 0
+     - free for software
+   * - 0x0010
+     - ``DESC_BASE_LO``
+     - RW
+     - dma
+     - none
+     - descriptor table base, bits 31:5 (bits 4:0 read 0)
+   * - 0x0014
+     - ``DESC_BASE_HI``
+     - RW
+     - dma
+     - none
+     - descriptor table base, bits 63:32
+   * - 0x0018
+     - ``PAGE_BASE_LO``
+     - RW
+     - dma
+     - none
+     - page area base, bits 31:14 (bits 13:0 read 0)
+   * - 0x001C
+     - ``PAGE_BASE_HI``
+     - RW
+     - dma
+     - none
+     - page area base, bits 63:32
+   * - 0x0020
+     - ``PAGE_RESERVE``
+     - RW
+     - core
+     - 6
+     - free pages kept for in-order data and fills, bits 6:0
+   * - 0x0030
+     - ``SEG_IN``
+     - RO
+     - core
+     - 0
+     - segments accepted
+   * - 0x0034
+     - ``SEG_OOO``
+     - RO
+     - core
+     - 0
+     - segments stored out of order
+   * - 0x0038
+     - ``SEG_DUP``
+     - RO
+     - core
+     - 0
+     - duplicate segments dropped
+   * - 0x003C
+     - ``SEG_DROP``
+     - RO
+     - core
+     - 0
+     - segments dropped for window, ranges or pages
+   * - 0x0040
+     - ``MISSES``
+     - RO
+     - core
+     - 0
+     - tag misses
+   * - 0x0044
+     - ``SPILLS``
+     - RO
+     - core
+     - 0
+     - connections spilled
+   * - 0x0048
+     - ``RANGES_LOST``
+     - RO
+     - core
+     - 0
+     - ranges discarded on a fill or after an error
+   * - 0x0050
+     - ``AXI_ERRORS``
+     - RO
+     - dma
+     - 0
+     - error responses (``SLVERR`` or ``DECERR``) on any channel
+   * - 0x0054
+     - ``LAST_ERROR``
+     - RO
+     - dma
+     - 0
+     - connection of the last error in 15:0, kind in 19:16 (1 descriptor
+       write, 2 page write, 3 descriptor read, 4 page read)
+
+Counters are 32 bits and wrap. Each reads as one value that was current
+during the access. The four base registers have no reset value. You must
+write them after power-up and before traffic starts. They keep their values
+through every reset, so that a descriptor write repeated after ``rst_dma_n``
+goes to the right address.
+
+Host memory
+-----------
+
+The slice keeps two areas in host memory, each at a base that software
+writes before traffic starts:
+
+- the descriptor table, 32 bytes a connection, at
+  ``DESC_BASE + connection * 32``
+- the page area, 16 KB a connection, at ``PAGE_BASE + connection * 16384``,
+  made of 64 slots of 256 bytes. Slots 0 to 62 hold spilled pages and slot
+  63 holds the page records.
+
+Software must zero both areas for connections that have never been seen.
+The spill keeps the host copy consistent at every point: the descriptor is
+written with every range empty before any page slot of the connection is
+overwritten, so a reset of the core domain in the middle of a spill leaves a
+host copy that names no page. A
+descriptor with the valid bit clear stands for a connection with no state.
+
+Host descriptor
+~~~~~~~~~~~~~~~
+
+The 256-bit descriptor is little-endian (bits 127:0 at the lower 16 bytes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - next expected sequence number ``E``
+   * - 32
+     - valid
+   * - 47:33
+     - reserved, 0
+   * - 63:48
+     - connection ID
+   * - 64+48r+15 : 64+48r
+     - range ``r`` offset from ``E`` of its first byte (``r`` = 0 to 3)
+   * - 64+48r+31 : 64+48r+16
+     - range ``r`` length in bytes, 0 for an empty range
+   * - 64+48r+37 : 64+48r+32
+     - range ``r`` first slot
+   * - 64+48r+43 : 64+48r+38
+     - range ``r`` page count
+   * - 64+48r+47 : 64+48r+44
+     - reserved, 0
+
+Ranges at and above ``NUM_RANGES`` are always empty. A range's pages lie in
+consecutive slots in the order in which they are drained.
+
+Page records
+~~~~~~~~~~~~
+
+Slot 63 holds one 32-bit record for each slot, record ``k`` at byte ``4k``:
+the sequence number of the page's first byte in bits 15:0 (the low bits of
+the full number) and its byte count (1 to 256) in bits 24:16. The other bits
+are 0. A page holds the bytes of one segment from byte 0 of beat 0 on, so
+the record fixes the sequence number of every byte in it.
+
+Transactions
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Transactions, in order
+   * - spill a connection
+     - if it holds stored pages, first a 2-beat write of its descriptor with
+       every range empty, and once that has its response, a 16-beat write
+       for each stored page and a 16-beat write of the page records; then a
+       2-beat write of the descriptor once every earlier write has its
+       response
+   * - fill a connection
+     - a 2-beat read of the descriptor, then, if it names pages, a 16-beat
+       read of the page records and a 16-beat read for each page brought back
+
+All writes use ID 0 and all reads use ID 1, so responses return in order.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+Every error response (``SLVERR`` or ``DECERR``) adds one to ``AXI_ERRORS``
+and sets ``LAST_ERROR``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transaction
+     - Outcome
+   * - page write
+     - the range that holds the page is taken out of the descriptor before it
+       is written, and counted in ``RANGES_LOST``
+   * - page record write
+     - every range is taken out of the descriptor before it is written
+   * - descriptor write
+     - the slice writes the descriptor again, up to three times in all; then
+       the connection's host copy is stale and the error stays in
+       ``LAST_ERROR``. If the first write, with every range empty, fails three
+       times, no page is written and every range is discarded.
+   * - descriptor read
+     - the fill ends with an error: the segment that missed is dropped, the
+       tag is left invalid and the arrival resumes, so the next segment of
+       the connection misses again
+   * - page record read
+     - every range of the filled connection is discarded
+   * - page read
+     - the range that holds the page is discarded
+
+Resets
+------
+
+A reset of one domain, while the other domains run, does this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_core_n``
+     - every resident connection and stored page is lost, and host copies
+       stay as they were. ``arrival_tready`` and ``delivery_tvalid`` fall
+       as the reset is asserted. Both crossing FIFOs are cleared. A page
+       write burst that the host master has started is finished with
+       ``host_wstrb`` zero, and a descriptor write that has started completes
+       with its data, so a host descriptor is never left half written. Both stream neighbours must abandon an open
+       packet and start again with a first beat.
+   * - ``rst_dma_n``
+     - the host master and both crossing FIFOs are cleared, and every AXI
+       handshake output falls as the reset is asserted. A pending fill ends
+       as a descriptor read error does. A connection whose spill had not
+       received the response of its descriptor write is written again, with
+       the ranges whose pages were lost taken out. The host fabric's side of
+       this port must be reset together with ``rst_dma_n``, so that it drops
+       the transactions that were open.
+   * - ``rst_cfg_n``
+     - the registers of the ``clk_cfg`` domain return to their reset values
+       and ``cfg_ack`` stays low during the reset. Registers of the other
+       domains keep their values.
+
+After any reset is released, each port accepts a transfer from the first
+cycle in which its handshake output is high.
