@@ -1,0 +1,35 @@
+// Reset synchronizer
+
+module rac_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage1_qn;
+  logic stage2_qn;
+
+  // Assert asynchronously, release on the second edge
+  // Kit cells take a reset held low from power-up, which a behavioral flop misses.
+  // QN is chained, so the second stage presets to hold rst_out_n low.
+  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
+    .CLK   (clk),
+    .D     (1'b1),
+    .RESETN(rst_in_n),
+    .SETN  (1'b1),
+    .QN    (stage1_qn)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_stage2 (
+    .CLK   (clk),
+    .D     (stage1_qn),
+    .RESETN(1'b1),
+    .SETN  (rst_in_n),
+    .QN    (stage2_qn)
+  );
+
+  // Bypass in test mode
+  assign rst_out_n = test_mode ? rst_in_n : stage2_qn;
+
+endmodule
