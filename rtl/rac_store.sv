@@ -1,0 +1,154 @@
+// Store stream into the payload banks
+
+module rac_store (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        back_adv,
+  input  logic        stage5_valid,
+  input  logic        stage5_first,
+  input  logic        stage5_last,
+  input  logic [5:0]  stage5_index,
+  input  logic        stage6_valid,
+  input  logic        stage6_first,
+  input  logic        stage6_last,
+  input  logic [5:0]  stage6_index,
+  input  logic [31:0] stage6_keep,
+
+  input  logic        segment_store,
+  input  logic [31:0] segment_seq,
+  input  logic        segment_abort,
+
+  // page manager
+  input  logic [5:0]  next_free,
+  input  logic        can_alloc,
+  output logic        alloc,
+  output logic        link_we,
+  output logic [5:0]  link_addr,
+  output logic [5:0]  link_data,
+  output logic        record_we,
+  output logic [5:0]  record_addr,
+  output logic [26:0] record_data,
+  output logic        chain_free,
+  output logic [5:0]  chain_head,
+  output logic [5:0]  chain_tail,
+
+  // pages of the segment for its merge
+  output logic [5:0]  segment_head,
+  output logic [5:0]  segment_tail,
+  output logic        segment_page_fail,
+
+  // bank write, data from stage 7
+  output logic        bank_we,
+  output logic        bank_select,
+  output logic [7:0]  bank_row
+);
+
+  logic       head_valid_q;
+  logic [5:0] head_q;
+  logic [5:0] page_q;
+  logic       start_bank_q;
+  logic       fail_q;
+  logic       next_bank_q;
+  logic       end_q;
+
+  logic       store_beat;
+  logic       page_start;
+  logic       fail_before;
+  logic       take;
+  logic       write_beat;
+  logic [5:0] page;
+  logic [5:0] last_bytes;
+
+  assign store_beat = stage6_valid & segment_store;
+  assign page_start = stage6_index[2:0] == 3'd0;
+  assign fail_before = ~stage6_first & fail_q;
+  assign take = store_beat & page_start & ~fail_before & can_alloc;
+  assign write_beat = store_beat & ~fail_before & (~page_start | can_alloc);
+  assign page = page_start ? next_free : page_q;
+
+  always_comb begin
+    last_bytes = 6'd0;
+    for (int lane = 0; lane < 32; lane++) begin
+      if (stage6_keep[lane]) last_bytes = 6'(lane + 1);
+    end
+  end
+
+  // Allocate a page at the first beat of each page
+  assign alloc = back_adv & take;
+  assign link_we = back_adv & take & ~stage6_first;
+  assign link_addr = page_q;
+  assign link_data = next_free;
+
+  // Write the record with every beat, so its count follows the last one
+  assign record_we = back_adv & write_beat;
+  assign record_addr = page;
+  assign record_data = {stage6_last,
+                        page_start ? next_bank_q : start_bank_q,
+                        9'({stage6_index[2:0], 5'd0}) + 9'(last_bytes),
+                        segment_seq[15:0] + {5'd0, stage6_index[5:3], 8'd0}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      fail_q <= 1'b0;
+      next_bank_q <= 1'b0;
+    end else if (back_adv && store_beat) begin
+      if (stage6_first) begin
+        head_valid_q <= take;
+      end
+      fail_q <= fail_before | (page_start & ~can_alloc);
+      if (write_beat) begin
+        next_bank_q <= ~next_bank_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_adv && take) begin
+      page_q <= next_free;
+      start_bank_q <= next_bank_q;
+      if (stage6_first) begin
+        head_q <= next_free;
+      end
+    end
+  end
+
+  // Register the bank write for the beat entering stage 7
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_we <= 1'b0;
+    end else begin
+      bank_we <= back_adv & write_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_adv && write_beat) begin
+      bank_select <= next_bank_q;
+      bank_row <= {page, stage6_index[2:1]};
+    end
+  end
+
+  // Free a dropped segment's chain once its last beat is in stage 7
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_q <= 1'b0;
+    end else begin
+      end_q <= back_adv & store_beat & stage6_last;
+    end
+  end
+
+  assign chain_free = end_q & head_valid_q & (segment_abort | fail_q);
+  assign chain_head = head_q;
+  assign chain_tail = page_q;
+
+  // Tell the merge where the segment's chain starts and ends
+  assign segment_head = (stage6_valid & stage6_first) ? next_free : head_q;
+  assign segment_tail = ((stage6_valid & page_start) | (stage5_valid & stage5_last & ~stage5_first & (stage5_index[2:0] == 3'd0))) ? next_free : page_q;
+  assign segment_page_fail = (stage6_valid & (stage6_first ? 1'b0 : fail_q))
+                           | (stage6_valid & page_start & ~can_alloc)
+                           | (~stage6_valid & fail_q)
+                           | (stage5_valid & stage5_last & ~stage5_first & (stage5_index[2:0] == 3'd0) & ~can_alloc);
+
+endmodule
