@@ -1,0 +1,109 @@
+# Floorplan of rac_slice
+source flow/load.tcl
+
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$flow_dir/synth/rac_slice.v"}]
+read_kit
+read_verilog $netlist
+link_design rac_slice
+read_timing
+check_constraints 1_floorplan
+
+# Size the die around a core of whole rows and sites
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+# Place the macro row from west to east, a channel inside each pair and a gap between pairs
+set x [expr {$core_margin + $macro_row_x}]
+set y [expr {$core_margin + $macro_row_y}]
+set index 0
+foreach entry $macro_row {
+    lassign $entry master pattern orient
+    set inst [find_instance $master $pattern]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    set x [expr {[ord::dbu_to_microns [[$inst getBBox] xMax]] + ($index % 2 == 0 ? $pair_channel : $pair_gap)}]
+    incr index
+}
+set macro_row_top [ord::dbu_to_microns [[$inst getBBox] yMax]]
+
+# Stack the tag macros in the west region
+set tags {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $tag_master} { lappend tags [list [plain_name $inst] $inst] }
+}
+if {[llength $tags] != 4} { error "found [llength $tags] tag macros, expected 4" }
+set y [expr {$core_margin + $tag_y}]
+foreach entry [lsort -index 0 $tags] {
+    set inst [lindex $entry 1]
+    place_macro -macro_name [$inst getName] -location [list [expr {$core_margin + $tag_x}] $y] -orientation $tag_orient
+    set y [ord::dbu_to_microns [[$inst getBBox] yMax]]
+}
+
+# Line the FIFO macros up along the south side of the north band, centred
+set fifo_width 0.0
+set index 0
+foreach entry $fifo_row {
+    lassign $entry master pattern orient
+    set inst [find_instance $master $pattern]
+    set fifo_width [expr {$fifo_width + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+    if {$index < [llength $fifo_row] - 1} {
+        set fifo_width [expr {$fifo_width + ($index % 2 == 0 ? $pair_channel : $pair_gap)}]
+    }
+    incr index
+}
+set x [expr {$die_width / 2 - $fifo_width / 2}]
+set y [expr {$macro_row_top + $fifo_y_gap}]
+set index 0
+foreach entry $fifo_row {
+    lassign $entry master pattern orient
+    set inst [find_instance $master $pattern]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    set x [expr {[ord::dbu_to_microns [[$inst getBBox] xMax]] + ($index % 2 == 0 ? $pair_channel : $pair_gap)}]
+    incr index
+}
+
+# Stop on a macro outside the core or on another one with its keep-out
+check_macros
+
+# Place the pins, each interface centred on its edge
+set pin_groups [dict create west {} east {} north {} south {}]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    switch -glob $name {
+        arrival_* { dict lappend pin_groups west $name }
+        delivery_* { dict lappend pin_groups east $name }
+        host_* { dict lappend pin_groups north $name }
+        default { dict lappend pin_groups south $name }
+    }
+}
+set middle_x [expr {$die_width / 2}]
+set middle_y [expr {$die_height / 2}]
+set_io_pin_constraint -pin_names [dict get $pin_groups west] \
+    -region [format "left:%.2f-%.2f" [expr {$middle_y - $pin_span_west / 2}] [expr {$middle_y + $pin_span_west / 2}]]
+set_io_pin_constraint -pin_names [dict get $pin_groups east] \
+    -region [format "right:%.2f-%.2f" [expr {$middle_y - $pin_span_east / 2}] [expr {$middle_y + $pin_span_east / 2}]]
+set_io_pin_constraint -pin_names [dict get $pin_groups north] \
+    -region [format "top:%.2f-%.2f" [expr {$middle_x - $pin_span_north / 2}] [expr {$middle_x + $pin_span_north / 2}]]
+set_io_pin_constraint -pin_names [dict get $pin_groups south] \
+    -region [format "bottom:%.2f-%.2f" [expr {$middle_x - $pin_span_south / 2}] [expr {$middle_x + $pin_span_south / 2}]]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Cut rows around the macros and add taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Fix each clock gate that feeds only macros beside their clock pins
+foreach gate [macro_clock_gates] {
+    lassign $gate inst x y
+    place_beside $inst $x $y
+}
+
+report_design_area
+save_stage 1_floorplan

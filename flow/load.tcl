@@ -1,0 +1,274 @@
+# Design loading for the flow stages
+source flow/settings.tcl
+source constraints/rac_slice_scan_chains.tcl
+
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set results_dir $flow_dir/results
+set reports_dir $flow_dir/reports
+set flow_sdc constraints/rac_slice_func.sdc
+file mkdir $results_dir $reports_dir
+
+if {[info exists ::env(FLOW_THREADS)]} {
+    set_thread_count $::env(FLOW_THREADS)
+}
+
+# Read technology, cells and macros
+proc read_kit {} {
+    global lef_dir lib_dir vt_list vt_tags macro_masters
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach vt $vt_list {
+        read_lef $lef_dir/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+        read_lef $lef_dir/$macro.lef
+    }
+    foreach vt $vt_list {
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        foreach group {AO OA SIMPLE} {
+            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+        }
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    }
+    foreach macro $macro_masters {
+        read_liberty $lib_dir/$macro.lib
+    }
+}
+
+# Read the constraints and the wire model
+proc read_timing {} {
+    global flow_sdc platform_dir
+    read_sdc $flow_sdc
+    source $platform_dir/setRC.tcl
+}
+
+# Open the database of an earlier stage
+proc load_stage {stage} {
+    global results_dir
+    read_kit
+    read_db $results_dir/$stage.odb
+    read_timing
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Save the database and DEF of a stage
+proc save_stage {stage} {
+    global results_dir
+    write_db $results_dir/$stage.odb
+    write_def $results_dir/$stage.def
+    puts "saved $stage"
+}
+
+# Name of an instance without the escapes that flat hierarchical names carry
+proc plain_name {object} {
+    string map {\\ ""} [$object getName]
+}
+
+# Find exactly one instance of a master whose name fits a pattern
+proc find_instance {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [plain_name $inst]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "found [llength $found] instances of $master named $pattern, expected one"
+    }
+    return [lindex $found 0]
+}
+
+# Report worst paths and slack per clock
+proc report_timing_by_clock {stage} {
+    global reports_dir report_clocks report_path_count
+    set summary [open $reports_dir/${stage}_slack.txt w]
+    puts $summary [format "%-14s %10s %12s %10s" clock worst_ps tns_ps endpoints]
+    foreach clock $report_clocks {
+        if {[llength [get_clocks -quiet $clock]] == 0} continue
+        report_checks -path_group $clock -group_path_count $report_path_count -path_delay max \
+            -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 \
+            > $reports_dir/${stage}_paths_$clock.txt
+        set ends [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 \
+            -unique_paths_to_endpoint -sort_by_slack]
+        set wns [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 0.0}]
+        set tns 0.0
+        foreach end $ends {
+            set slack [get_property $end slack]
+            if {$slack < $wns} { set wns $slack }
+            if {$slack < 0} { set tns [expr {$tns + $slack}] }
+        }
+        puts $summary [format "%-14s %10.1f %12.1f %10d" $clock $wns $tns [llength $ends]]
+    }
+    close $summary
+    set summary [open $reports_dir/${stage}_slack.txt]
+    puts [read $summary]
+    close $summary
+}
+
+# Stop on untimed endpoints, unclocked registers and inputs or outputs without a delay
+proc check_constraints {stage} {
+    global reports_dir
+    set file $reports_dir/${stage}_check_setup.txt
+    check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
+        -multiple_clock -no_clock -generated_clocks -loops > $file
+    set channel [open $file]
+    set text [string trim [read $channel]]
+    close $channel
+    if {$text ne ""} {
+        puts $text
+        error "constraints leave gaps, see $file"
+    }
+    puts "constraints: every endpoint timed"
+}
+
+# Stop on a macro outside the core, off the manufacturing grid, or on another one
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [plain_name $inst]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macro $name is [$inst getPlacementStatus], not fixed in place"
+        }
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        lassign [$inst getLocation] x y
+        if {$grid > 0 && ($x % $grid != 0 || $y % $grid != 0)} {
+            error "macro $name is off the manufacturing grid"
+        }
+        foreach {other ox0 oy0 ox1 oy1} $boxes {
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                error "macro $name overlaps $other"
+            }
+        }
+        lappend boxes $name $x0 $y0 $x1 $y1
+    }
+    puts "macros: [expr {[llength $boxes] / 5}] placed inside the core, none overlapping"
+}
+
+# Stop on a supply pin of any cell or macro that no net joins
+proc check_supply_pins {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                if {$open < 10} { puts "unconnected supply pin [plain_name $inst]/[[$iterm getMTerm] getName]" }
+                incr open
+            }
+        }
+    }
+    if {$open > 0} { error "unconnected supply pins: $open" }
+    puts "supply pins: all connected"
+}
+
+# Registers of each domain that the scan chains cover, as a dict from instance to clock
+proc domain_registers {} {
+    global scan_chains
+    set found [dict create]
+    foreach clock [dict keys $scan_chains] {
+        foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+            set inst [sta::sta_to_db_inst $cell]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[dict exists $found $inst]} {
+                error "register [plain_name $inst] is clocked by both [dict get $found $inst] and $clock"
+            }
+            dict set found $inst $clock
+        }
+    }
+    return $found
+}
+
+# Count cells by threshold voltage, and stop if SLVT exceeds its share
+proc report_vt_share {stage} {
+    global reports_dir slvt_limit_pct
+    set counts [dict create R 0 L 0 SL 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} { dict incr counts $vt }
+    }
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    set share [expr {100.0 * [dict get $counts SL] / $total}]
+    set report [open $reports_dir/${stage}_vt.txt w]
+    puts $report [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f%%)" $total \
+        [dict get $counts R] [dict get $counts L] [dict get $counts SL] $share]
+    close $report
+    puts [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f%%)" $total \
+        [dict get $counts R] [dict get $counts L] [dict get $counts SL] $share]
+    if {$share > $slvt_limit_pct} { error [format "SLVT is %.1f%% of the cells, over %.0f%%" $share $slvt_limit_pct] }
+}
+
+# Clock gates whose loads are all macro clock pins, with the mean place of those pins
+proc macro_clock_gates {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set pins [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $pins] == 0} continue
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $pins {
+            if {![[[$iterm getInst] getMaster] isBlock]} { set pins {}; break }
+            lassign [$iterm getAvgXY] ok x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {[llength $pins] == 0} continue
+        lappend found [list $inst [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+    }
+    return $found
+}
+
+# Fix a cell on the free row site nearest a point, outside the macros' keep-outs
+proc place_beside {inst x y} {
+    set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+        list [expr {abs([lindex [$row getOrigin] 1] - $y)}] $row
+    }]]
+    set taken {}
+    foreach other [$block getInsts] {
+        if {[$other getPlacementStatus] eq "NONE" || [[$other getMaster] isBlock]} continue
+        set box [$other getBBox]
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set best {}
+    foreach entry [lrange $rows 0 39] {
+        set row [lindex $entry 1]
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set row_y [[$row getBBox] yMin]
+        set start [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+        for {set step 0} {$step < 400} {incr step} {
+            set left [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
+            if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+            if {[overlaps $taken $left $row_y [expr {$left + $width}] [$box yMax]]} continue
+            set cost [expr {abs($left - $x) + abs($row_y - $y)}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $left $row_y [$row getOrient]] }
+            break
+        }
+    }
+    if {$best eq ""} { error "no free site beside [plain_name $inst]" }
+    lassign $best cost left bottom orient
+    $inst setOrient $orient
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus FIRM
+    puts [format "placed %s %.1f um from its macro clock pins" [plain_name $inst] [ord::dbu_to_microns $cost]]
+}
+
+# Tell whether a box overlaps any of a list of boxes
+proc overlaps {boxes x0 y0 x1 y1} {
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} { return 1 }
+    }
+    return 0
+}

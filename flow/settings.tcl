@@ -1,0 +1,120 @@
+# Flow settings of rac_slice
+
+# Kit
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir $flow_home/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set vt_list {RVT LVT SLVT}
+set vt_tags {RVT R LVT L SLVT SL}
+set macro_masters {fakeram_256x128 fakeram7_64x21 fakeregfile_128x64}
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# Floorplan: core from the first synthesis at 56% utilization, 1.6:1
+set core_sites 4160
+set core_rows 514
+set core_margin 2.16
+set target_utilization 56.0
+set utilization_tolerance 3.0
+
+# Macro keep-outs
+set macro_halo 2.16
+
+# Macro row: six tall macros below mid-height, pairs mirrored to face a shared channel
+set macro_row_y 14.04
+set macro_row_x 38.88
+set pair_channel 18.36
+set pair_gap 4.32
+set macro_row {
+    {fakeram_256x128 *u_desc_lo/* MY}
+    {fakeram_256x128 *u_desc_hi/* R0}
+    {fakeram_256x128 *u_pay_b0_lo/* MY}
+    {fakeram_256x128 *u_pay_b0_hi/* R0}
+    {fakeram_256x128 *u_pay_b1_lo/* MY}
+    {fakeram_256x128 *u_pay_b1_hi/* R0}
+}
+
+# Tag macros: one column in the west region, pins facing the arrival pins
+set tag_master fakeram7_64x21
+set tag_x 16.2
+set tag_y 25.11
+set tag_orient R0
+# Farthest that a tag macro's clock gate may stand from it
+set tag_gate_distance 20.0
+
+# FIFO macros: upright along the south side of the north band, pairs facing a channel
+set fifo_y_gap 4.32
+set fifo_row {
+    {fakeregfile_128x64 *u_spill_fifo/*u_ram_lo* MY}
+    {fakeregfile_128x64 *u_spill_fifo/*u_ram_hi* R0}
+    {fakeregfile_128x64 *u_fill_fifo/*u_ram_lo* MY}
+    {fakeregfile_128x64 *u_fill_fifo/*u_ram_hi* R0}
+}
+
+# Pins: arrival west, delivery east, host north, the rest south, each group centred on its edge
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_span_west 80.0
+set pin_span_east 80.0
+set pin_span_north 120.0
+set pin_span_south 120.0
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# Power grid: rails on M1 and M2, straps on M5 and M6, supply pins on M7 straps
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+# M6 over the macro row: one pair of straps in 21.6 um, to leave its tracks to the crossing signals
+set m6_row_pitch 21.6
+set m7_width 0.544
+set m7_spacing 0.576
+set m7_pitch 21.6
+set m7_offset 5.0
+# Macro grids end inside the row keep-out, so that the rails beside a macro keep their vias
+set grid_halo 1.08
+# V6 cuts must stand 45 nm apart
+set m6_m7_cut_pitch 0.078
+
+# Scan: flops to swap and their scan twins
+set scan_swap {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set scan_chain_count 16
+set scan_band_height 5.4
+set scan_out_buffer BUFx2_ASAP7_75t_R
+# Longest chain against the mean
+set scan_chain_balance 1.25
+# Output cells that start each domain's clock
+set domain_roots {
+    clk_core u_ctrl_a/u_clk_out
+    clk_dma u_ctrl_b/u_clk_out
+    clk_cfg u_cfg_mux/u_clk_out
+}
+
+# Global placement
+set place_density 0.65
+
+# Placement repair: the specification's limit on SLVT cells
+set slvt_limit_pct 32.0
+
+# Reports
+set report_clocks {clk_core clk_dma clk_cfg clk_core_pll clk_dma_pll clk_cfg_pin scan_clk}
+set report_path_count 5
