@@ -102,7 +102,7 @@ module rac_arrival (
     end
   end
 
-  assign arrival_tready = tready_q & rst_n;
+  assign arrival_tready = tready_q;
   assign front_adv = front_copy_q[8:7];
   assign back_adv = back_copy_q[6:4];
 

@@ -471,7 +471,7 @@ module rac_delivery #(
     end
   end
 
-  assign delivery_tvalid = out_valid_q & rst_n;
+  assign delivery_tvalid = out_valid_q;
   assign delivery_tdata = out_data_q;
   assign delivery_tkeep = out_keep_q;
   assign delivery_tlast = out_last_q;

@@ -347,14 +347,14 @@ module rac_dma (
     end
   end
 
-  assign host_awvalid = aw_valid_q & rst_n;
+  assign host_awvalid = aw_valid_q;
   assign host_awaddr = aw_addr_q;
   assign host_awid = 4'd0;
   assign host_awlen = aw_page_q ? 8'd15 : 8'd1;
   assign host_awsize = 3'd4;
   assign host_awburst = 2'b01;
 
-  assign host_arvalid = ar_valid_q & rst_n;
+  assign host_arvalid = ar_valid_q;
   assign host_araddr = ar_addr_q;
   assign host_arid = 4'd1;
   assign host_arlen = ar_page_q ? 8'd15 : 8'd1;
@@ -402,7 +402,7 @@ module rac_dma (
     .out_data  (write_out_data)
   );
 
-  assign host_wvalid = write_out_valid & rst_n;
+  assign host_wvalid = write_out_valid;
   assign {host_wdata, host_wstrb, host_wlast} = write_out_data;
 
   // Queue committed writes, and count the queued and the answered ones
@@ -456,7 +456,7 @@ module rac_dma (
     b_resp_q <= host_bresp;
   end
 
-  assign host_bready = bready_q & rst_n;
+  assign host_bready = bready_q;
   assign write_answered = b_valid_q & (write_answer_q != write_tail_q);
   assign write_error = write_answered & b_resp_q[1];
   assign answered_job = write_job_q[write_answer_q[2:0]];
@@ -509,7 +509,7 @@ module rac_dma (
     .out_data  (beat)
   );
 
-  assign host_rready = read_in_ready & rst_n;
+  assign host_rready = read_in_ready;
 
   // Count an EXOKAY as OKAY
   assign beat_resp = beat[2] ? beat[2:1] : 2'b00;

@@ -10,9 +10,11 @@ module rac_reset_sync (
   logic stage1_qn;
   logic stage2_qn;
 
-  // Assert asynchronously, release on the second edge
+  // Clear the first stage at once, release on the second edge
   // Kit cells take a reset held low from power-up, which a behavioral flop misses.
-  // QN is chained, so the second stage presets to hold rst_out_n low.
+  // Only the first stage sees the port reset, so the domain's registers take
+  // the reset at the next edge and never through an asynchronous pin. The
+  // handshake outputs fall with the port reset itself, at the top level.
   DFFASRHQNx1_ASAP7_75t_R u_stage1 (
     .CLK   (clk),
     .D     (1'b1),
@@ -25,7 +27,7 @@ module rac_reset_sync (
     .CLK   (clk),
     .D     (stage1_qn),
     .RESETN(1'b1),
-    .SETN  (rst_in_n),
+    .SETN  (1'b1),
     .QN    (stage2_qn)
   );
 

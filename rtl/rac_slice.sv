@@ -88,6 +88,15 @@ module rac_slice #(
   logic dma_rst_n;
   logic cfg_rst_n;
 
+  logic core_arrival_tready;
+  logic core_delivery_tvalid;
+  logic dma_awvalid;
+  logic dma_wvalid;
+  logic dma_bready;
+  logic dma_arvalid;
+  logic dma_rready;
+  logic regs_cfg_ack;
+
   logic dma_reset_at_core;
   logic core_reset_at_dma;
 
@@ -179,12 +188,12 @@ module rac_slice #(
     .rst_n           (core_rst_n),
     .test_enable     (scan_en),
     .arrival_tvalid  (arrival_tvalid),
-    .arrival_tready  (arrival_tready),
+    .arrival_tready  (core_arrival_tready),
     .arrival_tdata   (arrival_tdata),
     .arrival_tkeep   (arrival_tkeep),
     .arrival_tlast   (arrival_tlast),
     .arrival_tuser   (arrival_tuser),
-    .delivery_tvalid (delivery_tvalid),
+    .delivery_tvalid (core_delivery_tvalid),
     .delivery_tready (delivery_tready),
     .delivery_tdata  (delivery_tdata),
     .delivery_tkeep  (delivery_tkeep),
@@ -209,23 +218,23 @@ module rac_slice #(
   rac_dma u_dma (
     .clk          (clk_dma),
     .rst_n        (dma_rst_n),
-    .host_awvalid (host_awvalid),
+    .host_awvalid (dma_awvalid),
     .host_awready (host_awready),
     .host_awaddr  (host_awaddr),
     .host_awid    (host_awid),
     .host_awlen   (host_awlen),
     .host_awsize  (host_awsize),
     .host_awburst (host_awburst),
-    .host_wvalid  (host_wvalid),
+    .host_wvalid  (dma_wvalid),
     .host_wready  (host_wready),
     .host_wdata   (host_wdata),
     .host_wstrb   (host_wstrb),
     .host_wlast   (host_wlast),
     .host_bvalid  (host_bvalid),
-    .host_bready  (host_bready),
+    .host_bready  (dma_bready),
     .host_bid     (host_bid),
     .host_bresp   (host_bresp),
-    .host_arvalid (host_arvalid),
+    .host_arvalid (dma_arvalid),
     .host_arready (host_arready),
     .host_araddr  (host_araddr),
     .host_arid    (host_arid),
@@ -233,7 +242,7 @@ module rac_slice #(
     .host_arsize  (host_arsize),
     .host_arburst (host_arburst),
     .host_rvalid  (host_rvalid),
-    .host_rready  (host_rready),
+    .host_rready  (dma_rready),
     .host_rdata   (host_rdata),
     .host_rid     (host_rid),
     .host_rresp   (host_rresp),
@@ -303,7 +312,7 @@ module rac_slice #(
     .cfg_we         (cfg_we),
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
-    .cfg_ack        (cfg_ack),
+    .cfg_ack        (regs_cfg_ack),
     .cfg_rdata      (cfg_rdata),
     .clk_core       (clk_core),
     .core_rst_n     (core_rst_n),
@@ -322,6 +331,18 @@ module rac_slice #(
     .dma_reg_ack    (dma_reg_ack),
     .dma_reg_rdata  (dma_reg_rdata)
   );
+
+  // Force the handshake outputs low with the port resets
+  // The port reset, not the synchronized one, gates them, so that no transfer
+  // completes at the edge on which a domain's logic is cleared.
+  assign arrival_tready = core_arrival_tready & rst_core_n;
+  assign delivery_tvalid = core_delivery_tvalid & rst_core_n;
+  assign host_awvalid = dma_awvalid & rst_dma_n;
+  assign host_wvalid = dma_wvalid & rst_dma_n;
+  assign host_bready = dma_bready & rst_dma_n;
+  assign host_arvalid = dma_arvalid & rst_dma_n;
+  assign host_rready = dma_rready & rst_dma_n;
+  assign cfg_ack = regs_cfg_ack & rst_cfg_n;
 
   // scan chains are stitched after placement
   assign scan_out = '0;
