@@ -33,3 +33,13 @@ CI_STEPS = bench ctrl-sim synth flow-ci eqcheck check-floorplan check-floorplan-
 .PHONY: ci
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
+
+# Unit bench of the dma half, crossing FIFOs and register bridge
+.PHONY: dma-unit
+dma-unit:
+	mkdir -p build/dma-unit
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+		--top-module rac_dma_tb -f tb/unit/rac_dma_tb.f --Mdir build/dma-unit/obj -o rac_dma_tb > build/dma-unit/build.log 2>&1 \
+		|| { tail -20 build/dma-unit/build.log; exit 1; }
+	for seed in 1 2 3; do build/dma-unit/obj/rac_dma_tb +seed=$$seed | grep -qx PASS || exit 1; done
+	@echo "dma unit bench: 3 seeds PASS"

@@ -427,8 +427,12 @@ All writes use ID 0 and all reads use ID 1, so responses return in order.
 Error responses
 ~~~~~~~~~~~~~~~
 
-Every error response (``SLVERR`` or ``DECERR``) adds one to ``AXI_ERRORS``
-and sets ``LAST_ERROR``.
+Every transaction that ends with an error response (``SLVERR`` or
+``DECERR`` on its write response or on any beat of its read data) adds one to
+``AXI_ERRORS`` and sets ``LAST_ERROR``, also when the work it belonged to was
+abandoned by a reset. When a read and a write fail in the same cycle,
+``LAST_ERROR`` names the read. ``EXOKAY`` counts as ``OKAY``. A page record
+write or read error is reported as a page write or read.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow on the committed sources. Slack is at the SS
+corner with 5% OCV and the specification's uncertainty. Before the clock tree
+the clocks are ideal, so the figures are estimates. The SRAMs have only a
+typical timing view, so every figure that includes them is an estimate too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk_core / clk_dma (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells, utilization
+     - Record
+   * - synthesis, NUM_RANGES 2, 3, 4
+     - d86c830
+     - synthesis
+     - estimate only
+     - 
+     - not run
+     - 
+     - 
+     - 43,209 / 45,106 / 46,578 cells
+     - `synthesis <synthesis.rst>`_
+   * - placement without setup repair
+     - working tree of 17:26
+     - placement
+     - -101.6 / +141
+     - -357
+     - not run
+     - 0
+     - not run
+     - about 53,000, 58%
+     - `placement <placement.rst>`_
+   * - placement with setup repair
+     - d86c830
+     - placement
+     - +92.1 / +160.1
+     - 0
+     - not run
+     - 0 (17 edges over in the first round)
+     - not run
+     - 53,923, 58%
+     - `placement <placement.rst>`_
