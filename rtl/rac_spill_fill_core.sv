@@ -630,7 +630,8 @@ module rac_spill_fill_core #(
         end
         FG_VICTIM_READ: fg_state_q <= FG_VICTIM_CAPTURE;
         // Write no page slot before the host holds the victim with every range empty.
-        // A core reset can then cut the spill anywhere without leaving a host descriptor that names overwritten slots.
+        // A core reset can then cut the spill anywhere without leaving a host
+        // descriptor that names slots being overwritten.
         FG_VICTIM_CAPTURE: fg_state_q <= victim_stored ? FG_SPILL_GUARD : FG_SPILL_RANGE;
         FG_SPILL_GUARD: begin
           if (!guard_q) begin
