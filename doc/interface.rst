@@ -360,8 +360,7 @@ Software must zero both areas for connections that have never been seen.
 The spill keeps the host copy consistent at every point: the descriptor is
 written with every range empty before any page slot of the connection is
 overwritten, so a reset of the core domain in the middle of a spill leaves a
-host copy that names no page. A
-descriptor with the valid bit clear stands for a connection with no state.
+host copy that names no page. A descriptor with the valid bit clear stands for a connection with no state.
 
 Host descriptor
 ~~~~~~~~~~~~~~~
@@ -474,12 +473,15 @@ A reset of one domain, while the other domains run, does this:
        as the reset is asserted. Both crossing FIFOs are cleared. A page
        write burst that the host master has started is finished with
        ``host_wstrb`` zero, and a descriptor write that has started completes
-       with its data, so a host descriptor is never left half written. Both stream neighbours must abandon an open
-       packet and start again with a first beat.
+       with its data, so a host descriptor is never left half written. Both
+       stream neighbours must abandon an open packet and start again with a
+       first beat.
    * - ``rst_dma_n``
      - the host master and both crossing FIFOs are cleared, and every AXI
        handshake output falls as the reset is asserted. A pending fill ends
-       as a descriptor read error does. A connection whose spill had not
+       as a descriptor read error does. A miss that comes while the crossing
+       is still in reset, after a reset of either fast domain, waits with the
+       arrival held until the crossing is released. A connection whose spill had not
        received the response of its descriptor write is written again, with
        the ranges whose pages were lost taken out. The host fabric's side of
        this port must be reset together with ``rst_dma_n``, so that it drops

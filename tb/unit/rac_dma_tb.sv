@@ -18,6 +18,8 @@ module rac_dma_tb;
     logic [127:0] rdata[16];
     logic [1:0]   rresp[16];
     logic [1:0]   bresp;
+    longint unsigned addr;
+    int           beats_seen;
     bit           address_seen;
     bit           response_seen;
     bit           orphan;
@@ -307,6 +309,8 @@ module rac_dma_tb;
   int fill_ready_pct = 80;
   int force_b_error = 0;
   int force_r_error = 0;
+  int aw_credit = -1;
+  int w_credit = -1;
 
   // host bases as programmed
   longint unsigned desc_base = 0;
@@ -513,6 +517,9 @@ module rac_dma_tb;
   int              slave_errors = 0;
   int              error_kind[int];
   int              cut_beats = 0;
+  int              orphan_desc_writes = 0;
+  int              orphan_reads = 0;
+  int              orphan_reads_late = 0;
   int              writes_seen = 0;
   int              reads_seen = 0;
   bit              aw_held = 1'b0;
@@ -577,6 +584,7 @@ module rac_dma_tb;
     b.conn = m.conn;
     b.beats = m.words;
     b.addr = host_awaddr;
+    m.addr = host_awaddr;
     aw_wait.push_back(b);
     write_order.push_back(m.conn);
     writes_seen++;
@@ -592,6 +600,7 @@ module rac_dma_tb;
     b = aw_wait[0];
     m = msgs[b.conn];
     {data, strobe, last} = beat;
+    m.beats_seen++;
     if (last != (b.got == b.beats - 1)) fail($sformatf("WLAST %0d on beat %0d of connection %0d", last, b.got, b.conn));
     if (strobe == 16'hFFFF) begin
       if (b.cut) fail($sformatf("data beat after a cut beat for connection %0d", b.conn));
@@ -599,6 +608,7 @@ module rac_dma_tb;
       host_mem[b.addr + 64'(16 * b.got)] = data;
     end else if (strobe == 16'h0000) begin
       if (!m.orphan) fail($sformatf("WSTRB zero on connection %0d without a core reset", b.conn));
+      if (m.kind == 1) fail($sformatf("WSTRB zero on beat %0d of the descriptor write of connection %0d", b.got, b.conn));
       b.cut = 1'b1;
       cut_beats++;
     end else begin
@@ -607,6 +617,7 @@ module rac_dma_tb;
     b.got++;
     if (b.got == b.beats) begin
       void'(aw_wait.pop_front());
+      if (m.kind == 1 && m.orphan) orphan_desc_writes++;
       b.ready_at = dma_cycle + int'(rnd(bdelay_max + 1));
       b.resp = chance(3) ? 2'b01 : 2'b00;
       if (force_b_error > 0) begin
@@ -676,6 +687,8 @@ module rac_dma_tb;
       void'(r_wait.pop_front());
       r_beat = 0;
       m.response_seen = 1'b1;
+      if (m.orphan) orphan_reads++;
+      if (m.orphan && fill_wr_hold === 1'b0) orphan_reads_late++;
       if (worst_of(m)[1]) begin
         slave_errors++;
         error_kind[b.conn] = m.kind;
@@ -757,16 +770,22 @@ module rac_dma_tb;
       ar_last = {host_araddr, host_arlen, host_arid};
 
       // take the transfers of this edge
-      if (bus_awvalid && host_awready) take_aw();
-      if (bus_wvalid && host_wready) w_early.push_back({host_wdata, host_wstrb, host_wlast});
+      if (bus_awvalid && host_awready) begin
+        take_aw();
+        if (aw_credit > 0) aw_credit--;
+      end
+      if (bus_wvalid && host_wready) begin
+        w_early.push_back({host_wdata, host_wstrb, host_wlast});
+        if (w_credit > 0) w_credit--;
+      end
       drain_w_early();
       if (host_bvalid && bus_bready) take_b();
       if (bus_arvalid && host_arready) take_ar();
       if (host_rvalid && bus_rready) take_r();
 
       // drive the next cycle
-      host_awready <= chance(awready_pct);
-      host_wready <= chance(wready_pct);
+      host_awready <= chance(awready_pct) && aw_credit != 0;
+      host_wready <= chance(wready_pct) && w_credit != 0;
       host_arready <= chance(arready_pct);
       if (!(host_bvalid && !bus_bready)) begin
         host_bvalid <= 1'b0;

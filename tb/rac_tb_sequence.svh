@@ -1,0 +1,1264 @@
+// Test sequences of the slice testbench
+
+  class rac_sequence;
+
+    task send(int unsigned conn, int unsigned first, int unsigned length, int gap = 0);
+      rac_segment segment = new(conn, first, length, gap);
+      source_queue.push_back(segment);
+    endtask
+
+    function rac_cfg_request cfg_issue(bit write, logic [15:0] addr, logic [31:0] wdata, bit remote);
+      rac_cfg_request request = new(write, addr, wdata, remote);
+      cfg_requests.push_back(request);
+      return request;
+    endfunction
+
+    task cfg_wait(rac_cfg_request request);
+      while (!request.done) @(posedge clk_cfg);
+    endtask
+
+    task reg_write(logic [15:0] addr, logic [31:0] value, bit remote = 1);
+      cfg_wait(cfg_issue(1'b1, addr, value, remote));
+    endtask
+
+    task reg_read(logic [15:0] addr, output logic [31:0] value, input bit remote = 1);
+      rac_cfg_request request = cfg_issue(1'b0, addr, '0, remote);
+      cfg_wait(request);
+      value = request.rdata;
+    endtask
+
+    task reg_expect(logic [15:0] addr, logic [31:0] expected, string name, bit remote = 1);
+      rac_cfg_request request = cfg_issue(1'b0, addr, '0, remote);
+      cfg_wait(request);
+      if (request.rdata !== expected) env.fail($sformatf("%s reads %h, expected %h", name, request.rdata, expected));
+    endtask
+
+    // Read every counter, then hold each against the model
+    task check_counters(string where);
+      rac_cfg_request reads[$];
+      logic [15:0] addrs[9] = '{REG_SEG_IN, REG_SEG_OOO, REG_SEG_DUP, REG_SEG_DROP, REG_MISSES, REG_SPILLS,
+                                REG_RANGES_LOST, REG_AXI_ERRORS, REG_LAST_ERROR};
+      foreach (addrs[i]) reads.push_back(cfg_issue(1'b0, addrs[i], '0, 1'b1));
+      cfg_wait(reads[8]);
+      $display("[%0d] counters %s", core_cycle, where);
+      env.check_counters(reads);
+    endtask
+
+    // Wait until nothing moves on any port, then check every connection
+    task wait_quiet(int limit = 20000, int idle_needed = 0);
+      longint unsigned start = core_cycle;
+      if (idle_needed == 0) idle_needed = quiet_cycles;
+      repeat (2) @(posedge clk_core_pll);
+      while (idle_count < idle_needed && core_cycle - start < limit) @(posedge clk_core_pll);
+      // a slice that never settles ends the run here
+      if (idle_count < idle_needed) begin
+        env.fail($sformatf("no quiet point within %0d cycles (arrival_tready %b, delivery_tvalid %b, host busy %b, source idle %b, open spills %0d)",
+                           limit, arrival_tready, delivery_tvalid, !host_idle(), source_idle(), env.open_spills));
+        finish_bench();
+      end
+      env.quiet_point();
+    endtask
+
+    // Assert the core reset between edges and see both stream handshakes fall with it
+    task core_reset_assert();
+      @(posedge clk_core_pll);
+      #(period_ns * reset_fraction);
+      core_reset_pin = 1'b0;
+      #0.001;
+      if (arrival_tready !== 1'b0) env.fail("arrival_tready did not fall as rst_core_n fell");
+      if (delivery_tvalid !== 1'b0) env.fail("delivery_tvalid did not fall as rst_core_n fell");
+      env.core_reset_asserted();
+      $display("[%0d] rst_core_n asserted at %0t", core_cycle, $time);
+    endtask
+
+    // Release after the host side has finished what the reset cut
+    task core_reset_release(int cycles_low = 24);
+      int waited = 0;
+      repeat (cycles_low) @(posedge clk_core_pll);
+      while (!host_idle() && waited < 2000) begin
+        @(posedge clk_core_pll);
+        waited++;
+      end
+      repeat (16) @(posedge clk_core_pll);
+      env.reload_from_host();
+      env.core_reset_cut = 0;
+      env.model.page_reserve = 6;
+      @(posedge clk_core_pll);
+      #(period_ns * 0.61);
+      core_reset_pin = 1'b1;
+      $display("[%0d] rst_core_n released at %0t", core_cycle, $time);
+    endtask
+
+    task dma_reset_assert();
+      @(posedge clk_dma_pll);
+      #0.29;
+      dma_reset_pin = 1'b0;
+      #0.001;
+      if (host_awvalid !== 1'b0 || host_wvalid !== 1'b0 || host_bready !== 1'b0 || host_arvalid !== 1'b0 ||
+          host_rready !== 1'b0)
+        env.fail($sformatf("host handshake outputs did not fall with rst_dma_n (aw %b w %b b %b ar %b r %b)",
+                           host_awvalid, host_wvalid, host_bready, host_arvalid, host_rready));
+      env.dma_reset_asserted();
+      $display("[%0d] rst_dma_n asserted at %0t", core_cycle, $time);
+    endtask
+
+    task dma_reset_release(int cycles_low = 20);
+      repeat (cycles_low) @(posedge clk_dma_pll);
+      #0.71;
+      dma_reset_pin = 1'b1;
+      $display("[%0d] rst_dma_n released at %0t", core_cycle, $time);
+    endtask
+
+    task cfg_reset_assert();
+      @(posedge clk_cfg);
+      #3.3;
+      cfg_reset_pin = 1'b0;
+      #0.001;
+      if (cfg_ack !== 1'b0) env.fail("cfg_ack high as rst_cfg_n fell");
+      $display("[%0d] rst_cfg_n asserted at %0t", core_cycle, $time);
+    endtask
+
+    task cfg_reset_release(int cycles_low = 4);
+      repeat (cycles_low) @(posedge clk_cfg);
+      #6.1;
+      cfg_reset_pin = 1'b1;
+      $display("[%0d] rst_cfg_n released at %0t", core_cycle, $time);
+    endtask
+
+    task program_bases(longint unsigned desc_base, longint unsigned page_base);
+      env.desc_base = desc_base;
+      env.page_base = page_base;
+      reg_write(REG_DESC_BASE_LO, desc_base[31:0] | 32'h1F);
+      reg_write(REG_DESC_BASE_HI, desc_base[63:32]);
+      reg_write(REG_PAGE_BASE_LO, page_base[31:0] | 32'h3FFF);
+      reg_write(REG_PAGE_BASE_HI, page_base[63:32]);
+      reg_expect(REG_DESC_BASE_LO, desc_base[31:0], "DESC_BASE_LO");
+      reg_expect(REG_DESC_BASE_HI, desc_base[63:32], "DESC_BASE_HI");
+      reg_expect(REG_PAGE_BASE_LO, page_base[31:0], "PAGE_BASE_LO");
+      reg_expect(REG_PAGE_BASE_HI, page_base[63:32], "PAGE_BASE_HI");
+    endtask
+
+    // The bases keep their values through every reset
+    task check_bases(string where);
+      // let the release reach the register bridge, which answers 0 while a domain is in reset
+      repeat (4) @(posedge clk_cfg);
+      reg_expect(REG_DESC_BASE_LO, env.desc_base[31:0], $sformatf("DESC_BASE_LO %s", where));
+      reg_expect(REG_DESC_BASE_HI, env.desc_base[63:32], $sformatf("DESC_BASE_HI %s", where));
+      reg_expect(REG_PAGE_BASE_LO, env.page_base[31:0], $sformatf("PAGE_BASE_LO %s", where));
+      reg_expect(REG_PAGE_BASE_HI, env.page_base[63:32], $sformatf("PAGE_BASE_HI %s", where));
+    endtask
+
+    // Bring every domain out of reset and program the host areas
+    task start_up(longint unsigned desc_base, longint unsigned page_base);
+      logic [31:0] value;
+      repeat (4) @(posedge clk_cfg);
+      #2.7 cfg_reset_pin = 1'b1;
+      repeat (3) @(posedge clk_dma_pll);
+      #0.43 dma_reset_pin = 1'b1;
+      repeat (5) @(posedge clk_core_pll);
+      #(period_ns * 0.52) core_reset_pin = 1'b1;
+      repeat (8) @(posedge clk_cfg);
+      reg_expect(REG_ID, ID_VALUE, "ID", 0);
+      reg_expect(REG_SCRATCH, 32'h0, "SCRATCH", 0);
+      reg_write(REG_SCRATCH, 32'hA5C3_0F96, 0);
+      reg_expect(REG_SCRATCH, 32'hA5C3_0F96, "SCRATCH", 0);
+      reg_expect(REG_PAGE_RESERVE, 32'd6, "PAGE_RESERVE");
+      reg_expect(REG_AXI_ERRORS, 32'h0, "AXI_ERRORS");
+      reg_expect(REG_SEG_IN, 32'h0, "SEG_IN");
+      reg_expect(16'h0100, 32'h0, "unused address 0x100", 0);
+      reg_write(16'h0100, 32'hFFFF_FFFF, 0);
+      reg_expect(16'h0100, 32'h0, "unused address 0x100 after a write", 0);
+      program_bases(desc_base, page_base);
+      $display("[%0d] started: NUM_RANGES %0d, clk_core period %0.3f ns", core_cycle, NUM_RANGES, period_ns);
+    endtask
+
+    function int unsigned stream_start(int unsigned conn);
+      return (conn * 32'h0135_7BD1) ^ 32'h0400_0000;
+    endfunction
+
+    function int unsigned stream_next(int unsigned conn);
+      if (!next_seq.exists(conn)) next_seq[conn] = stream_start(conn);
+      return next_seq[conn];
+    endfunction
+
+    // Queue the next in-order segment of a connection's own stream
+    task send_next(int unsigned conn, int unsigned length, int gap = 0);
+      int unsigned first = stream_next(conn);
+      send(conn, first, length, gap);
+      next_seq[conn] = first + length;
+    endtask
+
+    // Touch a connection and wait until it is resident
+    task touch(int unsigned conn);
+      send_next(conn, 64);
+      wait_quiet(20000, 12);
+    endtask
+
+    // Send again every byte not yet delivered, as TCP would
+    task complete_connection(int unsigned conn);
+      rac_track item = env.track(conn);
+      int tries = 0;
+      if (!item.sent_any) return;
+      while (!(item.pointer_known && item.pointer == item.sent_end)) begin
+        int unsigned first;
+        if (item.pointer_known) first = item.pointer;
+        else if (item.delivered_any) first = item.delivered_end;
+        else first = item.origin;
+        if (first == item.sent_end) first = item.sent_end - 1;
+        while (seq_diff(item.sent_end, first) > 0) begin
+          int unsigned length = item.sent_end - first;
+          if (length > 1460) length = 1460;
+          send(conn, first, length);
+          first += length;
+        end
+        wait_quiet(20000, 16);
+        tries++;
+        if (tries > 20) begin
+          env.fail($sformatf("connection %0d stuck at %0d of %0d after retransmission", conn, item.pointer, item.sent_end));
+          return;
+        end
+      end
+      env.model.settle(conn, item.sent_end);
+      next_seq[conn] = item.sent_end;
+    endtask
+
+    task complete_all();
+      int unsigned ids[$];
+      foreach (env.tracks[id]) ids.push_back(id);
+      foreach (ids[i]) complete_connection(ids[i]);
+      wait_quiet();
+    endtask
+
+    // ----------------------------------------------------------------
+    // sets
+
+    // Set index of a connection, as the specification gives it
+    function int unsigned set_of(int unsigned conn);
+      logic [15:0] id = 16'(conn);
+      return int'(id[5:0] ^ id[11:6] ^ {2'b00, id[15:12]});
+    endfunction
+
+    // Fresh connections that share one set, a set that no earlier call used
+    function void fresh_set(int count, ref int unsigned members[$]);
+      int unsigned target = next_set;
+      next_set = (next_set + 23) % 64;
+      members.delete();
+      while (members.size() < count) begin
+        if (set_of(fresh_conn) == target) begin
+          members.push_back(fresh_conn);
+          grouped.push_back(fresh_conn);
+        end
+        fresh_conn++;
+      end
+    endfunction
+
+    function void set_members(int unsigned conn, ref int unsigned members[$]);
+      members.delete();
+      foreach (grouped[g]) if (set_of(grouped[g]) == set_of(conn)) members.push_back(grouped[g]);
+    endfunction
+
+    function bit was_spilled_since(int unsigned conn, int mark);
+      for (int s = mark; s < env.spill_log.size(); s++) if (env.spill_log[s] == conn) return 1;
+      return 0;
+    endfunction
+
+    // A reset in the spill's first write can hide it from the port, so the reset ends the touching too
+    bit spill_seen_by_reset;
+
+    // Touch the set mates of a connection until it is spilled
+    task force_spill(int unsigned conn);
+      int unsigned members[$];
+      int mark = env.spill_log.size();
+      set_members(conn, members);
+      for (int round = 0; round < 6; round++) begin
+        foreach (members[m]) begin
+          if (members[m] == conn) continue;
+          if (was_spilled_since(conn, mark) || spill_seen_by_reset) return;
+          touch(members[m]);
+        end
+      end
+      if (!was_spilled_since(conn, mark) && !spill_seen_by_reset)
+        env.fail($sformatf("connection %0d was not spilled by touching %0d connections of its set", conn, members.size() - 1));
+    endtask
+
+    // Two stored ranges behind a hole, two pages each
+    task give_ranges(int unsigned conn);
+      int unsigned first = stream_next(conn);
+      send(conn, first + 2000, 400);
+      send(conn, first + 3000, 300);
+      wait_quiet();
+    endtask
+
+    function longint unsigned desc_addr(int unsigned conn);
+      return env.desc_base + 64'(conn) * 32;
+    endfunction
+
+    function longint unsigned page_addr(int unsigned conn, int slot);
+      return env.page_base + 64'(conn) * 16384 + 64'(slot) * 256;
+    endfunction
+
+    task error_on_writes(longint unsigned low, longint unsigned high, int count);
+      u_host.write_error_low = low;
+      u_host.write_error_high = high;
+      u_host.write_errors_left = count;
+    endtask
+
+    task error_on_reads(longint unsigned low, longint unsigned high, int count);
+      u_host.read_error_low = low;
+      u_host.read_error_high = high;
+      u_host.read_errors_left = count;
+    endtask
+
+    // ----------------------------------------------------------------
+    // measurement
+
+    function int unsigned per_kcycle(longint unsigned count, longint unsigned first, longint unsigned last);
+      if (count == 0 || last < first) return 0;
+      return (count * 1000 + (last - first + 1) / 2) / (last - first + 1);
+    endfunction
+
+    task measure_start();
+      source_measure = 1;
+      source_measure_beats = 0;
+      source_measure_segments = 0;
+      sink_measure = 1;
+      sink_measure_beats = 0;
+    endtask
+
+    task measure_stop();
+      source_measure = 0;
+      sink_measure = 0;
+    endtask
+
+    // ----------------------------------------------------------------
+    // sustained workload and throughput
+
+    task test_workload();
+      int unsigned conns[$];
+      int fills_before;
+      int unsigned arrival_rate;
+      int unsigned delivery_rate;
+      int unsigned segment_rate;
+      longint unsigned window_start_ns;
+
+      start_up(desc_base_value, page_base_value);
+
+      // warm connections, one a set
+      for (int i = 0; i < 16; i++) conns.push_back(16'h0200 + i);
+      foreach (conns[i]) send_next(conns[i], 64);
+      wait_quiet();
+
+      // full-rate window of in-order segments of 2 to 47 beats
+      $display("[%0d] full-rate window", core_cycle);
+      fills_before = env.fill_log.size();
+      window_start_ns = $time;
+      measure_start();
+      for (int k = 0; k < 300; k++) send_next(conns[$urandom_range(15)], $urandom_range(1504, 33));
+      wait_quiet();
+      measure_stop();
+      arrival_rate = per_kcycle(source_measure_beats, source_measure_first, source_measure_last);
+      delivery_rate = per_kcycle(sink_measure_beats, sink_measure_first, sink_measure_last);
+      $display("[%0d] %0d beats in over %0d cycles, %0d beats out over %0d cycles, %0d misses",
+               core_cycle, source_measure_beats, source_measure_last - source_measure_first + 1,
+               sink_measure_beats, sink_measure_last - sink_measure_first + 1, env.fill_log.size() - fills_before);
+      if (env.fill_log.size() != fills_before) env.fail("a warm connection missed in the full-rate window");
+      $display("FIGURE power_from_ns %0d", window_start_ns);
+      $display("FIGURE power_to_ns %0d", $time);
+      $display("FIGURE arrival_beats_per_kcycle %0d", arrival_rate);
+      $display("FIGURE delivery_beats_per_kcycle %0d", delivery_rate);
+
+      // back-to-back two-beat segments to one connection
+      measure_start();
+      for (int k = 0; k < 400; k++) send_next(conns[3], $urandom_range(64, 33));
+      wait_quiet();
+      measure_stop();
+      segment_rate = per_kcycle(source_measure_segments, source_measure_first, source_measure_last);
+      $display("[%0d] %0d two-beat segments over %0d cycles", core_cycle, source_measure_segments,
+               source_measure_last - source_measure_first + 1);
+      $display("FIGURE segments_per_kcycle %0d", segment_rate);
+
+      // mixed traffic with swapped pairs and a slower sink
+      $display("[%0d] mixed traffic", core_cycle);
+      for (int i = 0; i < 48; i++) conns.push_back(16'h0900 + i * 16'h0053);
+      sink_ready_percent = 90;
+      for (int k = 0; k < 200; k++) begin
+        int unsigned conn = conns[$urandom_range(conns.size() - 1)];
+        int unsigned first = stream_next(conn);
+        int unsigned length_a = $urandom_range(1536, 1);
+        int unsigned length_b = $urandom_range(1536, 1);
+        if ($urandom_range(9) == 0 && env.model.conn(conn).known) begin
+          send(conn, first + length_a, length_b);
+          send(conn, first, length_a);
+          next_seq[conn] = first + length_a + length_b;
+        end else begin
+          send_next(conn, length_a);
+        end
+      end
+      wait_quiet();
+      sink_ready_percent = 100;
+      complete_all();
+      check_counters("after the workload");
+    endtask
+
+    // ----------------------------------------------------------------
+    // out-of-order ranges, duplicates, limits and wrap
+
+    task test_ranges();
+      int unsigned conn;
+      int unsigned base;
+      int unsigned first;
+      int unsigned window_end;
+      int waited;
+
+      start_up(desc_base_value, page_base_value);
+
+      // the delivery beat comes up while delivery_tready is low
+      sink_stop = 1;
+      send(16'h0300, 77, 100);
+      waited = 0;
+      while (delivery_tvalid !== 1'b1 && waited < 500) begin
+        @(posedge clk_core_pll);
+        waited++;
+      end
+      if (delivery_tvalid !== 1'b1) env.fail("delivery_tvalid waits for delivery_tready");
+      repeat (20) @(posedge clk_core_pll);
+      sink_stop = 0;
+      wait_quiet();
+
+      // adjacent, overlapping and duplicate segments of odd lengths
+      $display("[%0d] adjacent and overlapping segments", core_cycle);
+      conn = 16'h0301;
+      send(conn, 1000, 61);
+      send(conn, 1100, 61);
+      send(conn, 1161, 67);
+      send(conn, 1228, 95);
+      send(conn, 1150, 50);
+      send(conn, 1300, 100);
+      send(conn, 1061, 3);
+      send(conn, 1050, 50);
+      wait_quiet();
+      check_counters("after adjacent segments");
+
+      // in-order segments that repeat delivered bytes
+      $display("[%0d] partial duplicates", core_cycle);
+      conn = 16'h0302;
+      send(conn, 0, 500);
+      send(conn, 100, 600);
+      send(conn, 0, 300);
+      send(conn, 650, 51);
+      send(conn, 701, 1);
+      send(conn, 700, 33);
+      wait_quiet();
+
+      // NUM_RANGES disjoint ranges and one hole too many
+      $display("[%0d] range list full", core_cycle);
+      conn = 16'h0303;
+      send(conn, 0, 100);
+      for (int r = 0; r <= NUM_RANGES; r++) send(conn, 200 + 200 * r, 100);
+      send(conn, 300, 50);
+      send(conn, 500, 100);
+      send(conn, 200 + 200 * (NUM_RANGES + 1), 100);
+      send(conn, 200 + 200 * (NUM_RANGES + 2), 100);
+      wait_quiet();
+      check_counters("with the range list full");
+      send(conn, 100, 100);
+      send(conn, 350, 50);
+      wait_quiet();
+      complete_connection(conn);
+
+      // window edge: the segment may end 65,535 bytes past the expected byte
+      $display("[%0d] window edge", core_cycle);
+      conn = 16'h0304;
+      send(conn, 5000, 64);
+      window_end = 5064 + WINDOW_BYTES;
+      send(conn, window_end - 100, 100);
+      send(conn, window_end - 99, 100);
+      send(conn, window_end + 2000, 100);
+      wait_quiet();
+      check_counters("at the window edge");
+      complete_connection(conn);
+
+      // sequence numbers across 2^32
+      $display("[%0d] sequence wrap", core_cycle);
+      conn = 16'h0305;
+      base = 32'hFFFF_F000;
+      send(conn, base, 1000);
+      send(conn, base + 3000, 1500);
+      send(conn, base + 5000, 700);
+      send(conn, base + 1000, 1460);
+      send(conn, base + 2460, 540);
+      send(conn, base + 4500, 500);
+      send(conn, base + 5700, 1111);
+      wait_quiet();
+      check_counters("across the wrap");
+
+      // three-beat out-of-order segments over several connections
+      $display("[%0d] three-beat out-of-order segments", core_cycle);
+      for (int round = 0; round < 2; round++) begin
+        int unsigned ooo_conns[$];
+        for (int i = 0; i < 12; i++) begin
+          ooo_conns.push_back(16'h0400 + round * 16 + i);
+          send(ooo_conns[i], 0, 96);
+        end
+        wait_quiet();
+        measure_start();
+        for (int k = 0; k < 4; k++) begin
+          foreach (ooo_conns[i]) send(ooo_conns[i], 192 + 96 * k, 96);
+        end
+        wait_quiet();
+        measure_stop();
+        $display("[%0d] %0d out-of-order beats over %0d cycles", core_cycle, source_measure_beats,
+                 source_measure_last - source_measure_first + 1);
+        if (round == 0)
+          $display("FIGURE ooo3_beats_per_kcycle %0d", per_kcycle(source_measure_beats, source_measure_first, source_measure_last));
+        foreach (ooo_conns[i]) send(ooo_conns[i], 96, 96);
+        wait_quiet();
+      end
+      check_counters("after three-beat segments");
+
+      // swapped pairs of 46-beat segments
+      $display("[%0d] swapped pairs", core_cycle);
+      conn = 16'h0306;
+      send(conn, 0, 1472);
+      wait_quiet();
+      measure_start();
+      for (int pair = 0; pair < 16; pair++) begin
+        first = 1472 + 2 * 1472 * pair;
+        send(conn, first + 1472, 1472);
+        send(conn, first, 1472);
+      end
+      wait_quiet();
+      measure_stop();
+      $display("FIGURE swapped_pairs_beats_per_kcycle %0d",
+               per_kcycle(source_measure_beats, source_measure_first, source_measure_last));
+
+      complete_all();
+      check_counters("after the range cases");
+    endtask
+
+    // ----------------------------------------------------------------
+    // segments right behind a miss, to the newcomer and to every way of its set
+
+    task test_victim();
+      for (int round = 0; round < 6; round++) begin
+        int unsigned members[$];
+        int unsigned hole[$];
+        int unsigned newcomer;
+
+        if (round == 0) start_up(desc_base_value, page_base_value);
+        fresh_set(6, members);
+        newcomer = members[4];
+
+        // four ways resident; on odd rounds each holds a range behind a hole of 200 bytes
+        for (int m = 0; m < 4; m++) begin
+          touch(members[m]);
+          if (round % 2 == 1) send(members[m], stream_next(members[m]) + 200, 150);
+        end
+        wait_quiet();
+
+        // the newcomer misses, and every way of its set follows two cycles apart
+        $display("[%0d] burst behind the miss of %0d in set %0d", core_cycle, newcomer, set_of(newcomer));
+        send_next(newcomer, 64);
+        for (int m = 0; m < 4; m++) begin
+          if (round % 2 == 1) begin
+            send_next(members[m], 200);
+            next_seq[members[m]] += 150;
+          end else begin
+            send_next(members[m], 64);
+          end
+          if (m == 0) send_next(newcomer, 64);
+        end
+        send_next(newcomer, 40);
+        send_next(members[5], 64);
+        wait_quiet();
+        check_counters($sformatf("after burst %0d", round));
+      end
+      complete_all();
+      check_counters("at the end");
+    endtask
+
+    // ----------------------------------------------------------------
+    // spill and fill with stored data, more connections than ways
+
+    task test_spill();
+      int unsigned holders[$];
+      int unsigned everyone[$];
+
+      start_up(desc_base_value, page_base_value);
+      u_host.ready_percent = 70;
+      u_host.response_min = 2;
+      u_host.response_max = 30;
+      u_host.rvalid_percent = 80;
+      sink_ready_percent = 70;
+
+      // six connections a set, four of them with stored ranges, each spilled by its set mates
+      for (int s = 0; s < 6; s++) begin
+        int unsigned members[$];
+        fresh_set(6, members);
+        foreach (members[m]) begin
+          everyone.push_back(members[m]);
+          touch(members[m]);
+          if (m < 4) begin
+            send(members[m], stream_next(members[m]) + 3000, 200);
+            if (m % 2 == 0) send(members[m], stream_next(members[m]) + 3400 + m, 300 + m);
+            holders.push_back(members[m]);
+          end
+        end
+        wait_quiet();
+        foreach (members[m]) touch(members[m]);
+        foreach (members[m]) touch(members[m]);
+      end
+      $display("[%0d] %0d connections hold stored ranges, %0d spills", core_cycle, holders.size(), env.spills);
+      check_counters("after spills with pages");
+
+      // fill every hole: the refill brings the pages back and drains them
+      foreach (holders[h]) complete_connection(holders[h]);
+      check_counters("after refills");
+
+      // in-order traffic over more connections than ways
+      for (int i = 0; i < 280; i++) everyone.push_back(16'h3000 + i * 16'h0035);
+      // nearly every segment misses here, at 60 to 120 cycles each
+      for (int k = 0; k < 700; k++) send_next(everyone[$urandom_range(everyone.size() - 1)], $urandom_range(700, 1));
+      wait_quiet(100000);
+      complete_all();
+      check_counters("at the end");
+    endtask
+
+    // ----------------------------------------------------------------
+    // page pool full, and a miss of a connection spilled with pages
+
+    task test_pages();
+      int unsigned members[$];
+      int unsigned x_conn;
+      int unsigned y_conn;
+      int unsigned x_base;
+      int unsigned y_first;
+      int unsigned dropped_before;
+      int unsigned lost_before;
+
+      start_up(desc_base_value, page_base_value);
+      fresh_set(5, members);
+      x_conn = members[0];
+      y_conn = 16'h0777;
+
+      // X expects E and holds E+1460 to E+2919 in eight pages
+      x_base = stream_next(x_conn);
+      send(x_conn, x_base, 1000);
+      x_base += 1000;
+      $display("[%0d] connection %0d expects %0d and holds %0d-%0d", core_cycle, x_conn, x_base, x_base + 1460, x_base + 2919);
+      for (int k = 0; k < 4; k++) send(x_conn, x_base + 1460 + 365 * k, 365);
+      wait_quiet();
+      force_spill(x_conn);
+      wait_quiet();
+
+      // Y takes every page above the reserve
+      $display("[%0d] connection %0d fills the page pool", core_cycle, y_conn);
+      send(y_conn, 0, 32);
+      wait_quiet();
+      y_first = 1000;
+      for (int k = 0; k < 9; k++) send(y_conn, y_first + 1536 * k, 1536);
+      send(y_conn, y_first + 1536 * 9, 1024);
+      wait_quiet();
+      dropped_before = env.model.seg_drop;
+      send(y_conn, y_first + 1536 * 9 + 1024, 200);
+      send(y_conn, 40000, 100);
+      wait_quiet();
+      if (env.model.seg_drop != dropped_before + 2) env.fail("the model does not see the page pool full");
+      check_counters("with the page pool full");
+
+      // X's missing bytes arrive: none of its pages can come back
+      $display("[%0d] connection %0d misses with the pool full", core_cycle, x_conn);
+      lost_before = env.model.ranges_lost;
+      send(x_conn, x_base, 1460);
+      wait_quiet();
+      if (env.model.ranges_lost != lost_before + 1) env.fail("the model does not see the range of the refill lost");
+      check_counters("after the miss with the pool full");
+
+      // the pool drains and every byte is delivered once
+      complete_connection(y_conn);
+      complete_all();
+      check_counters("at the end");
+    endtask
+
+    // ----------------------------------------------------------------
+    // error responses on every transaction type
+
+    int unsigned conn_under_test;
+
+    // A fresh connection with two ranges, spilled with errors on the n-th descriptor write onward
+    task spill_with_errors(int skip, int count);
+      int unsigned members[$];
+      fresh_set(5, members);
+      conn_under_test = members[0];
+      touch(conn_under_test);
+      give_ranges(conn_under_test);
+      u_host.write_errors_skip = skip;
+      error_on_writes(desc_addr(conn_under_test), desc_addr(conn_under_test) + 32, count);
+      force_spill(conn_under_test);
+      wait_quiet();
+      if (u_host.write_errors_left != 0)
+        env.fail($sformatf("%0d descriptor write errors of connection %0d not given", u_host.write_errors_left, conn_under_test));
+      u_host.write_errors_left = 0;
+      u_host.write_errors_skip = 0;
+    endtask
+
+    task expect_attempts(int empty_attempts, int final_attempts, string where);
+      rac_track item = env.track(conn_under_test);
+      if (item.empty_attempts != empty_attempts || item.final_attempts != final_attempts)
+        env.fail($sformatf("connection %0d: descriptor with every range empty written %0d times and final descriptor %0d times after %s, expected %0d and %0d",
+                           conn_under_test, item.empty_attempts, item.final_attempts, where, empty_attempts, final_attempts));
+    endtask
+
+    task test_errors();
+      int unsigned members[$];
+      int unsigned conn;
+      int unsigned lost_before;
+
+      start_up(desc_base_value, page_base_value);
+
+      // page write: the range of that page leaves the descriptor
+      $display("[%0d] error on a page write", core_cycle);
+      u_host.error_code = 2'b10;
+      fresh_set(5, members);
+      conn = members[0];
+      touch(conn);
+      give_ranges(conn);
+      error_on_writes(page_addr(conn, 0), page_addr(conn, 63), 1);
+      force_spill(conn);
+      wait_quiet();
+      if (u_host.write_errors_given != 1) env.fail("the page write error was not given");
+      check_counters("after a page write error");
+      touch(conn);
+      complete_connection(conn);
+
+      // page record write: every range leaves the descriptor
+      $display("[%0d] error on a page record write", core_cycle);
+      u_host.error_code = 2'b11;
+      fresh_set(5, members);
+      conn = members[0];
+      touch(conn);
+      give_ranges(conn);
+      error_on_writes(page_addr(conn, 63), page_addr(conn, 64), 1);
+      force_spill(conn);
+      wait_quiet();
+      check_counters("after a page record write error");
+      touch(conn);
+      complete_connection(conn);
+
+      // descriptor with every range empty: written again, up to three times in all
+      $display("[%0d] one error on the descriptor with every range empty", core_cycle);
+      u_host.error_code = 2'b10;
+      spill_with_errors(0, 1);
+      expect_attempts(2, 1, "one error on the descriptor with every range empty");
+      check_counters("after an error on the descriptor with every range empty");
+      touch(conn_under_test);
+      complete_connection(conn_under_test);
+
+      // final descriptor: its own three attempts
+      $display("[%0d] one error on the final descriptor", core_cycle);
+      spill_with_errors(1, 1);
+      expect_attempts(1, 2, "one error on the final descriptor");
+      check_counters("after an error on the final descriptor");
+      touch(conn_under_test);
+      complete_connection(conn_under_test);
+
+      // three errors on the descriptor with every range empty: no page is written and every range is lost
+      $display("[%0d] three errors on the descriptor with every range empty", core_cycle);
+      u_host.error_code = 2'b11;
+      lost_before = env.model.ranges_lost;
+      spill_with_errors(0, 3);
+      expect_attempts(3, 1, "three errors on the descriptor with every range empty");
+      if (env.track(conn_under_test).pages_written.size() != 0)
+        env.fail($sformatf("%0d pages written after three errors on the descriptor with every range empty",
+                           env.track(conn_under_test).pages_written.size()));
+      if (env.model.ranges_lost != lost_before + 2)
+        env.fail($sformatf("the model counts %0d ranges lost, expected 2", env.model.ranges_lost - lost_before));
+      if (env.has_ranges(env.mem.read32(desc_addr(conn_under_test))))
+        env.fail("host copy names ranges after three errors on the descriptor with every range empty");
+      check_counters("after three errors on the descriptor with every range empty");
+      touch(conn_under_test);
+      complete_connection(conn_under_test);
+
+      // three errors on the final descriptor leave the descriptor with every range empty
+      $display("[%0d] three errors on the final descriptor", core_cycle);
+      u_host.error_code = 2'b10;
+      spill_with_errors(1, 3);
+      expect_attempts(1, 3, "three errors on the final descriptor");
+      begin
+        logic [255:0] host_copy = env.mem.read32(desc_addr(conn_under_test));
+        if (host_copy !== env.track(conn_under_test).empty_image)
+          env.fail("host copy is not the descriptor with every range empty after three errors on the final descriptor");
+      end
+      check_counters("after three errors on the final descriptor");
+      touch(conn_under_test);
+      complete_connection(conn_under_test);
+
+      // three errors on the only descriptor of a spill without pages leave the host copy of an earlier spill
+      $display("[%0d] three errors on the descriptor of a spill without pages", core_cycle);
+      fresh_set(5, members);
+      conn = members[0];
+      touch(conn);
+      force_spill(conn);
+      wait_quiet();
+      for (int k = 0; k < 3; k++) send_next(conn, 500);
+      wait_quiet();
+      error_on_writes(desc_addr(conn), desc_addr(conn) + 32, 4);
+      force_spill(conn);
+      wait_quiet();
+      if (env.track(conn).empty_attempts != 3 || env.track(conn).final_attempts != 0)
+        env.fail($sformatf("descriptor of a spill without pages written %0d and %0d times after three errors",
+                           env.track(conn).empty_attempts, env.track(conn).final_attempts));
+      u_host.write_errors_left = 0;
+      check_counters("after three errors on the descriptor of a spill without pages");
+      touch(conn);
+      complete_connection(conn);
+
+      // descriptor read: the segment is dropped and the next one misses again
+      $display("[%0d] error on a descriptor read", core_cycle);
+      u_host.error_code = 2'b11;
+      fresh_set(5, members);
+      conn = members[0];
+      touch(conn);
+      force_spill(conn);
+      wait_quiet();
+      error_on_reads(desc_addr(conn), desc_addr(conn) + 32, 1);
+      touch(conn);
+      if (env.model.conn(conn).resident) env.fail("connection resident after a descriptor read error");
+      touch(conn);
+      check_counters("after a descriptor read error");
+      complete_connection(conn);
+
+      // page record read: every range of the fill is discarded
+      $display("[%0d] error on a page record read", core_cycle);
+      u_host.error_code = 2'b10;
+      fresh_set(5, members);
+      conn = members[0];
+      touch(conn);
+      give_ranges(conn);
+      force_spill(conn);
+      wait_quiet();
+      error_on_reads(page_addr(conn, 63), page_addr(conn, 64), 1);
+      touch(conn);
+      check_counters("after a page record read error");
+      complete_connection(conn);
+
+      // page read: the range of that page is discarded
+      $display("[%0d] error on a page read", core_cycle);
+      u_host.error_code = 2'b11;
+      fresh_set(5, members);
+      conn = members[0];
+      touch(conn);
+      give_ranges(conn);
+      force_spill(conn);
+      wait_quiet();
+      error_on_reads(page_addr(conn, 0), page_addr(conn, 63), 1);
+      touch(conn);
+      check_counters("after a page read error");
+      complete_connection(conn);
+
+      complete_all();
+      check_counters("at the end");
+    endtask
+
+    // ----------------------------------------------------------------
+    // reset of each domain alone in mid-traffic
+
+    // Long in-order segments on warm connections, so both streams sit inside packets
+    task queue_traffic(int unsigned conns[$], int count);
+      for (int k = 0; k < count; k++) send_next(conns[$urandom_range(conns.size() - 1)], $urandom_range(1536, 700));
+    endtask
+
+    task wait_inside_packets();
+      int waited = 0;
+      while (!(source_beat > 1 && env.in_packet && delivery_tvalid === 1'b1) && waited < 5000) begin
+        @(posedge clk_core_pll);
+        waited++;
+      end
+      if (waited >= 5000) env.fail("the streams never sat inside packets together");
+    endtask
+
+    task test_resets();
+      int unsigned conns[$];
+      longint unsigned release_cycle;
+
+      start_up(desc_base_value, page_base_value);
+      for (int i = 0; i < 8; i++) conns.push_back(16'h0100 + 16'h0021 * i);
+      foreach (conns[i]) begin
+        send_next(conns[i], 100);
+        send(conns[i], stream_next(conns[i]) + 5000, 300);
+      end
+      wait_quiet();
+
+      // core reset inside a packet on both streams, with register accesses while it lasts
+      $display("[%0d] core reset in mid-traffic", core_cycle);
+      queue_traffic(conns, 40);
+      wait_inside_packets();
+      core_reset_assert();
+      repeat (4) @(posedge clk_cfg);
+      reg_expect(REG_SEG_IN, 32'h0, "SEG_IN while the core is in reset");
+      reg_write(REG_PAGE_RESERVE, 32'd3);
+      core_reset_release();
+      release_cycle = core_cycle;
+      while (!(source_last_accept > release_cycle || source_idle())) @(posedge clk_core_pll);
+      $display("[%0d] first arrival beat %0d cycles after the release", core_cycle, source_last_accept - release_cycle);
+      wait_quiet();
+      reg_expect(REG_PAGE_RESERVE, 32'd6, "PAGE_RESERVE after a write during the core reset");
+      check_bases("after rst_core_n");
+      check_counters("after the core reset");
+
+      // dma reset with a spill's write address and a fill's read open on the port
+      $display("[%0d] dma reset in mid-traffic", core_cycle);
+      begin
+        int unsigned members[$];
+        int waited = 0;
+        fresh_set(6, members);
+        for (int m = 0; m < 4; m++) touch(members[m]);
+        u_host.hold_aw = 1;
+        u_host.hold_reads = 1;
+        queue_traffic(conns, 10);
+        send_next(members[4], 64);
+        send_next(members[5], 64);
+        while (!(host_awvalid === 1'b1 && host_rready === 1'b1) && waited < 5000) begin
+          @(posedge clk_dma_pll);
+          waited++;
+        end
+        if (waited >= 5000) env.fail("no write address and read open before the dma reset");
+      end
+      repeat (3) @(posedge clk_dma_pll);
+      dma_reset_assert();
+      u_host.hold_aw = 0;
+      u_host.hold_reads = 0;
+      repeat (4) @(posedge clk_cfg);
+      reg_expect(REG_AXI_ERRORS, 32'h0, "AXI_ERRORS while the dma domain is in reset");
+      reg_write(REG_DESC_BASE_HI, 32'h0000_0077);
+      dma_reset_release();
+      wait_quiet();
+      check_bases("after rst_dma_n and a write during it");
+      complete_all();
+      check_counters("after the dma reset");
+
+      // the bases stay through a dma reset with the slice idle
+      dma_reset_assert();
+      dma_reset_release();
+      check_bases("after an idle rst_dma_n");
+
+      // cfg reset inside a register access, then an access in its first cycle
+      $display("[%0d] cfg reset during a register access", core_cycle);
+      reg_write(REG_SCRATCH, 32'h1234_5678, 0);
+      reg_write(REG_PAGE_RESERVE, 32'd5);
+      env.model.page_reserve = 5;
+      queue_traffic(conns, 20);
+      begin
+        rac_cfg_request request = cfg_issue(1'b0, REG_SEG_IN, '0, 1'b1);
+        request.cut_by_reset = 1;
+        while (!request.started) @(posedge clk_cfg);
+        repeat (2) @(posedge clk_cfg);
+        cfg_reset_assert();
+        cfg_wait(request);
+        cfg_reset_release(3);
+      end
+      reg_expect(REG_ID, ID_VALUE, "ID right after rst_cfg_n", 0);
+      reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after rst_cfg_n", 0);
+      reg_expect(REG_PAGE_RESERVE, 32'd5, "PAGE_RESERVE after rst_cfg_n");
+      check_bases("after rst_cfg_n");
+      wait_quiet();
+      check_counters("after the cfg reset");
+      reg_write(REG_PAGE_RESERVE, 32'd6);
+      env.model.page_reserve = 6;
+
+      // core reset again, released with a beat waiting
+      $display("[%0d] core reset with traffic waiting", core_cycle);
+      queue_traffic(conns, 30);
+      repeat ($urandom_range(400, 50)) @(posedge clk_core_pll);
+      core_reset_assert();
+      core_reset_release(5);
+      wait_quiet();
+
+      complete_all();
+      check_counters("at the end");
+    endtask
+
+    // ----------------------------------------------------------------
+    // reset of each domain during a spill and during a fill
+
+    bit traffic_done;
+
+    // Assert a domain's reset when the connection's first page moves on the port
+    task reset_on_page(int unsigned conn, bit on_write, int domain);
+      longint unsigned target = page_addr(conn, 0);
+      bit seen = 0;
+      while (!seen && !traffic_done) begin
+        @(posedge clk_dma_pll);
+        if (on_write && host_awvalid === 1'b1 && host_awaddr >= target && host_awaddr < target + 16384) seen = 1;
+        if (!on_write && host_arvalid === 1'b1 && host_araddr >= target && host_araddr < target + 16384) seen = 1;
+      end
+      if (!seen) begin
+        env.fail($sformatf("no page %s of connection %0d seen", on_write ? "write" : "read", conn));
+        return;
+      end
+      reset_domain(domain);
+    endtask
+
+    // Points of a spill at which a reset is asserted
+    typedef enum int {
+      AT_EMPTY_ADDRESS,
+      AT_EMPTY_DATA,
+      AT_PAGE_ADDRESS,
+      AT_RECORDS_ADDRESS,
+      AT_FINAL_ADDRESS,
+      AT_FINAL_DATA
+    } spill_point_e;
+
+    task reset_domain(int domain);
+      case (domain)
+        0: begin
+          core_reset_assert();
+          core_reset_release();
+        end
+        1: begin
+          dma_reset_assert();
+          dma_reset_release();
+        end
+        default: begin
+          cfg_reset_assert();
+          cfg_reset_release();
+        end
+      endcase
+    endtask
+
+    // Assert a domain's reset at one point of the connection's next spill. The address points
+    // refuse the descriptor's address until the reset, so that it falls before the write starts,
+    // and the data points hold host_wready after the descriptor's first beat, so that it falls
+    // between the beats.
+    task reset_in_spill(int unsigned conn, spill_point_e point, int domain);
+      longint unsigned desc = desc_addr(conn);
+      longint unsigned pages = page_addr(conn, 0);
+      rac_track item = env.track(conn);
+      bit seen = 0;
+      if (point == AT_EMPTY_DATA || point == AT_FINAL_DATA) begin
+        u_host.w_hold_addr = desc;
+        u_host.w_hold_nth = point == AT_EMPTY_DATA ? 1 : 2;
+      end
+      if (point == AT_EMPTY_ADDRESS) u_host.hold_aw_at = desc;
+
+      // sample between edges, where the monitor has taken the last handshakes
+      while (!seen && !traffic_done) begin
+        @(negedge clk_dma_pll);
+        case (point)
+          AT_EMPTY_ADDRESS: seen = host_awvalid === 1'b1 && host_awaddr == desc;
+          AT_PAGE_ADDRESS: seen = host_awvalid === 1'b1 && host_awaddr >= pages && host_awaddr < pages + 63 * 256;
+          AT_RECORDS_ADDRESS: seen = host_awvalid === 1'b1 && host_awaddr == pages + 63 * 256;
+          AT_FINAL_ADDRESS: begin
+            if (item.spill_active && item.records_written) u_host.hold_aw_at = desc;
+            seen = host_awvalid === 1'b1 && host_awaddr == desc && item.spill_active && item.records_written;
+          end
+          default: seen = u_host.w_held;
+        endcase
+      end
+      if (!seen) begin
+        env.fail($sformatf("connection %0d spilled without reaching %s", conn, point.name()));
+        u_host.w_hold_nth = 0;
+        u_host.hold_aw_at = 0;
+        return;
+      end
+      $display("[%0d] reset at %s of connection %0d", core_cycle, point.name(), conn);
+      spill_seen_by_reset = 1;
+      case (domain)
+        0: core_reset_assert();
+        1: dma_reset_assert();
+        default: cfg_reset_assert();
+      endcase
+      u_host.w_held = 0;
+      u_host.w_hold_nth = 0;
+      u_host.hold_aw_at = 0;
+      case (domain)
+        0: core_reset_release();
+        1: dma_reset_release();
+        default: cfg_reset_release();
+      endcase
+    endtask
+
+    // A resident connection that holds three ranges and whose host copy names the pages of two
+    task hold_ranges_over_paged_copy(int unsigned conn);
+      touch(conn);
+      give_ranges(conn);
+      force_spill(conn);
+      wait_quiet();
+      if (!env.names_pages(env.mem.read32(desc_addr(conn))))
+        env.fail($sformatf("host copy of connection %0d names no page after its spill", conn));
+      touch(conn);
+      send(conn, stream_next(conn) + 4000, 200);
+      wait_quiet();
+    endtask
+
+    // Spill the connection with a reset at one point, then deliver every byte of it
+    task spill_with_reset(int unsigned conn, spill_point_e point, int domain);
+      traffic_done = 0;
+      spill_seen_by_reset = 0;
+      fork
+        begin
+          force_spill(conn);
+          traffic_done = 1;
+        end
+        reset_in_spill(conn, point, domain);
+      join
+      spill_seen_by_reset = 0;
+      wait_quiet();
+      touch(fresh_conn++);
+      complete_connection(conn);
+    endtask
+
+    task test_reset_spill_fill();
+      int unsigned members[$];
+      int unsigned conn;
+      int unsigned victim;
+      string names[3] = '{"core", "dma", "cfg"};
+      spill_point_e core_points[5] = '{AT_EMPTY_ADDRESS, AT_EMPTY_DATA, AT_RECORDS_ADDRESS, AT_FINAL_ADDRESS, AT_FINAL_DATA};
+
+      start_up(desc_base_value, page_base_value);
+
+      for (int domain = 0; domain < 3; domain++) begin
+        // during a spill with pages, over a host copy that names pages
+        $display("[%0d] %s reset during a spill", core_cycle, names[domain]);
+        fresh_set(5, members);
+        conn = members[0];
+        hold_ranges_over_paged_copy(conn);
+        spill_with_reset(conn, AT_PAGE_ADDRESS, domain);
+        check_counters($sformatf("after a %s reset during a spill", names[domain]));
+
+        // during a fill with pages
+        $display("[%0d] %s reset during a fill", core_cycle, names[domain]);
+        fresh_set(5, members);
+        conn = members[0];
+        touch(conn);
+        give_ranges(conn);
+        force_spill(conn);
+        wait_quiet();
+        traffic_done = 0;
+        fork
+          begin
+            touch(conn);
+            traffic_done = 1;
+          end
+          reset_on_page(conn, 0, domain);
+        join
+        wait_quiet();
+        touch(fresh_conn++);
+        complete_connection(conn);
+        check_counters($sformatf("after a %s reset during a fill", names[domain]));
+      end
+
+      // core reset at every other point of a spill over a host copy that names pages
+      foreach (core_points[p]) begin
+        $display("[%0d] core reset at %s", core_cycle, core_points[p].name());
+        fresh_set(5, members);
+        conn = members[0];
+        hold_ranges_over_paged_copy(conn);
+        spill_with_reset(conn, core_points[p], 0);
+        check_counters($sformatf("after a core reset at %s", core_points[p].name()));
+      end
+
+      // a victim far past its host copy, reset while its descriptor write is open
+      $display("[%0d] dma reset with the descriptor write of a far victim open", core_cycle);
+      fresh_set(5, members);
+      conn = members[0];
+      touch(conn);
+      force_spill(conn);
+      wait_quiet();
+      for (int k = 0; k < 50; k++) send_next(conn, 1460);
+      wait_quiet();
+      give_ranges(conn);
+      for (int m = 1; m < 4; m++) touch(members[m]);
+      u_host.hold_write_low = desc_addr(conn);
+      u_host.hold_write_high = desc_addr(conn) + 32;
+      send_next(members[4], 64);
+      begin
+        int waited = 0;
+        while (!u_host.write_open_at(desc_addr(conn)) && waited < 20000) begin
+          @(posedge clk_dma_pll);
+          waited++;
+        end
+        if (waited >= 20000) env.fail($sformatf("no descriptor write of connection %0d held", conn));
+      end
+      repeat (20) @(posedge clk_dma_pll);
+      dma_reset_assert();
+      u_host.hold_write_low = 0;
+      u_host.hold_write_high = 0;
+      dma_reset_release();
+      wait_quiet();
+      send_next(conn, 1000);
+      wait_quiet();
+      if (env.track(conn).pointer != next_seq[conn])
+        env.fail($sformatf("connection %0d did not go on in order after the dma reset", conn));
+      complete_connection(conn);
+      check_counters("after the dma reset of a far victim");
+
+      // dma reset with reads and writes open
+      $display("[%0d] dma reset with reads and writes open", core_cycle);
+      fresh_set(5, members);
+      conn = members[0];
+      victim = members[1];
+      touch(conn);
+      give_ranges(conn);
+      touch(victim);
+      give_ranges(victim);
+      for (int m = 2; m < 5; m++) touch(members[m]);
+      if (!was_spilled_since(conn, 0)) force_spill(conn);
+      u_host.hold_writes = 1;
+      u_host.hold_reads = 1;
+      send_next(conn, 64);
+      begin
+        int waited = 0;
+        while (!(u_host.b_open.size() > 0 && u_host.r_open.size() > 0) && waited < 20000) begin
+          @(posedge clk_dma_pll);
+          waited++;
+        end
+        if (waited >= 20000) env.fail("no read and write open together");
+      end
+      repeat (10) @(posedge clk_dma_pll);
+      $display("[%0d] %0d writes and %0d reads open at the dma reset", core_cycle,
+               u_host.b_open.size() + u_host.aw_open.size(), u_host.r_open.size());
+      dma_reset_assert();
+      u_host.hold_writes = 0;
+      u_host.hold_reads = 0;
+      dma_reset_release();
+      wait_quiet();
+      complete_all();
+      check_counters("at the end");
+    endtask
+
+    // ----------------------------------------------------------------
+    // random mix
+
+    task test_random();
+      int unsigned conns[$];
+      start_up(desc_base_value, page_base_value);
+      for (int i = 0; i < 300; i++) conns.push_back(16'h2000 + i * 16'h00B3);
+      u_host.ready_percent = 80;
+      u_host.response_max = 20;
+      sink_ready_percent = 80;
+      source_gap_percent = 5;
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int k = 0; k < 250; k++) begin
+          int unsigned conn = conns[$urandom_range(phase == 3 ? conns.size() - 1 : 40)];
+          int unsigned first = stream_next(conn);
+          int choice = $urandom_range(99);
+          int unsigned length = $urandom_range(1536, 1);
+          if (choice < 65 || !env.model.conn(conn).known) begin
+            send_next(conn, length);
+          end else if (choice < 85) begin
+            send(conn, first + $urandom_range(4000, 1), length);
+          end else if (choice < 99 || k % 50 != 0) begin
+            send(conn, first - $urandom_range(3000, 0), length);
+          end else begin
+            send(conn, first + $urandom_range(70000, 65536), length);
+          end
+        end
+        wait_quiet();
+        check_counters($sformatf("after phase %0d", phase));
+        complete_all();
+      end
+      check_counters("at the end");
+    endtask
+
+  endclass
