@@ -1,0 +1,256 @@
+Design review of the reassembly cache slice
+===========================================
+
+The plan of the slice was reviewed before any design work by working
+concrete cases through it and recomputing its budgets. Every fault below
+was shown by a failing case and fixed in the plan, which is now the
+Specification of the reassembly cache slice. The last column names the
+test or run that covers each fix, and the run records keep their results.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Fault and failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Lookups behind a miss compare against stale tags. Segment A of a new
+       connection X misses, and segment B, two cycles behind it, has
+       already read the old tags. If B is also for X, it misses again and
+       X takes two ways. If B is for the victim, it hits the way that is
+       being spilled, and its update is lost or lands in X's entry.
+     - serious
+     - The victim is busy from the cycle it is chosen. A miss cancels every
+       younger lookup, which is repeated from the tag read once the new tag
+       is written.
+     - testbench run ``+test=victim`` (segments right behind a miss, to the
+       newcomer and to every resident of its set) and the Murphi model of
+       the lookup and descriptor pipeline, which is not yet written
+   * - R2
+     - A range cannot place the bytes of several segments. Two adjacent
+       out-of-order segments of 60 and 64 bytes merge into one range, and
+       a drain that knows only offset, length and pages sends the null
+       bytes of the first segment's last beat as payload and drops the
+       tail. The macros have no write mask, so the bytes cannot be packed.
+     - serious
+     - Every stored segment starts a new page, and each page has a record
+       in flops (sequence offset of its first byte, byte count, start
+       bank). The drain trims by sequence number into TKEEP.
+     - testbench run ``+test=ranges`` (adjacent, overlapping and duplicate
+       segments of odd lengths, partial duplicates, a full range list, the
+       window edge and the sequence wrap)
+   * - R3
+     - Cut-through and the payload banks lose throughput. Under full load
+       one queued drain sends every later segment through the banks, and
+       3-beat segments that all start in bank 0 ask bank 0 for four
+       accesses in three cycles, 750 beats per kcycle.
+     - serious
+     - The arrival is held while a drain owns the output, so the banks
+       never store and drain in one cycle. Each page's start bank continues
+       the write alternation. The arrival rate during reordering is stated.
+     - testbench run ``+test=workload`` (the three throughput figures) and
+       ``+test=ranges``, which measures three-beat out-of-order segments
+       over twelve connections as ``FIGURE ooo3_beats_per_kcycle``
+   * - R4
+     - A fill deadlocks on pages. All 64 pages hold ranges that wait for
+       retransmissions, and a miss for a spilled connection with two or
+       more pages stalls the arrival for pages that only the arrival can
+       free.
+     - serious
+     - The arrival does not wait for free pages. Pages come back while
+       free pages exceed the reserve, otherwise their ranges are discarded.
+       An out-of-order segment that finds no page above the reserve is
+       dropped.
+     - Murphi model of spill and fill (``murphi/spill_fill.m``) and
+       testbench run ``+test=pages`` (page pool full, then a miss of a
+       connection spilled with eight pages)
+   * - R5
+     - A handshake completes at the reset edge. ``rst_core_n`` falls 300 ps
+       after a clock edge and ``arrival_tready`` stays high until the next
+       edge, at which the source counts the beat as taken and the slice
+       clears it.
+     - serious
+     - The handshake outputs of each port are forced low by the reset of
+       their domain as it is asserted, through an AND with the reset port
+       itself.
+     - testbench run ``+test=resets``, which asserts each reset between
+       clock edges in mid-traffic, checks that the handshake outputs fall
+       with it, and makes an access right after each release
+   * - R6
+     - The controller's mux loses the capture pulses. With ``test_mode``
+       high in both shift and capture, a handshake mux that switches on
+       ``scan_en`` needs ``scan_clk`` edges that the tester has stopped, so
+       both pulses pass while it still selects ``scan_clk``. On the way
+       back, a gate opened by ``scan_en`` lets PLL pulses into shift.
+     - serious
+     - The handshake mux changes only with ``test_mode``. Shift and capture
+       are chosen by an AND-OR select that changes with both inputs low.
+       The pulse gate's test pin is tied low, and its two pulses start a
+       fixed number of PLL cycles after the synchronized fall of
+       ``scan_en``.
+     - controller simulation ``make ctrl-sim``: every change among the
+       three modes in two fixed orders, then 300 random changes a run,
+       counting the pulses of each capture window and measuring the
+       shortest phase. The broken variants ``ctrl_three_pulses``,
+       ``ctrl_scan_gate_open`` and ``ctrl_short_owner_sync`` must fail it.
+   * - R7
+     - A reset of one domain corrupts a crossing FIFO. The fill FIFO's
+       write pointer resets from 6 to 0, two Gray bits at once, and the
+       core half reads a word that was never written, or counts 13 words in
+       an 8-word FIFO.
+     - serious
+     - Both halves of each crossing are reset together, each domain's
+       reset synchronized into the other. A reset aborts the engine's work
+       at a transaction boundary, and AXI transactions that have started
+       complete.
+     - testbench run ``+test=reset_spill_fill`` (each domain's reset as a
+       page of a spill, and of a fill, is on the port, then a new miss and
+       the refill of the connection), and the unit bench of the dma half
+       (``tb/unit/rac_dma_tb.sv``) with 24 short core, dma and overlapping
+       resets in mid-traffic and synchronizers that settle a cycle late at
+       random
+   * - R8
+     - The logic budget of 850 ps is not there. An RVT scan flop at SS has
+       125 ps clock-to-output and 33 ps setup, which with uncertainty,
+       skew, clock OCV and the 5% data derate leaves about 765 ps.
+     - serious
+     - The budgets are about 765 ps between RVT flops and 830 ps between
+       SLVT flops, and the merge stage is sized to the lower figure.
+     - timing of the placed design at SS with scan flops, clock gates,
+       OCV and uncertainty (``make place``), and after the clock tree with
+       propagated clocks (not yet run)
+   * - R9
+     - The spill and fill FIFOs were single-port macros with register
+       crossing FIFOs, although two-clock 128x64 register files exist in
+       the kit. They cost about 2,000 flops and halved each FIFO's rate.
+     - serious
+     - Each FIFO is a pair of ``fakeregfile_128x64``, written on one clock
+       and read on the other, with Gray pointers alone crossing.
+     - the project's model of the macro
+       (``tb/models/fakeregfile_128x64.sv``), whose pins follow the
+       Liberty and LEF views, testbench run ``+test=spill``, and the unit
+       bench of the dma half with each message kind at full rate
+   * - R10
+     - In shift, the insertion delay was short by the pulse gate's delay
+       (about 35 ps at SS), which put sinks outside 420 +/- 40 ps.
+     - serious
+     - The PLL and ``scan_clk`` paths through each controller use matching
+       cells.
+     - ``make clock-report``: insertion delay and skew of every domain in
+       each of the three modes at SS after the clock tree
+   * - R11
+     - The controllers' own flops cannot sit at 420 ps. Delayed that far,
+       the glitch-free mux's enable changes after the next clock edge
+       reaches the mux (1,112 ps against 1,050 ps at 1.0 GHz), which can
+       give a short pulse.
+     - serious
+     - ``clk_core`` and ``clk_dma`` are generated clocks on the controller
+       outputs in every mode. The controllers' flops stay on the raw PLL
+       clocks, outside the insertion-delay and skew targets, with the
+       reason written in the constraints.
+     - timing of the controllers' own flops and gate enables on the raw
+       clocks in every mode (not yet reported)
+   * - R12
+     - Only M6 crosses the macro row from west to east, and the delay line,
+       two bank read streams and control need about 80% of its tracks.
+     - minor
+     - Stored beats are tapped from the delay line where it passes the
+       banks. M6 straps are sparse over the row, and the crossing tracks
+       are budgeted for each band.
+     - global route after placement (``make place``), which reports the
+       use of every layer and the fullest cells of the routing grid
+   * - R13
+     - The hold buffers on the SRAM inputs, about 2,000 cells at FF, were
+       missing from the cell estimate.
+     - minor
+     - Included in the estimate.
+     - cell count after the hold repair of ``make cts-repair`` at SS and
+       FF
+
+Second review
+-------------
+
+The plan as fixed above was reviewed again by working six more cases
+through it. The status of each case is that of the RTL and testbench as
+they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 32
+
+   * - No.
+     - Failing case
+     - Fix
+     - Status
+   * - S1
+     - Holding the arrival during every drain limits reordered traffic.
+       With 46-beat segments in swapped pairs (2, 1, 4, 3), 92 beats arrive
+       in 138 cycles, about 154 Gb/s, below the port's 200 Gb/s.
+     - Storing during a drain, with one bank written while the other is
+       read, and holding the arrival only for segments that need the busy
+       output, would lift the limit.
+     - Open, and listed as a known limit in the Specification of the
+       reassembly cache slice, section Throughput. The fix is not built,
+       although each payload bank already has separate store and drain
+       inputs where it could be added. ``+test=ranges`` measures
+       ``FIGURE swapped_pairs_beats_per_kcycle`` at 654 beats per kcycle,
+       against 667 derived.
+   * - S2
+     - A connection that has just been filled can drain a range whose pages
+       are not back yet, and so deliver bytes that another connection left
+       in those pages.
+     - The arrival stays stalled until each range of the filled descriptor
+       has all its pages back, with head and tail updated, or has been
+       removed.
+     - Fixed in the RTL. ``+test=pages`` covers it, with a fill whose
+       range cannot come back for want of pages, and ``+test=spill`` fills
+       the holes of connections spilled with stored ranges. Both pass.
+   * - S3
+     - A dma reset during a spill loses the victim's only current
+       descriptor, since the on-chip copy has been given up and the host
+       write never completes.
+     - The core half keeps the victim's descriptor until its write
+       response. After a dma reset the write is repeated, with the ranges
+       whose pages were lost taken out.
+     - Fixed in the RTL. ``+test=reset_spill_fill`` resets the dma domain
+       while the descriptor write of a victim far ahead of its host copy is
+       held open, and checks that the connection goes on in order. It
+       passes. The Murphi model of spill and fill repeats the write after
+       its dma reset.
+   * - S4
+     - A dma reset abandons AXI bursts that the host fabric still has open,
+       so the fabric waits for beats or responses that never come.
+     - ``rst_dma_n`` is asserted only together with a reset of the
+       fabric's side of this port, which drops its open transactions.
+     - Fixed by an integration rule, stated in the Integration notes of the
+       reassembly cache slice, section Resets. ``+test=reset_spill_fill``
+       resets the dma domain with reads and writes open, with a host model
+       that drops its open transactions with the reset, and passes.
+   * - S5
+     - The controller's handshake can block the functional clocks when
+       ``scan_clk`` is idle at power-up, because its scan-side flops come up
+       in an unknown state and need ``scan_clk`` edges to hand over.
+     - The scan-side handshake flops are cleared asynchronously while
+       ``test_mode`` is low.
+     - Fixed in the controllers. ``make ctrl-sim`` powers up with
+       ``scan_clk`` held low from all-ones, all-zeros, random and unknown
+       start states and passes. The variants ``ctrl_no_async_clear`` and
+       ``ctrl_cfg_no_async_clear``, without the asynchronous clear, fail it
+       as they must.
+   * - S6
+     - After a core reset in mid-packet, the beats that remain of the packet
+       would be taken as a new segment on the arrival stream, and the
+       queue manager would see a packet without its first beats.
+     - On ``rst_core_n`` both stream neighbours abandon their open packet
+       and restart at a first beat.
+     - Fixed by an integration rule, stated in the Integration notes of the
+       reassembly cache slice, section Resets. ``+test=resets`` asserts the
+       core reset while both streams are inside a packet. It fails at
+       present: the first segment accepted after the release is never
+       filled or delivered, and its connection starts at its next segment.

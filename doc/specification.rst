@@ -1,0 +1,1654 @@
+Specification of the reassembly cache slice
+===========================================
+
+The reassembly cache slice ``rac_slice`` serves one port of a four-port
+200 GbE offload NIC. It takes TCP payload segments from the protocol engine
+on a 256-bit stream, delivers each connection's bytes in sequence order on a
+second 256-bit stream, holds out-of-order payload for 256 resident
+connections out of 64K, and keeps the state of cold connections in host
+memory through a 128-bit AXI4 master. It is one flat block in ASAP7 of about
+48,000 cells and 14 SRAM macros, closed at 900 MHz in three modes (``func``,
+``shift`` and ``capture``).
+
+What you see at the ports and registers is given in the Interface of the
+reassembly cache slice, and how the slice is connected into the NIC in the
+Integration notes of the reassembly cache slice.
+
+How a segment passes through
+----------------------------
+
+A segment enters on the west edge and is registered. Its first beat carries
+the connection ID and sequence number, which start a tag lookup in the
+resident set. On a hit, the connection's descriptor is read, and about six
+cycles after the first beat was registered the slice knows whether the
+segment is in order, out of order, a duplicate or outside the window. All
+this time the beats travel down a delay line from west to east.
+
+An in-order segment is cut through from the end of the delay line to the
+delivery output on the east edge, and the connection's next expected
+sequence number ``E`` moves past it. If the segment closes a gap, every
+stored range that ``E`` now reaches is queued for a drain, which reads the
+range's pages from the payload banks and delivers them after the segment.
+An out-of-order segment is written into pages of the payload banks as it
+passes them, and merged into one of the connection's ranges. A duplicate or
+a segment outside the window is dropped and counted.
+
+When the connection is not resident, the lookup misses. The least recently
+used way of the set that is not busy is chosen as victim, its descriptor and
+pages are written to host memory (a spill), and the missing connection's
+descriptor and pages are read back (a fill). The arrival stalls until the
+filled connection is usable, then the segment goes on as on a hit.
+
+Units and pipeline
+------------------
+
+Hierarchy
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Contents
+   * - ``u_ctrl_a``
+     - ``rac_clock_ctrl``
+     - ``clk_core_pll``, ``scan_clk``
+     - controller A, makes ``clk_core``
+   * - ``u_ctrl_b``
+     - ``rac_clock_ctrl``
+     - ``clk_dma_pll``, ``scan_clk``
+     - controller B, makes ``clk_dma``
+   * - ``u_cfg_mux``
+     - ``rac_cfg_clock_mux``
+     - ``clk_cfg``, ``scan_clk``
+     - glitch-free test mux for the register clock
+   * - ``u_rst_core``, ``u_rst_dma``, ``u_rst_cfg``
+     - ``rac_reset_sync``
+     - own domain
+     - reset synchronizers
+   * - ``u_core``
+     - ``rac_core``
+     - ``clk_core``
+     - arrival, tag lookup, descriptor pipeline, page manager, delivery, the
+       core half of the spill and fill engine, core registers
+   * - ``u_dma``
+     - ``rac_dma``
+     - ``clk_dma``
+     - the dma half of the spill and fill engine, the AXI4 master, dma
+       registers
+   * - ``u_spill_fifo``
+     - ``rac_xfifo``
+     - written on ``clk_core``, read on ``clk_dma``
+     - messages from the core half to the dma half
+   * - ``u_fill_fifo``
+     - ``rac_xfifo``
+     - written on ``clk_dma``, read on ``clk_core``
+     - messages from the dma half to the core half
+   * - ``u_regs``
+     - ``rac_regs``
+     - ``clk_cfg``
+     - register port, ``clk_cfg`` registers, bridge to the core and dma
+       registers
+
+``rac_core`` is wiring only, around these units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``rac_arrival``
+     - input stage, segment framing, delay line stages 0 to 6, advance
+       enables, ``arrival_tready``
+   * - ``rac_tag_lookup``
+     - the four tag macros and their clock gates, valid and LRU flops,
+       compare, busy mask, victim
+   * - ``rac_desc_pipe``
+     - the descriptor macros, forwarding, classification, merge, the queue
+       of segment ends
+   * - ``rac_store``
+     - the store stream and page allocation at stage 6
+   * - ``rac_page_mgr``
+     - free map with the next free page ready, links, page records, join
+       FIFO, chain-free walker
+   * - ``rac_payload``
+     - the four payload macros, one clock gate a bank, store and drain
+       ports
+   * - ``rac_delivery``
+     - stage 7, cut-through trim, drain queue and engine, two-beat skid
+       buffer
+   * - ``rac_spill_fill_core``
+     - miss engine, spill register, message send and receive
+   * - ``rac_core_regs``
+     - ``PAGE_RESERVE`` and the core counters, register slave
+
+``rac_dma`` uses two-entry register slices on the AXI channels
+(``rac_axi_out_slice`` for write data, ``rac_axi_in_slice`` for read data).
+SRAMs, clock gates and synchronizers sit behind wrappers:
+``rac_sram_256x128``, ``rac_sram_64x21`` and ``rac_regfile_128x64`` for the
+macros (each with the macro instance ``u_macro``), ``rac_clock_gate`` for
+the ICG clock gates, ``rac_sync`` for two-flop synchronizers and
+``rac_reset_sync`` for reset synchronizers.
+
+Pipeline of a segment on a hit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay line has eight stages. Stage ``n`` holds a beat ``n`` cycles
+after it was registered at the input, and the work on a segment's header is
+done as its first beat passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work on the header
+     - Work on the beats
+   * - 0
+     - every arrival input registered, tag macros read at the set of the
+       registered connection ID
+     -
+   * - 1
+     - tag macro outputs
+     - on the last beat, the end ``S + L`` is computed and queued (four
+       entries)
+   * - 2
+     - tags registered, then compare, busy mask and tree pseudo-LRU victim
+     -
+   * - 3
+     - hit, way and victim registered, descriptor macros read at
+       ``set * 4 + way``
+     -
+   * - 4
+     - descriptor macro outputs
+     -
+   * - 5
+     - descriptor registered, forwarding select, classification against
+       ``E``, decision registered at the end of the cycle
+     - a last beat here starts the merge
+   * - 6
+     - merge, merged descriptor registered at the end of the cycle
+     - page allocated and bank write registered as a stored beat moves on
+   * - 7
+     -
+     - cut-through beat with its keep trimmed, or bank write of a stored
+       beat, then the two-beat skid buffer and the ports
+
+Stages 0 to 3 are the front and stages 4 to 7 the back. Each part has its
+own registered advance enable, copied eight times for load. The back keeps
+moving while the front holds a miss, so older segments finish first.
+
+The next segment of the same connection classifies in cycle 7 from the
+merged descriptor, which is forwarded to it two cycles after the segment
+ahead. The merged descriptor is written back in the next free cycle of the
+descriptor macros, at edge 9 for back-to-back two-beat segments, so within
+eight cycles of the first beat.
+
+Arrival pipeline
+~~~~~~~~~~~~~~~~
+
+Every arrival input is registered at the west edge. The header is captured
+on a first beat, and the beats run down the delay line, which is also the
+wire pipeline from the west edge to the east edge. Stored beats are written
+to the payload banks from the stage 7 register, where the delay line passes
+the banks, so the store path needs no wires of its own across the macro
+row. ``arrival_tready`` comes from a register and is forced low by
+``rst_core_n`` (see Resets).
+
+After the last beat of a one-beat segment the input takes no beat for one
+cycle, so that headers are always at least two stages apart. Longer
+segments follow each other without a gap.
+
+The arrival is held (``arrival_tready`` low) in three cases: while a drain
+owns the delivery output, while a miss waits for its fill, and while the
+delivery output is held by ``delivery_tready``. A drain and a full output
+hold the back of the delay line and with it the front. A miss holds the
+front alone.
+
+Tag lookup
+~~~~~~~~~~
+
+The resident set has four ways of 64 sets. The set index of connection
+``c`` is ``c[5:0] ^ c[11:6] ^ c[15:12]``, the upper four bits added to the
+low end. The tags (connection IDs) are held in four tag macros, one a
+way, and the valid bits and the tree pseudo-LRU bits of each set are in
+flops.
+
+Tags are read and registered, and in the next cycle the compare, the busy
+mask and the victim choice are made from registered values and registered.
+A way is busy from the cycle in which it is chosen as victim, and while its
+connection has a segment in the descriptor pipeline or a spill or fill in
+flight. The victim is an invalid way if there is one, else the pseudo-LRU
+way, else any way that is not busy. If every way is busy, the lookup and
+every younger one are cancelled and repeated without a miss. The LRU bits
+are updated at the descriptor read of a hit and at a fill. With four ways
+and the tree updated at the read, the two most recently read ways are never
+the victim, so the busy mask may never change a choice. It is kept as a
+guard. The registered victim drives the clock-gate enables of the four tag
+macros.
+
+A miss that moves into stage 3 holds the front of the delay line. The
+miss is served once the back is idle, which is when every older beat has
+left, every merge is written, and every drain, join and chain free has
+finished. The
+engine then owns the descriptor macros, the payload banks and the page
+manager. The victim chosen in stage 2 is kept if a way was free of
+updates, otherwise it is chosen again in stage 3 once the back is idle. The
+victim's valid bit is cleared when the miss is registered, and the fill
+writes the new tag, valid bit and descriptor together. After that the held
+header in stage 1 reads its tag macros again, so the missed lookup and
+every younger one are repeated in arrival order and none compares against
+tags that the miss has changed. Without this, a segment two cycles behind a miss for
+connection X could miss again and place X in two ways, or hit the victim's
+way while it is spilled.
+
+Descriptor pipeline
+~~~~~~~~~~~~~~~~~~~
+
+Each resident connection has one 256-bit descriptor at index
+``set * 4 + way``, held in the two descriptor macros (bits 127:0 and
+255:128). It keeps the next expected sequence number ``E`` in bits 31:0,
+a known bit in bit 32 and the connection ID in bits 63:48, where the host
+descriptor keeps ``E``, its valid bit and the connection ID (the Interface
+of the reassembly cache slice, section Host descriptor). A connection whose
+known bit is clear takes the first segment's sequence number as ``E``. The
+four 48-bit range fields from bit 64 up differ from the host's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the range field
+     - On chip
+   * - 15:0
+     - low 16 bits of the sequence number of the range's first byte
+   * - 31:16
+     - low 16 bits of the sequence number after its last byte
+   * - 37:32
+     - head page (drained first)
+   * - 43:38
+     - tail page
+   * - 44
+     - range in use
+
+Ranges are kept sorted, disjoint and never touching. A range kept by
+sequence number does not change when ``E`` moves, so an in-order segment
+touches only the ranges it reaches, which are always the first ones. The
+core half turns each range into the host form (offset from ``E``, length, first slot and
+page count) as it spills, and back as it fills. Ranges at and above
+``NUM_RANGES`` stay empty, so neither format changes with the setting.
+
+The descriptor is read on a segment's first beat, which decides whether the
+segment is in order, out of order, a duplicate or outside the window (the
+Interface of the reassembly cache slice, section Arrival stream, gives the
+rules). It is merged at the segment's last beat, when the length is known,
+and written back. The merge can join ranges that the segment bridges, and
+moves ``E`` past every range that an in-order segment reaches, queuing a
+drain for each.
+
+The descriptor macros are single-port, and their port serves, in this
+order, the lookup read, the write-back, the spill read and the fill write.
+A merged descriptor waits in a write-back register for the next cycle
+without a read, and a read of the same index takes it from there.
+
+Every merge result is forwarded to every later segment of the same entry
+that has already read the entry, that is, to each segment between its own
+read and its own merge. In the RTL that is the newest merge and the one
+before it, chosen ahead of the macro's data. A single path from the merge
+exactly two cycles earlier is not enough, as the pipeline model shows with
+a three-beat segment that follows a two-beat one and merges three cycles
+after it. The forward from a merge two cycles earlier
+goes from the merge register straight into the next segment's
+classification, with no spare stage, so the merge with its forwarding is
+sized to the logic budget of an RVT flop (see Budgets).
+
+Page manager
+~~~~~~~~~~~~
+
+The payload banks hold 64 pages of 256 bytes (eight beats). The free bitmap,
+the next-page links and a 27-bit record for each page are in flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the page record
+     - Field
+   * - 15:0
+     - low 16 bits of the sequence number of the page's first byte
+   * - 24:16
+     - byte count, 1 to 256
+   * - 25
+     - start bank
+   * - 26
+     - last page of its segment, which ends a delivered packet
+
+Every stored segment starts at beat 0 of a new page, and the pages of one
+range are linked in the order in which they will be drained. Beat ``k`` of a
+page is written to bank ``(s + k) mod 2`` at row ``page * 4 + k / 2``, where
+``s`` is the page's start bank. Each page's start bank continues the
+alternation of the bank write stream, so consecutive stored beats always go
+to different banks, across segment boundaries too. The manager keeps the
+next free page found by a priority encoder ready, allocates one page a
+cycle, and frees a chain one page a cycle.
+
+The pages of an out-of-order segment are allocated as its beats reach stage
+6, before the merge has decided. If the merge drops the segment (a
+duplicate inside a range, outside the window, no range left, or no page),
+the chain is freed again, so a duplicate holds pages for a short time. A
+drain frees each page as it plans it, before its beats are read, and
+nothing allocates during a drain.
+
+Within a segment, pages are linked as they are allocated. A merge joins
+the segment's chain with the chains of the ranges it touches through a
+small FIFO, one link a cycle. If the segment starts before the first range
+it touches, the joined chain is the segment and then the ranges in order.
+Otherwise it is the first range, the segment and then the other ranges.
+Drains and spills wait until that FIFO is empty.
+
+A range is drained page by page from the records. Bytes that were already
+delivered, or that a later segment duplicated, are trimmed by sequence
+number into ``delivery_tkeep``, and beats with no byte left are skipped.
+Because a page holds the bytes of exactly one segment, the record fixes the
+sequence number of every byte in it, and ranges can grow from segments of
+any length.
+
+An out-of-order segment that finds no free page above the page reserve
+(``PAGE_RESERVE``) is dropped and its partial chain is freed. The arrival
+never waits for a page. The section Page reserve gives the size of the
+reserve.
+
+In-order delivery
+~~~~~~~~~~~~~~~~~
+
+The delivery unit executes commands in the order in which the descriptor
+pipeline issues them: a segment cut through from the end of the delay line,
+or a range drained from the payload banks. A drain starts once the last
+beat of the segment that queued it has left stage 7. While a drain owns the
+delivery output, the back of the delay line and the arrival are held, so
+no beat is stored during a drain and the output still carries one beat a
+cycle. In-order payload never touches the banks, because no in-order
+segment can queue behind a drain.
+
+A drain walks the reached ranges page by page. For each page it trims what
+was already delivered and frees the page, then hands its beats on at one
+beat a cycle. A page that is trimmed whole still costs one cycle. The next
+segment of the same connection is cut through only when the drain has
+ended. Stores and drain reads reach each bank through their own inputs and
+an address mux, and a pending store write wins, so a drain read can wait
+one cycle for it.
+
+A drained beat passes the page walk, the page plan, a beat job, the bank
+read and a capture register. The bank is read again while the drain is
+held, so no read-ahead buffer is needed.
+
+The delay line and the drain advance on registered enables, computed a
+cycle ahead for both values of ``delivery_tready``. The port selects
+between the two as the last mux level before the enable registers, which
+keeps its path within the 560 ps input budget. A two-beat skid buffer at
+the output absorbs the cycle that this costs. ``delivery_tvalid`` comes
+from a register and is forced low by ``rst_core_n`` (see Resets).
+
+Spill and fill engine
+~~~~~~~~~~~~~~~~~~~~~
+
+The engine has a core half in ``rac_core`` and a dma half in ``rac_dma``,
+which exchange 128-bit messages through the spill FIFO (core to dma) and the
+fill FIFO (dma to core). The host layout (descriptor table and page area)
+and the order of transactions are given in the Interface of the reassembly
+cache slice, section Host memory.
+
+On a miss the core half spills the victim and asks for the missing
+connection's descriptor (``DESC_READ``). Every valid victim is spilled,
+whether or not it changed since its fill. A victim without stored pages is
+spilled by one descriptor write (``DESC_WRITE``). A victim with stored
+pages is spilled in three steps:
+
+#. its descriptor with its ``E``, valid bit and connection ID and every
+   range empty, and nothing more until that write has an ``OKAY``
+   response
+#. its stored pages (``PAGE_WRITE``) in drain order, then its page records
+   (a ``PAGE_WRITE`` to slot 63, walked again from the links, which stay
+   intact until the next allocation)
+#. its full descriptor, once every earlier write of the spill has its
+   response
+
+The first step keeps the host copy consistent at every point. No page slot
+of the connection is overwritten while the host descriptor still names
+pages, so a core reset in the middle of a spill leaves a host copy that
+names no page, never an older descriptor next to newer page data. The
+emptied descriptor is written again after an error, three times in all. If
+all three fail, every chain is freed without being written, every range is
+counted in ``RANGES_LOST``, and the final descriptor goes out without
+ranges, with three tries of its own. A dma reset during the emptied write
+sends it again after the release and keeps the ranges, since no page slot
+was touched. The extra write costs one host round trip for each spill with
+stored pages. A range that would pass slot 62 is dropped and counted in
+``RANGES_LOST``. A victim's page is freed as soon as its ``PAGE_WRITE``
+message is in the spill FIFO.
+
+The victim's descriptor is kept in a spill register until its write has an
+``OKAY`` response or its third error, so that it can be written again. If a
+dma reset comes before every page and record write of the spill is
+answered, every range is taken out, because the records go last, and the
+descriptor write is repeated after the release with a fresh count of three
+tries. There is one spill register, so one spill is in flight at a time. A
+miss waits for it when its victim is valid, and the ``DESC_READ`` of a
+connection that is still in the spill register waits for it too.
+
+When the descriptor is in and names pages, the page-record read follows,
+then the page reads (``PAGE_READ``) range by range. Each range is decided
+at its turn, and never waits for a page. It is brought back only if at
+least ``PAGE_RESERVE`` pages stay free after it, otherwise it is discarded
+at once and counted in ``RANGES_LOST``, and its bytes are left to TCP
+retransmission. An on-chip page is allocated as its ``PAGE_READ`` is sent.
+A page-record read error discards every range of the fill, and a page read
+error discards that range and frees its pages. A refilled
+page has start bank 0 and is marked as the last page of its segment,
+because the host's page record has no such bit, so after a fill each page
+is delivered as a packet of its own. The arrival stays stalled until each
+range of the filled descriptor has all its pages back, with its head and
+tail updated, or has been removed. A range that drains before its pages
+are back would deliver the bytes of the connection that last used those
+pages. Since no range waits for a page, that stall is bounded by the host's
+latency and cannot deadlock.
+
+The dma half turns each message into an AXI transaction. Writes use ID 0
+and reads ID 1, so responses return in order for each kind, and up to 8
+writes and 8 reads can be outstanding. A write is committed only when the
+header and every data word of the message are in the spill FIFO, so a
+burst is never started that the FIFO cannot finish. Every transaction
+reserves its words in the fill FIFO when it is committed (1 for a write, 4
+for a descriptor read, 18 for a page read), so ``host_bready`` is always
+high and read data is never refused for want of room. A read response is
+pushed whole, header, data and status word, so a ``WRITE_DONE`` never
+splits it. A message of an unknown type is dropped one word at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step in the dma half
+     - ``clk_dma`` cycles
+   * - header at the spill FIFO output to the header register
+     - 1
+   * - header register to commit
+     - 1 or more
+   * - commit to ``host_awvalid`` or ``host_arvalid``
+     - 2
+   * - commit to the first ``host_wvalid``
+     - 2
+   * - write response to ``WRITE_DONE`` in the fill FIFO
+     - 3
+   * - first read beat to the read header in the fill push register
+     - 1, then one data word a cycle and the status word after the last
+       beat
+
+The address stage adds the connection to a 16-bit slice of the base, with
+the carries into the upper base bits computed ahead in registers. The
+bases must therefore not change while transactions are committed.
+
+Messages
+^^^^^^^^
+
+Every message begins with a 128-bit header word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - type
+   * - 19:4
+     - connection ID
+   * - 25:20
+     - slot, 0 to 63 (63 is the page-record slot)
+   * - 31:26
+     - on-chip page that a ``PAGE_READ`` fills, echoed in ``PAGE_DATA``
+   * - 33:32
+     - response (dma to core only): 0 ``OKAY``, 2 ``SLVERR``, 3 ``DECERR``,
+       the worst of the burst
+   * - 37:34
+     - tag of the core half, echoed unchanged: bits 37:36 are 0 for a page
+       (bits 35:34 its range), 1 for the page records and 2 for the
+       descriptor
+   * - 127:38
+     - zero
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Direction
+     - Words after the header
+     - AXI transaction
+   * - 1
+     - ``DESC_WRITE``
+     - core to dma
+     - 2 (descriptor bits 127:0, then 255:128)
+     - 2-beat write at ``DESC_BASE + connection * 32``
+   * - 2
+     - ``PAGE_WRITE``
+     - core to dma
+     - 16 (bits 127:0 then 255:128 of beats 0 to 7)
+     - 16-beat write at ``PAGE_BASE + connection * 16384 + slot * 256``
+   * - 3
+     - ``DESC_READ``
+     - core to dma
+     - 0
+     - 2-beat read
+   * - 4
+     - ``PAGE_READ``
+     - core to dma
+     - 0
+     - 16-beat read of a slot (63 for the page records)
+   * - 8
+     - ``WRITE_DONE``
+     - dma to core
+     - 0 (response from ``BRESP``)
+     - one for each ``DESC_WRITE`` and ``PAGE_WRITE``, in issue order
+   * - 9
+     - ``DESC_DATA``
+     - dma to core
+     - 2, then a ``READ_STATUS`` word
+     - response to ``DESC_READ``
+   * - 10
+     - ``PAGE_DATA``
+     - dma to core
+     - 16, then a ``READ_STATUS`` word
+     - response to ``PAGE_READ``
+   * - 11
+     - ``READ_STATUS``
+     - dma to core
+     - closes a read response, with the worst ``RRESP`` of the burst
+     -
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+``rac_regs`` answers the register port on ``clk_cfg`` and holds ``ID`` and
+``SCRATCH`` itself. It reaches a core or dma register by a four-phase
+handshake. It holds the address, write enable and write data stable and
+raises a request level, which crosses through a two-flop synchronizer. The
+destination makes the access in its own clock when it sees the request,
+captures the read data and raises an acknowledge, which crosses back. The
+request then falls, and the acknowledge follows it. A new remote access
+starts only when both handshakes have returned to zero, so the command
+registers never change while a destination may still sample them. None of
+these synchronizers is reset, so a reset on one side never shows the other
+side a false request or acknowledge.
+
+When the destination domain is in reset (its synchronized reset seen in
+``clk_cfg``), the access completes at once with read data 0. Each slave
+makes the access on the rising request alone, and its acknowledge follows
+the request during its own reset, so a request that arrives or is pending
+during the reset is answered without an access. A running destination
+answers in about 5 ``clk_cfg`` cycles. The bound of 20 cycles in the
+Interface of the reassembly cache slice holds for destination clocks above
+about 150 MHz.
+Each counter is read from one register of its own domain, so it reads as
+one value.
+
+Counters
+~~~~~~~~
+
+The Interface of the reassembly cache slice, section Register port, lists
+the counters. Where it leaves the count open, the design counts as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counts
+   * - ``SEG_IN``
+     - first beats accepted, including the segment that is dropped when
+       its fill fails
+   * - ``SEG_DROP``
+     - drops for the window, for want of a range and for want of a page,
+       but not the segment dropped when its fill fails
+   * - ``SPILLS``
+     - victims that were valid
+   * - ``RANGES_LOST``
+     - ranges discarded on a fill, taken out after an error, and ranges
+       that a spill cannot place below slot 63
+   * - ``AXI_ERRORS``
+     - one for each transaction whose response is an error, a read burst
+       once with the worst response of its beats, including transactions
+       whose message was lost in a core reset. ``EXOKAY`` counts as
+       ``OKAY``.
+   * - ``LAST_ERROR``
+     - a page record write as kind 2 and a page record read as kind 4.
+       When a read error and a write error are taken in the same cycle,
+       the read error is kept.
+
+Two out-of-order segments that touch without overlapping merge into one
+range, because ranges are kept apart by at least one missing byte.
+
+Throughput
+----------
+
+While segments are in order and at least two beats long, the slice takes
+one beat a cycle in and gives one beat a cycle out, which at 900 MHz and
+256 bits is 230 Gb/s. It starts a segment at most every two cycles, also
+for back-to-back segments of one connection. The workload run of the
+testbench measures these three figures (see Verification).
+
+Arrival rate during reordering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stored beat is delivered later by a drain, and the arrival is held
+while the drain owns the output, because the output cannot carry more than
+one beat a cycle. So every stored beat costs one cycle of arrival later.
+If a share ``f`` of the arriving beats is stored out of order, each arriving
+beat costs on average ``1 + f`` cycles, one to arrive and, for the stored
+share, one more while its drain holds the arrival. The sustained arrival
+rate is then
+
+.. math::
+
+   r(f) = \frac{1}{1 + f} \text{ beats a cycle} = \frac{230.4}{1 + f} \text{ Gb/s}
+
+The 200 GbE source offers at most 87% of 230 Gb/s (0.87 beats a cycle). The
+slice keeps up with it while ``1 / (1 + f)`` is at least 0.87, that is while
+at most about 15% of the bytes arrive out of order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Out-of-order share ``f``
+     - Arrival rate, beats per kcycle
+     - Arrival rate, Gb/s
+   * - 0
+     - 1000
+     - 230
+   * - 0.15
+     - 870
+     - 200
+   * - 0.25
+     - 800
+     - 184
+   * - 0.5
+     - 667
+     - 154
+
+Segments that arrive in swapped pairs (2, 1, 4, 3 and so on) store half of
+the bytes. With 46-beat segments, segment 2 is stored in 46 cycles, segment
+1 is cut through in 46 cycles and the drain of segment 2 takes 46 more, so
+92 beats arrive in 138 cycles, about 154 Gb/s. This is below the port's
+200 Gb/s and is a known limit of the plan. The testbench measures it as
+``FIGURE swapped_pairs_beats_per_kcycle``, whose figure by this derivation
+is 667. Storing during a drain, with one bank written while the other is
+read, would lift it, and is not built.
+
+Miss stall
+~~~~~~~~~~
+
+On a miss the arrival stalls for the spill and the fill. A victim with
+stored pages first costs a host round trip for its emptied descriptor, then
+its pages are read out of the payload banks, one 128-bit word a cycle at
+best (16 cycles a page). The fill costs a host round trip for the
+descriptor and then for the page records and each page of the filled
+connection's ranges.
+A stream of segments that miss often therefore runs well below the port's
+rate. The stall of a miss is not bounded by the slice, since it depends on
+the host fabric's latency.
+
+Page reserve
+------------
+
+``PAGE_RESERVE`` resets to 6 pages, the size of one largest segment: 48
+beats at 8 beats a page, and since every stored segment starts a new page,
+such a segment needs exactly 6. An out-of-order segment takes a page only
+while more than ``PAGE_RESERVE`` pages are free, and a fill brings a range
+back only if ``PAGE_RESERVE`` pages stay free after it.
+
+The reserve keeps room for in-order data, which the slice must never drop
+for want of a page. In-order payload would need pages only when it arrives
+behind a queued drain of its own connection. The arrival is held while a
+drain owns the output, so at most one segment can be caught that way, and
+one largest segment is enough. The delivery unit in fact holds such a
+segment at the end of the delay line until the drain ends, so it is never
+stored, and no unit draws on the reserve at present. The reserve then only
+keeps 6 pages idle (see Known limits and open points).
+
+Out-of-order data and fills never wait for a page. When every page above
+the reserve holds a range that waits for a retransmission, a new
+out-of-order segment is dropped and a fill discards the ranges that it
+cannot bring back, so the arrival goes on and no miss stalls on pages that
+only the arrival could free.
+
+Memories
+--------
+
+All 14 memories are ASAP7 macros behind wrappers. The payload, descriptor
+and tag macros have one clock and one read-write port and no write mask.
+Every macro has only a typical Liberty view, so every timing figure that
+includes an SRAM is an estimate, and sign-off derates the macros by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Clock
+     - Size, um
+     - Use
+   * - payload
+     - ``fakeram_256x128``
+     - 4
+     - ``clk_core``
+     - 16.72 x 84.0
+     - two banks of 256 bits (two macros each), 16 KB, each bank behind its
+       own clock gate (``u_pay_b0_lo``, ``u_pay_b0_hi``, ``u_pay_b1_lo``,
+       ``u_pay_b1_hi``)
+   * - descriptors
+     - ``fakeram_256x128``
+     - 2
+     - ``clk_core``
+     - 16.72 x 84.0
+     - 256 entries of 256 bits, one read and one write a segment
+       (``u_desc_lo``, ``u_desc_hi``)
+   * - tags
+     - ``fakeram7_64x21``
+     - 4
+     - ``clk_core``
+     - 5.51 x 11.2
+     - one a way, each behind its own clock gate (``u_tag_w0`` to
+       ``u_tag_w3``)
+   * - spill FIFO
+     - ``fakeregfile_128x64``
+     - 2
+     - write ``clk_core``, read ``clk_dma``
+     - 8.36 x 33.6
+     - 128 words of 128 bits (``u_spill_fifo/u_ram_lo``, ``u_ram_hi``)
+   * - fill FIFO
+     - ``fakeregfile_128x64``
+     - 2
+     - write ``clk_dma``, read ``clk_core``
+     - 8.36 x 33.6
+     - 128 words of 128 bits (``u_fill_fifo/u_ram_lo``, ``u_ram_hi``)
+
+The macros cover 9,800 um2. The FIFO macros are two-clock register files,
+with a write port on ``wclk`` and a read port on ``rclk``, so each crossing
+FIFO needs only Gray-coded pointers across the crossing. The kit's
+simulation model of this register file has the pins of a single-port
+memory, so the project keeps its own model of the macro's pins, checked
+against its Liberty and LEF views.
+
+Crossing FIFO
+~~~~~~~~~~~~~
+
+``rac_xfifo`` is 128 words of 128 bits, two register files side by side
+(``u_ram_lo`` and ``u_ram_hi``, their write masks tied high). The read half
+shows the macro output itself as the word ahead, so it relies on the macro
+holding its output while its read enable is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``wr_valid``, ``wr_data``, ``wr_ready``
+     - ``wclk``
+     - push, ``wr_ready`` from a register, low while full or held
+   * - ``wr_space``
+     - ``wclk``
+     - free words after the pushes seen so far, 0 while held
+   * - ``wr_hold``
+     - ``wclk``
+     - the write half is held by a flush
+   * - ``rd_valid``, ``rd_data``, ``rd_ready``
+     - ``rclk``
+     - the word ahead and its pop
+   * - ``rd_count``
+     - ``rclk``
+     - words held after this cycle's pop, 0 while held
+   * - ``rd_hold``
+     - ``rclk``
+     - the read half is held by a flush
+
+The 8-bit write and read pointers cross in Gray code through ``rac_sync``
+(``u_write_pointer_sync`` and ``u_read_pointer_sync``).
+
+Both halves are held and cleared together by a flush handshake, so each
+FIFO carries the other domain's reset across itself. The read half leads.
+It raises a flush request when its own domain is in reset or the write half
+reports its domain down, and lowers it when the write half has
+acknowledged and neither domain is in reset any more. Each half reports
+its own domain's reset to the other and keeps the report up until that
+reset has been through a flush, so a short reset pulse is never lost. The
+write half clears its pointer while it sees the request, and the read
+half's copy of the write pointer is held in reset from the edge after the
+request rises. The read half clears its pointer on the edge on which it
+sees the acknowledge, while the write half holds its copy of the read
+pointer in reset. No pointer ever changes by more than one Gray step while
+the other side samples it.
+
+``wr_hold`` and ``rd_hold`` are high from the first sign of either reset
+until the handshake has finished. The core half neither pushes into the
+spill FIFO nor pops the fill FIFO while either hold is high, and takes a
+hold as the loss of every message in flight in both directions. The dma
+half sends nothing for transactions committed before a hold, and drops a
+header that it has not yet committed.
+
+Clocks, controllers and modes
+-----------------------------
+
+The slice has three clock domains, each made inside the slice from a clock
+port, and a shift clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Where it is defined
+     - Frequency
+     - Clocks
+   * - ``clk_core_pll``
+     - port
+     - 900 MHz
+     - controller A's own flops only
+   * - ``clk_dma_pll``
+     - port
+     - 1.0 GHz
+     - controller B's own flops only
+   * - ``clk_core``
+     - output of controller A, generated
+     - 900 MHz, or ``scan_clk`` in shift
+     - every ``clk_core`` register and the payload, descriptor and tag
+       macros, the spill FIFO's write and the fill FIFO's read port
+   * - ``clk_dma``
+     - output of controller B, generated
+     - 1.0 GHz, or ``scan_clk`` in shift
+     - the dma half and the AXI master, the spill FIFO's read and the fill
+       FIFO's write port
+   * - ``clk_cfg``
+     - output of the cfg test mux, generated
+     - 100 MHz, or ``scan_clk`` in shift and capture
+     - the register port and its registers
+   * - ``scan_clk``
+     - port
+     - 100 MHz
+     - the shift clock and the test side of each controller
+
+The master of ``clk_core`` and ``clk_dma`` is their PLL clock in ``func``
+and ``capture`` and ``scan_clk`` in ``shift``. The master of ``clk_cfg`` is
+the ``clk_cfg`` port in ``func`` and ``scan_clk`` in ``shift`` and
+``capture``.
+``clk_core``, ``clk_dma`` and ``clk_cfg`` are asynchronous to each other in
+every mode. The insertion-delay and skew targets apply to the sinks of the
+generated clocks, SRAM clock pins included. The controllers' own flops stay
+on the raw PLL clocks, outside those targets, because delayed by 420 ps the
+enable of a controller's gate would change after the next PLL edge reached
+the gate (1,112 ps against 1,050 ps at 1.0 GHz) and could give a short
+pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks at the registers
+   * - ``func``
+     - 0
+     - 0
+     - PLL clocks at 900 MHz and 1.0 GHz, ``clk_cfg`` at 100 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` at 100 MHz through both controllers and the cfg mux
+   * - ``capture``
+     - 1
+     - 0
+     - exactly two pulses (launch and capture) of each PLL clock, through
+       its controller, and ``scan_clk`` at the ``clk_cfg`` registers
+
+Clock controller
+~~~~~~~~~~~~~~~~
+
+Each controller (``rac_clock_ctrl``) ends in an AND-OR select made of two
+equal paths. Each path is one ``ICGx1`` clock gate with its test pin tied
+low, one on the PLL clock (``u_pll_gate``) and one on ``scan_clk``
+(``u_scan_gate``), and the two gated clocks meet in one ``OR2x2`` cell
+(``u_clk_out``, the PLL path on pin A). The generated clock is defined on
+the output of that cell. No other cell sits in either clock path, so the
+insertion delay differs between modes only by the wire from each clock pin
+to its gate and by the difference between the two pins of the OR cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Clock
+     - Function
+   * - ``func_owner``
+     - PLL
+     - the PLL side owns the output, set one cycle after the PLL side sees
+       ``test_mode`` low and the scan side closed
+   * - ``scan_owner``
+     - ``scan_clk``
+     - the scan side owns the output, set one cycle after the scan side
+       sees ``func_owner`` low through two synchronizer flops
+   * - ``capture_count``
+     - PLL
+     - counts PLL cycles from the synchronized fall of ``scan_en`` and
+       stops at 7, held at 0 while ``test_mode`` is low, the scan side is
+       closed or ``scan_en`` is high
+   * - ``capture_pulse``
+     - PLL
+     - set while the count is 4 or 5
+   * - PLL gate enable
+     - PLL
+     - ``func_owner`` or ``capture_pulse``
+   * - scan gate enable
+     - ``scan_clk``
+     - ``scan_owner`` and ``scan_en``
+
+The owner changes only with ``test_mode``. Within test mode, shift and
+capture are chosen by ``scan_en`` at the two gate enables. The select
+changes while both gate outputs are low, because the tester stops
+``scan_clk`` low before ``scan_en`` falls and the capture sequence starts
+only from the synchronized fall. The PLL gate's enable is high for exactly two PLL cycles
+for each fall of ``scan_en``. The launch pulse comes 7 to 8 PLL periods
+after ``scan_en`` falls and the capture pulse on the next PLL edge, each one
+full PLL high phase. Entering capture straight from ``func`` also gives one
+pair, once the scan side has taken over.
+
+The three scan-side flops of the handshake run on ``scan_clk``, which is
+held low in the product. They are preset or cleared asynchronously while
+``test_mode`` is low, so at power-up the scan side is closed without any
+``scan_clk`` edge. From any start state, unknown included, the output
+follows the PLL clock from the 8th PLL rising edge. These flops are kit
+cells with asynchronous set and reset (``DFFASRHQNx1``), instantiated in
+the RTL, because a level that is held from power-up does not act on a
+behavioural flop in simulation. Their ``QN`` outputs are chained, so no
+inverter sits between synchronizer stages.
+
+The scan side's ownership crosses into the PLL domain through six flops, so
+the PLL path stays shut for at least 7 PLL periods after ``test_mode``
+falls. The asynchronous clear closes the scan side at once, and a
+``scan_clk`` high phase in progress still completes because the gate's
+latch holds its enable. Seven PLL periods (7.0 ns for controller B) outlast
+a 5 ns high phase of ``scan_clk`` at 100 MHz. When ``test_mode`` rises, the
+PLL path passes at most 3 more PLL edges and the scan path opens within 5
+``scan_clk`` cycles, which it needs in order to open.
+
+The cfg test mux (``rac_cfg_clock_mux``) has the same structure on
+``clk_cfg`` and ``scan_clk``, without the capture sequence, and its scan
+gate follows ownership alone. It passes ``clk_cfg`` while ``test_mode`` is
+low and ``scan_clk`` while it is high, in shift and capture alike. Its
+ownership synchronizer has two stages, it follows ``clk_cfg`` from the 4th
+``clk_cfg`` edge after power-up or the fall of ``test_mode``, and its scan
+path opens within 7 ``scan_clk`` cycles.
+
+The controllers need no reset. They run while the port resets are
+asserted, so the reset synchronizers, which are clocked by the controller
+outputs, see clock edges during reset. In each mode the static timing
+analysis holds the output of the unused gate at 0. In shift that does not
+follow from the mode's case analysis, because the PLL gate's enable comes
+from flops, and the controller simulation, which sees no PLL pulse in
+shift, is the reason for it.
+
+Clock tree
+~~~~~~~~~~
+
+The tree of each domain starts at the output of its controller's OR cell
+(or the cfg mux's), where its generated clock is defined. Built alone, the
+trees are shorter than the target (318 ps for ``clk_core``, 225 ps for
+``clk_dma`` and 127 ps for ``clk_cfg``), so a chain of ``BUFx4`` buffers
+at each controller output pads the mean insertion delay to 420 ps. An SRAM
+clock pin loads its net with about 25 fF, and hung on a leaf of the tree it
+arrives 50 to 65 ps late, so each macro clock pin has a driver of its own,
+fed from the net above the leaf. The controllers' flops and the clock pins
+of their gates are on the raw clocks and outside the tree.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate outside the controllers is an ICG cell behind
+``rac_clock_gate`` and takes ``scan_en`` on its test pin. The gates of the
+four tag macros and of the two payload banks sit beside their macros. A
+gate's clock arrives earlier than that of the flops that drive its enable,
+so its enable path loses the gate's early clock (see Clock Tree
+Optimization for Multi Corner Multi Mode Timing Closure with Integrated
+Clock Gating Cells, section III). With each gate driving one macro pin, the
+loss is the delay of the gate itself. The tag-macro enables come from the
+registered victim, so their path carries almost no logic (see Budgets).
+
+Resets
+------
+
+Each domain has its own reset port and synchronizer: ``rst_core_n``,
+``rst_dma_n`` and ``rst_cfg_n``. The synchronizer is two ``DFFASRHQNx1``
+flops on the domain clock. The port reset clears the first stage at once,
+and the second stage is a plain flop, so the domain's reset is asserted at
+the next clock edge and released on the second rising edge after the port
+is released. No register of the domain sees the port reset through an
+asynchronous pin, so the crossing check finds no path from a reset port to
+a register other than the first stages. In test mode a mux after the
+synchronizer passes the port reset directly. Every other register that holds control state resets
+synchronously, because no ASAP7 scan flop has an asynchronous reset.
+The four base registers have no reset and keep their values through every
+reset, so that a descriptor write repeated after a dma reset goes to the
+right address. Registers that only carry data and are loaded before use
+(queue payloads, header and address registers, the bridge's command
+registers) have no reset either. The flops of the FIFO flush handshakes
+take their values from the domain resets through their own logic, and the
+synchronizers of every handshake have no reset.
+
+The handshake outputs of each port are ANDed at the top level with the
+reset port of their domain itself: ``arrival_tready`` and
+``delivery_tvalid`` with ``rst_core_n``, ``host_awvalid``, ``host_wvalid``,
+``host_bready``, ``host_arvalid`` and ``host_rready`` with ``rst_dma_n``,
+and ``cfg_ack`` with ``rst_cfg_n``. They fall as the reset is asserted,
+between clock edges, so no transfer completes on the edge at which the
+reset reaches the logic behind the port. The 1.0 ns bound on the reset
+ports applies to the paths into registers, and the path from a reset port
+through its AND to an output port is timed in the domain's clock like any
+other port path.
+
+Each crossing FIFO stays held until the resets of both of its domains are
+released and its flush has finished (see Crossing FIFO). Without this, a
+pointer reset on one side alone (from 6 to 0, two Gray bits at once) lets
+the other side read words that were never written. The register bridge
+sees the synchronized core and dma resets through two-flop synchronizers
+in ``clk_cfg``. All three resets must be asserted together at power-up, so
+that every handshake starts from a known state.
+
+What a reset of each domain alone does at the ports and in host memory is
+given in the Interface of the reassembly cache slice, section Resets. Inside
+the slice it works as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Inside the slice
+   * - ``rst_core_n``
+     - Tags, descriptors in flight, the page manager, delivery, the core
+       half of the engine and the core registers return to reset values.
+       Both crossing FIFOs are cleared. The dma half finishes a page write
+       burst that it has committed with ``host_wstrb`` zero, and a
+       descriptor write that it has committed with its data, which it holds
+       whole before it issues the address, so a host descriptor is never
+       left half written. It consumes their write
+       responses and sends no ``WRITE_DONE``. Reads that are outstanding
+       are completed and their data dropped.
+   * - ``rst_dma_n``
+     - The dma half, the AXI master and both crossing FIFOs return to reset
+       values. The core half ends a pending fill as a descriptor read error
+       does. The segment that missed is dropped, the tag stays invalid and
+       the arrival resumes. A spill whose descriptor write has not had its
+       response is repeated from the victim's descriptor, which the core
+       half still holds, with the ranges whose pages were lost taken out.
+   * - ``rst_cfg_n``
+     - The ``clk_cfg`` registers and the bridge return to reset values.
+       The core and dma registers keep theirs.
+
+A reset of one fast domain aborts the engine's work at a transaction
+boundary. An AXI transaction that was started before a core reset always
+completes. A dma reset cannot complete the transactions that the fabric
+still has open, so the fabric's side of the port must be reset with it (the
+Integration notes of the reassembly cache slice, section Resets).
+
+Clock-domain crossings
+----------------------
+
+Every crossing is a two-flop synchronizer, a Gray-coded pointer, or data
+held stable and qualified by one of these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - spill FIFO pointers
+     - ``clk_core``, ``clk_dma`` and back
+     - 8-bit Gray pointers through ``rac_sync``, held in reset during a
+       flush, and data in the register file read only after the write
+       pointer is seen
+   * - fill FIFO pointers
+     - ``clk_dma``, ``clk_core`` and back
+     - as the spill FIFO
+   * - flush handshake of each FIFO
+     - write and read clock, both ways
+     - domain-down reports, flush request and acknowledge through
+       ``rac_sync`` (``u_write_state_sync``, ``u_read_state_sync``)
+   * - register requests
+     - ``clk_cfg``, ``clk_core`` and ``clk_dma``
+     - request level through ``rac_sync``, address and data held stable
+   * - register acknowledges
+     - ``clk_core`` and ``clk_dma``, ``clk_cfg``
+     - acknowledge level through ``rac_sync``, read data held stable
+   * - core and dma resets into the bridge
+     - ``clk_core`` and ``clk_dma``, ``clk_cfg``
+     - the domain's synchronized reset through ``rac_sync``
+   * - ``test_mode``, ``scan_en`` into the controllers
+     - pins, PLL domains
+     - two-flop synchronizers on the raw PLL clocks (constant in every
+       mode)
+   * - controller ownership
+     - PLL, ``scan_clk`` and back
+     - ``func_owner`` through two flops on ``scan_clk``, ``scan_owner``
+       through six flops on the PLL clock (two on ``clk_cfg`` in the cfg
+       mux)
+
+Every path between the asynchronous clocks is bounded with
+``set_max_delay`` of at most 1.0 ns rather than cut, so the Gray pointers
+and qualified data arrive within one cycle of the faster clock.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, wide from west to east, at a starting
+utilization of 56%, which is set for die cost. It is sized from the first
+synthesis of the whole slice at ``NUM_RANGES`` 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area, um2
+   * - standard cells after synthesis
+     - 6,632
+   * - scan flops in place of plain flops, 13,180 at 0.0729 um2 more each
+     - 960
+   * - tap cells
+     - about 50
+   * - macros, by their LEF outlines
+     - 9,797
+   * - total
+     - 17,430
+
+At 56% that is a core of 31,130 um2. With a 2.16 um margin on every side
+and a 1.6:1 die, the core height ``h`` follows from
+``1.6 (h + 4.32) - 4.32 = W`` and ``h W = 31,130``, which gives
+``h = 138.7`` um. It is rounded to 514 rows of the 7.5-track library
+(138.78 um) and 4,160 sites (224.64 um), so the die is 228.96 x 143.10 um.
+Hold buffers and the repair of placement add to the cells, so the placed
+utilization is a little above 56%.
+
+The six tall macros (16.72 x 84.0 um) stand in one row from 14.04 um to
+98.06 um above the core's bottom edge, below mid-height (69.4 um), starting
+38.88 um from its west edge. The two macros of a pair face each other
+across an 18.36 um channel that takes their pins. Less the 2.16 um keep-out
+on each side, the channel leaves 14.04 um of rows, the least width in which
+rows beside a macro get tap cells. The pairs are 4.32 um apart (two
+keep-outs), so the row spans 164 um. That leaves a west region of 38.9 um
+and an east region of 21.7 um. The four FIFO macros stand upright, centred,
+from 102.4 um to 136.0 um, with the same channels and gaps, in a north band
+of 40.7 um. The south band below the row is 14 um high. The four tag macros
+stand in one column 16.2 um from the west edge, 44.8 um tall, their pins
+facing the arrival pins, and each tag macro's clock gate stands within
+20 um of it. Every macro has a 2.16 um keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west
+     - arrival pins in the middle of the edge, the arrival pipeline, the
+       start of the delay line, the tag lookup with the four tag macros and
+       their clock gates beside them
+   * - centre
+     - one row of the six tall macros below mid-height: the descriptor pair
+       on the west side, then the two payload banks. Each pair is mirrored
+       (R0 and MY) so that its pins face a shared channel.
+   * - east
+     - the drain queue and its page walk, the skid buffer and output,
+       delivery pins in the middle of the edge
+   * - north band, 40.7 um
+     - ``clk_dma`` logic and the AXI master, host pins in the middle of the
+       edge, the four FIFO macros upright along the band's south side,
+       where both clock trees reach them
+   * - south band
+     - register file and bridge, controllers A and B and the cfg mux beside
+       the clock pins, reset synchronizers, test pins
+
+The delay line and both 256-bit streams cross the macro row edge to edge,
+through the bands above and below it and over the macros. The macros block
+M1 to M4. Of M5 to M7, only M6 runs west to east, at a 64 nm pitch, which
+gives about 1,300 tracks over the 84 um height of the row. The delay line
+(about 340 bits), the two bank read streams on their way east (512 bits)
+and control need about 80% of them, so M6 power straps are kept sparse
+over the row (see Power grid) and the crossing tracks are budgeted for each
+band. Signals use M1 to M7. The router takes M2 to M7 for signals and M4 to
+M7 for clocks, and M1 is left to the cells' pins.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails under the standard-cell rows, and VDD and VSS
+straps on M5 (0.12 um wide) and M6 (0.288 um wide) at a 5.4 um pitch. The
+supply pins are M7 straps (0.544 um wide) at a 21.6 um pitch. Each macro's
+M4 supply pins join the M5 straps above it. Over the tall macros the M6
+straps are a pair every 21.6 um instead of every 5.4 um, which leaves most
+of the row's M6 tracks to the signals that cross it. Sign-off feeds the
+grid at points on a regular pitch on the M7 straps, which stand for the
+NIC's upper grid.
+
+The static IR drop target is 3% of each rail, 18.9 mV at the SS corner's
+0.63 V, with the power of the workload run and the macros at 3.0, 1.2 and
+0.4 mW (``fakeram_256x128``, ``fakeregfile_128x64`` and
+``fakeram7_64x21``). The macros take 24.4 mW of that. The 3% is the slice's
+own share, and the NIC's grid adds its own drop above the feed points.
+
+Scan
+----
+
+The slice has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``), each
+within one clock domain: chains 0 to 12 on ``clk_core``, 13 and 14 on
+``clk_dma`` and 15 on ``clk_cfg``. The flops of a domain are shared out
+evenly among its chains. With 11,190 flops on ``clk_core``, 1,865 on
+``clk_dma`` and 127 on ``clk_cfg``, the chains hold 861, 933 and 127 flops,
+and the longest is 1.13 times the mean. The flow stops if it passes 1.25
+times the mean. Moving a chain from ``clk_core`` to ``clk_dma`` gives the
+same longest chain with a worse spread.
+
+Synthesis maps every register to the kit's ``DFFHQN`` flops. After the
+floorplan each is swapped for its scan twin (``SDFH``) of the same drive
+and threshold voltage, with ``scan_en`` on its enable, because the kit's
+own scan replacement does not work on ASAP7. After the first global
+placement the flops of each domain are ordered by location, west to east
+and back along bands 5.4 um high, and stitched from each flop's ``QN`` to
+the next one's ``SI``. The last flop of each chain drives ``scan_out``
+through a buffer, and is never the first stage of a synchronizer.
+
+The flops of the controllers and of the reset synchronizers are not
+scanned. The controllers make the clocks that scan uses, and the reset
+synchronizers are kit flops with asynchronous set and reset, which have no
+scan twin. In test mode each reset synchronizer is bypassed, so the reset
+pins drive the domain resets directly and the tester controls them. Shift
+runs at 100 MHz on ``scan_clk``, and the paths between neighbouring flops of
+a chain are closed for hold in every corner.
+
+In capture, each fast domain gets one launch and one capture pulse from its
+own PLL clock, so the paths inside ``clk_core`` and inside ``clk_dma`` are
+tested at speed. The paths behind the SRAM outputs can be tested at speed
+only if the SRAMs give defined values in capture. The plan does not yet
+provide for that, so these paths are covered by functional simulation
+alone.
+
+Budgets
+-------
+
+Logic between flops on ``clk_core``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are for the SS corner (0.63 V, 100 C) with 5% OCV. The clock
+period is 1,111 ps, the setup uncertainty 3% of it (33 ps), and the skew
+80 ps. Clock OCV applies to the part of each sink's 420 ps insertion delay
+below the last point that the launch and capture paths share. Taking about
+300 ps of it there (an estimate until the clock tree is built), 5% late on
+the launch path and 5% early on the capture path cost 30 ps. The data path,
+clock-to-output included, is derated by 5%.
+
+.. math::
+
+   1.05 \, (t_{CQ} + t_{logic}) + t_{setup}
+   \le 1111 - 33 - 80 - 30 = 968 \text{ ps}
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Clock-to-output
+     - Setup
+     - Logic
+   * - RVT scan flop to RVT scan flop
+     - 125 ps
+     - 33 ps
+     - (968 - 33) / 1.05 - 125 = 765 ps
+   * - SLVT scan flop to SLVT scan flop
+     - 76 ps
+     - 20 ps
+     - (968 - 20) / 1.05 - 76 = 827 ps, about 830
+   * - SRAM read to RVT scan flop
+     - 240 ps (access, derated)
+     - 33 ps
+     - (968 - 33 - 240) / 1.05 = 662 ps, about 660
+   * - RVT scan flop to SRAM input
+     - 125 ps
+     - 55 ps (derated)
+     - (968 - 55) / 1.05 - 125 = 745 ps
+   * - RVT scan flop to the enable of a macro's clock gate
+     - 125 ps
+     - 71 ps, and 60 ps of early clock
+     - (968 - 71 - 60) / 1.05 - 125 = 672 ps
+
+The flop figures are those of the kit's SS Liberty for the scan flop
+``SDFHx1`` at 40 ps slews and about 6 fF of load. The SRAM access time is
+the typical view's 218 ps derated by 10%, and its setup the typical 50 ps
+derated the same way, so the SRAM rows are estimates. The clock-gate row
+uses the ``ICGx1`` setup and its clock-to-output delay as the early clock.
+
+The descriptor merge with its forwarding is sized to the RVT figure of
+765 ps. SLVT cells are kept for repair and may make up at most 32% of the
+cells. The tag compare, busy mask and victim choice start from registered
+tags, so they have the full RVT figure, and the tag macros' data output is
+registered before any logic (the SRAM-read figure bounds that wire).
+
+Other clocks and every mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``, ``clk_core_pll``
+     - 1.111 ns
+     - 33 ps
+     - 8 ps
+   * - ``clk_dma``, ``clk_dma_pll``
+     - 1.000 ns
+     - 30 ps
+     - 8 ps
+   * - ``clk_cfg``, ``scan_clk``, every domain clock in shift
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+Setup and hold are met in all three modes at SS and hold also at FF. In
+capture, the fast domains run their ``func`` paths at speed, each with its
+controller's own pulses as the capture clock. The insertion delay of every
+domain is 420 ps mean at SS in every mode, with every sink within
+420 +/- 40 ps, and the skew within a domain is at most 80 ps, SRAM clock
+pins included. The port budgets, measured from the mean clock arrival, are
+given in the Integration notes of the reassembly cache slice, section Port
+budgets.
+
+Cells and ``NUM_RANGES``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice is planned at about 48,000 cells. That includes one or two hold
+buffers at FF on each SRAM input that switches with data or address, about
+2,000 cells. The number of out-of-order ranges a connection can hold,
+``NUM_RANGES``, moves the size most, because each range adds a range field
+to the merge, to the forwarding and to the drain queue. It may be 2, 3 or 4
+with throughput unchanged. It is set at the first synthesis to the value
+that comes nearest to 48,000 cells, and that is 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_RANGES``
+     - Cells after synthesis
+   * - 2
+     - 43,209
+   * - 3
+     - 45,106
+   * - 4
+     - 46,578
+
+Each range costs about 1,700 cells. The synthesis was at SS with RVT, LVT
+and SLVT cells and every register kept. At 4 ranges the slice has 13,316
+registers, and after placement, with scan flops, tap cells and repair
+buffers, 53,923 cells.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. Each run and
+check below names what it covers. Results are kept in the run records,
+not here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What it checks
+   * - reference model (``model/rac_model.sv``)
+     - delivery order and bytes, counters, host memory and error outcomes
+       of the Interface of the reassembly cache slice, at transaction level
+   * - self-checking testbench (``tb/rac_slice_tb.sv``)
+     - every run compares the delivery stream, the registers and host
+       memory with the reference model (runs below)
+   * - Murphi models (``make model``)
+     - spill and fill, and the lookup and descriptor pipeline, for
+       ownership, data, order and deadlock (see Model checking)
+   * - controller simulation (``make ctrl-sim``)
+     - both controllers and the cfg mux with the kit's cell models, zero
+       delay, from all-ones, all-zeros, random and unknown start states:
+       power-up with ``scan_clk`` held low, every change among the three
+       modes in two fixed orders, then 300 random changes. Every phase at
+       least half the fast period, every edge from an edge of its source,
+       no scan pulse in ``func`` or capture, no PLL pulse in shift, exactly
+       two PLL pulses one period apart in each capture window. Each broken
+       variant in ``tests/cases`` must fail it.
+   * - scan shift simulation
+     - a pattern shifted through every one of the 16 chains
+   * - four-state reset simulation
+     - no control output is unknown after each reset
+   * - sign-off
+     - the testbench on RTL and netlists, coverage, mutants, equivalence,
+       crossings, timing in every mode and corner, layout, IR drop, DRC and
+       LVS
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The testbench drives the streams, the register port and a host memory
+model with random ready and response delays, and compares everything that
+leaves the slice with the reference model. Every run starts from power-up,
+checks the reset values, programs the bases, and ends with every byte of
+every connection delivered exactly once, retransmitting what is missing. Each run is selected by
+``+test=NAME``, and all runs together are kept under 40 seconds, because
+sign-off repeats them on netlists and mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+   * - ``workload``
+     - a full-rate window of 300 back-to-back in-order segments of 2 to 47
+       beats over 16 resident connections, one a set, then 400
+       back-to-back two-beat segments to one connection, then 200 mixed
+       segments over 64 connections with one in ten swapped and a sink
+       ready 90% of the time
+   * - ``ranges``
+     - adjacent, overlapping and duplicate segments of odd lengths, partial
+       duplicates, one hole more than ``NUM_RANGES``, the window edge, the
+       sequence wrap, three-beat out-of-order segments over twelve
+       connections, and 46-beat segments in swapped pairs
+   * - ``victim``
+     - segments right behind a miss, to the newcomer and to every resident
+       of its set
+   * - ``spill``
+     - connections with stored ranges spilled by their set mates and
+       refilled, then in-order traffic over more connections than ways
+   * - ``pages``
+     - the page pool full, then a miss of a connection spilled with eight
+       pages
+   * - ``errors``
+     - an error response on every kind of transaction
+   * - ``resets``
+     - each domain's reset alone in mid-traffic, asserted between clock
+       edges, with an access right after the release, and a cfg reset
+       inside a register access
+   * - ``reset_spill_fill``
+     - each domain's reset during a spill and during a fill, a dma reset
+       while the descriptor write of a victim is open, and a dma reset
+       with reads and writes open
+   * - ``random`` (``+seed=1`` and ``+seed=2``)
+     - four phases of a random mix of in-order, out-of-order, duplicate and
+       out-of-window segments, over 41 connections and then 300, with
+       source gaps and back-pressure
+
+The workload run prints ``FIGURE arrival_beats_per_kcycle`` and ``FIGURE
+delivery_beats_per_kcycle`` from the full-rate window and ``FIGURE
+segments_per_kcycle`` from the two-beat segments, which must reach 1000,
+1000 and 500. Its full-rate window gives the activity for the power and
+IR-drop analysis. The ranges run prints ``FIGURE ooo3_beats_per_kcycle``,
+which is 1000 when the alternating bank writes never stall, and ``FIGURE
+swapped_pairs_beats_per_kcycle``, which the section Throughput puts at 667.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The protocol of spill and fill and the lookup and descriptor pipeline are
+model-checked at the smallest size at which requests collide. ``make
+model`` builds both Murphi models, checks each within five minutes, and
+then applies each broken variant in ``tests/cases/murphi``, which must fail
+with the check named for it. It runs outside CI, in about six minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - Checks
+   * - spill and fill (``murphi/spill_fill.m``)
+     - three connections, one set of two ways, one range of one page a
+       connection, a pool of two pages with a reserve of one, two page
+       contents, crossing FIFOs of one message, one write and one read
+       outstanding at the host, three descriptor tries, at most one reset
+       of each domain
+     - A message that a state does not expect is an error. A connection is
+       resident in at most one way, and its current state is in exactly
+       one place (on chip, in the spill register, or whole in host
+       memory). A fill returns the last descriptor written and the pages
+       it names. Write responses and page data answer the oldest request.
+       Pages are conserved, and every spill and every fill ends.
+   * - lookup and descriptor pipeline (``murphi/lookup_pipeline.m``)
+     - three connections in one set of two ways, update counts modulo 2,
+       segments of two and three beats, up to four lookups waiting to be
+       repeated, a fill of any length
+     - The pipeline runs cycle by cycle from the first beat to the merge,
+       with the tag table, the descriptor macro and its write-back
+       register. A connection is resident in at most one way, a resident
+       connection owns its entry, and a connection being filled is not
+       resident. Every merge finds its own connection's descriptor with
+       exactly its earlier updates, a spill carries every update, and
+       every miss ends.
+
+What the models leave out, to stay within five minutes:
+
+- Spill and fill has one range a connection. With two ranges it had not
+  finished after 25 million states, so a partial discard, several pages in
+  a range and the order of several page writes are not covered.
+- A trace has error responses or resets, never both.
+- The next expected sequence number, the contents of the page records and
+  the counters are not modelled. A write that fails or is dropped by a dma
+  reset changes no host memory.
+- The spill model does not yet contain the first descriptor write with
+  every range empty, nor a descriptor write that completes with its data
+  after a core reset, so it reaches a torn host descriptor, which it marks
+  as given up.
+- The pipeline model has two ways and one LRU bit instead of four ways and
+  the tree, no classification into in order, out of order and duplicate,
+  no back-pressure or drains, and no errors or resets.
+
+Each broken variant fails as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Check that fails
+   * - descriptor written before its pages are answered
+     - current state in exactly one place
+   * - fill overtakes the spill of its connection
+     - current state in exactly one place
+   * - fill waits for pages (R4)
+     - deadlock
+   * - stale read data taken after a core reset
+     - unexpected ``DESC_DATA``
+   * - ``WRITE_DONE`` taken after a core reset
+     - ``WRITE_DONE`` without a spill
+   * - miss without the cancel (R1)
+     - a connection being filled is not resident
+   * - busy mask that ignores the pipeline (R1)
+     - spill misses an update
+   * - no forwarding
+     - update lost or out of order
+   * - forwarding from the merge two cycles earlier only
+     - update lost or out of order
+   * - no bypass of the write-back register
+     - update lost or out of order
+
+Each counterexample becomes a testbench case, restated at the ports with
+connections that share a set by the hash of the section Tag lookup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Case at the ports
+   * - descriptor early
+     - a victim with one stored page whose page write gets ``SLVERR``. Its
+       descriptor write is issued only after the responses of its page and
+       record writes, without that range, and a later fill reads no page
+       for it.
+   * - fill overtakes spill
+     - a dma reset between the address and the response of a victim's
+       descriptor write, then a miss of the victim. Its descriptor read
+       comes only after the response of the repeated write.
+   * - fill waits for pages
+     - the pool held down to the reserve, then a miss of a connection
+       spilled with pages. The records are read, no page is read, and the
+       arrival resumes.
+   * - stale read after a core reset
+     - a core reset between a descriptor read's address and its data. The
+       data changes nothing, and the next segment misses again.
+   * - write response after a core reset
+     - a core reset between a write's address and its response. Its
+       remaining beats have ``host_wstrb`` zero, the response is taken, and
+       the next miss runs normally.
+   * - no cancel
+     - two two-beat segments of a new connection, two cycles apart. One
+       miss, one descriptor read, both delivered in order.
+   * - busy mask
+     - segments of two residents and a new connection of one set, two
+       cycles apart, so that a resident is the victim before its segment
+       has merged. The spilled descriptor holds that segment's update.
+   * - forwarding
+     - two, then three segments of one connection two cycles apart, the
+       second of three beats, all in order.
+   * - write-back bypass
+     - two segments of one connection three cycles apart, then a third.
+
+Most of these lie close to cases of the runs above: ``errors`` for the
+early descriptor, ``reset_spill_fill`` for the two reset cases and the
+overtaking fill, ``pages`` for the fill that would wait, ``victim`` for the
+cancel and the busy mask, and the two-beat segments of ``workload`` for
+forwarding. The forwarding case with a three-beat second segment, the
+write-back bypass and the reset between a descriptor read's address and
+its data are not yet in the testbench as such.
+
+Known limits and open points
+----------------------------
+
+- During reordering the arrival rate falls as the share of stored bytes
+  grows, to about 154 Gb/s for segments in swapped pairs (see Throughput).
+- A miss stalls the arrival for host round trips (see Throughput).
+- A descriptor write that still fails after three attempts leaves a stale
+  host copy, which the next fill of that connection reads.
+- Every timing figure that includes an SRAM is an estimate, because the
+  macros have only a typical view.
+- The SRAM outputs have no defined value in capture, so the paths behind
+  them are not tested at speed (see Scan).
+- No unit draws on the page reserve, since in-order segments wait in the
+  delay line behind a drain instead of being stored (see Page reserve).
+- In shift, the timer passes no clock edge through a clock gate whose test
+  pin is held high, so the registers behind clock gates are not timed in
+  shift. The path from the reset pins through the test-mode bypass of the
+  reset synchronizers is bounded but not yet repaired for capture.
+  ``scan_en`` reaches about 7,000 scan enables and gets its buffer tree at
+  the clock tree stage.
+- The controller simulation has zero delay. Metastability, the setup window
+  of a gate's latch when ``test_mode`` or ``scan_en`` change near a
+  ``scan_clk`` edge, and the skew between the two inputs of the OR cell rest
+  on the tester's rules and on static timing.
+- The top-level testbench keeps ``test_mode`` and ``scan_en`` low, so the
+  capture sequence and the ownership handshake are exercised only by the
+  controller simulation, and mutants in them survive the top-level runs.
