@@ -1,0 +1,212 @@
+# Clock-tree figures of the layout
+source flow/settings.tcl
+
+# Read the layout
+set def_file $::env(CLOCK_DEF)
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt $vt_list {
+    read_lef $lef_dir/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $lef_dir/$macro.lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+puts "layout: $def_file"
+
+proc um {dbu} { ord::dbu_to_microns $dbu }
+proc plain_name {object} { string map {\\ ""} [$object getName] }
+
+# Tell physical cells (taps, fillers, decaps) from logic cells
+proc physical {master} {
+    expr {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [$master getName]]}
+}
+
+# Spoil the layout for a test case, if one is given
+if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} {
+    puts "case: $::env(CLOCK_CASE)"
+    source $::env(CLOCK_CASE)
+}
+
+# Measure utilization: cells, taps and macros over the core, fillers and decaps left out
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock] || [physical $master]} continue
+    incr logic_cells
+    if {[string match *_SL [$master getName]]} { incr slvt_cells }
+}
+puts [format "FIGURE utilization %.2f target %.1f tolerance %.1f core %.2f %.2f" \
+    [expr {100.0 * $used / $core_area}] $target_utilization $utilization_tolerance [um [$core dx]] [um [$core dy]]]
+puts "FIGURE slvt $slvt_cells cells $logic_cells limit $slvt_limit_pct"
+
+# Walk each domain's clock network from the controller or mux output to the sinks
+# Buffers, inverters and clock gates are passed; a flop's clock pin or a macro pin ends the walk.
+proc clock_network {root_name} {
+    set root ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[plain_name $inst] eq $root_name} { set root $inst }
+    }
+    if {$root eq ""} { error "clock root $root_name not found" }
+    set output [lindex [lmap iterm [$root getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set frontier [list [$output getNet]]
+    set seen [dict create]
+    set sinks {}
+    set macro_pins 0
+    set buffers 0
+    set gates 0
+    set others {}
+    set max_fanout 0
+    set max_net ""
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength $loads] > $max_fanout} {
+                set max_fanout [llength $loads]
+                set max_net [plain_name $net]
+            }
+            foreach iterm $loads {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set pin [[$iterm getMTerm] getName]
+                set outputs [lmap item [$inst getITerms] { expr {[$item isOutputSignal] ? $item : [continue]} }]
+                if {[$master isBlock]} {
+                    lappend sinks "[plain_name $inst]/$pin"
+                    incr macro_pins
+                } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} {
+                    incr gates
+                    foreach item $outputs { lappend next [$item getNet] }
+                } elseif {[regexp {^(BUF|INV|HB|CKINV|CLKBUF)} [$master getName]] && [llength $outputs] == 1} {
+                    incr buffers
+                    lappend next [[lindex $outputs 0] getNet]
+                } elseif {$pin eq "CLK"} {
+                    lappend sinks "[plain_name $inst]/$pin"
+                } else {
+                    lappend others "[plain_name $inst]/$pin"
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [list $sinks $macro_pins $buffers $gates $max_fanout $max_net $others]
+}
+
+set networks [dict create]
+dict for {clock root} $domain_roots {
+    lassign [clock_network $root] sinks macro_pins buffers gates max_fanout max_net others
+    dict set networks $clock [list $root $sinks]
+    puts "FIGURE network $clock root $root sinks [llength $sinks] macro_pins $macro_pins buffers $buffers gates $gates\
+        max_fanout $max_fanout other_loads [llength $others]"
+    puts "  largest fanout on $max_net"
+    foreach other [lrange $others 0 4] { puts "  other load $other" }
+}
+
+# Stop here without a mode: the layout figures alone
+if {![info exists ::env(CLOCK_MODE)] || $::env(CLOCK_MODE) eq ""} {
+    puts "FIGURE done layout"
+    exit 0
+}
+set mode $::env(CLOCK_MODE)
+set insertion_target_ps $::env(CLOCK_INSERTION_PS)
+set insertion_tolerance_ps $::env(CLOCK_INSERTION_TOLERANCE_PS)
+
+# Read the slow corner and the mode's constraints
+foreach vt $vt_list {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {AO OA SIMPLE} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+}
+foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+}
+read_sdc constraints/rac_slice_$mode.sdc
+
+# Take nominal delays of the slow corner
+# The constraints' derates are timing margins for on-chip variation, not part of the insertion delay.
+unset_timing_derate
+
+# Free scan_en in shift
+# OpenSTA passes no rising edge through a clock gate whose test pin is held at 1, so its registers would get
+# no clock; the gate's clock arc is the same with the pin free.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
+# Take parasitics from a SPEF, from the routed wires, or from the placement
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    puts "parasitics: $::env(CLOCK_SPEF)"
+} else {
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$routed} {
+        set spef $::env(CLOCK_OUT)/$mode.spef
+        define_process_corner -ext_model_index 0 SS
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $spef
+        read_spef $spef
+        puts "parasitics: extracted from the routed wires"
+    } else {
+        source $platform_dir/setRC.tcl
+        estimate_parasitics -placement
+        puts "parasitics: estimated from the placement"
+    }
+}
+set_propagated_clock [all_clocks]
+
+# Take each sink's late rising clock arrival, less the arrival at the controller or mux output
+dict for {clock entry} $networks {
+    lassign $entry root sinks
+    set root_arrival [get_property [get_pins $root/Y] arrival_max_rise]
+    if {![string is double -strict $root_arrival] || abs($root_arrival) > 1e6} {
+        puts "FIGURE insertion $mode $clock sinks 0 untimed [llength $sinks] root none"
+        continue
+    }
+    set delays {}
+    set untimed {}
+    foreach sink $sinks {
+        set arrival [get_property [get_pins $sink] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            lappend untimed $sink
+        } else {
+            lappend delays [list [expr {$arrival - $root_arrival}] $sink]
+        }
+    }
+    set count [llength $delays]
+    if {$count == 0} {
+        puts "FIGURE insertion $mode $clock sinks 0 untimed [llength $untimed] root $root_arrival"
+        continue
+    }
+    set sorted [lsort -real -index 0 $delays]
+    set total 0.0
+    set outside 0
+    foreach item $delays {
+        set total [expr {$total + [lindex $item 0]}]
+        if {abs([lindex $item 0] - $insertion_target_ps) > $insertion_tolerance_ps} { incr outside }
+    }
+    set earliest [lindex $sorted 0]
+    set latest [lindex $sorted end]
+    puts [format "FIGURE insertion %s %s sinks %d untimed %d mean %.1f min %.1f max %.1f outside %d root %.1f" \
+        $mode $clock $count [llength $untimed] [expr {$total / $count}] [lindex $earliest 0] [lindex $latest 0] \
+        $outside $root_arrival]
+    puts [format "  earliest %s %.1f ps, latest %s %.1f ps" \
+        [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 1] [lindex $latest 0]]
+    foreach sink [lrange $untimed 0 4] { puts "  untimed $sink" }
+}
+puts "FIGURE done $mode"
