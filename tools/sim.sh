@@ -9,7 +9,7 @@ shift 2
 command -v poppy >/dev/null || { echo "sim: poppy not found" | tee "$log"; exit 127; }
 
 # Run with the specify blocks off, since cell timing is not simulated
-options=(--threads "${SIM_THREADS:-4}" --timescale 1ns/1ps -nospecify --top "$top")
+options=(--threads "${SIM_THREADS:-4}" --timescale "${SIM_TIMESCALE:-1ns/1ps}" -nospecify --top "$top")
 
 # Drop the design's assertions where a check asks for it
 # From an unknown start they fail on unknown clocks before any reset has acted.

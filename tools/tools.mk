@@ -24,9 +24,9 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) design.json
 synth: $(SYNTH_NETLIST)
 
 # Equivalence: eqcheck, of the placed and the synthesized netlist against the RTL
-.PHONY: eqcheck eqcheck-synth
-eqcheck: $(FLOW_BUILD)/results/6_place.v $(SYNTH_NETLIST)
+.PHONY: equiv equiv-synth
+equiv: $(FLOW_BUILD)/results/6_place.v $(SYNTH_NETLIST)
 	RTL_FILES="$(SYNTH_RTL)" tools/eqcheck.sh $< $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/eqcheck/place
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equiv-synth: $(SYNTH_NETLIST)
 	RTL_FILES="$(SYNTH_RTL)" tools/eqcheck.sh $< $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/eqcheck/synth
