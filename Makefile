@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG = signoff/rac_slice.toml
 SIGNOFF_JOBS ?= 4
@@ -28,7 +29,7 @@ model:
 	murphi/run.sh
 
 # Every check that CI runs, counted
-CI_STEPS = bench ctrl-sim synth flow-ci eqcheck check-floorplan check-floorplan-bad check-flow-stops early
+CI_STEPS = bench ctrl-sim synth flow-ci equiv check-floorplan check-floorplan-bad check-flow-stops early
 
 .PHONY: ci
 ci:

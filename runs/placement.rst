@@ -20,7 +20,7 @@ Fix
 
 Placement now runs ``repair_timing -setup`` after ``repair_design``, before
 detailed placement. It rebuilds about 800 logic cones, takes 10 to 20 s, and
-the placed netlist is still proved equal to the RTL (``make eqcheck``, about a
+the placed netlist is still proved equal to the RTL (``make equiv``, about a
 minute).
 
 Result

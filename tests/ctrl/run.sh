@@ -11,7 +11,7 @@ limit=300
 # Find the simulators and the kit's cell models
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 models=("$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
-for tool in poppy verilator patch timeout; do
+for tool in verilator patch timeout; do
   command -v "$tool" >/dev/null || { echo "CTRL SIM FAIL: $tool not found"; exit 1; }
 done
 for model in "${models[@]}"; do
@@ -33,8 +33,8 @@ simulate() {
     sources+=("$rtl/$file")
   done
   local status=0
-  timeout "$limit" poppy sim --threads 1 --timescale 1ns/10fs "${sources[@]}" "${bench[@]}" "${models[@]}" \
-    --top tb_ctrl "$@" >"$log" 2>&1 || status=$?
+  SIM_THREADS=1 SIM_TIMESCALE=1ns/10fs timeout "$limit" "$root/tools/sim.sh" tb_ctrl "$log" \
+    "${sources[@]}" "${bench[@]}" "${models[@]}" "$@" || status=$?
   echo "$status"
 }
 
@@ -43,7 +43,7 @@ verdict() {
 }
 
 # Check the design from several start states
-echo "poppy: ${steps} random mode changes a run"
+echo "four-state: ${steps} random mode changes a run"
 runs=("ones:-initreg 1" "zeros:-initreg 0" "unknown:")
 for seed in $(seq 1 "$seeds"); do
   runs+=("random:-initreg random:$seed")
@@ -54,12 +54,12 @@ for run in "${runs[@]}"; do
   start=${run%%:*}
   initreg=${run#*:}
   # shellcheck disable=SC2086
-  status=$(simulate "poppy_$index" "$root/rtl" +seed="$index" +start="$start" +steps="$steps" $initreg)
-  line=$(verdict "$out/poppy_$index.log")
+  status=$(simulate "four_state_$index" "$root/rtl" +seed="$index" +start="$start" +steps="$steps" $initreg)
+  line=$(verdict "$out/four_state_$index.log")
   if [[ $status -eq 0 && $line == "CTRL SIM PASS"* ]]; then
     echo "  run $index ($start): $line"
   else
-    echo "  run $index ($start): exit $status, ${line:-no verdict} (see $out/poppy_$index.log)"
+    echo "  run $index ($start): exit $status, ${line:-no verdict} (see $out/four_state_$index.log)"
     failures=$((failures + 1))
   fi
 done
