@@ -30,8 +30,8 @@ set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_dma [get_ports rst_dma_n]
 set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
 # Bound the resets, which are asserted asynchronously and released through their synchronizers
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_dma_n rst_cfg_n}] -to [all_registers]
-# The handshake outputs are gated by the port resets themselves, so those port-to-port paths keep the
-# timing of their domain clock from the input delay above to the output budget, not this bound.
+# The handshake outputs of the stream and host ports are gated by the port resets themselves, so this
+# bound also covers those port-to-port paths, less the output budget.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_dma_n rst_cfg_n}]
 # Drop hold on the resets, since their release is synchronized inside the slice
 set_false_path -hold -from [get_ports {rst_core_n rst_dma_n rst_cfg_n}]

@@ -487,8 +487,10 @@ A reset of one domain, while the other domains run, does this:
        this port must be reset together with ``rst_dma_n``, so that it drops
        the transactions that were open.
    * - ``rst_cfg_n``
-     - the registers of the ``clk_cfg`` domain return to their reset values
-       and ``cfg_ack`` stays low during the reset. Registers of the other
+     - the registers of the ``clk_cfg`` domain return to their reset values.
+       ``cfg_ack`` falls within two ``clk_cfg`` cycles of the assertion and
+       stays low for the rest of the reset. An access that ``cfg_ack``
+       completes in those two cycles was done in full. Registers of the other
        domains keep their values.
 
 After any reset is released, each port accepts a transfer from the first

@@ -332,9 +332,10 @@ module rac_slice #(
     .dma_reg_rdata  (dma_reg_rdata)
   );
 
-  // Force the handshake outputs low with the port resets
+  // Force the stream and host handshake outputs low with the port resets
   // The port reset, not the synchronized one, gates them, so that no transfer
-  // completes at the edge on which a domain's logic is cleared.
+  // completes at the edge on which a domain's logic is cleared. cfg_ack needs
+  // no gate, because the access it reports is done before it rises.
   assign arrival_tready = core_arrival_tready & rst_core_n;
   assign delivery_tvalid = core_delivery_tvalid & rst_core_n;
   assign host_awvalid = dma_awvalid & rst_dma_n;
@@ -342,7 +343,7 @@ module rac_slice #(
   assign host_bready = dma_bready & rst_dma_n;
   assign host_arvalid = dma_arvalid & rst_dma_n;
   assign host_rready = dma_rready & rst_dma_n;
-  assign cfg_ack = regs_cfg_ack & rst_cfg_n;
+  assign cfg_ack = regs_cfg_ack;
 
   // scan chains are stitched after placement
   assign scan_out = '0;
