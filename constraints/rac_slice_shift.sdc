@@ -8,6 +8,10 @@ source [file join $here rac_slice_clocks.sdc]
 set_case_analysis 1 [get_ports test_mode]
 # The same for scan_en
 set_case_analysis 1 [get_ports scan_en]
+# Hold the resets released while shifting
+# The tester keeps every reset port high during shift, so the reset-gated handshake outputs are not
+# timed against the 4 ns shift budgets, which no path could meet under the 1.0 ns reset bound.
+set_case_analysis 1 [get_ports {rst_core_n rst_dma_n rst_cfg_n}]
 
 source [file join $here rac_slice_electrical.sdc]
 source [file join $here rac_slice_ports.sdc]
