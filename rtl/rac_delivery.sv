@@ -486,12 +486,28 @@ module rac_delivery #(
   assign drain_hold_d = drain_trigger | drain_pending_q | (active_q & ~drain_empty);
   assign delivery_idle = ~active_q & ~drain_pending_q & (queue_count_q == 3'd0) & ~valid7_q;
 
+  // Hold the checks off until a reset has acted, and for one cycle after it.
+  // The flags start cleared in simulation alone, so that a random start of
+  // rst_n is never judged. Only the assertions read them, so synthesis drops them.
+  logic check_reset_seen;
+  logic check_enable;
+
+  initial begin
+    check_reset_seen = 1'b0;
+    check_enable = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    check_reset_seen <= check_reset_seen | ~rst_n;
+    check_enable <= check_reset_seen & rst_n;
+  end
+
   // One source writes the output at a time, and drain commands never overflow
-  a_one_push: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_push: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     !(push_cut && push_drain));
-  a_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_room: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     drain_push |-> queue_count_q != 3'(QUEUE_DEPTH) || drain_start);
-  a_skid_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_skid_room: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     (push_cut || push_drain) |-> skid_count != 2'd2 || pop);
 
 endmodule

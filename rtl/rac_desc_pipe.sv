@@ -588,14 +588,30 @@ module rac_desc_pipe #(
   assign segment_conn = conn_q;
   assign segment_abort = abort_q;
 
+  // Hold the checks off until a reset has acted, and for one cycle after it.
+  // The flags start cleared in simulation alone, so that a random start of
+  // rst_n is never judged. Only the assertions read them, so synthesis drops them.
+  logic check_reset_seen;
+  logic check_enable;
+
+  initial begin
+    check_reset_seen = 1'b0;
+    check_enable = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    check_reset_seen <= check_reset_seen | ~rst_n;
+    check_enable <= check_reset_seen & rst_n;
+  end
+
   // A merged descriptor is always written before the next merge replaces it
-  a_write_back: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_back: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     merge_load && last_pending_q |-> macro_ce && macro_we && !engine_ce);
 
   // The end-sequence FIFO neither overflows nor runs dry at a merge
-  a_length_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_length_room: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     length_push |-> length_count_q != 3'(LENGTH_DEPTH) || length_pop);
-  a_length_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  a_length_ready: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     length_pop && !drop_q |-> end_valid_q);
 
 endmodule

@@ -270,12 +270,28 @@ module rac_page_mgr #(
   assign walker_free = walking_q;
   assign chain_busy = walking_q | (chain_count_q != 3'd0);
 
+  // Hold the checks off until a reset has acted, and for one cycle after it.
+  // The flags start cleared in simulation alone, so that a random start of
+  // rst_n is never judged. Only the assertions read them, so synthesis drops them.
+  logic check_reset_seen;
+  logic check_enable;
+
+  initial begin
+    check_reset_seen = 1'b0;
+    check_enable = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    check_reset_seen <= check_reset_seen | ~rst_n;
+    check_enable <= check_reset_seen & rst_n;
+  end
+
   // Queues never overflow and a page is taken only when one is there
-  a_join_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_join_room: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     join_load |-> 32'(join_count_q) + 32'(join_push_count) <= 8);
-  a_chain_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_chain_room: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     chain_free |-> chain_count_q != 3'(CHAIN_DEPTH));
-  a_alloc_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  a_alloc_ready: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     alloc |-> next_valid_q);
 
 endmodule

@@ -211,6 +211,7 @@ module rac_spill_fill_core #(
   logic         fg_push;
   logic [127:0] fg_word;
 
+  logic         miss_start;
   logic [255:0] spill_desc;
   logic [255:0] spill_desc_q;
   logic [255:0] guard_desc;
@@ -596,12 +597,18 @@ module rac_spill_fill_core #(
     endcase
   end
 
+  // Start a miss only while the crossing runs. After a reset of either fast
+  // domain the crossing is held for some cycles, and a spill or fill begun then
+  // would be cut as if the dma reset had come during it.
+  assign miss_start = back_idle & miss_victim_valid & ~dma_reset
+                    & (tr_state_q == TR_IDLE || (!miss_victim_used && miss_conn != sp_conn_q));
+
   // Own the macros and the page manager from the cycle after the back is found idle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q <= 1'b0;
     end else if (fg_state_q == FG_WAIT) begin
-      active_q <= back_idle & miss_victim_valid & (tr_state_q == TR_IDLE || (!miss_victim_used && miss_conn != sp_conn_q));
+      active_q <= miss_start;
     end else if (fg_state_q == FG_RESOLVE || (fg_state_q == FG_FAIL && fill_range_q == 3'(NR))) begin
       active_q <= 1'b0;
     end
@@ -624,7 +631,7 @@ module rac_spill_fill_core #(
           if (miss_pending) fg_state_q <= FG_WAIT;
         end
         FG_WAIT: begin
-          if (back_idle && miss_victim_valid && (tr_state_q == TR_IDLE || (!miss_victim_used && miss_conn != sp_conn_q))) begin
+          if (miss_start) begin
             fg_state_q <= miss_victim_used ? FG_VICTIM_READ : FG_FILL_REQUEST;
           end
         end
@@ -672,10 +679,9 @@ module rac_spill_fill_core #(
           end
         end
         FG_SPILL_END: fg_state_q <= FG_FILL_REQUEST;
+        // A request not yet sent waits out a dma reset, since no fill is pending
         FG_FILL_REQUEST: begin
-          if (dma_reset) begin
-            fg_state_q <= FG_FAIL;
-          end else if (fg_push) begin
+          if (fg_push && !dma_reset) begin
             fg_state_q <= FG_FILL_DESC;
           end
         end
@@ -1050,8 +1056,24 @@ module rac_spill_fill_core #(
   assign miss_resolve = fg_state_q == FG_RESOLVE;
   assign miss_abort = (fg_state_q == FG_FAIL) & (fill_range_q == 3'(NR));
 
+  // Hold the checks off until a reset has acted, and for one cycle after it.
+  // The flags start cleared in simulation alone, so that a random start of
+  // rst_n is never judged. Only the assertions read them, so synthesis drops them.
+  logic check_reset_seen;
+  logic check_enable;
+
+  initial begin
+    check_reset_seen = 1'b0;
+    check_enable = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    check_reset_seen <= check_reset_seen | ~rst_n;
+    check_enable <= check_reset_seen & rst_n;
+  end
+
   // Page slots are written only after the empty descriptor was answered without error
-  a_guard_first: assert property (@(posedge clk) disable iff (!rst_n)
+  a_guard_first: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     issue_write |-> !guard_q && !guard_failed_q && tr_state_q != TR_IDLE);
 
   // counters
