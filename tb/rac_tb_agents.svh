@@ -317,12 +317,17 @@
 
   real reset_fraction = 0.37;
 
-  // check from the third edge, once the reset has acted
+  // check from the third edge of the reset, once it has acted
+  // cfg_ack may still complete an access in the first two clk_cfg cycles of a reset.
   int cfg_edges = 0;
 
   always @(posedge clk_cfg) begin
-    cfg_edges++;
-    if (cfg_edges > 2 && !rst_cfg_n && cfg_ack !== 1'b0) env.fail("cfg_ack high while rst_cfg_n is low");
+    if (rst_cfg_n) begin
+      cfg_edges = 0;
+    end else begin
+      cfg_edges++;
+    end
+    if (cfg_edges > 2 && cfg_ack !== 1'b0) env.fail("cfg_ack high in the third or a later clk_cfg cycle of rst_cfg_n");
   end
 
   // ------------------------------------------------------------------
