@@ -490,7 +490,9 @@ A reset of one domain, while the other domains run, does this:
      - the registers of the ``clk_cfg`` domain return to their reset values.
        ``cfg_ack`` falls within two ``clk_cfg`` cycles of the assertion and
        stays low for the rest of the reset. An access that ``cfg_ack``
-       completes in those two cycles was done in full. Registers of the other
+       completes in those two cycles was done in full. At power-up the cfg
+       test mux passes ``clk_cfg`` from its fourth cycle, so ``cfg_ack`` is
+       low from the eighth cycle of the first reset. Registers of the other
        domains keep their values.
 
 After any reset is released, each port accepts a transfer from the first

@@ -318,16 +318,20 @@
   real reset_fraction = 0.37;
 
   // check from the third edge of the reset, once it has acted
-  // cfg_ack may still complete an access in the first two clk_cfg cycles of a reset.
+  // cfg_ack may still complete an access in the first two clk_cfg cycles of a reset. At power-up the
+  // cfg test mux passes clk_cfg from its fourth cycle, so the first reset is judged from the eighth.
   int cfg_edges = 0;
+  bit cfg_first_reset = 1;
 
   always @(posedge clk_cfg) begin
     if (rst_cfg_n) begin
       cfg_edges = 0;
+      cfg_first_reset = 0;
     end else begin
       cfg_edges++;
     end
-    if (cfg_edges > 2 && cfg_ack !== 1'b0) env.fail("cfg_ack high in the third or a later clk_cfg cycle of rst_cfg_n");
+    if (cfg_edges > (cfg_first_reset ? 8 : 2) && cfg_ack !== 1'b0)
+      env.fail("cfg_ack high after the reset has acted on rst_cfg_n");
   end
 
   // ------------------------------------------------------------------
