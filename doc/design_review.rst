@@ -123,8 +123,8 @@ First review
      - The budgets are about 765 ps between RVT flops and 830 ps between
        SLVT flops, and the merge stage is sized to the lower figure.
      - timing of the placed design at SS with scan flops, clock gates,
-       OCV and uncertainty (``make place``), and after the clock tree with
-       propagated clocks (not yet run)
+       OCV and uncertainty (``make place``, run record Placement timing),
+       and after the clock tree with propagated clocks (not yet run)
    * - R9
      - The spill and fill FIFOs were single-port macros with register
        crossing FIFOs, although two-clock 128x64 register files exist in
@@ -251,6 +251,7 @@ they stand.
        and restart at a first beat.
      - Fixed by an integration rule, stated in the Integration notes of the
        reassembly cache slice, section Resets. ``+test=resets`` asserts the
-       core reset while both streams are inside a packet. It fails at
-       present: the first segment accepted after the release is never
-       filled or delivered, and its connection starts at its next segment.
+       core reset while both streams are inside a packet. The loss of the
+       first segment accepted after the release, which this run showed, is
+       fixed in the RTL, where a miss now waits until the crossing FIFOs'
+       flush has ended. The run passes.

@@ -86,15 +86,16 @@ In test mode the tester must keep these rules:
   ``clk_dma``.
 
 In test mode the reset synchronizers are bypassed, so the reset pins drive
-the domain resets directly during shift and capture.
+the domain resets directly during shift and capture. Keep all three resets
+released while shifting, since shift is timed with them held high.
 
 Resets
 ------
 
 Each domain has its own active-low reset: ``rst_core_n`` for ``clk_core``,
 ``rst_dma_n`` for ``clk_dma`` and ``rst_cfg_n`` for ``clk_cfg``. Assert them
-asynchronously, at any time. The handshake outputs of the domain fall with
-the pin itself, through one AND gate each. The domain's registers take the
+asynchronously, at any time. The handshake outputs of the streams and of
+the host port fall with the pin itself, through one AND gate each. The domain's registers take the
 reset at the next edge of its clock and leave it on the second edge after
 the pin is released, so the clock must run for the reset to take effect. At
 power-up, hold all three asserted until every clock has run for at least 10
@@ -118,9 +119,11 @@ blocks around the slice:
   beat that follows the reset without a first beat would be taken as the
   start of a new segment.
 
-``cfg_ack`` falls with ``rst_cfg_n`` and stays low while it is asserted. A
-register access that is open when the cfg reset is asserted is lost, and
-the requester must start it again after the release.
+``cfg_ack`` falls within two ``clk_cfg`` cycles of the assertion of
+``rst_cfg_n`` and stays low for the rest of the reset. An access that it
+completes in those two cycles was done in full. Any other access that is
+open when the cfg reset is asserted is lost, and the requester must start
+it again after the release.
 
 Before traffic starts, software must zero the host memory areas of
 connections that have never been seen, and write ``DESC_BASE_*`` and
@@ -177,11 +180,9 @@ shift, the arrival and delivery ports, ``scan_en`` and the chains of
 Every input is budgeted with a ``BUFx2_ASAP7_75t_R`` driver. Outputs are
 loaded with 5 fF, and ``cfg_*`` and ``scan_out*`` with 10 fF. The resets,
 ``test_mode``, and the scan pins outside shift are taken as asynchronous.
-Inside the slice each path from them into a register is bounded to 1.0 ns
-and ends in a synchronizer or a register that the mode holds still. The
-path from each reset pin through its AND gate to the handshake outputs is
-timed in the domain's clock with an input delay of 0, like the other port
-paths of the domain.
+Inside the slice each path from them is bounded to 1.0 ns and ends in a
+synchronizer, a register that the mode holds still, or a handshake output
+through the AND gate of its reset.
 
 The slice registers every stream and host input and drives every stream
 and host output from a register (the handshake outputs through an AND with
@@ -191,8 +192,8 @@ or setup and the wire between the pin and the register.
 IR drop
 -------
 
-The slice keeps its static IR drop within 3% of each rail at the SS corner
-(18.9 mV at 0.63 V), measured from feed points on a regular pitch on its
+The slice keeps its static IR drop within 3% of each rail at the SS corner,
+measured from feed points on a regular pitch on its
 M7 straps that stand for the NIC's upper grid. That 3% is the slice's own
 share. The drop of the NIC's grid from the bumps to those points adds to
 it, so the NIC's budget for its upper grid is its total limit less the

@@ -182,8 +182,8 @@ moving while the front holds a miss, so older segments finish first.
 The next segment of the same connection classifies in cycle 7 from the
 merged descriptor, which is forwarded to it two cycles after the segment
 ahead. The merged descriptor is written back in the next free cycle of the
-descriptor macros, at edge 9 for back-to-back two-beat segments, so within
-eight cycles of the first beat.
+descriptor macros, at the ninth edge after the one that registered the
+first beat for back-to-back two-beat segments.
 
 Arrival pipeline
 ~~~~~~~~~~~~~~~~
@@ -234,7 +234,12 @@ left, every merge is written, and every drain, join and chain free has
 finished. The
 engine then owns the descriptor macros, the payload banks and the page
 manager. The victim chosen in stage 2 is kept if a way was free of
-updates, otherwise it is chosen again in stage 3 once the back is idle. The
+updates, otherwise it is chosen again in stage 3 once the back is idle. A
+miss also waits while the crossing FIFOs are held by the flush that
+follows a reset of either fast domain, and a fill request that finds the
+crossing held waits for the hold to end, since nothing has gone out yet.
+Work already in flight at a dma reset is aborted as the Interface of the
+reassembly cache slice, section Resets, describes. The
 victim's valid bit is cleared when the miss is registered, and the fill
 writes the new tag, valid bit and descriptor together. After that the held
 header in stage 1 reads its tag macros again, so the missed lookup and
@@ -697,9 +702,9 @@ the host fabric's latency.
 Page reserve
 ------------
 
-``PAGE_RESERVE`` resets to 6 pages, the size of one largest segment: 48
-beats at 8 beats a page, and since every stored segment starts a new page,
-such a segment needs exactly 6. An out-of-order segment takes a page only
+``PAGE_RESERVE`` resets to 6 pages, the size of one largest segment. A
+segment has at most 48 beats and a page holds 8, and since every stored
+segment starts a new page, such a segment needs exactly 6. An out-of-order segment takes a page only
 while more than ``PAGE_RESERVE`` pages are free, and a fill brings a range
 back only if ``PAGE_RESERVE`` pages stay free after it.
 
@@ -1004,7 +1009,10 @@ at each controller output pads the mean insertion delay to 420 ps. An SRAM
 clock pin loads its net with about 25 fF, and hung on a leaf of the tree it
 arrives 50 to 65 ps late, so each macro clock pin has a driver of its own,
 fed from the net above the leaf. The controllers' flops and the clock pins
-of their gates are on the raw clocks and outside the tree.
+of their gates are on the raw clocks and outside the tree. From the clock
+tree on, wire delays are estimated with the kit's extraction rules, since
+the default wire values overstated the tree by about 17 ps against
+extraction, enough to push sinks under the 380 ps bound.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1040,16 +1048,22 @@ registers) have no reset either. The flops of the FIFO flush handshakes
 take their values from the domain resets through their own logic, and the
 synchronizers of every handshake have no reset.
 
-The handshake outputs of each port are ANDed at the top level with the
-reset port of their domain itself: ``arrival_tready`` and
-``delivery_tvalid`` with ``rst_core_n``, ``host_awvalid``, ``host_wvalid``,
-``host_bready``, ``host_arvalid`` and ``host_rready`` with ``rst_dma_n``,
-and ``cfg_ack`` with ``rst_cfg_n``. They fall as the reset is asserted,
-between clock edges, so no transfer completes on the edge at which the
-reset reaches the logic behind the port. The 1.0 ns bound on the reset
-ports applies to the paths into registers, and the path from a reset port
-through its AND to an output port is timed in the domain's clock like any
-other port path.
+The handshake outputs of the streams and of the host port are ANDed at the
+top level with the reset port of their domain itself: ``arrival_tready``
+and ``delivery_tvalid`` with ``rst_core_n``, and ``host_awvalid``,
+``host_wvalid``, ``host_bready``, ``host_arvalid`` and ``host_rready``
+with ``rst_dma_n``. They fall as the reset is asserted, between clock
+edges, so no transfer completes on the edge at which the reset reaches the
+logic behind the port. ``cfg_ack`` comes from a register and falls within
+two ``clk_cfg`` cycles of the assertion of ``rst_cfg_n``, and an access that
+it completes in those cycles was done in full.
+
+Every path from the three reset ports, into registers and through the ANDs
+to the handshake outputs, is bounded to 1.0 ns. In ``func`` and
+``capture`` that leaves 440 to 550 ps beyond the output budgets. In
+``shift`` the reset ports are held released by case analysis, because the
+tester keeps the resets released while it shifts, and the 4 ns budgets of
+shift would leave no time for the paths to the outputs.
 
 Each crossing FIFO stays held until the resets of both of its domains are
 released and its flush has finished (see Crossing FIFO). Without this, a
@@ -1182,10 +1196,13 @@ rows beside a macro get tap cells. The pairs are 4.32 um apart (two
 keep-outs), so the row spans 164 um. That leaves a west region of 38.9 um
 and an east region of 21.7 um. The four FIFO macros stand upright, centred,
 from 102.4 um to 136.0 um, with the same channels and gaps, in a north band
-of 40.7 um. The south band below the row is 14 um high. The four tag macros
-stand in one column 16.2 um from the west edge, 44.8 um tall, their pins
-facing the arrival pins, and each tag macro's clock gate stands within
-20 um of it. Every macro has a 2.16 um keep-out.
+of 40.7 um. A mirrored FIFO macro is moved west by a few nanometres if an
+M5 track would cross its edge pins. The south band below the row is 14 um
+high. The four tag macros stand in one column 16.2 um from the west edge,
+their pins facing the arrival pins, 0.24 um apart (0.27 um asked, snapped
+to the grid), because abutted macros break the M4 spacing at their shared
+edges. Each tag macro's clock gate stands within 20 um of it. Every macro
+keeps the standard-cell rows 2.16 um away.
 
 .. list-table::
    :header-rows: 1
@@ -1236,8 +1253,9 @@ NIC's upper grid.
 The static IR drop target is 3% of each rail, 18.9 mV at the SS corner's
 0.63 V, with the power of the workload run and the macros at 3.0, 1.2 and
 0.4 mW (``fakeram_256x128``, ``fakeregfile_128x64`` and
-``fakeram7_64x21``). The macros take 24.4 mW of that. The 3% is the slice's
-own share, and the NIC's grid adds its own drop above the feed points.
+``fakeram7_64x21``). The macros take 24.4 mW of that. How the 3% is shared
+with the NIC's grid is given in the Integration notes of the reassembly
+cache slice, section IR drop.
 
 Scan
 ----
@@ -1245,11 +1263,13 @@ Scan
 The slice has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``), each
 within one clock domain: chains 0 to 12 on ``clk_core``, 13 and 14 on
 ``clk_dma`` and 15 on ``clk_cfg``. The flops of a domain are shared out
-evenly among its chains. With 11,190 flops on ``clk_core``, 1,865 on
-``clk_dma`` and 127 on ``clk_cfg``, the chains hold 861, 933 and 127 flops,
-and the longest is 1.13 times the mean. The flow stops if it passes 1.25
-times the mean. Moving a chain from ``clk_core`` to ``clk_dma`` gives the
-same longest chain with a worse spread.
+evenly among its chains. The slice has about 13,200 scan flops, about
+11,200 of them on ``clk_core``, 1,900 on ``clk_dma`` and 127 on
+``clk_cfg``, so chains 0 to 14 hold between about 860 and 980 flops and
+chain 15 holds 127. The longest chain is then under 1.2 times the mean,
+and the flow stops if it passes 1.25 times the mean. Moving a chain from
+``clk_core`` to ``clk_dma`` gives the same longest chain with a worse
+spread.
 
 Synthesis maps every register to the kit's ``DFFHQN`` flops. After the
 floorplan each is swapped for its scan twin (``SDFH``) of the same drive
@@ -1375,7 +1395,8 @@ buffers at FF on each SRAM input that switches with data or address, about
 ``NUM_RANGES``, moves the size most, because each range adds a range field
 to the merge, to the forwarding and to the drain queue. It may be 2, 3 or 4
 with throughput unchanged. It is set at the first synthesis to the value
-that comes nearest to 48,000 cells, and that is 4:
+that comes nearest to 48,000 cells, and that is 4 (see the run record
+Synthesis and the range count):
 
 .. list-table::
    :header-rows: 1
@@ -1424,10 +1445,21 @@ not here.
        no scan pulse in ``func`` or capture, no PLL pulse in shift, exactly
        two PLL pulses one period apart in each capture window. Each broken
        variant in ``tests/cases`` must fail it.
-   * - scan shift simulation
-     - a pattern shifted through every one of the 16 chains
-   * - four-state reset simulation
-     - no control output is unknown after each reset
+   * - scan shift simulation (``make scan-sim``)
+     - the stitched netlist in four states from all unknown: every flop of
+       the chain list is a scan flop of the netlist and the reverse, and
+       random data shifted through all 16 chains at 100 MHz comes out after
+       exactly the chain's length, inverted for an odd length, with every
+       flop compared with an ideal shift register on every cycle
+   * - four-state reset simulation (``make reset-xcheck``)
+     - the RTL or a netlist from all unknown, the three resets asserted
+       together and released. The gated handshake outputs are 0 during the
+       reset, and every control output (valid, ready, last, acknowledge)
+       is 0 or 1 from 16 cycles of its domain after the release.
+   * - clock targets (``make clock-targets``)
+     - from the layout: utilization, the SLVT share, and for each domain and
+       mode every sink within 420 +/- 40 ps of the controller output and a
+       skew of at most 80 ps, SRAM clock pins included
    * - sign-off
      - the testbench on RTL and netlists, coverage, mutants, equivalence,
        crossings, timing in every mode and corner, layout, IR drop, DRC and
@@ -1645,6 +1677,18 @@ Known limits and open points
   reset synchronizers is bounded but not yet repaired for capture.
   ``scan_en`` reaches about 7,000 scan enables and gets its buffer tree at
   the clock tree stage.
+- ``host_wlast`` is unknown after reset until the first write beat,
+  because it is a bit of the write slice's data register, which has no
+  reset, so the four-state reset simulation fails. Data outputs such as
+  ``delivery_tuser``, the host addresses and the write data stay unknown
+  after reset too, and that simulation does not judge them.
+- The scan shift simulation has zero delay and proves connectivity, order,
+  length and polarity of the chains, not their hold or ``scan_en``
+  timing, and capture is not simulated.
+- A fill request pushed into the spill FIFO in the cycle in which a dma
+  reset rises, before the core half has seen the reset, is lost in the
+  flush. The miss then ends as a descriptor read error does and its
+  segment is dropped.
 - The controller simulation has zero delay. Metastability, the setup window
   of a gate's latch when ``test_mode`` or ``scan_en`` change near a
   ``scan_clk`` edge, and the skew between the two inputs of the OR cell rest
