@@ -155,7 +155,7 @@ module rac_spill_fill_core #(
   logic        read_busy_q;
   logic [3:0]  read_word_q;
   logic [1:0]  read_macro_q;
-  logic [127:0] record_word_q;
+  logic [3:0][31:0] record_word_q;
   logic [1:0]  record_sub_q;
   logic [1:0]  receive_sub_q;
   logic        record_full_q;
@@ -180,6 +180,7 @@ module rac_spill_fill_core #(
   // receiver
   logic         rx_valid_q;
   logic [127:0] rx_word_q;
+  logic [3:0][31:0] rx_word_records;
   logic         ahead_valid_q;
   logic [127:0] ahead_word_q;
   logic         rx_fill;
@@ -544,12 +545,19 @@ module rac_spill_fill_core #(
     slot = 0;
     for (int r = 0; r < NR; r++) begin
       if (host_q[DESC_KNOWN] && kept_q[r]) begin
-        chip_desc[DESC_RANGE + RANGE_BITS*slot + RANGE_START +: 16] = host_q[DESC_E +: 16] + host_q[DESC_RANGE + RANGE_BITS*r +: 16];
-        chip_desc[DESC_RANGE + RANGE_BITS*slot + RANGE_END +: 16] = host_q[DESC_E +: 16] + host_q[DESC_RANGE + RANGE_BITS*r +: 16]
-                                                                  + host_q[DESC_RANGE + RANGE_BITS*r + 16 +: 16];
-        chip_desc[DESC_RANGE + RANGE_BITS*slot + RANGE_HEAD +: 6] = kept_head_q[r];
-        chip_desc[DESC_RANGE + RANGE_BITS*slot + RANGE_TAIL +: 6] = kept_tail_q[r];
-        chip_desc[DESC_RANGE + RANGE_BITS*slot + RANGE_USED] = 1'b1;
+        // Select the slot by comparison, so every part-select base is a
+        // constant. A variable base on the left-hand side becomes a negative
+        // shift in a netlist read from this RTL, which the simulator gets wrong.
+        for (int s = 0; s <= r; s++) begin
+          if (slot == s) begin
+            chip_desc[DESC_RANGE + RANGE_BITS*s + RANGE_START +: 16] = host_q[DESC_E +: 16] + host_q[DESC_RANGE + RANGE_BITS*r +: 16];
+            chip_desc[DESC_RANGE + RANGE_BITS*s + RANGE_END +: 16] = host_q[DESC_E +: 16] + host_q[DESC_RANGE + RANGE_BITS*r +: 16]
+                                                                   + host_q[DESC_RANGE + RANGE_BITS*r + 16 +: 16];
+            chip_desc[DESC_RANGE + RANGE_BITS*s + RANGE_HEAD +: 6] = kept_head_q[r];
+            chip_desc[DESC_RANGE + RANGE_BITS*s + RANGE_TAIL +: 6] = kept_tail_q[r];
+            chip_desc[DESC_RANGE + RANGE_BITS*s + RANGE_USED] = 1'b1;
+          end
+        end
         slot = slot + 1;
       end
     end
@@ -831,11 +839,11 @@ module rac_spill_fill_core #(
             walk_left_q <= sp_count_q[2'((32'(walk_range_q[1:0]) + 1) % NR)];
           end else begin
             if ({word_count_q[3:0], record_sub_q} < slot_q[5:0]) begin
-              record_word_q[32*record_sub_q +: 32] <= {7'd0, walk_record[24:16], walk_record[15:0]};
+              record_word_q[record_sub_q] <= {7'd0, walk_record[24:16], walk_record[15:0]};
               walk_left_q <= walk_left_q - 6'd1;
               walk_page_q <= walk_link;
             end else begin
-              record_word_q[32*record_sub_q +: 32] <= '0;
+              record_word_q[record_sub_q] <= '0;
             end
             record_sub_q <= record_sub_q + 2'd1;
             record_full_q <= record_sub_q == 2'd3;
@@ -1005,7 +1013,8 @@ module rac_spill_fill_core #(
   assign record_we = (fg_state_q == FG_RECORD_RECEIVE) & rx_data & rx_records & (fill_range_q != 3'(NR))
                    & kept_q[fill_range_q[1:0]] & (request_done_q != host_count) & (record_slot == expected_slot);
   assign record_addr = request_page_q;
-  assign record_data = {1'b1, 1'b0, rx_word_q[32*receive_sub_q + 16 +: 9], rx_word_q[32*receive_sub_q +: 16]};
+  assign rx_word_records = rx_word_q;
+  assign record_data = {1'b1, 1'b0, rx_word_records[receive_sub_q][24:16], rx_word_records[receive_sub_q][15:0]};
 
   // pages freed as they are spilled, chains freed when lost
   assign free_page = (fg_state_q == FG_SPILL_DATA) & fg_push & (read_word_q == 4'd15) & ~dma_reset;
