@@ -106,7 +106,8 @@ module rac_dma (
   logic         header_take;
   logic         header_write_q;
   logic         header_read_q;
-  logic [7:0]   header_words;
+  logic         header_desc_q;
+  logic [4:0]   header_words;
   logic [8:0]   header_need_q;
   logic         fill_room;
   logic         commit_write;
@@ -114,6 +115,13 @@ module rac_dma (
   logic         header_drop;
   logic [7:0]   reserved_q;
   logic         hold;
+
+  // descriptor write data
+  logic [1:0]   desc_words_q;
+  logic         desc_free;
+  logic         desc_want;
+  logic         desc_take;
+  logic [1:0][127:0] desc_data_q;
 
   // address stage and channels
   logic         address_valid_q;
@@ -133,9 +141,12 @@ module rac_dma (
 
   // write bursts
   logic         burst_active_q;
+  logic         page_burst_q;
   logic         burst_cut_q;
   logic [4:0]   burst_left_q;
   logic         beat_cut;
+  logic         page_pop;
+  logic [127:0] beat_data;
   logic         write_push;
   logic         write_in_ready;
   logic [144:0] write_in_data;
@@ -251,8 +262,9 @@ module rac_dma (
   assign page_carry = {(page_low_inc_q[17] ? page_high_inc_q : page_base_q[63:47]), page_low_inc_q[16:0]};
 
   // Take a header word and decode its type
-  assign header_take = ~header_valid_q & ~burst_active_q & spill_valid & ~core_reset;
-  assign header_words = header_job_q.page_kind ? 8'd16 : 8'd2;
+  // A descriptor burst sends from desc_data_q, so the next header can be taken during it.
+  assign header_take = ~header_valid_q & ~page_burst_q & spill_valid & ~core_reset;
+  assign header_words = header_job_q.page_kind ? 5'd16 : 5'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -268,6 +280,7 @@ module rac_dma (
     if (header_take) begin
       header_write_q <= (spill_data[3:0] == MSG_DESC_WRITE) | (spill_data[3:0] == MSG_PAGE_WRITE);
       header_read_q <= (spill_data[3:0] == MSG_DESC_READ) | (spill_data[3:0] == MSG_PAGE_READ);
+      header_desc_q <= (spill_data[3:0] == MSG_DESC_WRITE);
       header_need_q <= (spill_data[3:0] == MSG_PAGE_READ) ? 9'd18 : ((spill_data[3:0] == MSG_DESC_READ) ? 9'd4 : 9'd1);
       header_job_q.conn <= spill_data[19:4];
       header_job_q.slot <= spill_data[25:20];
@@ -277,12 +290,42 @@ module rac_dma (
     end
   end
 
+  // Take the two data words of a descriptor write
+  // Both words are taken out of the spill FIFO before the commit, so that a
+  // core reset can never cut the burst and leave a host descriptor half
+  // written, which could name page slots that are being overwritten.
+  // Word 0 is free once the running descriptor burst has sent its first beat.
+  assign desc_free = ~burst_active_q | (burst_left_q[0] & ~desc_words_q[0]);
+  assign desc_want = header_valid_q & header_desc_q & ~desc_words_q[1] & desc_free;
+  assign desc_take = desc_want & spill_valid & ~core_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_words_q <= 2'd0;
+    end else if (core_reset || commit_write) begin
+      desc_words_q <= 2'd0;
+    end else if (desc_take) begin
+      desc_words_q <= desc_words_q + 2'd1;
+    end
+  end
+
+  // Load the wanted word in every cycle, so that the 256 enables do not wait
+  // on spill_valid. desc_words_q counts the word only when it is valid.
+  always_ff @(posedge clk) begin
+    if (desc_want && !desc_words_q[0]) begin
+      desc_data_q[0] <= spill_data;
+    end
+    if (desc_want && desc_words_q[0]) begin
+      desc_data_q[1] <= spill_data;
+    end
+  end
+
   // Commit a message to a transaction
-  // A write waits for all its data words in the spill FIFO, and every
+  // A page write waits for its data words in the spill FIFO, and every
   // transaction reserves its words in the fill FIFO (one WRITE_DONE, or
   // header, data and status), so that the B and R channels never wait on it.
   assign fill_room = {1'b0, fill_space} >= {1'b0, reserved_q} + header_need_q;
-  assign commit_write = header_valid_q & header_write_q & ~core_reset & (spill_count >= header_words) & ~write_used_q[3] & fill_room & ~address_valid_q & ~aw_valid_q;
+  assign commit_write = header_valid_q & header_write_q & ~core_reset & (header_job_q.page_kind ? (spill_count >= 8'd16) : desc_words_q[1]) & ~burst_active_q & ~write_used_q[3] & fill_room & ~address_valid_q & ~aw_valid_q;
   assign commit_read = header_valid_q & header_read_q & ~core_reset & ~read_used_q[3] & fill_room & ~address_valid_q & ~ar_valid_q;
   assign header_drop = header_valid_q & ~header_write_q & ~header_read_q;
 
@@ -362,28 +405,34 @@ module rac_dma (
   assign host_arburst = 2'b01;
 
   // Send the data words of a committed write
-  // Once a core reset has cleared the spill FIFO, the rest of the burst goes
-  // out with WSTRB zero, because its address may already be on the bus.
-  assign beat_cut = burst_cut_q | core_reset;
-  assign write_push = burst_active_q & write_in_ready & (beat_cut | spill_valid);
-  assign spill_ready = header_take | (write_push & ~beat_cut);
-  assign write_in_data = {(beat_cut ? 128'd0 : spill_data), (beat_cut ? 16'h0000 : 16'hFFFF), (burst_left_q == 5'd1)};
+  // Once a core reset has cleared the spill FIFO, the rest of a page burst
+  // goes out with WSTRB zero, because its address may already be on the bus.
+  // A descriptor burst sends its held words in every case.
+  assign beat_cut = page_burst_q & (burst_cut_q | core_reset);
+  assign write_push = burst_active_q & write_in_ready & (~page_burst_q | beat_cut | spill_valid);
+  assign page_pop = page_burst_q & write_in_ready & ~beat_cut & spill_valid;
+  assign spill_ready = header_take | desc_take | page_pop;
+  assign beat_data = page_burst_q ? (beat_cut ? 128'd0 : spill_data) : desc_data_q[burst_left_q[0]];
+  assign write_in_data = {beat_data, (beat_cut ? 16'h0000 : 16'hFFFF), (burst_left_q == 5'd1)};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       burst_active_q <= 1'b0;
+      page_burst_q <= 1'b0;
       burst_cut_q <= 1'b0;
       burst_left_q <= 5'd0;
     end else if (commit_write) begin
       burst_active_q <= 1'b1;
+      page_burst_q <= header_job_q.page_kind;
       burst_cut_q <= 1'b0;
-      burst_left_q <= header_words[4:0];
+      burst_left_q <= header_words;
     end else begin
       burst_cut_q <= burst_cut_q | (burst_active_q & core_reset);
       if (write_push) begin
         burst_left_q <= burst_left_q - 5'd1;
         if (burst_left_q == 5'd1) begin
           burst_active_q <= 1'b0;
+          page_burst_q <= 1'b0;
         end
       end
     end

@@ -311,6 +311,7 @@ module rac_dma_tb;
   int force_r_error = 0;
   int aw_credit = -1;
   int w_credit = -1;
+  int spill_limit = -1;
 
   // host bases as programmed
   longint unsigned desc_base = 0;
@@ -476,12 +477,13 @@ module rac_dma_tb;
       core_held = 1'b0;
       if (spill_wr_valid && spill_wr_ready) begin
         void'(spill_words.pop_front());
+        if (spill_limit > 0) spill_limit--;
       end
       if (gen_left > 0 && pending < 24 && spill_words.size() < 40) begin
         new_message();
       end
       if (!(spill_wr_valid && !spill_wr_ready)) begin
-        if (spill_words.size() > 0 && !chance(spill_gap_pct)) begin
+        if (spill_words.size() > 0 && spill_limit != 0 && !chance(spill_gap_pct)) begin
           spill_wr_valid <= 1'b1;
           spill_wr_data <= spill_words[0];
         end else begin
@@ -748,6 +750,23 @@ module rac_dma_tb;
     if (dma_rst_n === 1'b1 && fill_wr_valid === 1'b1 && fill_wr_ready !== 1'b1 && fill_wr_hold === 1'b0) fail("the fill FIFO refused a word");
   end
 
+  // The spill FIFO never counts more words than it holds
+  // The count of held words restarts while both halves hold, which every flush passes through.
+  int spill_held = 0;
+
+  always @(posedge clk_core) begin
+    if (spill_wr_valid && spill_wr_ready === 1'b1) spill_held++;
+    if (spill_wr_hold === 1'b1 && spill_rd_hold === 1'b1) spill_held = 0;
+  end
+
+  always @(posedge clk_dma) begin
+    if (spill_rd_valid === 1'b1 && spill_rd_ready === 1'b1) spill_held--;
+    if (spill_wr_hold === 1'b1 && spill_rd_hold === 1'b1) spill_held = 0;
+    #1;
+    if (spill_rd_hold === 1'b0 && spill_wr_hold === 1'b0 && !$isunknown(spill_rd_count) && int'(spill_rd_count) > spill_held)
+      fail($sformatf("the spill FIFO counts %0d words and holds %0d", spill_rd_count, spill_held));
+  end
+
   always @(posedge clk_dma) begin
     dma_cycle++;
     if (!dma_rst_n) begin
@@ -1008,6 +1027,165 @@ module rac_dma_tb;
     end
   endtask
 
+  // Wait a bounded number of dma cycles for the dma half to see the core reset, or its end
+  task automatic wait_core_hold(input bit level, output bit seen);
+    seen = 1'b0;
+    for (int i = 0; i < 200 && !seen; i++) begin
+      @(posedge clk_dma);
+      #1;
+      seen = (spill_rd_hold === level) && (level || fill_wr_hold === 1'b0);
+    end
+  endtask
+
+  function automatic int conn_of(input int number);
+    return (number * 7919) & 32'hFFFF;
+  endfunction
+
+  // Check that a descriptor write left both of its words at the host
+  function automatic void check_descriptor(input message m, input string what);
+    longint unsigned addr;
+    if (!m.address_seen) begin
+      fail($sformatf("%s: the descriptor write of connection %0d never reached the host", what, m.conn));
+      return;
+    end
+    for (int i = 0; i < 2; i++) begin
+      addr = m.addr + 64'(16 * i);
+      if (!host_mem.exists(addr)) fail($sformatf("%s: word %0d of the descriptor of connection %0d was never written", what, i, m.conn));
+      else if (host_mem[addr] !== m.data[i]) fail($sformatf("%s: descriptor of connection %0d holds %h in word %0d, expected %h", what, m.conn, host_mem[addr], i, m.data[i]));
+    end
+  endfunction
+
+  // Reset the core domain once a descriptor write is committed
+  // W is stalled with the first write's beats in the write slice, so the
+  // second write has sent no beat when the dma half sees the reset. Its
+  // AW is either taken or still waiting on the bus.
+  task automatic desc_write_reset(input bit aw_taken);
+    int base_writes;
+    int first;
+    message m1;
+    message m2;
+    bit seen;
+    int failures_before;
+    normal_knobs();
+    kind_weight = '{100, 0, 0, 0};
+    awready_pct = 100;
+    wready_pct = 100;
+    spill_gap_pct = 0;
+    aw_credit = aw_taken ? 2 : 1;
+    w_credit = 0;
+    base_writes = writes_seen;
+    first = message_count + 1;
+    gen_left = 2;
+
+    // wait for the second commit
+    seen = 1'b0;
+    for (int i = 0; i < 2000 && !seen; i++) begin
+      @(posedge clk_dma);
+      #1;
+      seen = aw_taken ? (writes_seen == base_writes + 2) : (writes_seen == base_writes + 1 && bus_awvalid === 1'b1);
+    end
+    if (!seen) fail($sformatf("the second descriptor write was not committed (AW %s)", aw_taken ? "taken" : "waiting"));
+    m1 = msgs[conn_of(first)];
+    m2 = msgs[conn_of(first + 1)];
+
+    // reset the core domain and release W once the dma half has seen it
+    #(rnd(1000));
+    rst_core_raw_n = 1'b0;
+    wait_core_hold(1'b1, seen);
+    if (!seen) fail("the dma half did not see the core reset");
+    if (m2.beats_seen != 0) fail($sformatf("connection %0d sent a beat before the core reset", m2.conn));
+    repeat (1 + rnd(4)) @(posedge clk_dma);
+    aw_credit = -1;
+    w_credit = -1;
+    repeat (4) @(posedge clk_core);
+    #(rnd(1000));
+    rst_core_raw_n = 1'b1;
+    normal_knobs();
+    wait_idle($sformatf("core reset after a descriptor commit, AW %s", aw_taken ? "taken" : "waiting"));
+    failures_before = failures;
+    if (!m2.orphan) fail($sformatf("connection %0d was not abandoned by the core reset", m2.conn));
+    check_descriptor(m1, "first write");
+    check_descriptor(m2, "second write");
+    if (failures == failures_before) $display("[%0t ps] descriptors of connections %0d and %0d complete at the host", $time, m1.conn, m2.conn);
+  endtask
+
+  // Reset the core domain while a descriptor write waits for its second word, then check the next ones
+  task automatic desc_capture_reset();
+    message m;
+    bit seen;
+    normal_knobs();
+    kind_weight = '{100, 0, 0, 0};
+    spill_gap_pct = 0;
+    spill_limit = 2;
+    gen_left = 1;
+
+    // wait until the header and the first word are taken
+    seen = 1'b0;
+    for (int i = 0; i < 2000 && !seen; i++) begin
+      @(posedge clk_dma);
+      #1;
+      seen = (spill_limit == 0 && spill_held == 0 && spill_rd_hold === 1'b0);
+    end
+    if (!seen) fail("the dma half did not take the first word of a descriptor write");
+    m = msgs[conn_of(message_count)];
+    repeat (rnd(20)) @(posedge clk_dma);
+
+    // reset the core domain, then send more descriptor writes
+    #(rnd(1000));
+    rst_core_raw_n = 1'b0;
+    wait_core_hold(1'b1, seen);
+    if (!seen) fail("the dma half did not see the core reset");
+    repeat (4) @(posedge clk_core);
+    #(rnd(1000));
+    rst_core_raw_n = 1'b1;
+    wait_core_hold(1'b0, seen);
+    if (!seen) fail("the crossing FIFOs were not released after the core reset");
+    spill_limit = -1;
+    gen_left = 20;
+    wait_idle("descriptor writes after a reset between their words");
+    if (!m.orphan || m.address_seen) fail($sformatf("the descriptor write of connection %0d, cut before its second word, %s", m.conn, m.address_seen ? "reached the host" : "was not abandoned"));
+    normal_knobs();
+  endtask
+
+  // Reset the core domain with reads outstanding, and send their data after the crossing is cleared
+  task automatic read_reset();
+    int base_reads;
+    int late_before;
+    bit seen;
+    normal_knobs();
+    kind_weight = '{0, 0, 50, 50};
+    arready_pct = 100;
+    rgap_pct = 100;
+    spill_gap_pct = 0;
+    base_reads = reads_seen;
+    late_before = orphan_reads_late;
+    gen_left = 4;
+
+    // wait until every AR is taken
+    seen = 1'b0;
+    for (int i = 0; i < 4000 && !seen; i++) begin
+      @(posedge clk_dma);
+      #1;
+      seen = (reads_seen == base_reads + 4);
+    end
+    if (!seen) fail("the four reads did not reach the host");
+
+    // reset the core domain, then let the host answer
+    #(rnd(1000));
+    rst_core_raw_n = 1'b0;
+    wait_core_hold(1'b1, seen);
+    if (!seen) fail("the dma half did not see the core reset");
+    repeat (4) @(posedge clk_core);
+    #(rnd(1000));
+    rst_core_raw_n = 1'b1;
+    wait_core_hold(1'b0, seen);
+    if (!seen) fail("the crossing FIFOs were not released after the core reset");
+    normal_knobs();
+    wait_idle("reads across a core reset");
+    if (orphan_reads_late - late_before != 4) fail($sformatf("%0d of 4 reads were answered after the core reset", orphan_reads_late - late_before));
+    $display("[%0t ps] %0d reads issued before the core reset were answered after it", $time, orphan_reads_late - late_before);
+  endtask
+
   // Watchdog
   initial begin
     #2_000_000_000;
@@ -1075,6 +1253,17 @@ module rac_dma_tb;
     gen_left = 200;
     wait_idle("full rate");
 
+    // Descriptor and page writes while W stalls, so that a header waits behind a running burst
+    $display("[%0t ps] phase write backpressure", $time);
+    normal_knobs();
+    kind_weight = '{70, 30, 0, 0};
+    awready_pct = 100;
+    wready_pct = 25;
+    spill_gap_pct = 0;
+    gen_left = 200;
+    wait_idle("write backpressure");
+    normal_knobs();
+
     // Fill the spill FIFO while the address channels stall, then the fill FIFO while the core side stalls
     $display("[%0t ps] phase backpressure", $time);
     kind_weight = '{0, 100, 0, 0};
@@ -1125,6 +1314,15 @@ module rac_dma_tb;
     wait_idle("core reset");
     if (cut_beats == cut_before) fail("the core reset finished no burst with WSTRB zero");
     $display("[%0t ps] %0d beats went out with WSTRB zero", $time, cut_beats - cut_before);
+
+    // Core reset after a descriptor write's commit, and with reads outstanding
+    $display("[%0t ps] phase core reset after a commit", $time);
+    for (int round = 0; round < 2; round++) begin
+      desc_write_reset(1'b0);
+      desc_write_reset(1'b1);
+    end
+    desc_capture_reset();
+    read_reset();
 
     // Dma reset with reads and writes outstanding
     $display("[%0t ps] phase dma reset", $time);
@@ -1246,6 +1444,8 @@ module rac_dma_tb;
     check_errors("final traffic");
 
     if (pending != 0) fail($sformatf("%0d messages left pending", pending));
+    $display("[%0t ps] %0d descriptor writes finished after a core reset, %0d orphaned reads answered (%0d after the crossing was cleared)",
+             $time, orphan_desc_writes, orphan_reads, orphan_reads_late);
     $display("[%0t ps] %0d messages, %0d completed, %0d orphaned by resets, %0d failures", $time, message_count, completed, orphaned, failures);
     if (failures == 0) $display("PASS");
     else $display("FAIL");
