@@ -151,6 +151,7 @@ module rac_dma (
   logic         write_in_ready;
   logic [144:0] write_in_data;
   logic         write_out_valid;
+  logic         write_out_last;
   logic [144:0] write_out_data;
 
   // write queue
@@ -452,7 +453,12 @@ module rac_dma (
   );
 
   assign host_wvalid = write_out_valid;
-  assign {host_wdata, host_wstrb, host_wlast} = write_out_data;
+  assign {host_wdata, host_wstrb, write_out_last} = write_out_data;
+
+  // Qualify WLAST with WVALID
+  // The slice's data registers have no reset, and WLAST is a control output
+  // that must be known from reset on.
+  assign host_wlast = write_out_last & write_out_valid;
 
   // Queue committed writes, and count the queued and the answered ones
   always_ff @(posedge clk) begin
