@@ -8,15 +8,15 @@ include flow/flow.mk
 include scripts/checks.mk
 
 SIGNOFF_CONFIG = signoff/rac_slice.toml
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 
 # Specification's function checks on the RTL
-.PHONY: bench mutants
+.PHONY: bench rtl-bench
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
+rtl-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/rtl-bench -j $(SIGNOFF_JOBS)
 
 # Controller simulation in every order of mode changes
 .PHONY: ctrl-sim
@@ -29,7 +29,7 @@ model:
 	murphi/run.sh
 
 # Every check that CI runs, counted
-CI_STEPS = bench ctrl-sim synth flow-ci equiv check-floorplan check-floorplan-bad check-flow-stops early
+CI_STEPS = bench ctrl-sim reset-xcheck synth flow-ci equiv scan-sim check-floorplan check-floorplan-bad check-flow-stops early
 
 .PHONY: ci
 ci:

@@ -47,7 +47,8 @@ sign-off and is not part of this repository, and the tools named in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, controller simulation, flow through placement, equivalence, floorplan checks and early sign-off |
-| `make bench` | `signoff run signoff/rac_slice.toml --only lock,design,bench` |
+| `make bench` | `signoff run signoff/rac_slice.toml --only lock,design,bench,coverage,mutants` |
+| `make rtl-bench` | the same without coverage and mutants, in under a minute |
 | `make place` | synthesis, floorplan, grid, scan and placement under `build/flow` |
 | `make ctrl-sim` | the controller simulation in every order of mode changes |
 | `make model` | the Murphi models of spill and fill and of the lookup pipeline (outside CI) |
