@@ -9,6 +9,7 @@ module rac_reset_sync (
 
   logic stage1_qn;
   logic stage2_qn;
+  logic test_mode_n;
 
   // Clear the first stage at once, release on the second edge
   // Kit cells take a reset held low from power-up, which a behavioral flop misses.
@@ -32,6 +33,19 @@ module rac_reset_sync (
   );
 
   // Bypass in test mode
-  assign rst_out_n = test_mode ? rst_in_n : stage2_qn;
+  // Kit cells build the select without a consensus term, so case analysis on
+  // test_mode cuts the port reset off from the domain in functional mode.
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B1(test_mode_n),
+    .B2(stage2_qn),
+    .Y (rst_out_n)
+  );
 
 endmodule

@@ -59,7 +59,9 @@ def main():
             print(f"case: {options.case} applied to a copy of the RTL", flush=True)
         cells = os.path.join(platform, "stdcell")
         design = [os.path.join(cells, "asap7sc7p5t_SEQ_RVT_TT_220101.v"),
-                  os.path.join(cells, "asap7sc7p5t_SIMPLE_RVT_TT_201020.v")]
+                  os.path.join(cells, "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"),
+                  os.path.join(cells, "asap7sc7p5t_INVBUF_RVT_TT_201020.v"),
+                  os.path.join(cells, "asap7sc7p5t_AO_RVT_TT_201020.v")]
         design += [os.path.join(rtl_root, name) for name in files]
         print(f"design: {len(files)} RTL files of design.json", flush=True)
     sources = design + macros + [os.path.join(ROOT, "tests", "reset", "reset_xcheck_tb.sv")]

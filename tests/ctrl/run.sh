@@ -10,7 +10,8 @@ limit=300
 
 # Find the simulators and the kit's cell models
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-models=("$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
+models=("$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+        "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$cells/asap7sc7p5t_AO_RVT_TT_201020.v")
 for tool in verilator patch timeout; do
   command -v "$tool" >/dev/null || { echo "CTRL SIM FAIL: $tool not found"; exit 1; }
 done
