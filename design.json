@@ -46,7 +46,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -90,7 +90,9 @@
       "+test=resets",
       "+test=reset_spill_fill",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=modes",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,15 +52,33 @@ module rac_host_model (
   // write address refused while it names one address, 0 for none
   longint unsigned hold_aw_at = 0;
   logic [63:0] hold_aw_at_q = '0;
-  logic awready_q;
+  logic awready_q = 1'b0;
+  logic wready_q = 1'b0;
+  logic arready_q = 1'b0;
+
+  // ready overrides between clock edges, for test mode
+  bit ready_off = 0;
+  bit wready_on = 0;
+  logic ready_off_q = 1'b0;
+  logic wready_on_q = 1'b0;
+
+  always @(posedge ready_off or negedge ready_off) ready_off_q = ready_off;
+  always @(posedge wready_on or negedge wready_on) wready_on_q = wready_on;
 
   // The refusal depends on the address on the port in the same cycle
-  assign awready = awready_q && !(awvalid === 1'b1 && hold_aw_at_q != '0 && awaddr == hold_aw_at_q);
+  assign awready = awready_q && !ready_off_q && !(awvalid === 1'b1 && hold_aw_at_q != '0 && awaddr == hold_aw_at_q);
+  assign wready = wready_on_q || (wready_q && !ready_off_q);
+  assign arready = arready_q && !ready_off_q;
 
-  // write data stalled after the first beat of the n-th burst to one address
+  // write data stalled after the first beat of the n-th burst to one address, or of the next page burst
   longint unsigned w_hold_addr = 0;
   int w_hold_nth = 0;
+  bit w_hold_page = 0;
   bit w_held = 0;
+
+  // write count since reset, and an error on the next write at a position modulo 8
+  int aw_index = 0;
+  int error_index_residue = -1;
 
   // error injection by address range and count
   longint unsigned write_error_low = 0;
@@ -120,10 +138,11 @@ module rac_host_model (
       r_due.delete();
       r_error_beat.delete();
       r_beat = 0;
+      aw_index = 0;
       awready_q <= #DRIVE_NS 1'b0;
-      wready <= #DRIVE_NS 1'b0;
+      wready_q <= #DRIVE_NS 1'b0;
       bvalid <= #DRIVE_NS 1'b0;
-      arready <= #DRIVE_NS 1'b0;
+      arready_q <= #DRIVE_NS 1'b0;
       rvalid <= #DRIVE_NS 1'b0;
       bid <= #DRIVE_NS '0;
       bresp <= #DRIVE_NS '0;
@@ -148,6 +167,12 @@ module rac_host_model (
             write_errors_given++;
           end
         end
+        if (error_index_residue >= 0 && aw_index % 8 == error_index_residue) begin
+          item.error_injected = 1;
+          error_index_residue = -1;
+          write_errors_given++;
+        end
+        aw_index++;
         aw_open.push_back(item);
       end
 
@@ -159,6 +184,10 @@ module rac_host_model (
         if (w_hold_nth > 0 && item.addr == w_hold_addr && item.data.size() == 1 && item.beats > 1) begin
           w_hold_nth--;
           if (w_hold_nth == 0) w_held = 1;
+        end
+        if (w_hold_page && item.data.size() == 1 && item.beats == 16) begin
+          w_hold_page = 0;
+          w_held = 1;
         end
         if (item.data.size() == item.beats) begin
           void'(aw_open.pop_front());
@@ -221,8 +250,8 @@ module rac_host_model (
 
       awready_q <= #DRIVE_NS !hold_aw && coin(ready_percent);
       hold_aw_at_q <= #DRIVE_NS hold_aw_at;
-      wready <= #DRIVE_NS aw_open.size() > 0 && !w_held && coin(ready_percent);
-      arready <= #DRIVE_NS !hold_ar && coin(ready_percent);
+      wready_q <= #DRIVE_NS aw_open.size() > 0 && !w_held && coin(ready_percent);
+      arready_q <= #DRIVE_NS !hold_ar && coin(ready_percent);
     end
   end
 

@@ -50,6 +50,8 @@ module rac_slice_tb;
   logic cfg_reset_pin = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
+  logic test_mode_pin = 1'b0;
+  logic scan_en_pin = 1'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
@@ -65,6 +67,13 @@ module rac_slice_tb;
 
   always #0.5 clk_dma_pll = ~clk_dma_pll;
   always #5.0 clk_cfg = ~clk_cfg;
+
+  // last rising edge of each PLL clock
+  realtime core_pll_rise = 0;
+  realtime dma_pll_rise = 0;
+
+  always @(posedge clk_core_pll) core_pll_rise = $realtime;
+  always @(posedge clk_dma_pll) dma_pll_rise = $realtime;
 
   // Put the reset levels that the sequences choose on the pins from module processes,
   // because a change made inside a class method does not wake continuous assignments
@@ -84,17 +93,71 @@ module rac_slice_tb;
 
   always @(posedge cfg_reset_pin or negedge cfg_reset_pin) rst_cfg_n = cfg_reset_pin;
 
+  always @(posedge test_mode_pin or negedge test_mode_pin) test_mode = test_mode_pin;
+  always @(posedge scan_en_pin or negedge scan_en_pin) scan_en = scan_en_pin;
+
+  // scan_clk pulses of 5 ns, stopped low
+  int scan_pulses_left = 0;
+
+  initial begin
+    #2.5;
+    forever begin
+      if (scan_clk) begin
+        scan_clk = 1'b0;
+      end else if (scan_pulses_left > 0) begin
+        scan_clk = 1'b1;
+        scan_pulses_left--;
+      end
+      #5.0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // agent clocks
+
+  // Run the agents on the edges that reach the slice's registers. In test mode the sequence
+  // opens the core and dma gates for the two capture pulses alone, and the cfg agent follows
+  // scan_clk. Each gate changes at a falling edge, so it never cuts a pulse.
+  logic core_gate_request = 1'b1;
+  logic dma_gate_request = 1'b1;
+  logic cfg_scan_request = 1'b0;
+  logic core_gate = 1'b1;
+  logic dma_gate = 1'b1;
+  logic cfg_on_scan = 1'b0;
+  logic core_agent_clk;
+  logic dma_agent_clk;
+  logic cfg_agent_clk;
+
+  always @(negedge clk_core_pll) core_gate = core_gate_request;
+  always @(negedge clk_dma_pll) dma_gate = dma_gate_request;
+  always @(negedge clk_cfg) cfg_on_scan = cfg_scan_request;
+
+  assign core_agent_clk = clk_core_pll & core_gate;
+  assign dma_agent_clk = clk_dma_pll & dma_gate;
+  assign cfg_agent_clk = cfg_on_scan ? scan_clk : clk_cfg;
+
+  // stream handshakes held off while the agents are stopped
+  logic arrival_hold_request = 1'b0;
+  logic delivery_hold_request = 1'b0;
+  logic arrival_hold = 1'b0;
+  logic delivery_hold = 1'b0;
+
+  always @(posedge arrival_hold_request or negedge arrival_hold_request) arrival_hold = arrival_hold_request;
+  always @(posedge delivery_hold_request or negedge delivery_hold_request) delivery_hold = delivery_hold_request;
+
   // ------------------------------------------------------------------
   // design
 
-  logic         arrival_tvalid = 1'b0;
+  logic         arrival_tvalid;
+  logic         arrival_valid_q = 1'b0;
   logic         arrival_tready;
   logic [255:0] arrival_tdata = '0;
   logic [31:0]  arrival_tkeep = '0;
   logic         arrival_tlast = 1'b0;
   logic [47:0]  arrival_tuser = '0;
   logic         delivery_tvalid;
-  logic         delivery_tready = 1'b0;
+  logic         delivery_tready;
+  logic         delivery_ready_q = 1'b0;
   logic [255:0] delivery_tdata;
   logic [31:0]  delivery_tkeep;
   logic         delivery_tlast;
@@ -136,6 +199,9 @@ module rac_slice_tb;
   logic [31:0]  cfg_wdata = '0;
   logic         cfg_ack;
   logic [31:0]  cfg_rdata;
+
+  assign arrival_tvalid = arrival_valid_q & !arrival_hold;
+  assign delivery_tready = delivery_ready_q & !delivery_hold;
 
   rac_slice dut (
     .clk_core_pll    (clk_core_pll),
@@ -199,7 +265,7 @@ module rac_slice_tb;
   );
 
   rac_host_model u_host (
-    .clk     (clk_dma_pll),
+    .clk     (dma_agent_clk),
     .rst_n   (rst_dma_n),
     .awvalid (host_awvalid),
     .awready (host_awready),
@@ -259,6 +325,8 @@ module rac_slice_tb;
       "errors": cycle_budget = 80000;
       "resets": cycle_budget = 100000;
       "reset_spill_fill": cycle_budget = 120000;
+      "modes": cycle_budget = 60000;
+      "limits": cycle_budget = 300000;
       default: cycle_budget = 200000;
     endcase
     void'($value$plusargs("budget=%d", cycle_budget));
@@ -273,6 +341,8 @@ module rac_slice_tb;
       "resets": sequence_run.test_resets();
       "reset_spill_fill": sequence_run.test_reset_spill_fill();
       "random": sequence_run.test_random();
+      "modes": sequence_run.test_modes();
+      "limits": sequence_run.test_limits();
       default: env.fail($sformatf("unknown test %s", test_name));
     endcase
     sequence_run.wait_quiet();

@@ -36,11 +36,11 @@
   task automatic source_drive();
     logic [31:0] keep;
     if (source_segment == null) begin
-      arrival_tvalid <= #DRIVE_NS 1'b0;
+      arrival_valid_q <= #DRIVE_NS 1'b0;
       return;
     end
     keep = keep_of(source_beat, source_segment.length);
-    arrival_tvalid <= #DRIVE_NS 1'b1;
+    arrival_valid_q <= #DRIVE_NS 1'b1;
     arrival_tdata <= #DRIVE_NS segment_beat(source_segment.conn, source_segment.first, source_beat, source_segment.length) |
                      noise_outside(keep);
     arrival_tkeep <= #DRIVE_NS keep;
@@ -49,7 +49,7 @@
     else arrival_tuser <= #DRIVE_NS {$urandom, 16'($urandom)};
   endtask
 
-  always @(posedge clk_core_pll or negedge rst_core_n) begin
+  always @(posedge core_agent_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       // the neighbour abandons an open packet and starts again with a first beat
       if (source_segment != null && source_beat > 0) begin
@@ -87,7 +87,7 @@
       if (!(arrival_tvalid && !arrival_tready)) begin
         if (source_gap > 0) begin
           source_gap--;
-          arrival_tvalid <= #DRIVE_NS 1'b0;
+          arrival_valid_q <= #DRIVE_NS 1'b0;
         end else begin
           source_drive();
         end
@@ -115,7 +115,7 @@
   longint unsigned sink_measure_beats = 0;
   longint unsigned sink_beats_total = 0;
 
-  always @(posedge clk_core_pll or negedge rst_core_n) begin
+  always @(posedge core_agent_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       env.delivery_abandon();
       sink_hold_seen = 0;
@@ -141,7 +141,7 @@
       sink_hold_keep = delivery_tkeep;
       sink_hold_last = delivery_tlast;
       sink_hold_user = delivery_tuser;
-      delivery_tready <= #DRIVE_NS !sink_stop && $urandom_range(99) < sink_ready_percent;
+      delivery_ready_q <= #DRIVE_NS !sink_stop && $urandom_range(99) < sink_ready_percent;
     end
   end
 
@@ -160,7 +160,7 @@
   logic [63:0] ar_held_addr;
   logic [7:0] ar_held_len;
 
-  always @(posedge clk_dma_pll or negedge rst_dma_n) begin
+  always @(posedge dma_agent_clk or negedge rst_dma_n) begin
     if (!rst_dma_n) begin
       aw_waiting = 0;
       w_waiting = 0;
@@ -240,7 +240,7 @@
       realtime start_time;
       bit in_reset;
       bit settled;
-      @(posedge clk_cfg);
+      @(posedge cfg_agent_clk);
       if (cfg_requests.size() == 0 || !rst_cfg_n) continue;
       request = cfg_requests.pop_front();
       cfg_req <= #CFG_DRIVE_NS 1'b1;
@@ -256,7 +256,7 @@
       // a requester in reset abandons its access
       if (request.cut_by_reset) begin
         while (rst_cfg_n === 1'b1 && cycles < 40) begin
-          @(posedge clk_cfg);
+          @(posedge cfg_agent_clk);
           cycles++;
         end
         cfg_req <= #CFG_DRIVE_NS 1'b0;
@@ -266,7 +266,7 @@
       end
 
       forever begin
-        @(posedge clk_cfg);
+        @(posedge cfg_agent_clk);
         cycles++;
         if (cfg_ack === 1'b1 || cycles > 40) break;
       end
@@ -292,7 +292,7 @@
         env.fail($sformatf("register access to %h acknowledged after %0d cycles", request.addr, cycles));
       cfg_req <= #CFG_DRIVE_NS 1'b0;
       cfg_we <= #CFG_DRIVE_NS 1'b0;
-      @(posedge clk_cfg);
+      @(posedge cfg_agent_clk);
       if (cfg_ack !== 1'b0) env.fail($sformatf("cfg_ack high for more than one cycle at %h", request.addr));
       request.done = 1;
     end

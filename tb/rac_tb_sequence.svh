@@ -1228,6 +1228,598 @@
     endtask
 
     // ----------------------------------------------------------------
+    // test modes: shift and capture as a tester drives them
+
+    typedef struct packed {
+      logic         arrival_tready;
+      logic         delivery_tvalid;
+      logic [255:0] delivery_tdata;
+      logic [31:0]  delivery_tkeep;
+      logic         delivery_tlast;
+      logic [47:0]  delivery_tuser;
+      logic         host_awvalid;
+      logic [63:0]  host_awaddr;
+      logic [7:0]   host_awlen;
+      logic         host_wvalid;
+      logic [127:0] host_wdata;
+      logic [15:0]  host_wstrb;
+      logic         host_wlast;
+      logic         host_bready;
+      logic         host_arvalid;
+      logic [63:0]  host_araddr;
+      logic [7:0]   host_arlen;
+      logic         host_rready;
+      logic         cfg_ack;
+      logic [31:0]  cfg_rdata;
+    } outputs_t;
+
+    // Every output of the slice but the scan chains
+    function outputs_t outputs_now();
+      outputs_t value;
+      value.arrival_tready = arrival_tready;
+      value.delivery_tvalid = delivery_tvalid;
+      value.delivery_tdata = delivery_tdata;
+      value.delivery_tkeep = delivery_tkeep;
+      value.delivery_tlast = delivery_tlast;
+      value.delivery_tuser = delivery_tuser;
+      value.host_awvalid = host_awvalid;
+      value.host_awaddr = host_awaddr;
+      value.host_awlen = host_awlen;
+      value.host_wvalid = host_wvalid;
+      value.host_wdata = host_wdata;
+      value.host_wstrb = host_wstrb;
+      value.host_wlast = host_wlast;
+      value.host_bready = host_bready;
+      value.host_arvalid = host_arvalid;
+      value.host_araddr = host_araddr;
+      value.host_arlen = host_arlen;
+      value.host_rready = host_rready;
+      value.cfg_ack = cfg_ack;
+      value.cfg_rdata = cfg_rdata;
+      return value;
+    endfunction
+
+    // Names of the output groups that differ
+    function string outputs_changed(outputs_t earlier, outputs_t later);
+      string names = "";
+      if (earlier.arrival_tready !== later.arrival_tready) names = {names, " arrival_tready"};
+      if ({earlier.delivery_tvalid, earlier.delivery_tdata, earlier.delivery_tkeep, earlier.delivery_tlast, earlier.delivery_tuser} !==
+          {later.delivery_tvalid, later.delivery_tdata, later.delivery_tkeep, later.delivery_tlast, later.delivery_tuser})
+        names = {names, " delivery"};
+      if ({earlier.host_awvalid, earlier.host_awaddr, earlier.host_awlen} !== {later.host_awvalid, later.host_awaddr, later.host_awlen})
+        names = {names, " host write address"};
+      if ({earlier.host_wvalid, earlier.host_wdata, earlier.host_wstrb, earlier.host_wlast} !==
+          {later.host_wvalid, later.host_wdata, later.host_wstrb, later.host_wlast})
+        names = {names, " host write data"};
+      if (earlier.host_bready !== later.host_bready) names = {names, " host_bready"};
+      if ({earlier.host_arvalid, earlier.host_araddr, earlier.host_arlen} !== {later.host_arvalid, later.host_araddr, later.host_arlen})
+        names = {names, " host read address"};
+      if (earlier.host_rready !== later.host_rready) names = {names, " host_rready"};
+      if ({earlier.cfg_ack, earlier.cfg_rdata} !== {later.cfg_ack, later.cfg_rdata}) names = {names, " register port"};
+      return names;
+    endfunction
+
+    // Check that no output moves while no clock reaches the registers
+    task expect_still(outputs_t reference, int cycles, string where);
+      repeat (cycles) begin
+        @(posedge clk_dma_pll);
+        #0.3;
+        if (outputs_now() !== reference) begin
+          env.fail($sformatf("outputs changed %s:%s", where, outputs_changed(reference, outputs_now())));
+          return;
+        end
+      end
+    endtask
+
+    // Wait until no output has moved for a number of core cycles
+    task wait_still(int cycles, int limit);
+      outputs_t reference = outputs_now();
+      int still = 0;
+      int waited = 0;
+      while (still < cycles && waited < limit) begin
+        @(posedge clk_core_pll);
+        waited++;
+        if (outputs_now() === reference) begin
+          still++;
+        end else begin
+          reference = outputs_now();
+          still = 0;
+        end
+      end
+      if (still < cycles) env.fail($sformatf("outputs never settled within %0d cycles", limit));
+    endtask
+
+    // Give scan_clk pulses and wait until it is low again
+    task scan_pulses(int count);
+      scan_pulses_left = count;
+      while (scan_pulses_left > 0 || scan_clk) #0.5;
+    endtask
+
+    task scan_start();
+      scan_pulses_left = 1000000;
+    endtask
+
+    task scan_stop();
+      scan_pulses_left = 0;
+      while (scan_clk) #0.5;
+      #1.0;
+    endtask
+
+    // Stop and restart the agents on the PLL clocks; each gate changes at a falling edge
+    task agents_stop();
+      core_gate_request = 1'b0;
+      dma_gate_request = 1'b0;
+      repeat (2) @(posedge clk_core_pll);
+    endtask
+
+    task agents_start();
+      core_gate_request = 1'b1;
+      dma_gate_request = 1'b1;
+      repeat (2) @(posedge clk_core_pll);
+    endtask
+
+    // Enter capture from func with the ports quiet: the PLL paths close by themselves, and the
+    // scan side takes over only on scan_clk edges, which the tester gives with scan_en low
+    task test_mode_enter();
+      @(posedge clk_cfg);
+      #3.0;
+      test_mode_pin = 1'b1;
+      $display("[%0d] test_mode raised at %0t", core_cycle, $time);
+      repeat (6) @(posedge clk_cfg);
+      cfg_scan_request = 1'b1;
+      @(negedge clk_cfg);
+      #1.0;
+      scan_pulses(8);
+    endtask
+
+    // Leave test mode from capture with scan_clk stopped, then wait out the handover
+    task test_mode_exit();
+      @(posedge clk_cfg);
+      #3.0;
+      test_mode_pin = 1'b0;
+      $display("[%0d] test_mode lowered at %0t", core_cycle, $time);
+      repeat (12) @(posedge clk_core_pll);
+      repeat (6) @(posedge clk_cfg);
+      cfg_scan_request = 1'b0;
+      @(negedge clk_cfg);
+      #1.0;
+      agents_start();
+    endtask
+
+    // Raise scan_en with scan_clk low
+    task shift_enter();
+      #1.0;
+      scan_en_pin = 1'b1;
+      #2.0;
+      $display("[%0d] shift from %0t", core_cycle, $time);
+    endtask
+
+    // Lower scan_en well inside both PLL periods, then open the agent gates for the launch and
+    // capture edges alone. The launch edge is the first PLL edge more than 7 periods after the fall.
+    task capture_window();
+      realtime fall;
+      realtime launch_core;
+      realtime launch_dma;
+      while (!($realtime - core_pll_rise > 0.3 * period_ns && $realtime - core_pll_rise < 0.7 * period_ns &&
+               $realtime - dma_pll_rise > 0.3 && $realtime - dma_pll_rise < 0.7))
+        #0.05;
+      scan_en_pin = 1'b0;
+      fall = $realtime;
+      fork
+        begin
+          repeat (7) @(posedge clk_core_pll);
+          core_gate_request = 1'b1;
+          @(posedge clk_core_pll);
+          launch_core = $realtime;
+          @(posedge clk_core_pll);
+          core_gate_request = 1'b0;
+        end
+        begin
+          repeat (7) @(posedge clk_dma_pll);
+          dma_gate_request = 1'b1;
+          @(posedge clk_dma_pll);
+          launch_dma = $realtime;
+          @(posedge clk_dma_pll);
+          dma_gate_request = 1'b0;
+        end
+      join
+      $display("[%0d] capture: scan_en fell at %0.3f ns, launch %0.3f core and %0.3f dma periods later", core_cycle, fall,
+               (launch_core - fall) / period_ns, launch_dma - fall);
+    endtask
+
+    // Pulse a domain reset between clock edges; in test mode it never reaches the registers
+    task reset_pulses_between_edges();
+      outputs_t reference = outputs_now();
+      core_reset_pin = 1'b0;
+      #0.5;
+      if (arrival_tready !== 1'b0 || delivery_tvalid !== 1'b0)
+        env.fail("stream handshake outputs did not fall with rst_core_n in test mode");
+      #4.0;
+      core_reset_pin = 1'b1;
+      #2.0;
+      dma_reset_pin = 1'b0;
+      #0.5;
+      if (host_awvalid !== 1'b0 || host_wvalid !== 1'b0 || host_bready !== 1'b0 || host_arvalid !== 1'b0 || host_rready !== 1'b0)
+        env.fail("host handshake outputs did not fall with rst_dma_n in test mode");
+      #4.0;
+      dma_reset_pin = 1'b1;
+      #2.0;
+      if (outputs_now() !== reference)
+        env.fail($sformatf("outputs changed across reset pulses between clock edges:%s", outputs_changed(reference, outputs_now())));
+      $display("[%0d] rst_core_n and rst_dma_n pulsed with the clocks stopped", core_cycle);
+    endtask
+
+    // Register accesses in the cfg domain, which runs on scan_clk in test mode
+    task test_mode_registers();
+      scan_start();
+      reg_expect(REG_ID, ID_VALUE, "ID in test mode", 0);
+      reg_write(REG_SCRATCH, 32'h3C5A_96E1, 0);
+      reg_expect(REG_SCRATCH, 32'h3C5A_96E1, "SCRATCH in test mode", 0);
+      scan_stop();
+
+      // the port reset reaches the registers directly, on scan_clk edges alone
+      cfg_reset_pin = 1'b0;
+      #4.0;
+      cfg_reset_pin = 1'b1;
+      #2.0;
+      scan_start();
+      reg_expect(REG_SCRATCH, 32'h3C5A_96E1, "SCRATCH after a rst_cfg_n pulse between scan_clk edges", 0);
+      scan_stop();
+      cfg_reset_pin = 1'b0;
+      #2.0;
+      scan_pulses(1);
+      cfg_reset_pin = 1'b1;
+      #2.0;
+      scan_start();
+      reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after rst_cfg_n held over one scan_clk edge", 0);
+      reg_write(REG_SCRATCH, 32'h0F1E_2D3C, 0);
+      reg_expect(REG_SCRATCH, 32'h0F1E_2D3C, "SCRATCH written in test mode", 0);
+      scan_stop();
+    endtask
+
+    task test_modes();
+      int unsigned conns[$];
+      int unsigned members[$];
+      int unsigned conn;
+      int unsigned range_first;
+      int unsigned newcomer;
+      outputs_t reference;
+      int beats_before;
+      int waited;
+
+      start_up(desc_base_value, page_base_value);
+      for (int i = 0; i < 8; i++) conns.push_back(16'h0500 + 16'h0047 * i);
+      foreach (conns[i]) send_next(conns[i], $urandom_range(1536, 200));
+      wait_quiet();
+
+      // one descriptor read error, so that the dma counters hold something a reset would clear
+      fresh_set(5, members);
+      conn = members[0];
+      touch(conn);
+      force_spill(conn);
+      wait_quiet();
+      error_on_reads(desc_addr(conn), desc_addr(conn) + 32, 1);
+      touch(conn);
+      touch(conn);
+      check_counters("before test mode");
+
+      // capture with an arrival segment waiting: connection 0 holds a range behind a hole
+      $display("[%0d] capture on the arrival stream", core_cycle);
+      conn = conns[0];
+      range_first = stream_next(conn) + 500;
+      send(conn, range_first, 200);
+      wait_quiet();
+      arrival_hold_request = 1'b1;
+      delivery_hold_request = 1'b1;
+      u_host.ready_off = 1;
+      send_next(conn, 96);
+      repeat (4) @(posedge clk_core_pll);
+      if (!(source_segment != null && source_beat == 0 && arrival_valid_q === 1'b1))
+        env.fail("the capture segment is not waiting at the arrival port");
+      agents_stop();
+      test_mode_enter();
+      test_mode_registers();
+      shift_enter();
+      arrival_hold_request = 1'b0;
+      #1.0;
+      reference = outputs_now();
+      expect_still(reference, 40, "in shift with an arrival beat waiting");
+      reset_pulses_between_edges();
+      expect_still(reference, 10, "in shift after the reset pulses");
+      capture_window();
+
+      // the beat after the pair waits while scan_clk clocks the cfg domain
+      if (source_beat != 2)
+        env.fail($sformatf("the capture pulses took %0d arrival beats, expected 2", source_beat));
+      #1.0;
+      scan_start();
+      reg_write(REG_SCRATCH, 32'h6B7C_8D9E, 0);
+      reg_expect(REG_SCRATCH, 32'h6B7C_8D9E, "SCRATCH in capture", 0);
+      scan_stop();
+      if (source_beat != 2 || arrival_tvalid !== 1'b1)
+        env.fail("the third arrival beat is not waiting after the capture pulses");
+      arrival_hold_request = 1'b1;
+      test_mode_exit();
+      arrival_hold_request = 1'b0;
+      delivery_hold_request = 1'b0;
+      u_host.ready_off = 0;
+      wait_quiet();
+      reg_expect(REG_SCRATCH, 32'h6B7C_8D9E, "SCRATCH after test mode", 0);
+      send(conn, stream_next(conn), range_first - stream_next(conn));
+      next_seq[conn] = range_first + 200;
+      wait_quiet();
+      check_counters("after capture on the arrival stream");
+
+      // capture with a page write stalled on the host port
+      $display("[%0d] capture on the host write data channel", core_cycle);
+      fresh_set(5, members);
+      for (int m = 0; m < 4; m++) begin
+        touch(members[m]);
+        send(members[m], stream_next(members[m]) + 300, 100);
+      end
+      wait_quiet();
+      newcomer = members[4];
+      u_host.w_hold_page = 1;
+      send_next(newcomer, 64);
+      waited = 0;
+      while (!u_host.w_held && waited < 20000) begin
+        @(posedge clk_core_pll);
+        waited++;
+      end
+      if (!u_host.w_held) env.fail("no page write stalled on the host port");
+      wait_still(200, 5000);
+      if (host_wvalid !== 1'b1 || host_bready !== 1'b1 || u_host.aw_open.size() != 1 || u_host.bvalid || u_host.rvalid)
+        env.fail("the host port is not waiting on write data alone");
+      beats_before = u_host.aw_open.size() > 0 ? u_host.aw_open[0].data.size() : 0;
+      delivery_hold_request = 1'b1;
+      u_host.ready_off = 1;
+      agents_stop();
+      test_mode_enter();
+      scan_stop();
+      shift_enter();
+      u_host.wready_on = 1;
+      #1.0;
+      reference = outputs_now();
+      expect_still(reference, 40, "in shift with host_wready high");
+      capture_window();
+      #1.0;
+      scan_start();
+      reg_expect(REG_ID, ID_VALUE, "ID in capture", 0);
+      scan_stop();
+      u_host.wready_on = 0;
+      if (u_host.aw_open.size() != 1 || u_host.aw_open[0].data.size() != beats_before + 2)
+        env.fail($sformatf("the capture pulses took %0d write beats, expected 2",
+                           u_host.aw_open.size() > 0 ? u_host.aw_open[0].data.size() - beats_before : -1));
+      test_mode_exit();
+      delivery_hold_request = 1'b0;
+      u_host.ready_off = 0;
+      u_host.w_held = 0;
+      wait_quiet();
+      check_counters("after capture on the host port");
+
+      // func traffic goes on with every byte once
+      $display("[%0d] traffic after test mode", core_cycle);
+      for (int k = 0; k < 60; k++) send_next(conns[$urandom_range(conns.size() - 1)], $urandom_range(1536, 1));
+      wait_quiet();
+      complete_all();
+      check_counters("at the end");
+    endtask
+
+    // ----------------------------------------------------------------
+    // victims in every set, four ranges, a full spill FIFO, queued drains, errors at every write position
+
+    // Spills since a mark in the spill log
+    function void spills_since(int mark, ref int unsigned victims[$]);
+      victims.delete();
+      for (int s = mark; s < env.spill_log.size(); s++) victims.push_back(env.spill_log[s]);
+    endfunction
+
+    // Fill the four ways of every set, then make six misses in each, each after two reads of
+    // chosen residents. Neither of the two most recently read residents may be the victim,
+    // and no resident may be spilled while the set has an invalid way. The pairs are chosen so
+    // that, with ways filled in order, each LRU bit of the set decides one victim each way.
+    task lru_every_set();
+      int unsigned members[$];
+      int unsigned resident[4];
+      int unsigned victims[$];
+      int pairs[6][2] = '{'{1, 2}, '{3, 0}, '{2, 0}, '{0, 3}, '{2, 3}, '{0, 1}};
+      int mark;
+      int checked = 0;
+      for (int s = 0; s < 64; s++) begin
+        fresh_set(10, members);
+        mark = env.spill_log.size();
+        for (int m = 0; m < 4; m++) begin
+          resident[m] = members[m];
+          touch(members[m]);
+        end
+        spills_since(mark, victims);
+        if (victims.size() != 0)
+          env.fail($sformatf("set %0d: connection %0d spilled while the set had an invalid way", set_of(members[0]), victims[0]));
+        for (int round = 0; round < 6; round++) begin
+          int unsigned first = resident[pairs[round][0]];
+          int unsigned second = resident[pairs[round][1]];
+          int unsigned newcomer = members[4 + round];
+          int slot = -1;
+          touch(first);
+          touch(second);
+          mark = env.spill_log.size();
+          touch(newcomer);
+          spills_since(mark, victims);
+          if (victims.size() != 1) begin
+            env.fail($sformatf("set %0d: the miss of %0d spilled %0d connections", set_of(newcomer), newcomer, victims.size()));
+            return;
+          end
+          foreach (resident[w]) if (resident[w] == victims[0]) slot = w;
+          if (slot < 0) begin
+            env.fail($sformatf("set %0d: victim %0d was not resident in the set", set_of(newcomer), victims[0]));
+            return;
+          end
+          if (victims[0] == first || victims[0] == second)
+            env.fail($sformatf("set %0d: victim %0d is one of the two most recently read connections (%0d, %0d)",
+                               set_of(newcomer), victims[0], first, second));
+          resident[slot] = newcomer;
+          checked++;
+        end
+      end
+      $display("[%0d] %0d victim choices checked over 64 sets", core_cycle, checked);
+    endtask
+
+    // Four ranges behind a hole, of the given page counts; the last one from segments of 200 bytes
+    task four_ranges(int unsigned conn, int pages[4], output int unsigned closing_end);
+      int unsigned first = stream_next(conn);
+      int unsigned offset = 40;
+      for (int r = 0; r < 4; r++) begin
+        int bytes = r == 3 ? 200 : 30;
+        for (int p = 0; p < pages[r]; p++) begin
+          send(conn, first + offset, bytes);
+          offset += bytes;
+        end
+        if (r < 3) offset += 40;
+        else closing_end = first + offset - 200 * pages[3];
+      end
+      wait_quiet();
+    endtask
+
+    // One in-order segment that covers the first three ranges and reaches the fourth, so that
+    // one drain takes all four
+    task close_four_ranges(int unsigned conn, int unsigned closing_end);
+      int unsigned first = stream_next(conn);
+      send(conn, first, closing_end - first);
+      wait_quiet();
+      if (env.model.conn(conn).ranges.size() != 0)
+        env.fail($sformatf("connection %0d still holds %0d ranges after the segment that reaches them", conn,
+                           env.model.conn(conn).ranges.size()));
+      next_seq[conn] = env.model.conn(conn).expected;
+    endtask
+
+    task four_range_drains();
+      int page_sets[3][4] = '{'{4, 3, 3, 3}, '{1, 1, 1, 1}, '{2, 2, 2, 2}};
+      foreach (page_sets[k]) begin
+        int unsigned conn = 16'h0600 + k;
+        int unsigned closing_end;
+        touch(conn);
+        four_ranges(conn, page_sets[k], closing_end);
+        if (env.model.conn(conn).ranges.size() != 4)
+          env.fail($sformatf("connection %0d holds %0d ranges, expected 4", conn, env.model.conn(conn).ranges.size()));
+        close_four_ranges(conn, closing_end);
+      end
+      check_counters("after drains of four ranges");
+    endtask
+
+    // Four ranges spilled, refilled by a duplicate and drained at once. With hold_first_page the
+    // host refuses the first page's address for a while, so the spill FIFO fills behind it.
+    task four_range_spill(int pages[4], bit hold_first_page);
+      int unsigned members[$];
+      int unsigned conn;
+      int unsigned closing_end;
+      int total = pages[0] + pages[1] + pages[2] + pages[3];
+      bit seen = 0;
+      fresh_set(5, members);
+      conn = members[0];
+      touch(conn);
+      four_ranges(conn, pages, closing_end);
+      if (hold_first_page) u_host.hold_aw_at = page_addr(conn, 0);
+      traffic_done = 0;
+      fork
+        begin
+          force_spill(conn);
+          traffic_done = 1;
+        end
+        begin
+          while (!seen && !traffic_done) begin
+            @(posedge clk_dma_pll);
+            seen = host_awvalid === 1'b1 && host_awaddr == page_addr(conn, 0);
+          end
+          if (hold_first_page) repeat (800) @(posedge clk_dma_pll);
+          u_host.hold_aw_at = 0;
+        end
+      join
+      u_host.hold_aw_at = 0;
+      if (!seen) env.fail($sformatf("connection %0d spilled without a page write", conn));
+      wait_quiet();
+      if (env.track(conn).pages_written.size() != total)
+        env.fail($sformatf("connection %0d spilled %0d pages, expected %0d", conn, env.track(conn).pages_written.size(), total));
+
+      // a duplicate brings the connection back without reaching a range
+      send(conn, stream_next(conn) - 20, 20);
+      wait_quiet();
+      if (env.model.conn(conn).ranges.size() != 4)
+        env.fail($sformatf("connection %0d holds %0d ranges after its fill, expected 4", conn, env.model.conn(conn).ranges.size()));
+      close_four_ranges(conn, closing_end);
+    endtask
+
+    task four_range_spills();
+      int page_sets[4][4] = '{'{4, 3, 3, 3}, '{1, 1, 1, 1}, '{2, 2, 2, 2}, '{1, 2, 1, 3}};
+      foreach (page_sets[k]) four_range_spill(page_sets[k], k == 0);
+      check_counters("after spills of four ranges");
+    endtask
+
+    // Short in-order segments back to back, each closing the hole of its own connection, so
+    // that drains follow each other as closely as the arrival allows
+    task queued_drains();
+      int unsigned conns[$];
+      for (int i = 0; i < 8; i++) begin
+        conns.push_back(16'h0680 + i);
+        touch(conns[i]);
+        send(conns[i], stream_next(conns[i]) + 32, 32);
+      end
+      wait_quiet();
+      for (int length = 32; length <= 64; length += 32) begin
+        foreach (conns[i]) begin
+          send(conns[i], stream_next(conns[i]), length);
+          next_seq[conns[i]] = stream_next(conns[i]) + 64;
+        end
+        wait_quiet();
+        foreach (conns[i]) send(conns[i], stream_next(conns[i]) + 32, 32);
+        wait_quiet();
+      end
+      foreach (conns[i]) begin
+        send(conns[i], stream_next(conns[i]), 32);
+        next_seq[conns[i]] = stream_next(conns[i]) + 64;
+      end
+      wait_quiet();
+      check_counters("after queued drains");
+    endtask
+
+    // One write error at each position modulo 8 of the host writes, LAST_ERROR read after each
+    task errors_every_position();
+      int unsigned members[$];
+      int unsigned conn;
+      for (int position = 0; position < 8; position++) begin
+        fresh_set(5, members);
+        conn = members[0];
+        touch(conn);
+        give_ranges(conn);
+        u_host.error_code = position % 2 == 0 ? 2'b10 : 2'b11;
+        u_host.error_index_residue = position;
+        force_spill(conn);
+        wait_quiet();
+        if (u_host.error_index_residue >= 0) env.fail($sformatf("no host write at position %0d", position));
+        u_host.error_index_residue = -1;
+        check_counters($sformatf("after a write error at position %0d", position));
+        touch(conn);
+        complete_connection(conn);
+      end
+    endtask
+
+    task test_limits();
+      start_up(desc_base_value, page_base_value);
+      $display("[%0d] victims in every set", core_cycle);
+      lru_every_set();
+      check_counters("after victims in every set");
+      $display("[%0d] drains of four ranges", core_cycle);
+      four_range_drains();
+      $display("[%0d] spills of four ranges, one with the spill FIFO full", core_cycle);
+      four_range_spills();
+      $display("[%0d] queued drains", core_cycle);
+      queued_drains();
+      $display("[%0d] write errors at every position", core_cycle);
+      errors_every_position();
+      complete_all();
+      check_counters("at the end");
+    endtask
+
+    // ----------------------------------------------------------------
     // random mix
 
     task test_random();
