@@ -44,3 +44,13 @@ dma-unit:
 		|| { tail -20 build/dma-unit/build.log; exit 1; }
 	for seed in 1 2 3; do build/dma-unit/obj/rac_dma_tb +seed=$$seed | grep -qx PASS || exit 1; done
 	@echo "dma unit bench: 3 seeds PASS"
+
+# Whole sign-off: the layout to GDS, the sign-off command, then the project's own checks
+SIGNOFF_STEPS = gds signoff-run scan-sim reset-xcheck clock-targets ctrl-sim
+
+.PHONY: signoff signoff-run
+signoff:
+	scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+signoff-run: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
