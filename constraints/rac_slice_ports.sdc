@@ -21,18 +21,26 @@ set_input_delay {*}$outside -min 0 $cfg_in
 set_output_delay {*}$outside -max 4000 $cfg_out
 set_output_delay {*}$outside -min 0 $cfg_out
 
+source [file join [file dirname [info script]] rac_slice_scan_chains.tcl]
 if {$rac_mode eq "shift"} {
-    # Scan pins and streams on the shift clock
-    set shift_in [concat $arrival_in $delivery_in $host_in [get_ports {scan_in[*] scan_en}]]
-    set shift_out [concat $arrival_out $delivery_out $host_out [get_ports {scan_out[*]}]]
-    set outside [at_mean_arrival scan_clk]
-    set_input_delay {*}$outside -max 4000 $shift_in
-    set_input_delay {*}$outside -min 0 $shift_in
-    set_output_delay {*}$outside -max 4000 $shift_out
-    set_output_delay {*}$outside -min 0 $shift_out
+    # Scan pins and streams on the domain clocks that scan_clk drives in shift
+    # scan_clk itself reaches only the controllers' flops, so the budgets count from the mean arrival at the
+    # registers of each port's own domain, as in the other modes.
+    set shift_in [dict create clk_core [concat $arrival_in $delivery_in [get_ports scan_en]] clk_dma $host_in clk_cfg {}]
+    set shift_out [dict create clk_core [concat $arrival_out $delivery_out] clk_dma $host_out clk_cfg {}]
+    dict for {clock chains} $scan_chains {
+        dict lappend shift_in $clock {*}[get_ports [lmap chain $chains { format {scan_in[%d]} $chain }]]
+        dict lappend shift_out $clock {*}[get_ports [lmap chain $chains { format {scan_out[%d]} $chain }]]
+    }
+    foreach clock {clk_core clk_dma clk_cfg} {
+        set outside [at_mean_arrival $clock]
+        set_input_delay {*}$outside -max 4000 [dict get $shift_in $clock]
+        set_input_delay {*}$outside -min 0 [dict get $shift_in $clock]
+        set_output_delay {*}$outside -max 4000 [dict get $shift_out $clock]
+        set_output_delay {*}$outside -min 0 [dict get $shift_out $clock]
+    }
 } else {
     # Scan pins on the clock of their chain
-    source [file join [file dirname [info script]] rac_slice_scan_chains.tcl]
     dict for {clock chains} $scan_chains {
         set scan_in [get_ports [lmap chain $chains { format {scan_in[%d]} $chain }]]
         set scan_out [get_ports [lmap chain $chains { format {scan_out[%d]} $chain }]]

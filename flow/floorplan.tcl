@@ -42,7 +42,38 @@ set y [expr {$core_margin + $tag_y}]
 foreach entry [lsort -index 0 $tags] {
     set inst [lindex $entry 1]
     place_macro -macro_name [$inst getName] -location [list [expr {$core_margin + $tag_x}] $y] -orientation $tag_orient
-    set y [ord::dbu_to_microns [[$inst getBBox] yMax]]
+    set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + $tag_gap}]
+}
+
+# Move a mirrored macro west until no M5 track crosses the pins on its east edge
+# There the router drops the pins' vias within the end-of-line spacing of the macro's own M4 supply stripes,
+# which end just inside the edge, and cannot repair it (seen on a register file, 340 markers). With the track
+# 12 nm or more outside the edge, it leaves the pin on M4 first.
+proc clear_pin_tracks {inst} {
+    set block [ord::get_db_block]
+    set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+    set clearance 11
+    set edge [[$inst getBBox] xMax]
+    set pin_reach 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        if {[$box xMax] == $edge} { set pin_reach [expr {max($pin_reach, [$box xMax] - [$box xMin])}] }
+    }
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    for {set step 0} {$step < 48} {incr step} {
+        set edge [[$inst getBBox] xMax]
+        set crossed 0
+        foreach track $tracks {
+            if {$track > $edge - $pin_reach && $track <= $edge + $clearance} { set crossed 1; break }
+        }
+        if {!$crossed} break
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x - 1}] $y
+    }
+    $inst setPlacementStatus $status
+    puts [format "%s moved %d nm west, clear of the M5 tracks" [plain_name $inst] $step]
 }
 
 # Line the FIFO macros up along the south side of the north band, centred
@@ -65,6 +96,7 @@ foreach entry $fifo_row {
     set inst [find_instance $master $pattern]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     set x [expr {[ord::dbu_to_microns [[$inst getBBox] xMax]] + ($index % 2 == 0 ? $pair_channel : $pair_gap)}]
+    if {$orient eq "MY"} { clear_pin_tracks $inst }
     incr index
 }
 

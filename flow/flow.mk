@@ -91,3 +91,78 @@ check-flow-stops: $(FLOW_RESULTS)/6_place.odb
 			tail -20 $$log; echo "flow stops: $$case ran through"; exit 1; fi; \
 		grep -F "$$expect" $$log || { tail -20 $$log; echo "flow stops: $$case stopped otherwise"; exit 1; }; \
 	done
+
+# Clock tree, timing repair and routing, from the legal placement to the GDS
+$(FLOW_RESULTS)/7_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/6_place.odb
+	$(call run_stage,7_cts,cts)
+
+$(FLOW_RESULTS)/8_cts_repair.odb: flow/cts_repair.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/7_cts.odb
+	$(call run_stage,8_cts_repair,cts_repair)
+
+$(FLOW_RESULTS)/9_global_route.odb: flow/global_route.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/8_cts_repair.odb
+	$(call run_stage,9_global_route,global_route)
+
+$(FLOW_RESULTS)/10_route.odb: flow/route.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/9_global_route.odb
+	$(call run_stage,10_route,route)
+
+$(FLOW_RESULTS)/11_clock_trim.odb: flow/clock_trim.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/10_route.odb
+	$(call run_stage,11_clock_trim,clock_trim)
+
+$(FLOW_RESULTS)/12_route_repair.odb: flow/route_repair.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/11_clock_trim.odb
+	$(call run_stage,12_route_repair,route_repair)
+
+$(FLOW_RESULTS)/13_fill.odb: flow/fill.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/12_route_repair.odb
+	$(call run_stage,13_fill,fill)
+
+$(FLOW_RESULTS)/9_global_route.def: $(FLOW_RESULTS)/9_global_route.odb
+$(FLOW_RESULTS)/10_route.def: $(FLOW_RESULTS)/10_route.odb
+$(FLOW_RESULTS)/13_fill.def: $(FLOW_RESULTS)/13_fill.odb
+
+# Layout of the routed design: the kit's cell layouts merged into the routed DEF
+# The memories have no layout in the kit, so their cells stay empty and sign-off treats them as black boxes.
+FLOW_FINAL ?= 13_fill
+PYTHON_EXE ?= python3
+PLATFORM_DIR = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram7_64x21 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_RESULTS)/rac_slice.gds: flow/gds.py $(FLOW_RESULTS)/$(FLOW_FINAL).def
+	GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_ALLOW_EMPTY='^fake' \
+		$(PYTHON_EXE) flow/gds.py $(FLOW_RESULTS)/$(FLOW_FINAL).def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		> $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; rm -f $@; exit 1; }
+	@grep '^gds: ' $(FLOW_LOGS)/gds.log
+
+# Pictures of the routed layout and of the congestion at global routing
+$(FLOW_REPORTS)/$(FLOW_FINAL).png: flow/image.tcl $(FLOW_RESULTS)/$(FLOW_FINAL).def $(FLOW_RESULTS)/9_global_route.def
+	IMAGE_DEF=$(FLOW_RESULTS)/$(FLOW_FINAL).def IMAGE_FILE=$@ \
+		$(OPENROAD) flow/image.tcl > $(FLOW_LOGS)/$(FLOW_FINAL)_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/$(FLOW_FINAL)_image.log; exit 1; }
+	IMAGE_DEF=$(FLOW_RESULTS)/9_global_route.def IMAGE_FILE=$(FLOW_REPORTS)/9_global_route.png \
+		CONGESTION_FILE=$(FLOW_REPORTS)/9_global_route_congestion.png \
+		$(OPENROAD) flow/image.tcl > $(FLOW_LOGS)/9_global_route_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/9_global_route_image.log; exit 1; }
+	@test -s $@ && test -s $(FLOW_REPORTS)/9_global_route_congestion.png
+
+.PHONY: global-route route clock-trim route-repair fill gds
+global-route: $(FLOW_RESULTS)/9_global_route.odb
+route: $(FLOW_RESULTS)/10_route.odb
+clock-trim: $(FLOW_RESULTS)/11_clock_trim.odb
+route-repair: $(FLOW_RESULTS)/12_route_repair.odb
+fill: $(FLOW_RESULTS)/13_fill.odb
+gds: $(FLOW_RESULTS)/rac_slice.gds $(FLOW_REPORTS)/$(FLOW_FINAL).png
+
+# Insertion delay and skew of the domain clocks in each mode at SS
+CLOCK_STAGE ?= 13_fill
+.PHONY: clock-report
+clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+	@mkdir -p $(FLOW_LOGS)
+	@for mode in func shift capture; do \
+		echo "clock-report: $(CLOCK_STAGE) in $$mode mode"; \
+		FLOW_MODE=$$mode FLOW_STAGE=$(CLOCK_STAGE) $(FLOW_ENV) $(PNR) flow/clock_report.tcl \
+			> $(FLOW_LOGS)/clock_report_$${mode}.log 2>&1 || { tail -20 $(FLOW_LOGS)/clock_report_$${mode}.log; exit 1; }; \
+		sed -n '/^clock  *sinks/,/^clk_cfg/p' $(FLOW_LOGS)/clock_report_$${mode}.log; \
+	done
+
+.PHONY: cts cts-repair
+cts: $(FLOW_RESULTS)/7_cts.odb
+cts-repair: $(FLOW_RESULTS)/8_cts_repair.odb

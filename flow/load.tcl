@@ -5,16 +5,17 @@ source constraints/rac_slice_scan_chains.tcl
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set results_dir $flow_dir/results
 set reports_dir $flow_dir/reports
-set flow_sdc constraints/rac_slice_func.sdc
+set flow_mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
+set flow_sdc constraints/rac_slice_$flow_mode.sdc
 file mkdir $results_dir $reports_dir
 
 if {[info exists ::env(FLOW_THREADS)]} {
     set_thread_count $::env(FLOW_THREADS)
 }
 
-# Read technology, cells and macros
-proc read_kit {} {
-    global lef_dir lib_dir vt_list vt_tags macro_masters
+# Read technology, cells and macros; SS alone, or the Liberty of every corner of timing_corners
+proc read_kit {{all_corners 0}} {
+    global lef_dir vt_list vt_tags macro_masters timing_corners corner_libraries
     read_lef $lef_dir/asap7_tech_1x_201209.lef
     foreach vt $vt_list {
         read_lef $lef_dir/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
@@ -22,31 +23,81 @@ proc read_kit {} {
     foreach macro $macro_masters {
         read_lef $lef_dir/$macro.lef
     }
-    foreach vt $vt_list {
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-        foreach group {AO OA SIMPLE} {
-            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+    set corner_libraries [dict create]
+    dict for {corner tag} $timing_corners {
+        if {!$all_corners && $tag ne "SS"} continue
+        dict set corner_libraries $corner [corner_libraries $tag]
+        foreach file [dict get $corner_libraries $corner] {
+            if {$tag eq "SS" || ![string match *fake* $file]} { read_liberty $file }
         }
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    }
-    foreach macro $macro_masters {
-        read_liberty $lib_dir/$macro.lib
     }
 }
 
+# Liberty files of one process corner, with the memories' only view
+proc corner_libraries {tag} {
+    global lib_dir vt_list macro_masters
+    set files {}
+    foreach vt $vt_list {
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        foreach group {AO OA SIMPLE} {
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+        }
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    }
+    foreach macro $macro_masters {
+        lappend files $lib_dir/$macro.lib
+    }
+    return $files
+}
+
 # Read the constraints and the wire model
+# Behind the clock tree the port budgets count from the tree's mean arrival, so clock_tree_built is set first,
+# and estimates follow the extraction rules, which the platform's wire values overstate on clock trees.
 proc read_timing {} {
     global flow_sdc platform_dir
     read_sdc $flow_sdc
     source $platform_dir/setRC.tcl
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+        set_extraction_rules_file $platform_dir/rcx_patterns.rules
+    }
 }
 
-# Open the database of an earlier stage
+# Open the database of an earlier stage, timed in the flow's mode at SS
 proc load_stage {stage} {
     global results_dir
     read_kit
     read_db $results_dir/$stage.odb
     read_timing
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Open the database of an earlier stage, timed in every mode at both corners
+# Each mode's scenes are made before its constraints are read, so that the port budgets find the tree's
+# arrivals in them. Commands act in func mode afterwards.
+proc load_stage_all_modes {stage} {
+    global results_dir corner_libraries platform_dir
+    read_kit 1
+    read_db $results_dir/$stage.odb
+    set modes {func shift capture}
+    foreach mode $modes {
+        set_mode $mode
+        dict for {corner files} $corner_libraries {
+            define_scene ${mode}_$corner -mode $mode -liberty $files
+        }
+    }
+    source $platform_dir/setRC.tcl
+    foreach mode $modes {
+        set_mode $mode
+        read_sdc constraints/rac_slice_$mode.sdc
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode func
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_extraction_rules_file $platform_dir/rcx_patterns.rules
+    }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
@@ -98,6 +149,11 @@ proc report_timing_by_clock {stage} {
         }
         puts $summary [format "%-14s %10.1f %12.1f %10d" $clock $wns $tns [llength $ends]]
     }
+    with_output_to_variable text { report_worst_slack -max -digits 1 }
+    regexp {(-?[0-9.]+)\s*$} [string trim $text] -> wns
+    with_output_to_variable text { report_tns -max -digits 1 }
+    regexp {(-?[0-9.]+)\s*$} [string trim $text] -> tns
+    puts $summary [format "%-14s %10.1f %12.1f" "all groups" $wns $tns]
     close $summary
     set summary [open $reports_dir/${stage}_slack.txt]
     puts [read $summary]
@@ -271,4 +327,127 @@ proc overlaps {boxes x0 y0 x1 y1} {
         if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} { return 1 }
     }
     return 0
+}
+
+# Insertion delay of every sink of a domain clock from its root pin, as a dict from pin name to ps
+# Registers and memory clock pins count; clock gates do not, since the registers behind them do.
+proc clock_insertion {clock root_pin} {
+    set start [clock_arrival $root_pin $clock]
+    set sinks [all_registers -clock $clock -edge_triggered -clock_pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni $::macro_clock_pins || [$iterm getNet] eq "NULL"} continue
+            set name [string map {[ \\[ ] \\]} "[plain_name $inst]/[[$iterm getMTerm] getName]"]
+            set pin [get_pins $name]
+            if {[lsearch -exact [get_property -quiet $pin clocks] [get_clocks $clock]] >= 0} { lappend sinks $pin }
+        }
+    }
+    set found [dict create]
+    foreach pin $sinks {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq ""} continue
+        dict set found [get_full_name $pin] [expr {($late + $early) / 2 - $start}]
+    }
+    return $found
+}
+
+# Arrival of one clock's rising edge at a pin, midway between early and late
+# A controller output also carries the arrivals of the clocks that its muxes pass, so the clock is named.
+proc clock_arrival {pin clock} {
+    with_output_to_variable text { report_arrival [get_pins $pin] }
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no arrival of $clock at $pin"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Write the insertion delay and skew of each domain clock, and return the worst distance from the target
+proc report_clock_targets {stage} {
+    global reports_dir domain_roots clock_latency_target clock_latency_window clock_skew_limit flow_mode
+    set report [open $reports_dir/${stage}_clock_tree_$flow_mode.txt w]
+    set line [format "%-9s %6s %8s %8s %8s %8s %7s  %s" clock sinks mean_ps min_ps max_ps skew_ps outside verdict]
+    puts $report $line
+    puts $line
+    set worst 0.0
+    foreach {clock root} $domain_roots {
+        set insertion [clock_insertion $clock $root/Y]
+        set values [dict values $insertion]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set outside 0
+        foreach value $values {
+            if {abs($value - $clock_latency_target) > $clock_latency_window} { incr outside }
+        }
+        set skew [expr {$high - $low}]
+        set verdict [expr {$outside == 0 && $skew <= $clock_skew_limit ? "PASS" : "FAIL"}]
+        set line [format "%-9s %6d %8.1f %8.1f %8.1f %8.1f %7d  %s" $clock [llength $values] $mean $low $high $skew $outside $verdict]
+        puts $report $line
+        puts $line
+        set worst [expr {max($worst, abs($low - $clock_latency_target), abs($high - $clock_latency_target))}]
+        set late [lrange [lsort -real -stride 2 -index 1 -decreasing $insertion] 0 5]
+        set early [lrange [lsort -real -stride 2 -index 1 $insertion] 0 5]
+        puts $report "  latest: $late"
+        puts $report "  earliest: $early"
+    }
+    close $report
+    return $worst
+}
+
+# Report worst hold slack per clock, over the corners loaded
+proc report_hold_by_clock {stage} {
+    global reports_dir report_clocks report_path_count
+    set summary [open $reports_dir/${stage}_hold.txt w]
+    puts $summary [format "%-14s %10s %12s %10s" clock worst_ps tns_ps endpoints]
+    foreach clock $report_clocks {
+        if {[llength [get_clocks -quiet $clock]] == 0} continue
+        set ends [find_timing_paths -path_group $clock -path_delay min -group_path_count 100000 \
+            -unique_paths_to_endpoint -sort_by_slack]
+        set wns [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 0.0}]
+        set tns 0.0
+        foreach end $ends {
+            set slack [get_property $end slack]
+            if {$slack < $wns} { set wns $slack }
+            if {$slack < 0} { set tns [expr {$tns + $slack}] }
+        }
+        puts $summary [format "%-14s %10.1f %12.1f %10d" $clock $wns $tns [llength $ends]]
+    }
+    with_output_to_variable text { report_worst_slack -min -digits 1 }
+    regexp {(-?[0-9.]+)\s*$} [string trim $text] -> wns
+    with_output_to_variable text { report_tns -min -digits 1 }
+    regexp {(-?[0-9.]+)\s*$} [string trim $text] -> tns
+    puts $summary [format "%-14s %10.1f %12.1f" "all groups" $wns $tns]
+    close $summary
+    report_checks -path_delay min -group_path_count $report_path_count -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 > $reports_dir/${stage}_hold_paths.txt
+    set summary [open $reports_dir/${stage}_hold.txt]
+    puts [read $summary]
+    close $summary
+}
+
+# Write the worst setup and hold slack of each path group in every scene
+proc report_scenes {stage} {
+    global reports_dir
+    set file $reports_dir/${stage}_scenes.txt
+    set channel [open $file w]
+    foreach mode {func shift capture} {
+        foreach corner [dict keys $::corner_libraries] {
+            foreach side {max min} {
+                with_output_to_variable text {
+                    report_checks -scenes ${mode}_$corner -path_delay $side -group_path_count 1 -format end -digits 1
+                }
+                puts $channel "== ${mode}_$corner $side"
+                puts $channel $text
+                report_checks -scenes ${mode}_$corner -path_delay $side -group_path_count 1 \
+                    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 \
+                    > $reports_dir/${stage}_worst_${mode}_${corner}_$side.txt
+            }
+        }
+    }
+    close $channel
+    puts "scene report: $file"
 }

@@ -2,6 +2,9 @@
 source flow/load.tcl
 load_stage 5_scan_stitch
 
+# Buffer the ports, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Repair slew, load and fanout on estimated wires
 estimate_parasitics -placement
 repair_design

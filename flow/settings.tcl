@@ -41,6 +41,8 @@ set tag_master fakeram7_64x21
 set tag_x 16.2
 set tag_y 25.11
 set tag_orient R0
+# Gap between stacked tag macros: abutted, their M4 shapes at the shared edge break the spacing rule
+set tag_gap 0.27
 # Farthest that a tag macro's clock gate may stand from it
 set tag_gate_distance 20.0
 
@@ -84,7 +86,8 @@ set m6_offset 0.513
 set m6_row_pitch 21.6
 set m7_width 0.544
 set m7_spacing 0.576
-set m7_pitch 21.6
+# M7 pitch under the width of a tall macro, so that each macro grid reaches a pair of M7 straps
+set m7_pitch 10.8
 set m7_offset 5.0
 # Macro grids end inside the row keep-out, so that the rails beside a macro keep their vias
 set grid_halo 1.08
@@ -112,8 +115,41 @@ set domain_roots {
 # Global placement
 set place_density 0.65
 
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_R
+
 # Placement repair: the specification's limit on SLVT cells
 set slvt_limit_pct 32.0
+
+# Timing corners for hold repair and later stages: corner name and Liberty tag
+set timing_corners {slow SS fast FF}
+
+# Clock tree: insertion delay from each controller output to its sinks, in every mode at SS
+set clock_latency_target 420.0
+set clock_latency_window 40.0
+set clock_skew_limit 80.0
+# Skew that the tree builder aims at, leaving room for routing and for the memories hung on it later
+set cts_max_skew 30.0
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+# Cell that pads each domain's root up to the insertion-delay target
+set clock_pad_buffer BUFx4_ASAP7_75t_R
+set macro_clock_pins {clk wclk rclk}
+
+# Timing repair after the tree
+set hold_margin 10.0
+set setup_margin 0.0
+
+# Routing, and repair on extracted wires
+set route_threads 8
+set route_repair_rounds 3
+# Each Vt has its own fillers, since a gap takes the implant of the cells beside it
+set filler_masters {}
+foreach tag {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_masters ${cell}_ASAP7_75t_$tag
+    }
+}
 
 # Reports
 set report_clocks {clk_core clk_dma clk_cfg clk_core_pll clk_dma_pll clk_cfg_pin scan_clk}

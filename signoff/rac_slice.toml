@@ -7,7 +7,23 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/synth/rac_slice.v"
-def = "$flow/results/6_place.def"
+def = "$flow/results/13_fill.def"
+gds = "$flow/results/rac_slice.gds"
+
+# Feed points of the NIC's upper grid on the M7 straps
+# One point of each net every 43.2 um across (every other strap of the net) and every 43.2 um up, the two nets
+# interleaved, as bumps or upper straps of the chip grid would feed the slice.
+[power]
+sources.VDD = [
+    ["M7", 8.28, 28.35], ["M7", 51.48, 28.35], ["M7", 94.68, 28.35], ["M7", 137.88, 28.35], ["M7", 181.08, 28.35], ["M7", 224.28, 28.35],
+    ["M7", 8.28, 71.55], ["M7", 51.48, 71.55], ["M7", 94.68, 71.55], ["M7", 137.88, 71.55], ["M7", 181.08, 71.55], ["M7", 224.28, 71.55],
+    ["M7", 8.28, 114.75], ["M7", 51.48, 114.75], ["M7", 94.68, 114.75], ["M7", 137.88, 114.75], ["M7", 181.08, 114.75], ["M7", 224.28, 114.75],
+]
+sources.VSS = [
+    ["M7", 28.76, 28.35], ["M7", 71.96, 28.35], ["M7", 115.16, 28.35], ["M7", 158.36, 28.35], ["M7", 201.56, 28.35],
+    ["M7", 28.76, 71.55], ["M7", 71.96, 71.55], ["M7", 115.16, 71.55], ["M7", 158.36, 71.55], ["M7", 201.56, 71.55],
+    ["M7", 28.76, 114.75], ["M7", 71.96, 114.75], ["M7", 115.16, 114.75], ["M7", 158.36, 114.75], ["M7", 201.56, 114.75],
+]
 
 # Modes, each with its own constraints
 [[mode]]
@@ -33,6 +49,19 @@ name = "fakeram7_64x21"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Fixed fields of the AXI master
+[[allow]]
+what = "constant_output"
+names = ["host_awid", "host_arid", "host_awsize", "host_arsize", "host_awburst", "host_arburst",
+         "host_awlen[0]", "host_awlen[4]", "host_awlen[5]", "host_awlen[6]", "host_awlen[7]",
+         "host_arlen[0]", "host_arlen[4]", "host_arlen[5]", "host_arlen[6]", "host_arlen[7]"]
+reason = "writes use ID 0 and reads ID 1, every burst is INCR of full 16-byte beats, and its length is 2 or 16 beats, so these bits never change"
+
+[[allow]]
+what = "unread_input"
+names = ["host_bid", "host_rid"]
+reason = "each direction uses one ID and responses return in order per ID, so the response IDs carry nothing that the slice needs"
 
 # Scan chains are stitched after global placement
 [[inserted]]

@@ -1,0 +1,20 @@
+# Clock tree targets of one mode of rac_slice at the slow corner
+source flow/load.tcl
+set ::clock_tree_built 1
+set stage $::env(FLOW_STAGE)
+load_stage $stage
+
+# Time on extracted wires once routed, else on global routes or the placement
+set root_net [[[[ord::get_db_block] findInst [lindex $domain_roots 1]] findITerm Y] getNet]
+if {[$root_net getWire] ne "NULL"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+} elseif {[catch {estimate_parasitics -global_routing}]} {
+    estimate_parasitics -placement
+}
+
+# Stop if a domain misses its insertion delay or skew
+set worst [report_clock_targets $stage]
+report_clock_skew -clocks {clk_core clk_dma clk_cfg}
+if {$worst > $clock_latency_window} {
+    error [format "a sink is %.1f ps from the %.0f ps insertion-delay target in %s mode" $worst $clock_latency_target $flow_mode]
+}
