@@ -49,3 +49,23 @@ typical timing view, so every figure that includes them is an estimate too.
      - not run
      - 53,923, 58%
      - `placement <placement.rst>`_
+   * - first full flow to GDS
+     - RTL d86c830 and later, flow uncommitted
+     - GDS
+     - +124 / (extracted)
+     - 
+     - -40.9 (TNS -3.3 ns)
+     - 0
+     - 38 markers
+     - about 56,000, 59%
+     - `routing <routing.rst>`_
+   * - fourth full flow (run 4)
+     - RTL a23c562
+     - GDS
+     - +91.9 / +76.2 (extracted, every mode, SS)
+     - 0
+     - +7.8 / +6.0 (FF)
+     - 0
+     - 0 markers; sign-off DRC pass
+     - 59,814, 60%
+     - `routing <routing.rst>`_, `sign-off <signoff.rst>`_

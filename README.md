@@ -5,51 +5,63 @@ offload NIC. It takes payload segments from the protocol engine on a 256-bit
 AXI4-Stream, delivers each connection's bytes in sequence order on a second
 stream, keeps out-of-order payload for 256 resident connections out of 64K in
 four 256x128 payload macros, and spills cold connections to host memory over
-a 128-bit AXI4 master. It is one flat ASAP7 block of about 54,000 placed
+a 128-bit AXI4 master. It is one flat ASAP7 block of about 60,000 routed
 cells and 14 SRAM macros, timed at 900 MHz (`clk_core`), 1.0 GHz (`clk_dma`)
 and 100 MHz (`clk_cfg`, `scan_clk`) in functional, scan shift and at-speed
 capture modes, with a clock controller per fast domain.
 
 ![Placed layout](doc/layout_small.png)
 
-The figures below come from commit 9a64534 and the runs recorded in
-[runs/](runs/README.rst).
+The RTL is frozen at commit a23c562. The figures below come from the runs
+recorded in [runs/](runs/README.rst): synthesis and placement at commit
+d86c830, and the routed layout and the whole sign-off run on the RTL of
+a23c562 with the flow committed after it (run 4, sign-off run 3).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| About 48,000 cells, `NUM_RANGES` 2 to 4 | 46,578 synthesized cells at `NUM_RANGES` 4 (43,209 at 2, 45,106 at 3); 53,923 placed | synthesis, placement |
-| 1.6:1 outline at 56% utilization | core 224.64 x 138.78 um, die 228.96 x 143.10 um; 53% before scan swap, 58% placed | placement |
-| `clk_core` 1.111 ns at SS, placed WNS within 5% (-56 ps) | +92.1 ps (ideal clocks) | placement |
-| `clk_dma` 1.0 ns at SS, placed WNS within 5% (-50 ps) | +160.1 ps (ideal clocks) | placement |
-| 1,000 arrival and delivery beats per kcycle, 500 segments per kcycle | 1000, 1000, 500 (workload run) | bench |
-| Routed setup and hold in every mode at SS and FF | not routed yet | |
-| Insertion delay 420 ps +/- 40 ps, skew 80 ps, SLVT at most 32%, IR drop 3% | not measured yet | |
+| About 48,000 cells, `NUM_RANGES` 2 to 4 | first synthesis: 43,209 / 45,106 / 46,578 cells at 2 / 3 / 4, so 4; frozen RTL: 49,355 synthesized, 59,814 routed | synthesis, routing |
+| 1.6:1 outline at 56% starting utilization | core 224.64 x 138.78 um (31,175 um2), die 228.96 x 143.10 um (32,764 um2); 56% after the scan swap, 60% routed | placement, routing |
+| Placed WNS within 5% of each period at SS | `clk_core` +92.1 ps, `clk_dma` +160.1 ps | placement |
+| Setup and hold in every mode at SS and FF, 5% OCV | met: sign-off slack passes 60 of 60 items | sign-off run 3 |
+| Insertion delay 420 ps, every sink within 420 +/- 40 ps, each mode | 415.7 / 428.7 / 423.3 ps mean, no sink outside, at SS in all three modes | routing |
+| Skew 80 ps per domain, SRAM clock pins included | 37.9 / 16.8 / 13.5 ps (`clk_core`, `clk_dma`, `clk_cfg`) | routing |
+| SLVT at most 32% of cells | 5.0% | routing |
+| Static IR drop 3% per rail | 28.3% (VDD), 29.7% (VSS): missed | sign-off run 3 |
+| Slew within Liberty limits | 163 pins over 320 ps at SS: missed | sign-off run 3 |
+| 1,000 arrival and delivery beats per kcycle, 500 segments per kcycle | 1000, 1000, 500 | bench workload run |
+| DRC and LVS of the GDS | pass | sign-off run 3 |
 
 ## What is closed and what is open
 
-Closed at the commit above: the RTL of every unit at full size, the clock
-controllers and their simulation, three-mode constraints, synthesis, the
-floorplan, power grid, scan insertion (16 chains) and placement, with placed
-timing inside the 5% target and the placed netlist proved equal to the RTL.
+Closed: the RTL of every unit at full size, frozen at a23c562; the
+testbench (twelve runs), coverage (99% of lines) and mutants (29 of 30 and 19
+of 20 caught); the controller simulation; the Murphi models; three-mode
+constraints; synthesis, floorplan, grid, scan (16 chains), placement, clock
+trees, routing, fill and GDS; in the last whole sign-off run, slack in every
+mode at both corners, equivalence, the RTL check, gate-level simulation,
+crossings, structure, DRC, LVS, routing and power.
 
-Open: the testbench does not pass every run yet (`tb/pending` lists each
-failing run with its cause), mutants are not run, the clock tree, routing,
-GDS and the whole sign-off have not run, and one case of the second design
-review (reordered traffic in swapped pairs, about 654 beats per kcycle) is
-an accepted limit of the plan. The design is not signed off.
+Open, and listed in [signoff/pending](signoff/pending): static IR drop
+(28% against 3%, at the descriptor macros), slew on 163 pins after the
+routed repair, and the clock-target script, whose timing query crashes the
+timer on the routed layout. One case of the second design review (reordered
+traffic in swapped pairs, 654 beats per kcycle) is an accepted limit of the
+plan. The design is not signed off.
 
 ## Using it
 
 You need the installed sign-off command `signoff`, which is the project's
 sign-off and is not part of this repository, and the tools named in
-[tools/README.rst](tools/README.rst).
+[tools/README.rst](tools/README.rst), which also says which tool runs each
+step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, controller simulation, flow through placement, equivalence, floorplan checks and early sign-off |
+| `make ci` | the test command: bench with coverage and mutants, controller simulation, reset X check, flow through placement, equivalence, scan shift simulation, floorplan checks and early sign-off |
+| `make signoff` | the layout to GDS from a clean checkout, the whole sign-off, then the scan, reset, clock and controller checks |
 | `make bench` | `signoff run signoff/rac_slice.toml --only lock,design,bench,coverage,mutants` |
-| `make rtl-bench` | the same without coverage and mutants, in under a minute |
-| `make place` | synthesis, floorplan, grid, scan and placement under `build/flow` |
+| `make rtl-bench` | the same without coverage and mutants, in about a minute |
+| `make place`, `make gds` | the flow to a legal placement, or to the GDS, under `build/flow` |
 | `make ctrl-sim` | the controller simulation in every order of mode changes |
 | `make model` | the Murphi models of spill and fill and of the lookup pipeline (outside CI) |
 | `make dma-unit` | the unit bench of the dma half, crossing FIFOs and register bridge |
