@@ -69,3 +69,13 @@ typical timing view, so every figure that includes them is an estimate too.
      - 0 markers; sign-off DRC pass
      - 59,814, 60%
      - `routing <routing.rst>`_, `sign-off <signoff.rst>`_
+   * - sixth full flow (run 6, the committed flow)
+     - RTL a23c562
+     - GDS
+     - +64.0 (extracted, every mode, SS)
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0 markers
+     - 59,016, 60%
+     - `routing <routing.rst>`_

@@ -109,3 +109,46 @@ four threads.
 
 .. image:: routed/9_global_route_congestion.png
    :width: 600
+
+Sixth run (the committed flow)
+------------------------------
+
+The sixth run adds two fixes to the fourth: the M7 straps are at half the
+pitch (10.8 um), so every tall macro has a VDD and a VSS M7 strap across it,
+and the routed repair leaves the ``scan_en`` tree free in functional and
+capture mode, so it mends that tree's slew (20 slew and one capacitance
+violation). On the router's own extraction, every mode at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Notes
+   * - placement
+     - +44.6
+     - 
+     - 59% utilization
+   * - clock tree repair
+     - +49.5
+     - +10.1
+     - 
+   * - global route
+     - +76.9
+     - +10.6
+     - no overflow, 18.9% of tracks, tightest gcell 121%
+   * - routed repair and fill
+     - +64.0
+     - +10.5
+     - 0 markers; 59,016 cells, 18,637 um2, 60%, SLVT 5.4%
+
+Insertion delay at SS in every mode: 416.8 / 406.1 / 410.0 ps mean with
+31.8 / 15.5 / 10.1 ps of skew (``clk_core``, ``clk_dma``, ``clk_cfg``),
+every sink within 420 +/- 40 ps. A partial sign-off of this run passed
+power and routing and was stopped before it reported IR drop, slew and
+slack; the flow's own analysis gave 18.5% drop on VDD, worst at the centres
+of the tall macros, so the grid over the macro row still needs denser M5 and
+M6 straps, which takes part of the M6 track budget of review case R12. The
+worst path of each mode and corner is in
+`worst_paths.txt <routed/worst_paths.txt>`_.
