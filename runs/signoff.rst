@@ -68,3 +68,28 @@ Slew
    repair then mended 20 slew and one capacitance violation. Whether that
    covers all 163 pins was not checked, and that run has not been through
    sign-off yet.
+
+Partial run on the sixth layout
+-------------------------------
+
+``signoff run ... --only clocks,sdc,constrained,exceptions,slack,electrical``
+on the sixth routed layout, the one the committed flow builds, read with the
+committed constraints:
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed
+           fail slew/func/SS: 5 pins over; worst rebuffer11619/A 0.7453 ns (at most 0.32),
+                u_rst_core/u_bypass/B1 0.7453 ns (at most 0.32)
+           (the same in shift and capture, and at TT and FF)
+   FAIL  slack        54 of 60 items passed
+           fail setup/shift/SS: -3.9832 ns, scan_in[12] to u_core/u_engine/rx_word_q[127]$_DFFE_PP_/SI
+           fail output_setup/shift/SS: -3.5426 ns, u_core/u_pages/free_map_q[50]$_SDFF_PP1_/QN to scan_out[12]
+
+The scan-enable fix leaves 5 slew violations instead of 163. The two shift
+misses are an artefact of this run: the layout was stitched with the earlier
+split of 13, 2 and 1 chains, where chain 12 belongs to ``clk_core``, while
+the committed constraints already put chain 12 on ``clk_dma``. A build from
+the committed files stitches chain 12 in the dma domain; that build has
+been placed and checked (floorplan and chain checks pass, placement slack
++71 ps) but not routed or signed off.

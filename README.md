@@ -27,7 +27,7 @@ a23c562 with the flow committed after it (run 4, sign-off run 3).
 | Skew 80 ps per domain, SRAM clock pins included | 37.9 / 16.8 / 13.5 ps (`clk_core`, `clk_dma`, `clk_cfg`) | routing |
 | SLVT at most 32% of cells | 5.0% | routing |
 | Static IR drop 3% per rail | 28.3% (VDD), 29.7% (VSS): missed | sign-off run 3 |
-| Slew within Liberty limits | 163 pins over 320 ps at SS: missed | sign-off run 3 |
+| Slew within Liberty limits | 163 pins over 320 ps at SS on run 4, 5 with the committed flow (run 6): missed | sign-off run 3, partial run on run 6 |
 | 1,000 arrival and delivery beats per kcycle, 500 segments per kcycle | 1000, 1000, 500 | bench workload run |
 | DRC and LVS of the GDS | pass | sign-off run 3 |
 
@@ -42,8 +42,9 @@ mode at both corners, equivalence, the RTL check, gate-level simulation,
 crossings, structure, DRC, LVS, routing and power.
 
 Open, and listed in [signoff/pending](signoff/pending): static IR drop
-(28% against 3%, at the descriptor macros), slew on 163 pins after the
-routed repair, and the clock-target script, whose timing query crashes the
+(28% against 3%, at the descriptor macros, and about 18.5% by the flow's
+own analysis with the committed grid), slew on 5 pins with the committed
+flow, and the clock-target script, whose timing query crashes the
 timer on the routed layout. One case of the second design review (reordered
 traffic in swapped pairs, 654 beats per kcycle) is an accepted limit of the
 plan. The design is not signed off.
