@@ -109,3 +109,14 @@ min = 1000
 [[goal]]
 figure = "bench_segments_per_kcycle"
 min = 500
+
+# outline at RTL freeze: 1.6:1, 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32765
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
