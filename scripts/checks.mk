@@ -29,7 +29,7 @@ reset-xcheck-netlist:
 	scripts/reset_xcheck.py --netlist $(or $(SCAN_SIM_NETLIST),$(lastword $(sort $(wildcard $(CHECKS_RESULTS)/[5-9]_*.v)))) \
 		--out $(CHECKS_BUILD)/reset_netlist
 
-# Utilization, SLVT share, and insertion delay and skew of each domain in each mode
+# Starting utilization, SLVT share, and insertion delay and skew of each domain in each mode
 clock-targets:
 	scripts/clock_targets.py --results $(CHECKS_RESULTS) $(if $(CLOCK_LAYOUT),--layout $(CLOCK_LAYOUT)) \
 		$(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) --out $(CHECKS_BUILD)/clock

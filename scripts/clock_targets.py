@@ -22,10 +22,11 @@ SLVT_PCT = 32.0
 TREE_FANOUT = 64
 
 FIGURE = {
-    "utilization": r"utilization (\S+) target (\S+) tolerance (\S+) core (\S+) (\S+)",
+    "utilization": r"utilization (floorplan|layout) (\S+)(?: target (\S+) tolerance (\S+))? core (\S+) (\S+)",
     "slvt": r"slvt (\d+) cells (\d+) limit (\S+)",
     "network": r"network (\w+) root (\S+) sinks (\d+) macro_pins (\d+) buffers (\d+) gates (\d+) max_fanout (\d+) "
                r"other_loads (\d+)",
+    "off_tree": r"off_tree (\d+)",
     "insertion": r"insertion (\w+) (\w+) sinks (\d+) untimed (\d+)(?: mean (\S+) min (\S+) max (\S+) outside (\d+))? "
                  r"root (\S+)",
     "done": r"done (\w+)",
@@ -39,17 +40,27 @@ def newest_layout(results):
     return max(layouts, key=lambda path: int(os.path.basename(path).split("_")[0]))
 
 
-def run_session(options, mode, log):
-    env = dict(os.environ, CLOCK_DEF=os.path.abspath(options.layout), CLOCK_MODE=mode or "",
+# Take the first floorplan beside the layout, else from the flow's results
+def first_floorplan(layout, results):
+    for folder in (os.path.dirname(os.path.abspath(layout)), results):
+        path = os.path.join(folder, "1_floorplan.def")
+        if os.path.isfile(path):
+            return path
+    return None
+
+
+def run_session(options, stage, log):
+    layout = options.floorplan if stage == "floorplan" else options.layout
+    env = dict(os.environ, CLOCK_DEF=os.path.abspath(layout), CLOCK_STAGE=stage,
                CLOCK_CASE=os.path.abspath(options.case) if options.case else "",
                CLOCK_SPEF=os.path.abspath(options.spef) if options.spef else "",
                CLOCK_OUT=os.path.abspath(options.out), CLOCK_INSERTION_PS=str(INSERTION_PS),
                CLOCK_INSERTION_TOLERANCE_PS=str(INSERTION_TOLERANCE_PS), QT_QPA_PLATFORM="offscreen")
+    command = ["openroad", "-threads", "1", "-exit", "-no_init", os.path.join(ROOT, "scripts", "clock_targets.tcl")]
     start = time.time()
     try:
         with open(log, "w") as handle:
-            status = subprocess.run(["openroad", "-exit", "-no_init", os.path.join(ROOT, "scripts", "clock_targets.tcl")],
-                                    cwd=ROOT, env=env, stdout=handle, stderr=subprocess.STDOUT,
+            status = subprocess.run(command, cwd=ROOT, env=env, stdout=handle, stderr=subprocess.STDOUT,
                                     timeout=options.timeout).returncode
     except subprocess.TimeoutExpired:
         status = "timeout"
@@ -91,14 +102,18 @@ def judge(figures, unread, verdicts, measured_modes):
     for line in unread:
         verdicts.judge("report", False, f"unread line '{line}'")
 
-    # Utilization, against the floorplan's target
-    found = [groups for kind, groups in figures if kind == "utilization"]
-    if not found:
-        verdicts.judge("utilization", False, "no figure")
+    # Judge the starting utilization at the floorplan, and only report the layout's
+    found = {groups[0]: groups for kind, groups in figures if kind == "utilization"}
+    if "floorplan" not in found:
+        verdicts.judge("utilization", False, "no figure at the floorplan")
     else:
-        value, target, tolerance, width, height = map(float, found[0])
-        verdicts.judge("utilization", abs(value - target) <= tolerance,
-                       f"{value:.1f}% of a {width:.1f} x {height:.1f} um core, target {target:.0f}% +/- {tolerance:.0f}")
+        _, value, target, tolerance, width, height = found["floorplan"]
+        value, target, tolerance = float(value), float(target), float(tolerance)
+        text = (f"{value:.1f}% at the floorplan, of a {float(width):.1f} x {float(height):.1f} um core, "
+                f"target {target:.0f}% +/- {tolerance:.0f}")
+        if "layout" in found:
+            text += f", and {float(found['layout'][1]):.1f}% in the layout, which is not held to the target"
+        verdicts.judge("utilization", abs(value - target) <= tolerance, text)
 
     # SLVT share of the logic cells
     found = [groups for kind, groups in figures if kind == "slvt"]
@@ -127,6 +142,15 @@ def judge(figures, unread, verdicts, measured_modes):
         if int(others):
             text += f", {others} clock pins that are no sinks"
         verdicts.judge(f"clock_tree {domain}", trees[domain] and int(others) == 0, text)
+
+    # Every register and memory clock pin outside the controllers on a domain tree
+    found = [groups for kind, groups in figures if kind == "off_tree"]
+    if not found:
+        verdicts.judge("clock_sinks", False, "no figure")
+    else:
+        count = int(found[0][0])
+        verdicts.judge("clock_sinks", count == 0,
+                       f"{count} register or memory clock pins outside the controllers on no domain tree")
 
     # Insertion delay and skew in each mode
     insertion = {(groups[0], groups[1]): groups for kind, groups in figures if kind == "insertion"}
@@ -164,7 +188,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--results", default=os.path.join(ROOT, "build", "flow", "results"))
     parser.add_argument("--layout", help="DEF of a placed, clock-tree or routed design (default: the newest stage)")
-    parser.add_argument("--spef", help="parasitics of a routed design")
+    parser.add_argument("--floorplan", help="DEF of the first floorplan (default: 1_floorplan.def beside the layout)")
+    parser.add_argument("--spef", help="parasitics of a routed design (default: extracted from the routed wires)")
     parser.add_argument("--case", help="Tcl script from tests/cases that spoils the layout after reading")
     parser.add_argument("--report", help="judge this saved figure report, and run nothing")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", "clock"))
@@ -188,16 +213,36 @@ def main():
             print(f"CLOCK TARGETS FAIL: layout {options.layout} not found")
             sys.exit(1)
         os.makedirs(options.out, exist_ok=True)
+        options.floorplan = options.floorplan or first_floorplan(options.layout, options.results)
+        extracted = os.path.join(options.out, "layout.spef")
+        if os.path.exists(extracted) and not (options.spef and os.path.samefile(options.spef, extracted)):
+            os.remove(extracted)
 
-        # Read the layout alone first: utilization, SLVT cells and the clock networks
+        # Read the floorplan and the layout: utilization, SLVT cells and the clock networks
+        print(f"floorplan: {options.floorplan or 'no 1_floorplan.def beside the layout or in ' + options.results}",
+              flush=True)
         print(f"layout: {options.layout}", flush=True)
-        status, seconds, lines = run_session(options, None, os.path.join(options.out, "layout.log"))
-        print(f"layout: read in {seconds:.0f} s, exit {status}", flush=True)
-        if status != 0 or "FIGURE done layout" not in lines:
-            print("\n".join(lines[-15:]))
-            print(f"CLOCK TARGETS FAIL: the layout session ended with {status} (see {options.out}/layout.log)")
+        stages = ["layout"] + (["floorplan"] if options.floorplan else [])
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(stages)) as pool:
+            jobs = {stage: pool.submit(run_session, options, stage, os.path.join(options.out, f"{stage}.log"))
+                    for stage in stages}
+        report = []
+        for stage in reversed(stages):
+            status, seconds, lines = jobs[stage].result()
+            print(f"{stage}: read in {seconds:.0f} s, exit {status}", flush=True)
+            for line in lines:
+                if line.startswith("parasitics:") or line.startswith("  off tree"):
+                    print(f"  {stage}: {line.strip()}")
+            if status != 0 or f"FIGURE done {stage}" not in lines:
+                print("\n".join(lines[-15:]))
+                verdicts.judge(f"session {stage}", False, f"ended with {status} (see {options.out}/{stage}.log)")
+                continue
+            report += [line for line in lines if line.startswith("FIGURE ")]
+        if "session layout" in verdicts.failed:
+            print(f"CLOCK TARGETS FAIL: the layout session ended without its figures (see {options.out}/layout.log)")
             sys.exit(1)
-        report = [line for line in lines if line.startswith("FIGURE ") and line != "FIGURE done layout"]
+        if not options.spef and os.path.isfile(extracted):
+            options.spef = extracted
         figures, unread = read_figures(report)
         no_tree = [groups[0] for kind, groups in figures
                    if kind == "network" and (int(groups[4]) == 0 or int(groups[6]) > TREE_FANOUT)]
@@ -207,7 +252,8 @@ def main():
         if no_tree:
             print(f"timing: skipped, no clock tree on {', '.join(no_tree)}", flush=True)
         else:
-            print(f"timing: {', '.join(MODES)} at SS, one session each", flush=True)
+            print(f"timing: {', '.join(MODES)} at SS, one session each, parasitics from "
+                  f"{options.spef or 'the placement'}", flush=True)
             with concurrent.futures.ThreadPoolExecutor(max_workers=len(MODES)) as pool:
                 jobs = {mode: pool.submit(run_session, options, mode, os.path.join(options.out, f"{mode}.log"))
                         for mode in MODES}
@@ -215,7 +261,7 @@ def main():
                 status, seconds, lines = jobs[mode].result()
                 print(f"timing: {mode} in {seconds:.0f} s, exit {status}", flush=True)
                 for line in lines:
-                    if line.startswith("parasitics:") or line.startswith("  earliest") or line.startswith("  untimed"):
+                    if line.startswith("  earliest") or line.startswith("  untimed"):
                         print(f"  {mode}: {line.strip()}")
                 if status == 0 and f"FIGURE done {mode}" in lines:
                     measured.add(mode)
@@ -223,6 +269,7 @@ def main():
                     report.append(f"FIGURE done {mode}")
                 else:
                     print("\n".join(lines[-15:]))
+                    verdicts.judge(f"session {mode}", False, f"ended with {status} (see {options.out}/{mode}.log)")
             figures, unread = read_figures(report)
 
         # Keep the figures as the report of this layout

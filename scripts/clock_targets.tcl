@@ -3,6 +3,7 @@ source flow/settings.tcl
 
 # Read the layout
 set def_file $::env(CLOCK_DEF)
+set stage $::env(CLOCK_STAGE)
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt $vt_list {
     read_lef $lef_dir/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
@@ -12,7 +13,7 @@ foreach macro $macro_masters {
 }
 read_def $def_file
 set block [ord::get_db_block]
-puts "layout: $def_file"
+puts "$stage: $def_file"
 
 proc um {dbu} { ord::dbu_to_microns $dbu }
 proc plain_name {object} { string map {\\ ""} [$object getName] }
@@ -23,6 +24,7 @@ proc physical {master} {
 }
 
 # Spoil the layout for a test case, if one is given
+# A case can act in one session only by testing $stage, and can define after_constraints to act on the timer.
 if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} {
     puts "case: $::env(CLOCK_CASE)"
     source $::env(CLOCK_CASE)
@@ -32,18 +34,31 @@ if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} {
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
-set logic_cells 0
-set slvt_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+
+# Stop here at the floorplan: the starting utilization alone
+if {$stage eq "floorplan"} {
+    puts [format "FIGURE utilization floorplan %.2f target %.1f tolerance %.1f core %.2f %.2f" \
+        $utilization $target_utilization $utilization_tolerance [um [$core dx]] [um [$core dy]]]
+    puts "FIGURE done floorplan"
+    exit 0
+}
+puts [format "FIGURE utilization layout %.2f core %.2f %.2f" $utilization [um [$core dx]] [um [$core dy]]]
+
+# Count SLVT logic cells
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
     if {[$master isBlock] || [physical $master]} continue
     incr logic_cells
     if {[string match *_SL [$master getName]]} { incr slvt_cells }
 }
-puts [format "FIGURE utilization %.2f target %.1f tolerance %.1f core %.2f %.2f" \
-    [expr {100.0 * $used / $core_area}] $target_utilization $utilization_tolerance [um [$core dx]] [um [$core dy]]]
 puts "FIGURE slvt $slvt_cells cells $logic_cells limit $slvt_limit_pct"
 
 # Walk each domain's clock network from the controller or mux output to the sinks
@@ -101,21 +116,57 @@ proc clock_network {root_name} {
 }
 
 set networks [dict create]
+set on_tree [dict create]
 dict for {clock root} $domain_roots {
     lassign [clock_network $root] sinks macro_pins buffers gates max_fanout max_net others
     dict set networks $clock [list $root $sinks]
+    foreach sink $sinks { dict set on_tree $sink $clock }
     puts "FIGURE network $clock root $root sinks [llength $sinks] macro_pins $macro_pins buffers $buffers gates $gates\
         max_fanout $max_fanout other_loads [llength $others]"
     puts "  largest fanout on $max_net"
     foreach other [lrange $others 0 4] { puts "  other load $other" }
 }
 
-# Stop here without a mode: the layout figures alone
-if {![info exists ::env(CLOCK_MODE)] || $::env(CLOCK_MODE) eq ""} {
+# Find register and memory clock pins that no domain tree reaches
+# The controllers' own flops run on the port clocks and stay outside the targets, so their hierarchies are skipped.
+set controllers [lmap {clock root} $domain_roots { file dirname $root }]
+set off_tree {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [plain_name $inst]
+    if {[lsearch -exact $controllers [lindex [split $name /] 0]] >= 0} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$master isBlock]} {
+            if {$pin ni $macro_clock_pins} continue
+        } elseif {$pin ne "CLK" || [string match ICG* [$master getName]]} {
+            continue
+        }
+        if {![dict exists $on_tree $name/$pin]} { lappend off_tree $name/$pin }
+    }
+}
+puts "FIGURE off_tree [llength $off_tree]"
+foreach pin [lrange $off_tree 0 4] { puts "  off tree $pin" }
+
+# Stop here in the layout session, after extracting the routed wires once for the mode sessions
+if {$stage eq "layout"} {
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$routed && $::env(CLOCK_SPEF) eq ""} {
+        define_process_corner -ext_model_index 0 SS
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $::env(CLOCK_OUT)/layout.spef
+        puts "parasitics: extracted to $::env(CLOCK_OUT)/layout.spef"
+    }
     puts "FIGURE done layout"
     exit 0
 }
-set mode $::env(CLOCK_MODE)
+set mode $stage
 set insertion_target_ps $::env(CLOCK_INSERTION_PS)
 set insertion_tolerance_ps $::env(CLOCK_INSERTION_TOLERANCE_PS)
 
@@ -143,32 +194,22 @@ if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
 }
 
-# Take parasitics from a SPEF, from the routed wires, or from the placement
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+# Take parasitics from a SPEF once routed, else from the placement
+# In-session extraction leaves the timer without wire parasitics, so routed wires reach it only through a SPEF.
+if {$::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     puts "parasitics: $::env(CLOCK_SPEF)"
 } else {
-    set routed 0
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            set routed 1
-            break
-        }
-    }
-    if {$routed} {
-        set spef $::env(CLOCK_OUT)/$mode.spef
-        define_process_corner -ext_model_index 0 SS
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $spef
-        read_spef $spef
-        puts "parasitics: extracted from the routed wires"
-    } else {
-        source $platform_dir/setRC.tcl
-        estimate_parasitics -placement
-        puts "parasitics: estimated from the placement"
-    }
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    puts "parasitics: estimated from the placement"
 }
 set_propagated_clock [all_clocks]
+if {[info procs after_constraints] ne ""} { after_constraints }
+
+# Build the timing graph and its arrivals before any pin is queried
+# get_property on a pin's arrival reads the graph without building it, and crashed the timer on a read SPEF.
+report_clock_latency -clock [dict keys $domain_roots] -digits 1
 
 # Take each sink's late rising clock arrival, less the arrival at the controller or mux output
 dict for {clock entry} $networks {
