@@ -196,10 +196,12 @@ in use, or that finds no free page above the page reserve
 left to TCP retransmission. A connection that was never seen takes the first
 segment's ``S`` as ``E``.
 
-The slice accepts one beat a cycle while segments are in order, and starts
-a segment at most every two cycles. ``arrival_tready`` falls while a drain
-owns the delivery output, while a miss waits for its fill, and while the
-delivery output is held by ``delivery_tready``.
+The slice accepts one beat a cycle, also while segments arrive out of
+order, and starts a segment at most every two cycles. ``arrival_tready``
+falls while a miss waits for its fill, while an in-order beat that must be
+cut through finds the delivery output held by ``delivery_tready``, while an
+in-order segment that must be stored behind a drain finds no free page at
+all, and while the queue of drains is full.
 
 Delivery stream
 ---------------
@@ -215,7 +217,11 @@ as its end. No delivered beat has ``delivery_tkeep`` all zero: beats whose
 bytes were all delivered before are skipped. ``delivery_tuser`` carries the
 connection and the sequence number of the packet's first kept byte on every
 beat of the packet. Packets of different connections can follow each other
-in any order that keeps each connection's bytes in sequence.
+in any order that keeps each connection's bytes in sequence. In the slice,
+in-order segments are delivered in the order in which they arrived, and the
+stored bytes that an in-order segment releases follow it directly. An
+in-order segment that arrives while stored bytes of any connection are
+still being delivered waits for them.
 
 ``delivery_tvalid`` never waits for ``delivery_tready``, and the beat holds
 until it is taken.
@@ -281,7 +287,8 @@ register reads 0 and ignores writes.
      - RW
      - core
      - 6
-     - free pages kept for in-order data and fills, bits 6:0
+     - free pages kept for in-order data, bits 6:0. Out-of-order segments
+       and fills leave this many pages free. 0 acts as 1.
    * - 0x0030
      - ``SEG_IN``
      - RO

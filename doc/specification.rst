@@ -33,6 +33,11 @@ An out-of-order segment is written into pages of the payload banks as it
 passes them, and merged into one of the connection's ranges. A duplicate or
 a segment outside the window is dropped and counted.
 
+While a drain is queued or running, the output is busy, so an in-order
+segment that arrives then is written into the payload banks as well, and
+drained in its turn. The arrival goes on at one beat a cycle while the
+drain reads one bank and the store writes the other.
+
 When the connection is not resident, the lookup misses. The least recently
 used way of the set that is not busy is chosen as victim, its descriptor and
 pages are written to host memory (a spill), and the missing connection's
@@ -109,7 +114,8 @@ Hierarchy
      - the descriptor macros, forwarding, classification, merge, the queue
        of segment ends
    * - ``rac_store``
-     - the store stream and page allocation at stage 6
+     - the store stream and page allocation at stage 6, the holds for a
+       missing page and a full drain command queue
    * - ``rac_page_mgr``
      - free map with the next free page ready, links, page records, join
        FIFO, chain-free walker
@@ -117,8 +123,8 @@ Hierarchy
      - the four payload macros, one clock gate a bank, store and drain
        ports
    * - ``rac_delivery``
-     - stage 7, cut-through trim, drain queue and engine, two-beat skid
-       buffer
+     - stage 7, cut-through trim, drain command queue, page walk and beat
+       job, read-ahead FIFO, two-beat skid buffer
    * - ``rac_spill_fill_core``
      - miss engine, spill register, message send and receive
    * - ``rac_core_regs``
@@ -200,11 +206,27 @@ After the last beat of a one-beat segment the input takes no beat for one
 cycle, so that headers are always at least two stages apart. Longer
 segments follow each other without a gap.
 
-The arrival is held (``arrival_tready`` low) in three cases: while a drain
-owns the delivery output, while a miss waits for its fill, and while the
-delivery output is held by ``delivery_tready``. A drain and a full output
-hold the back of the delay line and with it the front. A miss holds the
-front alone.
+The arrival is held (``arrival_tready`` low) only in these cases:
+
+- a miss waits for its fill (see Tag lookup)
+- a cut-through beat is due at stage 7 and the skid buffer is full, because
+  ``delivery_tready`` is low
+- a beat of a stored in-order segment needs a new page in stage 6 and no
+  page at all is free (see Page reserve)
+- the first beat of a stored in-order segment is due in stage 6 and the
+  drain command queue is full (see In-order delivery)
+
+A miss holds the front alone. The other three cases hold the back of the
+delay line and with it the front. Stored beats never wait for the output or
+for a bank, so a drain no longer holds the arrival. A cut-through beat never
+meets a running drain, because an in-order segment is cut through only when
+no drain is queued or running (see In-order delivery).
+
+The last two holds are decided a cycle ahead, like every advance enable,
+from the beat that will be in stage 6. For a header that is still being
+classified in stage 5 the decision assumes that it will be stored in order
+whenever a drain is busy, so such a hold can last one cycle longer than
+needed. Both cases are rare and cost no delivery cycle.
 
 Tag lookup
 ~~~~~~~~~~
@@ -231,7 +253,9 @@ macros.
 A miss that moves into stage 3 holds the front of the delay line. The
 miss is served once the back is idle, which is when every older beat has
 left, every merge is written, and every drain, join and chain free has
-finished. The
+finished. Every queued drain of stored in-order data counts, so a miss
+behind a long backlog of stored segments waits until the backlog has been
+delivered. The
 engine then owns the descriptor macros, the payload banks and the page
 manager. The victim chosen in stage 2 is kept if a way was free of
 updates, otherwise it is chosen again in stage 3 once the back is idle. A
@@ -336,12 +360,22 @@ to different banks, across segment boundaries too. The manager keeps the
 next free page found by a priority encoder ready, allocates one page a
 cycle, and frees a chain one page a cycle.
 
-The pages of an out-of-order segment are allocated as its beats reach stage
-6, before the merge has decided. If the merge drops the segment (a
+The pages of a stored segment are allocated as its beats reach stage 6,
+before the merge has decided. If the merge drops an out-of-order segment (a
 duplicate inside a range, outside the window, no range left, or no page),
 the chain is freed again, so a duplicate holds pages for a short time. A
-drain frees each page as it plans it, before its beats are read, and
-nothing allocates during a drain.
+stored in-order segment is never dropped, and its chain is freed by its
+drain.
+
+Pages are allocated while a drain runs. A drain therefore frees a page only
+in the cycle in which it issues the read of the last beat it keeps from it
+(or, for a page that is trimmed whole, in the cycle it passes it over). A
+freed page enters the free bitmap one cycle later and can be written again
+three cycles after it was freed, by which time every read of it has been
+issued. An allocation and up to two frees (the drain and the chain-free
+walker) are taken in the same cycle. The freed pages join the bitmap
+behind the prefetched page, so the page that is allocated is never one that
+is freed in the same cycle.
 
 Within a segment, pages are linked as they are allocated. A merge joins
 the segment's chain with the chains of the ranges it touches through a
@@ -358,38 +392,142 @@ sequence number of every byte in it, and ranges can grow from segments of
 any length.
 
 An out-of-order segment that finds no free page above the page reserve
-(``PAGE_RESERVE``) is dropped and its partial chain is freed. The arrival
-never waits for a page. The section Page reserve gives the size of the
-reserve.
+(``PAGE_RESERVE``) is dropped and its partial chain is freed. A stored
+in-order segment may take any free page, the reserve included, and when no
+page at all is free its beat waits in stage 6. The section Page reserve
+gives the size of the reserve and shows that this wait always ends.
 
 In-order delivery
 ~~~~~~~~~~~~~~~~~
 
-The delivery unit executes commands in the order in which the descriptor
-pipeline issues them: a segment cut through from the end of the delay line,
-or a range drained from the payload banks. A drain starts once the last
-beat of the segment that queued it has left stage 7. While a drain owns the
-delivery output, the back of the delay line and the arrival are held, so
-no beat is stored during a drain and the output still carries one beat a
-cycle. In-order payload never touches the banks, because no in-order
-segment can queue behind a drain.
+The delivery unit executes delivery commands in the order in which the
+descriptor pipeline issues them. A segment is issued when its header is
+classified in stage 5. An in-order segment is cut through from stage 7 if,
+at that moment, no drain command is queued or running and no drained beat
+is still on its way to the skid buffer. Otherwise it is stored in the
+payload banks, as an out-of-order segment is, and becomes a drain command
+of its own. Out-of-order, duplicate and dropped segments issue no command.
 
-A drain walks the reached ranges page by page. For each page it trims what
-was already delivered and frees the page, then hands its beats on at one
-beat a cycle. A page that is trimmed whole still costs one cycle. The next
-segment of the same connection is cut through only when the drain has
-ended. Stores and drain reads reach each bank through their own inputs and
-an address mux, and a pending store write wins, so a drain read can wait
-one cycle for it.
+.. list-table::
+   :header-rows: 1
 
-A drained beat passes the page walk, the page plan, a beat job, the bank
-read and a capture register. The bank is read again while the drain is
-held, so no read-ahead buffer is needed.
+   * - Command
+     - Queued
+     - Contents
+   * - drain behind a cut-through segment
+     - at the merge of a cut-through segment that reaches stored ranges
+     - connection, the segment's end as the first sequence number to
+       deliver, head and tail page of each reached range
+   * - drain of a stored in-order segment
+     - as the segment's first beat is written to its first page
+     - connection, ``E`` before the segment as the first sequence number
+       to deliver, the segment's first page, and from its merge on the
+       head and tail page of each range that it reaches
+
+The command of a stored in-order segment is queued before the segment's
+length is known, so its merge adds the reached ranges to the newest entry
+of the queue. The merge comes before the segment's last beat is written, so
+a drain never waits for it in practice, but it would wait at the segment's
+last page if it did not.
+
+The delivery order follows from these rules:
+
+- Commands leave in issue order, and a drain delivers the reached ranges
+  after the segment that reached them.
+- A drain behind a cut-through segment starts once the last beat of that
+  segment has left stage 7.
+- The next segment of the same connection never overtakes, because it is
+  issued later. While a drain is queued or running it is stored and
+  drained after that drain.
+- An in-order segment of another connection that is issued while a drain is
+  queued or running is stored too, and waits for every drain issued before
+  it, although its bytes do not depend on them.
+- Cut-through resumes with the first in-order segment that is issued after
+  the last drained beat has been handed to the skid buffer.
+
+A stored in-order segment is delivered exactly as it would have been cut
+through, with the same bytes, ``delivery_tkeep``, ``delivery_tuser`` and
+``delivery_tlast``, only later. It is not counted in ``SEG_OOO``.
+
+Page walk
+^^^^^^^^^
+
+A drain walks its command page by page. It takes the stored segment's
+chain first, from its first page along the links to the page whose record
+marks the last page of the segment, and then each reached range from its
+head to its tail. The drain of a stored in-order segment can start while
+the segment still arrives, and follows the store page by page. It plans a
+page of that segment once the page is complete, which is when all eight of
+its beats are written or the segment's last beat is. It follows the link
+of a page once the store has linked the next page to it. A drain that has
+caught up with the store therefore waits for the page being written to
+fill.
+
+For each page the drain trims by sequence number what was already
+delivered, and hands the page to a beat job, which issues one bank read a
+cycle. A page that is trimmed whole costs one cycle and no read. The walk
+plans a page while the job of the page before it issues its reads, so the
+pages of a command follow each other without a gap. Between two commands
+the walk spends two cycles (one to finish the command, one to start the
+next), which are hidden behind a job of three beats or more.
+
+Each beat that is read is captured into a two-entry read-ahead FIFO in the
+cycle after its read, and leaves the FIFO for the skid buffer when the
+output has room. A read is issued only while the FIFO has room for it,
+counting the beat in flight. The FIFO keeps a beat that waits for the
+output away from the bank's output register, which a store write would
+change.
+
+Bank sharing
+^^^^^^^^^^^^
+
+Stores and drain reads reach each bank through their own address and
+enable, so one bank can be written while the other is read. Each stored
+beat goes to the bank after that of the previous stored beat, across pages
+and segments, and a drain reads each beat from the bank it was written to.
+When a store write and a drain read want the same bank in one cycle, the
+store write wins and the read waits one cycle.
+
+Store writes come at most one a cycle and alternate between the banks. The
+reads of a drain alternate as well, for as long as they follow data that
+was stored without a break in that alternation. After a slip the two
+streams are therefore out of phase, and they stay so until one of them
+has a gap or its alternation breaks (a drain that reads segments in another
+order than they were stored, or a skipped beat). Each slip costs the output
+one cycle. It never holds the arrival, and it never delays a store.
+
+Drain command queue
+^^^^^^^^^^^^^^^^^^^
+
+The drain command queue holds four commands, the one being drained
+included. An entry is freed when the walk has planned the last page of its
+command.
+
+Segments are issued every two cycles at most, so two-beat segments that
+are stored behind a drain queue a command every two cycles. The drain of
+such a segment can plan its page about one cycle after the segment's last
+beat is written, and the walk spends two cycles on each command, so while
+the output keeps pace three commands wait and one is drained. Four entries
+cover that. A long drain ahead of them is different, because a 48-beat
+drain takes 48 cycles, in which 24 two-beat segments can arrive. A queue
+that never fills would need 25 entries, about 2,700 flops. Instead, a full
+queue holds the first beat of the next stored in-order segment in stage 6,
+and with it the arrival. That hold costs no delivery cycle, because at
+least three commands are still queued when it starts, and it lifts two
+cycles after an entry is freed.
+
+Drains behind cut-through segments never meet a full queue, because a
+segment is cut through only when the queue is empty.
+
+Enables and the output
+^^^^^^^^^^^^^^^^^^^^^^
 
 The delay line and the drain advance on registered enables, computed a
 cycle ahead for both values of ``delivery_tready``. The port selects
 between the two as the last mux level before the enable registers, which
-keeps its path within the 560 ps input budget. A two-beat skid buffer at
+keeps its path within the 560 ps input budget. The back of the delay line
+needs room in the skid buffer only when stage 7 will hold a cut-through
+beat, and stored beats move on whatever the output does. A two-beat skid buffer at
 the output absorbs the cycle that this costs. ``delivery_tvalid`` comes
 from a register and is forced low by ``rst_core_n`` (see Resets).
 
@@ -642,54 +780,96 @@ testbench measures these three figures (see Verification).
 Arrival rate during reordering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every stored beat is delivered later by a drain, and the arrival is held
-while the drain owns the output, because the output cannot carry more than
-one beat a cycle. So every stored beat costs one cycle of arrival later.
-If a share ``f`` of the arriving beats is stored out of order, each arriving
-beat costs on average ``1 + f`` cycles, one to arrive and, for the stored
-share, one more while its drain holds the arrival. The sustained arrival
-rate is then
-
-.. math::
-
-   r(f) = \frac{1}{1 + f} \text{ beats a cycle} = \frac{230.4}{1 + f} \text{ Gb/s}
-
-The 200 GbE source offers at most 87% of 230 Gb/s (0.87 beats a cycle). The
-slice keeps up with it while ``1 / (1 + f)`` is at least 0.87, that is while
-at most about 15% of the bytes arrive out of order.
+A stored beat is written to one payload bank while the drain reads the
+other, so the arrival does not wait for drains. The slice takes one beat a
+cycle in and gives one beat a cycle out whatever share of the beats is
+stored, provided that the drains follow each other without gaps. The output
+then trails the arrival by a distance that grows only by the overheads
+below, and the arrival is held only when pages or queue entries run out.
 
 .. list-table::
    :header-rows: 1
 
-   * - Out-of-order share ``f``
-     - Arrival rate, beats per kcycle
-     - Arrival rate, Gb/s
-   * - 0
-     - 1000
-     - 230
-   * - 0.15
-     - 870
-     - 200
-   * - 0.25
-     - 800
-     - 184
-   * - 0.5
-     - 667
-     - 154
+   * - Overhead
+     - Delivery cycles lost
+     - When
+   * - start of a drain behind a cut-through segment
+     - about 6
+     - once for each change from cut-through to drained delivery
+   * - first page of a stored in-order segment that a drain has caught up
+       with
+     - about 12
+     - when the backlog of stored data runs out while a drain is running
+   * - page change within a command
+     - 0
+     - every page
+   * - command change
+     - 0 if the last page of the command before has 3 beats or more, else
+       up to 2
+     - every drain command
+   * - page trimmed whole
+     - 1
+     - duplicates only
+   * - bank slip
+     - 1
+     - after a gap or a break in the alternation of either bank stream
 
-Segments that arrive in swapped pairs (2, 1, 4, 3 and so on) store half of
-the bytes. With 46-beat segments, segment 2 is stored in 46 cycles, segment
-1 is cut through in 46 cycles and the drain of segment 2 takes 46 more, so
-92 beats arrive in 138 cycles, about 154 Gb/s. This is below the port's
-200 Gb/s and is a known limit of the plan. The testbench measures it as
-``FIGURE swapped_pairs_beats_per_kcycle``, whose figure by this derivation
-is 667. Storing during a drain, with one bank written while the other is
-read, would lift it, and is not built.
+The first two come from the pipeline. A drain behind a cut-through segment
+starts when the segment's last beat has left stage 7, and its first beat
+reaches the skid buffer after the walk, the plan, the job, the read and the
+read-ahead FIFO. A drain that waits for the first page of a stored segment
+waits for eight beats to be written, plus the same four steps.
+
+Segments in swapped pairs (2, 1, 4, 3 and so on) of 46 beats, with the
+source at full rate, go as follows. Segment 2 is stored in 46 cycles,
+segment 1 is cut through in 46 cycles, and the drain of segment 2 starts
+about 6 cycles after segment 1's last beat. Segment 4 arrives during that
+drain and is stored. Segment 3 is issued while the drain still has a few
+beats to go, so it is stored as well, and so is every later segment. From
+then on the output delivers from the banks at one beat a cycle and every
+drain is queued behind the one before. The drain of segment 3 waits once
+for its first page. Every page of a 46-beat segment holds 6 or 8 beats,
+so page and command changes cost nothing, and nothing is trimmed. Both bank
+streams run at one beat a cycle without gaps. Because 46 is even, the reads
+keep alternating across the segments of a pair and across pairs, so after
+at most one slip the streams stay out of phase.
+
+For ``n`` pairs, ``92 n`` beats arrive in ``92 n`` cycles, because the
+backlog of stored data holds about 20 pages, far from the reserve. The
+output needs ``92 n`` cycles and about 20 more (6 at the change to drained
+delivery, about 12 for the first page, one slip). Once the first pairs have
+passed, both rates are therefore 1000 beats per kcycle, and over 100 pairs
+from the start the output comes to about 998. The testbench requires at
+least 950 of both, over at least 100 pairs.
+
+Reordering over 64 connections is measured with bursts of eight segments
+of one connection, of 2 to 47 beats, each displaced by up to three places
+within its burst, the connection of each burst picked at random. The
+out-of-order segments of a burst are stored, and so are most in-order
+ones, because a drain is queued when they are issued. The drain reads the
+segments of a burst in sequence order and the store wrote them in arrival
+order, so the read stream breaks its alternation at about half of the
+segment boundaries, and about half of those breaks bring the two bank
+streams into phase. That is one slip for about four segments, about one
+cycle in 100 for a mean segment of 24.5 beats. Command changes behind a
+short last page and the changes between cut-through and drained delivery
+cost about half as much again. The output is then about 98% busy, and the
+arrival keeps pace with it, held now and then by a full command queue while
+the output is busy. Both rates come to about 980 beats per kcycle, and the
+testbench requires at least 870 of each. The 200 GbE source offers at most
+870 (87% of 230 Gb/s), so the slice keeps up with the port during
+reordering for as long as pages last.
+
+The in-order figures stay as they were: 1000 beats per kcycle in and out
+for back-to-back in-order segments of 2 to 47 beats, and 500 segments per
+kcycle for back-to-back two-beat segments to one connection.
 
 Miss stall
 ~~~~~~~~~~
 
-On a miss the arrival stalls for the spill and the fill. A victim with
+On a miss the arrival stalls for the spill and the fill. The miss starts
+only when the back is idle, and that includes every queued drain of stored
+in-order data. A victim with
 stored pages first costs a host round trip for its emptied descriptor, then
 its pages are read out of the payload banks, one 128-bit word a cycle at
 best (16 cycles a page). The fill costs a host round trip for the
@@ -704,18 +884,42 @@ Page reserve
 
 ``PAGE_RESERVE`` resets to 6 pages, the size of one largest segment. A
 segment has at most 48 beats and a page holds 8, and since every stored
-segment starts a new page, such a segment needs exactly 6. An out-of-order segment takes a page only
-while more than ``PAGE_RESERVE`` pages are free, and a fill brings a range
-back only if ``PAGE_RESERVE`` pages stay free after it.
+segment starts a new page, such a segment needs exactly 6. An out-of-order
+segment takes a page only while more than ``PAGE_RESERVE`` pages are free,
+and a fill brings a range back only if ``PAGE_RESERVE`` pages stay free
+after it. A stored in-order beat takes any free page, the reserve included.
+A value of 0 acts as 1, for the reason given below.
 
-The reserve keeps room for in-order data, which the slice must never drop
-for want of a page. In-order payload would need pages only when it arrives
-behind a queued drain of its own connection. The arrival is held while a
-drain owns the output, so at most one segment can be caught that way, and
-one largest segment is enough. The delivery unit in fact holds such a
-segment at the end of the delay line until the drain ends, so it is never
-stored, and no unit draws on the reserve at present. The reserve then only
-keeps 6 pages idle (see Known limits and open points).
+The reserve keeps room for in-order data, which the slice never drops for
+want of a page. When out-of-order ranges hold every page above the reserve,
+in-order segments still pass through the reserve one behind the other,
+while their drains free the pages. Note that stored in-order data holds its
+pages until it is delivered, so while drains run, an out-of-order segment
+can find fewer pages above the reserve than the ranges alone would leave.
+
+When no page at all is free, a stored in-order beat that needs a new page
+waits in stage 6 and holds the arrival. The wait always ends, for these
+reasons:
+
+- Out-of-order segments and fills take a page only while more than
+  ``PAGE_RESERVE`` pages stay free, so ranges never hold more than
+  ``64 - PAGE_RESERVE`` pages. When no page is free, stored in-order data
+  therefore holds at least ``PAGE_RESERVE`` pages, which is one or more.
+- Every stored in-order page belongs to a drain command in the queue,
+  because the command is queued with the segment's first beat. The
+  commands ahead of the waiting beat are complete. The pages of the
+  waiting segment are complete up to its last one, and that one is full,
+  since a beat needs a new page only when the page before it is full.
+- The drain needs nothing from the arrival to plan and read complete pages.
+  It waits for the link of the last full page, but only after that page's
+  reads are issued, and it frees each page once the read of its last kept
+  beat is issued. A page is therefore freed, and the waiting beat takes it.
+- The drain itself waits only for ``delivery_tready``, which the queue
+  manager gives independently of the arrival.
+
+With a reserve of 0 the first reason fails. Ranges could then hold every
+page while an in-order segment waits for a page behind a drain that has
+already freed its own, and nothing would free a page again.
 
 Out-of-order data and fills never wait for a page. When every page above
 the reserve holds a range that waits for a retransmission, a new
@@ -1484,7 +1688,9 @@ sign-off repeats them on netlists and mutants.
    * - ``workload``
      - a full-rate window of 300 back-to-back in-order segments of 2 to 47
        beats over 16 resident connections, one a set, then 400
-       back-to-back two-beat segments to one connection, then 200 mixed
+       back-to-back two-beat segments to one connection, then 110 swapped
+       pairs of 46-beat segments on one connection, then 40 reordered
+       bursts of eight segments over 64 connections, then 200 mixed
        segments over 64 connections with one in ten swapped and a sink
        ready 90% of the time
    * - ``ranges``
@@ -1522,7 +1728,13 @@ segments_per_kcycle`` from the two-beat segments, which must reach 1000,
 1000 and 500. Its full-rate window gives the activity for the power and
 IR-drop analysis. The ranges run prints ``FIGURE ooo3_beats_per_kcycle``,
 which is 1000 when the alternating bank writes never stall, and ``FIGURE
-swapped_pairs_beats_per_kcycle``, which the section Throughput puts at 667.
+swapped_pairs_beats_per_kcycle`` from its 16 swapped pairs. The workload
+run also prints ``FIGURE swapped_pairs_arrival_beats_per_kcycle``, ``FIGURE
+swapped_pairs_delivery_beats_per_kcycle``, ``FIGURE
+reorder_arrival_beats_per_kcycle`` and ``FIGURE
+reorder_delivery_beats_per_kcycle``, each over a window that leaves out
+the first and last pairs or bursts. The rates that they must reach are
+given in the section Throughput.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -1660,8 +1872,13 @@ its data are not yet in the testbench as such.
 Known limits and open points
 ----------------------------
 
-- During reordering the arrival rate falls as the share of stored bytes
-  grows, to about 154 Gb/s for segments in swapped pairs (see Throughput).
+- During reordering every bank slip and every wait of a drain for a page
+  that is still being written costs a delivery cycle (see Throughput).
+- An in-order segment that is issued behind a drain of another connection
+  is stored and waits for that drain, so one connection's drains delay the
+  in-order data of the others.
+- A miss behind a backlog of stored in-order segments waits until the
+  backlog has been delivered.
 - A miss stalls the arrival for host round trips (see Throughput).
 - A descriptor write that still fails after three attempts leaves a stale
   host copy, which the next fill of that connection reads.
@@ -1669,8 +1886,6 @@ Known limits and open points
   macros have only a typical view.
 - The SRAM outputs have no defined value in capture, so the paths behind
   them are not tested at speed (see Scan).
-- No unit draws on the page reserve, since in-order segments wait in the
-  delay line behind a drain instead of being stored (see Page reserve).
 - In shift, the timer passes no clock edge through a clock gate whose test
   pin is held high, so the registers behind clock gates are not timed in
   shift. The path from the reset pins through the test-mode bypass of the

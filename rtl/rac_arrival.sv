@@ -14,9 +14,9 @@ module rac_arrival (
 
   // stall requests for the next cycle
   input  logic                out_pop,
-  input  logic                room_if_pop,
-  input  logic                room_if_keep,
-  input  logic                drain_hold_d,
+  input  logic                back_ok_if_pop,
+  input  logic                back_ok_if_keep,
+  input  logic                store_hold_d,
   input  logic                miss_hold_d,
 
   // registered advance enables, one copy for each unit
@@ -33,10 +33,6 @@ module rac_arrival (
   output logic [5:0]          stage6_bytes,
   output logic [255:0]        stage6_data,
 
-  // merge marks the last beat that a drain follows
-  input  logic                mark_drain5,
-  output logic                stage6_drain,
-
   // end sequence number of each segment, in order
   output logic                length_push,
   output logic [31:0]         length_end,
@@ -46,7 +42,7 @@ module rac_arrival (
 
   // Copies of the front enable: stages 0-3, stage 4's valid and data, segment end, lookup, descriptor pipeline
   localparam int FRONT_COPIES = 9;
-  // Copies of the back enable: stages 4-6, stage 6 sideband, descriptor pipeline, store, delivery
+  // Copies of the back enable: stages 4-6, stage 6 byte count, descriptor pipeline, store, delivery
   localparam int BACK_COPIES = 7;
 
   logic [FRONT_COPIES-1:0] front_copy_q;
@@ -65,7 +61,6 @@ module rac_arrival (
   logic [6:0][31:0]    keep_q;
   logic [6:0][255:0]   data_q;
   logic [5:0][47:0]    user_q;
-  logic                drain6_q;
 
   logic        accept;
   logic        back_adv_d;
@@ -80,8 +75,8 @@ module rac_arrival (
   assign accept = tready_q & arrival_tvalid;
 
   // Compute the advance enables for the next cycle; the output's pop, from delivery_tready, comes last
-  assign back_adv_d = out_pop ? (room_if_pop & ~drain_hold_d) : (room_if_keep & ~drain_hold_d);
-  assign front_adv_d = out_pop ? (room_if_pop & ~drain_hold_d & ~miss_hold_d) : (room_if_keep & ~drain_hold_d & ~miss_hold_d);
+  assign back_adv_d = out_pop ? (back_ok_if_pop & ~store_hold_d) : (back_ok_if_keep & ~store_hold_d);
+  assign front_adv_d = out_pop ? (back_ok_if_pop & ~store_hold_d & ~miss_hold_d) : (back_ok_if_keep & ~store_hold_d & ~miss_hold_d);
 
   // A one-beat segment is followed by a bubble in stage 0, so headers are always two stages apart
   assign gap_d = (accept & arrival_tlast & expect_first_q) | (gap_q & ~front_copy_q[0]);
@@ -214,14 +209,6 @@ module rac_arrival (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain6_q <= 1'b0;
-    end else if (back_copy_q[3]) begin
-      drain6_q <= mark_drain5;
-    end
-  end
-
   // Count the bytes of each beat entering stage 6
   always_comb begin
     bytes5 = 6'd0;
@@ -272,6 +259,5 @@ module rac_arrival (
   assign stage_user = user_q;
   assign stage6_keep = keep_q[6];
   assign stage6_data = data_q[6];
-  assign stage6_drain = drain6_q;
 
 endmodule

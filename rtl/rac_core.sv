@@ -56,17 +56,16 @@ module rac_core #(
   logic [5:0][47:0]  stage_user;
   logic [31:0]       stage6_keep;
   logic [255:0]      stage6_data;
-  logic              stage6_drain;
   logic [6:0]        stage_header;
   logic              length_push;
   logic [31:0]       length_end;
   logic              segment_in;
   logic              out_pop;
-  logic              room_if_pop;
-  logic              room_if_keep;
+  logic              back_ok_if_pop;
+  logic              back_ok_if_keep;
   logic [5:0]        stage6_bytes;
   logic              dma_reset_q;
-  logic              drain_hold_d;
+  logic              store_hold_d;
   logic              miss_hold_d;
 
   // lookup
@@ -85,14 +84,15 @@ module rac_core #(
   logic              pipe_idle;
   logic              segment_cut;
   logic              segment_store;
+  logic              segment_in_order;
+  logic              issue_busy;
   logic [10:0]       segment_trim;
   logic [31:0]       segment_expected;
   logic [31:0]       segment_seq;
   logic [15:0]       segment_conn;
   logic              segment_abort;
-  logic              mark_drain5;
-  logic              mark_drain6;
   logic              drain_push;
+  logic              drain_close;
   logic [15:0]       drain_conn;
   logic [31:0]       drain_seq;
   logic [NR-1:0]     drain_used;
@@ -124,11 +124,18 @@ module rac_core #(
   logic              bank_we;
   logic              bank_select;
   logic [7:0]        bank_row;
+  logic              fill_open;
+  logic              fill_full;
+  logic [5:0]        fill_page;
+  logic              segment_push;
 
   // page manager
   logic [6:0]        page_reserve;
+  logic [6:0]        reserve;
   logic [5:0]        next_free;
   logic              can_alloc;
+  logic              page_ready;
+  logic              page_ready_d;
   logic [6:0]        free_count;
   logic              join_busy;
   logic              chain_busy;
@@ -141,6 +148,8 @@ module rac_core #(
   logic              drain_free_page;
   logic [5:0]        drain_free_addr;
   logic              drain_active;
+  logic              drain_busy;
+  logic              queue_full_d;
   logic              drain_ce;
   logic              drain_bank;
   logic [7:0]        drain_row;
@@ -193,9 +202,9 @@ module rac_core #(
     .arrival_tlast  (arrival_tlast),
     .arrival_tuser  (arrival_tuser),
     .out_pop        (out_pop),
-    .room_if_pop    (room_if_pop),
-    .room_if_keep   (room_if_keep),
-    .drain_hold_d   (drain_hold_d),
+    .back_ok_if_pop (back_ok_if_pop),
+    .back_ok_if_keep(back_ok_if_keep),
+    .store_hold_d   (store_hold_d),
     .miss_hold_d    (miss_hold_d),
     .front_adv      (front_adv),
     .back_adv       (back_adv),
@@ -207,8 +216,6 @@ module rac_core #(
     .stage6_keep    (stage6_keep),
     .stage6_bytes   (stage6_bytes),
     .stage6_data    (stage6_data),
-    .mark_drain5    (mark_drain5),
-    .stage6_drain   (stage6_drain),
     .length_push    (length_push),
     .length_end     (length_end),
     .segment_in     (segment_in)
@@ -257,6 +264,8 @@ module rac_core #(
     .stage3_index      (stage3_index),
     .length_push       (length_push),
     .length_end        (length_end),
+    .drain_busy        (drain_busy),
+    .issue_busy        (issue_busy),
     .segment_head      (segment_head),
     .segment_tail      (segment_tail),
     .segment_page_fail (segment_page_fail),
@@ -270,14 +279,14 @@ module rac_core #(
     .pipe_idle         (pipe_idle),
     .segment_cut       (segment_cut),
     .segment_store     (segment_store),
+    .segment_in_order  (segment_in_order),
     .segment_trim      (segment_trim),
     .segment_expected  (segment_expected),
     .segment_seq       (segment_seq),
     .segment_conn      (segment_conn),
     .segment_abort     (segment_abort),
-    .mark_drain5       (mark_drain5),
-    .mark_drain6       (mark_drain6),
     .drain_push        (drain_push),
+    .drain_close       (drain_close),
     .drain_conn        (drain_conn),
     .drain_seq         (drain_seq),
     .drain_used        (drain_used),
@@ -306,10 +315,14 @@ module rac_core #(
     .stage6_index      (stage_index[6]),
     .stage6_keep       (stage6_keep),
     .segment_store     (segment_store),
+    .segment_in_order  (segment_in_order),
     .segment_seq       (segment_seq),
     .segment_abort     (segment_abort),
+    .issue_busy        (issue_busy),
     .next_free         (next_free),
     .can_alloc         (can_alloc),
+    .page_ready        (page_ready),
+    .page_ready_d      (page_ready_d),
     .alloc             (store_alloc),
     .link_we           (store_link_we),
     .link_addr         (store_link_addr),
@@ -325,8 +338,17 @@ module rac_core #(
     .segment_page_fail (segment_page_fail),
     .bank_we           (bank_we),
     .bank_select       (bank_select),
-    .bank_row          (bank_row)
+    .bank_row          (bank_row),
+    .fill_open         (fill_open),
+    .fill_full         (fill_full),
+    .fill_page         (fill_page),
+    .segment_push      (segment_push),
+    .queue_full_d      (queue_full_d),
+    .store_hold_d      (store_hold_d)
   );
+
+  // Take a reserve of 0 as 1, so that stored in-order data always finds a page that a drain frees
+  assign reserve = (page_reserve == 7'd0) ? 7'd1 : page_reserve;
 
   // Share the page manager's ports; the engine owns them while the back is idle
   rac_page_mgr #(
@@ -334,9 +356,11 @@ module rac_core #(
   ) u_pages (
     .clk          (clk),
     .rst_n        (rst_n),
-    .page_reserve (page_reserve),
+    .page_reserve (reserve),
     .next_free    (next_free),
     .can_alloc    (can_alloc),
+    .page_ready   (page_ready),
+    .page_ready_d (page_ready_d),
     .free_count   (free_count),
     .alloc        (store_alloc | engine_alloc),
     .link_we      (engine_active ? engine_link_we : store_link_we),
@@ -400,19 +424,27 @@ module rac_core #(
     .stage6_keep      (stage6_keep),
     .stage6_bytes     (stage6_bytes),
     .stage6_data      (stage6_data),
-    .stage6_drain     (stage6_drain),
-    .mark_drain6      (mark_drain6),
     .segment_cut      (segment_cut),
     .segment_trim     (segment_trim),
     .segment_expected (segment_expected),
     .segment_conn     (segment_conn),
     .stage7_data      (stage7_data),
+    .segment_push     (segment_push),
+    .segment_head     (segment_head),
     .drain_push       (drain_push),
+    .drain_close      (drain_close),
     .drain_conn       (drain_conn),
     .drain_seq        (drain_seq),
     .drain_used       (drain_used),
     .drain_head       (drain_head),
     .drain_tail       (drain_tail),
+    .drain_busy       (drain_busy),
+    .queue_full_d     (queue_full_d),
+    .fill_open        (fill_open),
+    .fill_full        (fill_full),
+    .fill_page        (fill_page),
+    .fill_link_we     (store_link_we),
+    .fill_link_data   (store_link_data),
     .join_busy        (join_busy),
     .walk_page        (drain_walk_page),
     .walk_link        (walk_link),
@@ -420,15 +452,15 @@ module rac_core #(
     .free_page        (drain_free_page),
     .free_addr        (drain_free_addr),
     .store_we         (bank_we),
+    .store_bank       (bank_select),
     .drain_active     (drain_active),
     .drain_ce         (drain_ce),
     .drain_bank       (drain_bank),
     .drain_row        (drain_row),
     .bank_rdata       (bank_rdata),
     .out_pop          (out_pop),
-    .room_if_pop      (room_if_pop),
-    .room_if_keep     (room_if_keep),
-    .drain_hold_d     (drain_hold_d),
+    .back_ok_if_pop   (back_ok_if_pop),
+    .back_ok_if_keep  (back_ok_if_keep),
     .delivery_idle    (delivery_idle)
   );
 
@@ -469,7 +501,7 @@ module rac_core #(
     .desc_addr         (engine_desc_addr),
     .desc_wdata        (engine_desc_wdata),
     .desc_rdata        (desc_rdata),
-    .page_reserve      (page_reserve),
+    .page_reserve      (reserve),
     .free_count        (free_count),
     .next_free         (next_free),
     .alloc             (engine_alloc),

@@ -22,21 +22,33 @@ module rac_delivery #(
   input  logic [31:0]                 stage6_keep,
   input  logic [5:0]                  stage6_bytes,
   input  logic [255:0]                stage6_data,
-  input  logic                        stage6_drain,
-  input  logic                        mark_drain6,
   input  logic                        segment_cut,
   input  logic [10:0]                 segment_trim,
   input  logic [31:0]                 segment_expected,
   input  logic [15:0]                 segment_conn,
   output logic [255:0]                stage7_data,
 
-  // drain commands from the merge
+  // command of a stored in-order segment, queued with its first beat
+  input  logic                        segment_push,
+  input  logic [5:0]                  segment_head,
+
+  // merge results: a drain behind a cut-through segment, or the ranges of a stored one
   input  logic                        drain_push,
+  input  logic                        drain_close,
   input  logic [15:0]                 drain_conn,
   input  logic [31:0]                 drain_seq,
   input  logic [NUM_RANGES-1:0]       drain_used,
   input  logic [NUM_RANGES-1:0][5:0]  drain_head,
   input  logic [NUM_RANGES-1:0][5:0]  drain_tail,
+  output logic                        drain_busy,
+  output logic                        queue_full_d,
+
+  // page that the store stream is filling, and its link writes
+  input  logic                        fill_open,
+  input  logic                        fill_full,
+  input  logic [5:0]                  fill_page,
+  input  logic                        fill_link_we,
+  input  logic [5:0]                  fill_link_data,
 
   // page walk and free
   input  logic                        join_busy,
@@ -48,27 +60,27 @@ module rac_delivery #(
 
   // bank reads
   input  logic                        store_we,
+  input  logic                        store_bank,
   output logic                        drain_active,
   output logic                        drain_ce,
   output logic                        drain_bank,
   output logic [7:0]                  drain_row,
   input  logic [1:0][255:0]           bank_rdata,
 
-  // flow control for the next cycle; delivery_tready picks between the two rooms
+  // flow control for the next cycle; delivery_tready picks between the two
   output logic                        out_pop,
-  output logic                        room_if_pop,
-  output logic                        room_if_keep,
-  output logic                        drain_hold_d,
+  output logic                        back_ok_if_pop,
+  output logic                        back_ok_if_keep,
   output logic                        delivery_idle
 );
 
   localparam int NR = NUM_RANGES;
   localparam int QUEUE_DEPTH = 4;
+  localparam int FIFO_DEPTH = 2;
 
   // stage 7
   logic         valid7_q;
   logic         out7_q;
-  logic         drain7_q;
   logic [255:0] data7_q;
   logic [31:0]  keep7_q;
   logic         last7_q;
@@ -76,54 +88,82 @@ module rac_delivery #(
   logic [10:0]  remain_q;
   logic [10:0]  remain_in;
   logic [31:0]  keep_out;
+  logic         out7_d;
+  logic         cut_next;
+  logic         cut_busy;
 
   // drain command queue
   logic [QUEUE_DEPTH-1:0][15:0]         queue_conn_q;
   logic [QUEUE_DEPTH-1:0][31:0]         queue_seq_q;
+  logic [QUEUE_DEPTH-1:0]               queue_segment_q;
+  logic [QUEUE_DEPTH-1:0][5:0]          queue_first_q;
+  logic [QUEUE_DEPTH-1:0]               queue_pending_q;
   logic [QUEUE_DEPTH-1:0][NR-1:0]       queue_used_q;
   logic [QUEUE_DEPTH-1:0][NR-1:0][5:0]  queue_head_q;
   logic [QUEUE_DEPTH-1:0][NR-1:0][5:0]  queue_tail_q;
   logic [1:0]   queue_rd_q;
   logic [1:0]   queue_wr_q;
+  logic [1:0]   queue_newest;
   logic [2:0]   queue_count_q;
-  logic         drain_trigger;
-  logic         drain_pending_q;
-  logic         drain_start;
+  logic         queue_push;
+  logic         queue_pop;
 
   // walk
-  logic         active_q;
-  logic [15:0]  conn_q;
-  logic [15:0]  next_seq_q;
-  logic [31:0]  start_seq_q;
-  logic [31:0]  full_seq;
-  logic [15:0]  drained;
-  logic         in_packet_q;
-  logic [31:0]  packet_seq_q;
+  logic         command_q;
+  logic         segment_phase_q;
+  logic         cur_valid_q;
+  logic         link_wait_q;
+  logic         range_wait_q;
+  logic [5:0]   cur_page_q;
+  logic [1:0]   cur_range_q;
+  logic         first_page_q;
+  logic [15:0]  command_conn_q;
+  logic [31:0]  command_seq_q;
   logic [NR-1:0]      used_q;
   logic [NR-1:0][5:0] head_q;
   logic [NR-1:0][5:0] tail_q;
-  logic         cur_valid_q;
-  logic [5:0]   cur_page_q;
-  logic [1:0]   cur_range_q;
-  logic         plan_valid_q;
-  logic [5:0]   plan_page_q;
-  logic [26:0]  plan_record_q;
+  logic         start;
   logic         fetch;
+  logic         plannable;
+  logic         open_page;
+  logic         record_last;
   logic         tail_hit;
+  logic [1:0]   next_range;
   logic         more_ranges;
+  logic         ranges_known;
+  logic         take_ranges;
+  logic         finish;
 
   // page plan
+  logic         plan_valid_q;
+  logic         plan_first_q;
+  logic [5:0]   plan_page_q;
+  logic [26:0]  plan_record_q;
+  logic [15:0]  plan_conn_q;
+  logic [31:0]  plan_command_seq_q;
+  logic [15:0]  next_seq_q;
+  logic [31:0]  start_seq_q;
+  logic         in_packet_q;
+  logic [31:0]  packet_seq_q;
+  logic [15:0]  conn_run_q;
+  logic [15:0]  base_seq;
+  logic [31:0]  base_start;
+  logic         base_in_packet;
+  logic [15:0]  base_conn;
   logic [15:0]  plan_seq;
   logic [8:0]   plan_count;
   logic         plan_bank;
   logic         plan_last;
   logic [15:0]  trim;
   logic [8:0]   final_byte;
+  logic [15:0]  drained;
+  logic [31:0]  full_seq;
   logic         plan_keeps;
   logic         plan_take;
 
   // beat job
   logic         job_valid_q;
+  logic         job_skip_q;
   logic [5:0]   job_page_q;
   logic         job_bank_q;
   logic [2:0]   job_beat_q;
@@ -133,24 +173,28 @@ module rac_delivery #(
   logic [4:0]   job_final_lane_q;
   logic         job_last_q;
   logic [47:0]  job_user_q;
-  logic         job_done;
+  logic         job_read_bank;
+  logic         bank_clash;
+  logic         fifo_room;
   logic         issue;
+  logic         job_done;
   logic [31:0]  issue_keep;
 
-  // bank read and capture
+  // bank read and read-ahead FIFO
   logic         drain_adv_q;
   logic         read_valid_q;
   logic         read_bank_q;
-  logic [7:0]   read_row_q;
   logic [31:0]  read_keep_q;
   logic         read_last_q;
   logic [47:0]  read_user_q;
-  logic         beat_valid_q;
-  logic [255:0] beat_data_q;
-  logic [31:0]  beat_keep_q;
-  logic         beat_last_q;
-  logic [47:0]  beat_user_q;
-  logic         drain_empty;
+  logic [FIFO_DEPTH-1:0][255:0] fifo_data_q;
+  logic [FIFO_DEPTH-1:0][31:0]  fifo_keep_q;
+  logic [FIFO_DEPTH-1:0]        fifo_last_q;
+  logic [FIFO_DEPTH-1:0][47:0]  fifo_user_q;
+  logic         fifo_wr_q;
+  logic         fifo_rd_q;
+  logic [1:0]   fifo_count_q;
+  logic         fifo_pop;
 
   // skid buffer
   logic              out_valid_q;
@@ -172,6 +216,8 @@ module rac_delivery #(
   logic              push_cut;
   logic              push_drain;
   logic              pop;
+  logic              room_if_pop;
+  logic              room_if_keep;
   logic              out_room_d;
 
   // Trim bytes already delivered from the front of a cut-through segment
@@ -190,15 +236,15 @@ module rac_delivery #(
   end
 
   // Register stage 7
+  assign out7_d = stage6_valid & segment_cut & (remain_in < 11'(stage6_bytes));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid7_q <= 1'b0;
       out7_q <= 1'b0;
-      drain7_q <= 1'b0;
     end else if (back_adv) begin
       valid7_q <= stage6_valid;
-      out7_q <= stage6_valid & segment_cut & (remain_in < 11'(stage6_bytes));
-      drain7_q <= stage6_valid & (stage6_drain | mark_drain6);
+      out7_q <= out7_d;
     end
   end
 
@@ -213,19 +259,13 @@ module rac_delivery #(
 
   assign stage7_data = data7_q;
 
-  // Queue drain commands; one starts once its segment's last beat has left stage 7
-  assign drain_trigger = back_adv & valid7_q & drain7_q;
-  assign drain_start = drain_pending_q & (queue_count_q != 3'd0);
+  // Cut-through beats in stages 6 and 7; a drain starts only behind them
+  assign cut_busy = (stage6_valid & segment_cut) | (valid7_q & out7_q);
+  assign cut_next = back_adv ? out7_d : (valid7_q & out7_q);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_pending_q <= 1'b0;
-    end else if (drain_trigger) begin
-      drain_pending_q <= 1'b1;
-    end else if (drain_start) begin
-      drain_pending_q <= 1'b0;
-    end
-  end
+  // Queue commands in issue order; the merge of a stored segment completes the newest entry
+  assign queue_push = segment_push | drain_push;
+  assign queue_newest = queue_wr_q - 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,108 +273,197 @@ module rac_delivery #(
       queue_wr_q <= '0;
       queue_count_q <= '0;
     end else begin
-      if (drain_push) begin
+      if (queue_push) begin
         queue_wr_q <= queue_wr_q + 2'd1;
       end
-      if (drain_start) begin
+      if (queue_pop) begin
         queue_rd_q <= queue_rd_q + 2'd1;
       end
-      queue_count_q <= queue_count_q + 3'(drain_push) - 3'(drain_start);
+      queue_count_q <= queue_count_q + 3'(queue_push) - 3'(queue_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain_push) begin
+    if (segment_push) begin
+      queue_conn_q[queue_wr_q] <= segment_conn;
+      queue_seq_q[queue_wr_q] <= segment_expected;
+      queue_segment_q[queue_wr_q] <= 1'b1;
+      queue_first_q[queue_wr_q] <= segment_head;
+      queue_pending_q[queue_wr_q] <= 1'b1;
+    end else if (drain_push) begin
       queue_conn_q[queue_wr_q] <= drain_conn;
       queue_seq_q[queue_wr_q] <= drain_seq;
+      queue_segment_q[queue_wr_q] <= 1'b0;
+      queue_pending_q[queue_wr_q] <= 1'b0;
       queue_used_q[queue_wr_q] <= drain_used;
       queue_head_q[queue_wr_q] <= drain_head;
       queue_tail_q[queue_wr_q] <= drain_tail;
     end
+    if (drain_close) begin
+      queue_pending_q[queue_newest] <= 1'b0;
+      queue_used_q[queue_newest] <= drain_used;
+      queue_head_q[queue_newest] <= drain_head;
+      queue_tail_q[queue_newest] <= drain_tail;
+    end
   end
 
-  // Walk the reached ranges page by page
-  assign tail_hit = cur_page_q == tail_q[cur_range_q];
-  assign more_ranges = (cur_range_q != 2'(NR - 1)) && used_q[2'((32'(cur_range_q) + 1) % NR)];
-  assign fetch = cur_valid_q & ~join_busy & (~plan_valid_q | plan_take);
+  assign queue_full_d = (queue_count_q + 3'(queue_push)) >= 3'(QUEUE_DEPTH);
+
+  // Start the oldest command once no cut-through beat is ahead of it
+  assign start = ~command_q & (queue_count_q != 3'd0) & ~cut_busy;
+
+  // A page of the segment being stored is planned once it is full, and left once it is linked
+  assign open_page = fill_open & (cur_page_q == fill_page);
+  assign plannable = ~segment_phase_q | ~open_page | fill_full;
+  assign fetch = cur_valid_q & plannable & (segment_phase_q | ~join_busy) & (~plan_valid_q | plan_take);
   assign walk_page = cur_page_q;
+  assign record_last = walk_record[26];
+  assign tail_hit = cur_page_q == tail_q[cur_range_q];
+  assign next_range = 2'((32'(cur_range_q) + 1) % NR);
+  assign more_ranges = (cur_range_q != 2'(NR - 1)) && used_q[next_range];
+
+  // At the segment's last page, go on with the ranges from its merge, or finish
+  assign ranges_known = ~queue_pending_q[queue_rd_q];
+  assign take_ranges = ranges_known & ((fetch & segment_phase_q & record_last) | range_wait_q);
+  assign finish = (take_ranges & ~queue_used_q[queue_rd_q][0])
+                | (fetch & ~segment_phase_q & tail_hit & ~more_ranges);
+  assign queue_pop = finish;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active_q <= 1'b0;
+      command_q <= 1'b0;
       cur_valid_q <= 1'b0;
-      plan_valid_q <= 1'b0;
-    end else if (drain_start) begin
-      active_q <= 1'b1;
+      link_wait_q <= 1'b0;
+      range_wait_q <= 1'b0;
+    end else if (start) begin
+      command_q <= 1'b1;
       cur_valid_q <= 1'b1;
-    end else begin
-      if (active_q && drain_empty) begin
-        active_q <= 1'b0;
+    end else if (finish) begin
+      command_q <= 1'b0;
+      cur_valid_q <= 1'b0;
+      range_wait_q <= 1'b0;
+    end else if (take_ranges) begin
+      cur_valid_q <= 1'b1;
+      range_wait_q <= 1'b0;
+    end else if (fetch && segment_phase_q) begin
+      if (record_last) begin
+        cur_valid_q <= 1'b0;
+        range_wait_q <= 1'b1;
+      end else if (open_page && !fill_link_we) begin
+        cur_valid_q <= 1'b0;
+        link_wait_q <= 1'b1;
       end
-      if (fetch) begin
-        cur_valid_q <= ~tail_hit | more_ranges;
-        plan_valid_q <= 1'b1;
-      end else if (plan_take) begin
-        plan_valid_q <= 1'b0;
-      end
+    end else if (link_wait_q && fill_link_we) begin
+      cur_valid_q <= 1'b1;
+      link_wait_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain_start) begin
-      conn_q <= queue_conn_q[queue_rd_q];
+    if (start) begin
+      command_conn_q <= queue_conn_q[queue_rd_q];
+      command_seq_q <= queue_seq_q[queue_rd_q];
+      segment_phase_q <= queue_segment_q[queue_rd_q];
+      cur_page_q <= queue_segment_q[queue_rd_q] ? queue_first_q[queue_rd_q] : queue_head_q[queue_rd_q][0];
+      cur_range_q <= 2'd0;
       used_q <= queue_used_q[queue_rd_q];
       head_q <= queue_head_q[queue_rd_q];
       tail_q <= queue_tail_q[queue_rd_q];
+    end else if (take_ranges) begin
+      segment_phase_q <= 1'b0;
       cur_page_q <= queue_head_q[queue_rd_q][0];
       cur_range_q <= 2'd0;
-    end else if (fetch) begin
-      plan_page_q <= cur_page_q;
-      plan_record_q <= walk_record;
-      if (tail_hit) begin
-        cur_range_q <= cur_range_q + 2'd1;
-        cur_page_q <= head_q[2'((32'(cur_range_q) + 1) % NR)];
+      used_q <= queue_used_q[queue_rd_q];
+      head_q <= queue_head_q[queue_rd_q];
+      tail_q <= queue_tail_q[queue_rd_q];
+    end else if (fetch && segment_phase_q) begin
+      if (open_page) begin
+        cur_page_q <= fill_link_data;
       end else begin
         cur_page_q <= walk_link;
       end
+    end else if (fetch) begin
+      if (tail_hit) begin
+        cur_range_q <= next_range;
+        cur_page_q <= head_q[next_range];
+      end else begin
+        cur_page_q <= walk_link;
+      end
+    end else if (link_wait_q) begin
+      cur_page_q <= fill_link_data;
     end
   end
 
-  // Plan a page: trim what was already delivered, free it, and hand its beats on
+  // Mark the first page of each command for the plan
+  always_ff @(posedge clk) begin
+    if (start) begin
+      first_page_q <= 1'b1;
+    end else if (fetch) begin
+      first_page_q <= 1'b0;
+    end
+  end
+
+  // Load the plan with the page and its command
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan_valid_q <= 1'b0;
+    end else if (fetch) begin
+      plan_valid_q <= 1'b1;
+    end else if (plan_take) begin
+      plan_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      plan_page_q <= cur_page_q;
+      plan_record_q <= walk_record;
+      plan_first_q <= first_page_q;
+      plan_conn_q <= command_conn_q;
+      plan_command_seq_q <= command_seq_q;
+    end
+  end
+
+  // Plan a page: trim what was already delivered and hand its beats on
   assign plan_seq = plan_record_q[15:0];
   assign plan_count = plan_record_q[24:16];
   assign plan_bank = plan_record_q[25];
   assign plan_last = plan_record_q[26];
-  // Walk with the low 16 bits of the next sequence number; the full number is rebuilt from the drain's start
-  assign trim = next_seq_q - plan_seq;
+  assign base_seq = plan_first_q ? plan_command_seq_q[15:0] : next_seq_q;
+  assign base_start = plan_first_q ? plan_command_seq_q : start_seq_q;
+  assign base_in_packet = ~plan_first_q & in_packet_q;
+  assign base_conn = plan_first_q ? plan_conn_q : conn_run_q;
+  // Walk with the low 16 bits of the next sequence number; the full number is rebuilt from the command's start
+  assign trim = base_seq - plan_seq;
   assign final_byte = plan_count - 9'd1;
   assign plan_keeps = trim < 16'(plan_count);
   assign plan_take = plan_valid_q & (~job_valid_q | job_done);
-  assign drained = next_seq_q - start_seq_q[15:0];
-  assign full_seq = start_seq_q + {16'd0, drained};
-
-  assign free_page = plan_take;
-  assign free_addr = plan_page_q;
+  assign drained = base_seq - base_start[15:0];
+  assign full_seq = base_start + {16'd0, drained};
 
   always_ff @(posedge clk) begin
-    if (drain_start) begin
-      start_seq_q <= queue_seq_q[queue_rd_q];
-      next_seq_q <= queue_seq_q[queue_rd_q][15:0];
-      in_packet_q <= 1'b0;
-    end else if (plan_take && plan_keeps) begin
-      next_seq_q <= plan_seq + 16'(plan_count);
-      in_packet_q <= ~plan_last;
-      if (!in_packet_q) begin
-        packet_seq_q <= full_seq;
+    if (plan_take) begin
+      start_seq_q <= base_start;
+      conn_run_q <= base_conn;
+      if (plan_keeps) begin
+        next_seq_q <= plan_seq + 16'(plan_count);
+        in_packet_q <= ~plan_last;
+        if (!base_in_packet) begin
+          packet_seq_q <= full_seq;
+        end
+      end else begin
+        next_seq_q <= base_seq;
+        in_packet_q <= base_in_packet;
       end
     end
   end
 
+  // A page trimmed whole passes the job in one cycle without a read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_valid_q <= 1'b0;
     end else if (plan_take) begin
-      job_valid_q <= plan_keeps;
+      job_valid_q <= 1'b1;
     end else if (job_done) begin
       job_valid_q <= 1'b0;
     end
@@ -342,6 +471,7 @@ module rac_delivery #(
 
   always_ff @(posedge clk) begin
     if (plan_take) begin
+      job_skip_q <= ~plan_keeps;
       job_page_q <= plan_page_q;
       job_bank_q <= plan_bank;
       job_beat_q <= trim[7:5];
@@ -350,15 +480,23 @@ module rac_delivery #(
       job_first_lane_q <= trim[4:0];
       job_final_lane_q <= final_byte[4:0];
       job_last_q <= plan_last;
-      job_user_q <= {in_packet_q ? packet_seq_q : full_seq, conn_q};
+      job_user_q <= {base_in_packet ? packet_seq_q : full_seq, base_conn};
     end else if (issue) begin
       job_beat_q <= job_beat_q + 3'd1;
     end
   end
 
-  // Issue one beat a cycle while the output has room
-  assign issue = job_valid_q & drain_adv_q & ~store_we;
-  assign job_done = issue & (job_beat_q == job_final_beat_q);
+  // Issue one read a cycle while the FIFO has room; a store write to the same bank goes first
+  assign job_read_bank = job_bank_q ^ job_beat_q[0];
+  assign bank_clash = store_we & (store_bank == job_read_bank);
+  assign fifo_pop = drain_adv_q & (fifo_count_q != 2'd0);
+  assign fifo_room = (3'(fifo_count_q) + 3'(read_valid_q) - 3'(fifo_pop)) < 3'(FIFO_DEPTH);
+  assign issue = job_valid_q & ~job_skip_q & fifo_room & ~bank_clash;
+  assign job_done = job_valid_q & (job_skip_q | (issue & (job_beat_q == job_final_beat_q)));
+
+  // Free the page with the read of its last kept beat
+  assign free_page = job_done;
+  assign free_addr = job_page_q;
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
@@ -367,63 +505,73 @@ module rac_delivery #(
     end
   end
 
-  // Address the bank, and read again while the drain holds
-  always_comb begin
-    if (drain_adv_q) begin
-      drain_ce = issue;
-      drain_bank = job_bank_q ^ job_beat_q[0];
-      drain_row = {job_page_q, job_beat_q[2:1]};
-    end else begin
-      drain_ce = read_valid_q;
-      drain_bank = read_bank_q;
-      drain_row = read_row_q;
-    end
-  end
+  assign drain_ce = issue;
+  assign drain_bank = job_read_bank;
+  assign drain_row = {job_page_q, job_beat_q[2:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_adv_q <= 1'b0;
       read_valid_q <= 1'b0;
-      beat_valid_q <= 1'b0;
     end else begin
       drain_adv_q <= out_room_d;
-      if (drain_adv_q) begin
-        read_valid_q <= issue;
-        beat_valid_q <= read_valid_q;
-      end
+      read_valid_q <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain_adv_q) begin
-      read_bank_q <= drain_bank;
-      read_row_q <= drain_row;
+    if (issue) begin
+      read_bank_q <= job_read_bank;
       read_keep_q <= issue_keep;
       read_last_q <= job_last_q & (job_beat_q == job_final_beat_q);
       read_user_q <= job_user_q;
-      beat_data_q <= bank_rdata[read_bank_q];
-      beat_keep_q <= read_keep_q;
-      beat_last_q <= read_last_q;
-      beat_user_q <= read_user_q;
     end
   end
 
-  assign drain_empty = ~cur_valid_q & ~plan_valid_q & ~job_valid_q & ~read_valid_q & ~beat_valid_q;
-  assign drain_active = active_q;
+  // Capture every read beat the cycle after its read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_wr_q <= 1'b0;
+      fifo_rd_q <= 1'b0;
+      fifo_count_q <= '0;
+    end else begin
+      if (read_valid_q) begin
+        fifo_wr_q <= ~fifo_wr_q;
+      end
+      if (fifo_pop) begin
+        fifo_rd_q <= ~fifo_rd_q;
+      end
+      fifo_count_q <= fifo_count_q + 2'(read_valid_q) - 2'(fifo_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid_q) begin
+      fifo_data_q[fifo_wr_q] <= bank_rdata[read_bank_q];
+      fifo_keep_q[fifo_wr_q] <= read_keep_q;
+      fifo_last_q[fifo_wr_q] <= read_last_q;
+      fifo_user_q[fifo_wr_q] <= read_user_q;
+    end
+  end
+
+  assign drain_active = command_q | plan_valid_q | job_valid_q;
+  assign drain_busy = (queue_count_q != 3'd0) | drain_push | command_q | plan_valid_q | job_valid_q
+                    | read_valid_q | (fifo_count_q != 2'd0);
+  assign delivery_idle = ~drain_busy & ~valid7_q;
 
   // Two-beat skid buffer: an output register that drives the ports and one register behind it
   assign push_cut = back_adv & valid7_q & out7_q;
-  assign push_drain = drain_adv_q & beat_valid_q;
+  assign push_drain = fifo_pop;
   assign pop = out_valid_q & delivery_tready;
   assign skid_count = {1'b0, out_valid_q} + {1'b0, hold_valid_q};
   assign out_load = ~out_valid_q | pop;
 
   always_comb begin
     if (push_drain) begin
-      push_data = beat_data_q;
-      push_keep = beat_keep_q;
-      push_last = beat_last_q;
-      push_user = beat_user_q;
+      push_data = fifo_data_q[fifo_rd_q];
+      push_keep = fifo_keep_q[fifo_rd_q];
+      push_last = fifo_last_q[fifo_rd_q];
+      push_user = fifo_user_q[fifo_rd_q];
     end else begin
       push_data = data7_q;
       push_keep = keep7_q;
@@ -477,14 +625,13 @@ module rac_delivery #(
   assign delivery_tlast = out_last_q;
   assign delivery_tuser = out_user_q;
 
+  // Room in the skid buffer next cycle; the back needs it only for a cut-through beat
   assign out_pop = pop;
   assign room_if_pop = (skid_count + 2'(push_cut | push_drain)) <= 2'd2;
   assign room_if_keep = (skid_count + 2'(push_cut | push_drain)) <= 2'd1;
   assign out_room_d = pop ? room_if_pop : room_if_keep;
-
-  // Hold the back while a drain owns the output
-  assign drain_hold_d = drain_trigger | drain_pending_q | (active_q & ~drain_empty);
-  assign delivery_idle = ~active_q & ~drain_pending_q & (queue_count_q == 3'd0) & ~valid7_q;
+  assign back_ok_if_pop = room_if_pop | ~cut_next;
+  assign back_ok_if_keep = room_if_keep | ~cut_next;
 
   // Hold the checks off until a reset has acted, and for one cycle after it.
   // The flags start cleared in simulation alone, so that a random start of
@@ -502,11 +649,15 @@ module rac_delivery #(
     check_enable <= check_reset_seen & rst_n;
   end
 
-  // One source writes the output at a time, and drain commands never overflow
+  // One source writes the output at a time, and commands never overflow or collide
   a_one_push: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     !(push_cut && push_drain));
   a_queue_room: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
-    drain_push |-> queue_count_q != 3'(QUEUE_DEPTH) || drain_start);
+    queue_push |-> queue_count_q != 3'(QUEUE_DEPTH) || queue_pop);
+  a_one_command: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
+    !(segment_push && drain_push));
+  a_close_newest: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
+    drain_close |-> queue_count_q != 3'd0 && queue_segment_q[queue_newest] && queue_pending_q[queue_newest]);
   a_skid_room: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     (push_cut || push_drain) |-> skid_count != 2'd2 || pop);
 

@@ -22,6 +22,10 @@ module rac_desc_pipe #(
   input  logic                        length_push,
   input  logic [31:0]                 length_end,
 
+  // a drain is queued or running
+  input  logic                        drain_busy,
+  output logic                        issue_busy,
+
   // pages of the segment in stage 6
   input  logic [5:0]                  segment_head,
   input  logic [5:0]                  segment_tail,
@@ -42,6 +46,7 @@ module rac_desc_pipe #(
   // segment context for the beats in stage 6
   output logic                        segment_cut,
   output logic                        segment_store,
+  output logic                        segment_in_order,
   output logic [10:0]                 segment_trim,
   output logic [31:0]                 segment_expected,
   output logic [31:0]                 segment_seq,
@@ -49,9 +54,8 @@ module rac_desc_pipe #(
   output logic                        segment_abort,
 
   // merge results
-  output logic                        mark_drain5,
-  output logic                        mark_drain6,
   output logic                        drain_push,
+  output logic                        drain_close,
   output logic [15:0]                 drain_conn,
   output logic [31:0]                 drain_seq,
   output logic [NUM_RANGES-1:0]       drain_used,
@@ -112,6 +116,7 @@ module rac_desc_pipe #(
   logic [31:0]  expected_q;
   logic [15:0]  expected_high_inc_q;
   logic         in_order_q;
+  logic         behind_q;
   logic         window_q;
   logic [15:0]  start_rel_q;
   logic [10:0]  trim_q;
@@ -323,6 +328,7 @@ module rac_desc_pipe #(
       expected_q <= chosen_expected;
       expected_high_inc_q <= chosen_expected[31:16] + 16'd1;
       in_order_q <= offset_in_order;
+      behind_q <= issue_busy;
       window_q <= ~offset_in_order & (offset[31:16] != 16'd0);
       start_rel_q <= offset[15:0];
       trim_q <= (behind[31:11] != 21'd0) ? 11'h7FF : behind[10:0];
@@ -535,23 +541,28 @@ module rac_desc_pipe #(
     end
   end
 
+  // An in-order segment issued while a drain is queued or running is stored behind it
+  assign issue_busy = drain_busy | drain_push | (open_q & ~drop_q & in_order_q & behind_q);
+
   // Report the merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_push <= 1'b0;
+      drain_close <= 1'b0;
       join_load <= 1'b0;
       count_ooo <= 1'b0;
       count_dup <= 1'b0;
       count_drop <= 1'b0;
       abort_q <= 1'b0;
     end else begin
-      drain_push <= back_adv & merge_now & ~drop_q & in_order_q & ~in_order_dup & (reached_count != 3'd0);
+      drain_push <= back_adv & merge_now & ~drop_q & in_order_q & ~behind_q & ~in_order_dup & (reached_count != 3'd0);
+      drain_close <= back_adv & merge_now & ~drop_q & in_order_q & behind_q;
       join_load <= back_adv & merge_now & ~drop_q & ~in_order_q & ooo_keep & any_touch;
       count_ooo <= back_adv & merge_now & ~drop_q & ~in_order_q & ooo_keep;
       count_dup <= back_adv & merge_now & ~drop_q & (in_order_q ? in_order_dup : (~ooo_drop_window & any_inside));
       count_drop <= back_adv & merge_now & ~drop_q & ~in_order_q & (ooo_drop_window | (~any_inside & (ooo_drop_ranges | segment_page_fail)));
       if (back_adv && merge_now) begin
-        abort_q <= ~merge_update | in_order_q;
+        abort_q <= ~merge_update & ~in_order_q;
       end
     end
   end
@@ -561,7 +572,7 @@ module rac_desc_pipe #(
       drain_conn <= conn_q;
       drain_seq <= length_head;
       for (int r = 0; r < NR; r++) begin
-        drain_used[r] <= reached[r];
+        drain_used[r] <= reached[r] & ~in_order_dup;
         drain_head[r] <= range_q[r].head;
         drain_tail[r] <= range_q[r].tail;
       end
@@ -571,17 +582,14 @@ module rac_desc_pipe #(
     end
   end
 
-  // Mark the beat that a drain follows
-  assign mark_drain5 = back_adv & stage5_merge & ~drop_q & in_order_q & ~in_order_dup & (reached_count != 3'd0);
-  assign mark_drain6 = back_adv & stage6_single & ~drop_q & in_order_q & ~in_order_dup & (reached_count != 3'd0);
-
   // Report ways in flight and idleness
   assign inflight_valid = {last_pending_q, open_q & ~drop_q, stage_header[5] & ~drop5_q, stage_header[4] & ~drop4_q};
   assign inflight_index = {last_index_q, index_q, index5_q, index4_q};
   assign pipe_idle = ~stage_header[4] & ~stage_header[5] & ~open_q & ~last_pending_q;
 
-  assign segment_cut = ~drop_q & in_order_q;
-  assign segment_store = ~drop_q & ~in_order_q & ~window_q;
+  assign segment_cut = ~drop_q & in_order_q & ~behind_q;
+  assign segment_store = ~drop_q & (in_order_q ? behind_q : ~window_q);
+  assign segment_in_order = ~drop_q & in_order_q & behind_q;
   assign segment_trim = trim_q;
   assign segment_expected = expected_q;
   assign segment_seq = seq_q;

@@ -9,6 +9,8 @@ module rac_page_mgr #(
   input  logic [6:0]                  page_reserve,
   output logic [5:0]                  next_free,
   output logic                        can_alloc,
+  output logic                        page_ready,
+  output logic                        page_ready_d,
   output logic [6:0]                  free_count,
 
   // allocation, from the store stream or the engine
@@ -155,6 +157,10 @@ module rac_page_mgr #(
   assign count_next = count_q + 7'(freed_count_q) - 7'(alloc);
   assign next_free = next_q;
   assign can_alloc = can_alloc_q & next_valid_q;
+  assign page_ready = next_valid_q;
+
+  // A page is ready next cycle exactly when one is free then, the prefetched page included
+  assign page_ready_d = count_next != 7'd0;
   assign free_count = count_q;
 
   // Queue the joins of each merge; one link is written a cycle

@@ -47,7 +47,7 @@ module rac_payload (
     end
   end
 
-  // Steer each macro's port
+  // Steer each macro's port; a store and a drain read reach different banks in one cycle
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int h = 0; h < 2; h++) begin
@@ -58,7 +58,7 @@ module rac_payload (
                        | (engine_ce & engine_we & (engine_macro == {1'(b), 1'(h)}));
         macro_wdata[b][h] = engine_active ? engine_wdata : store_data[128*h +: 128];
       end
-      macro_addr[b] = engine_active ? engine_row : (store_we ? store_row : drain_row);
+      macro_addr[b] = engine_active ? engine_row : ((store_we & (store_bank == 1'(b))) ? store_row : drain_row);
     end
   end
 

@@ -16,12 +16,16 @@ module rac_store (
   input  logic [31:0] stage6_keep,
 
   input  logic        segment_store,
+  input  logic        segment_in_order,
   input  logic [31:0] segment_seq,
   input  logic        segment_abort,
+  input  logic        issue_busy,
 
   // page manager
   input  logic [5:0]  next_free,
   input  logic        can_alloc,
+  input  logic        page_ready,
+  input  logic        page_ready_d,
   output logic        alloc,
   output logic        link_we,
   output logic [5:0]  link_addr,
@@ -41,7 +45,17 @@ module rac_store (
   // bank write, data from stage 7
   output logic        bank_we,
   output logic        bank_select,
-  output logic [7:0]  bank_row
+  output logic [7:0]  bank_row,
+
+  // page being filled, for a drain that follows the store
+  output logic        fill_open,
+  output logic        fill_full,
+  output logic [5:0]  fill_page,
+  output logic        segment_push,
+
+  // hold the back for the next cycle
+  input  logic        queue_full_d,
+  output logic        store_hold_d
 );
 
   logic       head_valid_q;
@@ -51,6 +65,8 @@ module rac_store (
   logic       fail_q;
   logic       next_bank_q;
   logic       end_q;
+  logic       fill_open_q;
+  logic       fill_full_q;
 
   logic       store_beat;
   logic       page_start;
@@ -59,12 +75,19 @@ module rac_store (
   logic       write_beat;
   logic [5:0] page;
   logic [5:0] last_bytes;
+  logic       page_there;
+  logic       next_valid;
+  logic       next_first;
+  logic       next_start;
+  logic       next_in_order;
 
+  // An in-order beat takes any free page; an out-of-order one only above the reserve
   assign store_beat = stage6_valid & segment_store;
   assign page_start = stage6_index[2:0] == 3'd0;
   assign fail_before = ~stage6_first & fail_q;
-  assign take = store_beat & page_start & ~fail_before & can_alloc;
-  assign write_beat = store_beat & ~fail_before & (~page_start | can_alloc);
+  assign page_there = segment_in_order ? page_ready : can_alloc;
+  assign take = store_beat & page_start & ~fail_before & page_there;
+  assign write_beat = store_beat & ~fail_before & (~page_start | page_there);
   assign page = page_start ? next_free : page_q;
 
   always_comb begin
@@ -97,7 +120,7 @@ module rac_store (
       if (stage6_first) begin
         head_valid_q <= take;
       end
-      fail_q <= fail_before | (page_start & ~can_alloc);
+      fail_q <= fail_before | (page_start & ~page_there & ~segment_in_order);
       if (write_beat) begin
         next_bank_q <= ~next_bank_q;
       end
@@ -130,6 +153,32 @@ module rac_store (
     end
   end
 
+  // Track the page being filled; its last record write makes it complete
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_open_q <= 1'b0;
+      fill_full_q <= 1'b0;
+    end else if (back_adv && write_beat) begin
+      fill_open_q <= ~stage6_last;
+      fill_full_q <= stage6_index[2:0] == 3'd7;
+    end
+  end
+
+  assign fill_open = fill_open_q;
+  assign fill_full = fill_full_q;
+  assign fill_page = page_q;
+
+  // Queue the drain of a stored in-order segment with its first beat
+  assign segment_push = back_adv & stage6_valid & stage6_first & segment_in_order;
+
+  // Hold the back if the beat due in stage 6 is in order and finds no page or no queue entry.
+  // A header still being classified counts as in order whenever a drain is busy.
+  assign next_valid = back_adv ? stage5_valid : stage6_valid;
+  assign next_first = back_adv ? stage5_first : stage6_first;
+  assign next_start = back_adv ? (stage5_index[2:0] == 3'd0) : page_start;
+  assign next_in_order = (back_adv & stage5_first) ? issue_busy : segment_in_order;
+  assign store_hold_d = next_valid & next_in_order & ((next_start & ~page_ready_d) | (next_first & queue_full_d));
+
   // Free a dropped segment's chain once its last beat is in stage 7
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,5 +199,25 @@ module rac_store (
                            | (stage6_valid & page_start & ~can_alloc)
                            | (~stage6_valid & fail_q)
                            | (stage5_valid & stage5_last & ~stage5_first & (stage5_index[2:0] == 3'd0) & ~can_alloc);
+
+  // Hold the checks off until a reset has acted, and for one cycle after it.
+  // The flags start cleared in simulation alone, so that a random start of
+  // rst_n is never judged. Only the assertions read them, so synthesis drops them.
+  logic check_reset_seen;
+  logic check_enable;
+
+  initial begin
+    check_reset_seen = 1'b0;
+    check_enable = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    check_reset_seen <= check_reset_seen | ~rst_n;
+    check_enable <= check_reset_seen & rst_n;
+  end
+
+  // A stored in-order beat moves on only with a page
+  a_in_order_page: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
+    back_adv && store_beat && segment_in_order && page_start |-> page_ready);
 
 endmodule
