@@ -8,9 +8,6 @@ package rac_model_pkg;
   localparam int MAX_RANGES = 4;
   localparam int HISTORY_DEPTH = 8;
 
-  // Pages of the one in-order segment that can be parked behind a drain
-  localparam int PARK_PAGES = 6;
-
   typedef enum int {
     OUTCOME_IN_ORDER,
     OUTCOME_STORED,
@@ -120,9 +117,20 @@ package rac_model_pkg;
   class rac_model;
     int num_ranges;
     int page_reserve = 6;
-    longint unsigned drain_until;
-    longint unsigned draining_until[$];
-    int draining_pages[$];
+
+    // In-order data that may sit in pages until its bytes are delivered: a stored in-order
+    // segment and the ranges that it reaches, released when the connection's delivery passes
+    // the end. The pages are freed a little ahead of delivery, so this is an upper bound.
+    int unsigned pending_conn[$];
+    int unsigned pending_end[$];
+    int pending_pages[$];
+
+    // In-order deliveries in issue order: each connection and the sequence number that its
+    // delivery reaches. Outcomes that the specification leaves open stop the check until the
+    // next quiet point.
+    int unsigned order_conn[$];
+    int unsigned order_end[$];
+    bit order_valid = 1;
 
     rac_conn conns[int unsigned];
 
@@ -147,6 +155,11 @@ package rac_model_pkg;
       return conns[id];
     endfunction
 
+    // A PAGE_RESERVE of 0 acts as 1
+    function int reserve();
+      return page_reserve == 0 ? 1 : page_reserve;
+    endfunction
+
     // Pages held on chip, upper and lower bound
     function int used_high(longint unsigned now, int unsigned except_id);
       int total = 0;
@@ -154,10 +167,37 @@ package rac_model_pkg;
         if (id != except_id && (conns[id].resident || conns[id].spilling))
           total += conns[id].pages_high();
       end
-      // pages of a drain stay taken until the drain is surely over
-      if (now < drain_until) total += PARK_PAGES;
-      foreach (draining_until[d]) if (now < draining_until[d]) total += draining_pages[d];
+      foreach (pending_pages[p]) total += pending_pages[p];
       return total;
+    endfunction
+
+    // Release the in-order pages of a connection whose delivery has reached a sequence number
+    function void delivered(int unsigned id, int unsigned pointer);
+      for (int p = pending_conn.size() - 1; p >= 0; p--) begin
+        if (pending_conn[p] == id && seq_diff(pointer, pending_end[p]) >= 0) begin
+          pending_conn.delete(p);
+          pending_end.delete(p);
+          pending_pages.delete(p);
+        end
+      end
+    endfunction
+
+    function void clear_pending();
+      pending_conn.delete();
+      pending_end.delete();
+      pending_pages.delete();
+    endfunction
+
+    function void order_stop();
+      order_valid = 0;
+      order_conn.delete();
+      order_end.delete();
+    endfunction
+
+    function void order_restart();
+      order_valid = 1;
+      order_conn.delete();
+      order_end.delete();
     endfunction
 
     function int used_low(int unsigned except_id);
@@ -211,6 +251,7 @@ package rac_model_pkg;
       end
 
       if (state.unsure) begin
+        order_stop();
         state.last_outcome = OUTCOME_UNSURE;
         slack_ooo++;
         slack_dup++;
@@ -230,9 +271,10 @@ package rac_model_pkg;
         return OUTCOME_DUPLICATE;
       end
 
-      // in order, then every stored range it reaches
+      // In order, then every stored range it reaches. Behind a busy output the segment is stored
+      // whole from a new page, so it may hold its pages until it is delivered.
       if (start_offset <= 0) begin
-        int drained_pages = 0;
+        int held_pages = pages_for(length);
         bit reached;
         state.expected = last_end;
         do begin
@@ -241,21 +283,19 @@ package rac_model_pkg;
             if (seq_diff(state.ranges[r].first, state.expected) <= 0) begin
               if (seq_diff(state.ranges[r].first + state.ranges[r].length, state.expected) > 0)
                 state.expected = state.ranges[r].first + state.ranges[r].length;
-              drained_pages += state.ranges[r].pages;
+              held_pages += state.ranges[r].pages;
               state.ranges.delete(r);
               reached = 1;
               break;
             end
           end
         end while (reached);
-        if (drained_pages > 0) begin
-          if (now + 16 * drained_pages + 200 > drain_until) drain_until = now + 16 * drained_pages + 200;
-          while (draining_until.size() > 0 && draining_until[0] <= now) begin
-            void'(draining_until.pop_front());
-            void'(draining_pages.pop_front());
-          end
-          draining_until.push_back(drain_until);
-          draining_pages.push_back(drained_pages);
+        pending_conn.push_back(id);
+        pending_end.push_back(state.expected);
+        pending_pages.push_back(held_pages);
+        if (order_valid) begin
+          order_conn.push_back(id);
+          order_end.push_back(state.expected);
         end
         state.last_outcome = OUTCOME_IN_ORDER;
         state.remember();
@@ -295,13 +335,14 @@ package rac_model_pkg;
       need = pages_for(length);
       free_low = TOTAL_PAGES - used_high(now, id) - state.pages_high();
       free_high = TOTAL_PAGES - used_low(id) - state.pages_low();
-      if (free_high - need < page_reserve) begin
+      if (free_high - need < reserve()) begin
         seg_drop++;
         state.last_outcome = OUTCOME_DROPPED;
         state.remember();
         return OUTCOME_DROPPED;
       end
-      if (free_low - need < page_reserve) begin
+      if (free_low - need < reserve()) begin
+        order_stop();
         state.unsure = 1;
         state.unsure_pages += need;
         slack_ooo++;
@@ -336,6 +377,7 @@ package rac_model_pkg;
     // Take back the last segment of a connection, state and counters
     function void undo_last(int unsigned id);
       rac_conn state = conn(id);
+      order_stop();
       state.known = state.before_known;
       state.expected = state.before_expected;
       state.ranges = state.before_ranges;
@@ -382,6 +424,7 @@ package rac_model_pkg;
     // Mark a connection whose stored ranges the specification leaves open
     function void make_unsure(int unsigned id);
       rac_conn state = conn(id);
+      order_stop();
       if (state.unsure) return;
       state.unsure = 1;
       state.unsure_pages += state.pages();
@@ -403,6 +446,7 @@ package rac_model_pkg;
     // State from a host descriptor
     function void load(int unsigned id, logic [255:0] descriptor);
       rac_conn state = conn(id);
+      order_stop();
       state.ranges.delete();
       state.unsure = 0;
       state.unsure_pages = 0;

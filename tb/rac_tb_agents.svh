@@ -17,6 +17,17 @@
   longint unsigned source_measure_beats = 0;
   longint unsigned source_measure_segments = 0;
   longint unsigned source_last_accept = 0;
+  bit source_trace = $test$plusargs("trace_arrival");
+
+  // measurement window from the first beat of one marked segment to the last beat of another
+  bit window_open = 0;
+  bit window_open_edge = 0;
+  bit window_close_edge = 0;
+  longint unsigned window_first = 0;
+  longint unsigned window_last = 0;
+  longint unsigned window_arrival_beats = 0;
+  longint unsigned window_delivery_start = 0;
+  longint unsigned window_delivery_beats = 0;
 
   function automatic logic [31:0] keep_of(int beat, int length);
     int bytes = length - 32 * beat;
@@ -60,12 +71,28 @@
     end else begin
       if (arrival_tvalid && arrival_tready) begin
         if (source_beat == 0) begin
+          if (source_trace)
+            $display("[%0d] arrival connection %0d sequence %0d, %0d bytes", core_cycle, source_segment.conn,
+                     source_segment.first, source_segment.length);
           void'(env.arrival_first_beat(source_segment));
           source_segments_total++;
           if (source_measure) source_measure_segments++;
         end
         source_beats_total++;
         source_last_accept = core_cycle;
+        if (source_beat == 0 && source_segment.opens_window) begin
+          window_open = 1;
+          window_first = core_cycle;
+          window_last = 0;
+          window_arrival_beats = 0;
+          window_open_edge = 1;
+        end
+        if (window_open) window_arrival_beats++;
+        if (source_beat == source_segment.beats() - 1 && source_segment.closes_window && window_open) begin
+          window_open = 0;
+          window_last = core_cycle;
+          window_close_edge = 1;
+        end
         if (source_measure) begin
           if (source_measure_beats == 0) source_measure_first = core_cycle;
           source_measure_last = core_cycle;
@@ -114,6 +141,7 @@
   longint unsigned sink_measure_last = 0;
   longint unsigned sink_measure_beats = 0;
   longint unsigned sink_beats_total = 0;
+  bit sink_took = 0;
 
   always @(posedge core_agent_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -127,6 +155,7 @@
                  delivery_tlast !== sink_hold_last || delivery_tuser !== sink_hold_user)
           env.fail("delivery beat changed while waiting for delivery_tready");
       end
+      sink_took = delivery_tvalid && delivery_tready;
       if (delivery_tvalid && delivery_tready) begin
         env.delivery_beat(delivery_tdata, delivery_tkeep, delivery_tlast, delivery_tuser);
         sink_beats_total++;
@@ -143,6 +172,15 @@
       sink_hold_user = delivery_tuser;
       delivery_ready_q <= #DRIVE_NS !sink_stop && $urandom_range(99) < sink_ready_percent;
     end
+  end
+
+  // Count delivered beats over the same cycles as the arrival window. Both agents have acted
+  // on the rising edge by the falling one, so the edge that opens the window counts its beat.
+  always @(negedge core_agent_clk) begin
+    if (window_open_edge) window_delivery_start = sink_beats_total - sink_took;
+    if (window_close_edge) window_delivery_beats = sink_beats_total - window_delivery_start;
+    window_open_edge = 0;
+    window_close_edge = 0;
   end
 
   // ------------------------------------------------------------------
@@ -363,6 +401,7 @@
              env.outcome_count[OUTCOME_DUPLICATE], env.outcome_count[OUTCOME_DROPPED], env.outcome_count[OUTCOME_UNSURE]);
     $display("[%0d] spills: %0d with pages, %0d without, %0d of them told apart only by what followed",
              core_cycle, env.spills_with_pages, env.spills_without_pages, env.spills_told_late);
+    $display("[%0d] %0d delivered packets held to the issue order of in-order data", core_cycle, env.order_checked);
     $display("FIGURE cycles %0d", core_cycle);
     if (env.errors > 0) begin
       $display("%0d check(s) failed in test %s", env.errors, test_name);

@@ -52,6 +52,8 @@ package rac_tb_pkg;
     int unsigned first;
     int unsigned length;
     int          gap;
+    bit          opens_window;
+    bit          closes_window;
 
     function new(int unsigned conn, int unsigned first, int unsigned length, int gap = 0);
       this.conn = conn;
@@ -191,6 +193,7 @@ package rac_tb_pkg;
     int unsigned candidate_first[$];
     int unsigned candidate_length[$];
     longint unsigned delivered_beats;
+    int unsigned order_checked;
 
     // host port state
     rac_burst    writes_waiting_data[$];
@@ -265,6 +268,22 @@ package rac_tb_pkg;
     // ------------------------------------------------------------------
     // delivery
 
+    // In-order segments leave in the order of arrival, each with the stored ranges it reaches
+    // right behind it, whatever the connection
+    function void check_order(int unsigned conn);
+      while (model.order_conn.size() > 0 && tracks.exists(model.order_conn[0]) &&
+             seq_diff(tracks[model.order_conn[0]].pointer, model.order_end[0]) >= 0) begin
+        void'(model.order_conn.pop_front());
+        void'(model.order_end.pop_front());
+      end
+      if (!model.order_valid || model.order_conn.size() == 0) return;
+      order_checked++;
+      if (model.order_conn[0] == conn) return;
+      fail($sformatf("connection %0d delivered while connection %0d, issued earlier, is delivered only to %0d of %0d",
+                     conn, model.order_conn[0], tracks[model.order_conn[0]].pointer, model.order_end[0]));
+      model.order_stop();
+    endfunction
+
     function void delivery_abandon();
       in_packet = 0;
       candidate_first.delete();
@@ -302,6 +321,7 @@ package rac_tb_pkg;
 
       conn = user[15:0];
       if (!in_packet) begin
+        check_order(conn);
         packet_user = user;
         packet_conn = conn;
         seq = user[47:16];
@@ -384,6 +404,7 @@ package rac_tb_pkg;
       item.pointer += kept;
       if (!item.delivered_any || seq_diff(item.pointer, item.delivered_end) > 0) item.delivered_end = item.pointer;
       item.delivered_any = 1;
+      model.delivered(conn, item.pointer);
 
       // never ahead of what the model delivers
       if (!state.unsure && state.known && seq_diff(item.pointer, state.expected) > 0)
@@ -985,8 +1006,8 @@ package rac_tb_pkg;
         need += pages;
         if (pages < smallest) smallest = pages;
       end
-      if (free_low - need >= model.page_reserve) return;
-      if (smallest > free_high - model.page_reserve) begin
+      if (free_low - need >= model.reserve()) return;
+      if (smallest > free_high - model.reserve()) begin
         discard_ranges(conn, -1);
         return;
       end
@@ -1072,6 +1093,8 @@ package rac_tb_pkg;
 
     function void core_reset_asserted();
       delivery_abandon();
+      model.clear_pending();
+      model.order_stop();
       foreach (model.conns[id]) begin
         model.conns[id].resident = 0;
         model.conns[id].filling = 0;
@@ -1111,6 +1134,7 @@ package rac_tb_pkg;
     endfunction
 
     function void dma_reset_asserted();
+      model.order_stop();
       writes_waiting_data.delete();
       writes_waiting_response.delete();
       loose_data.delete();
@@ -1209,6 +1233,8 @@ package rac_tb_pkg;
 
     function void quiet_point();
       core_reset_cut = 0;
+      model.clear_pending();
+      model.order_restart();
       if (in_packet) fail("delivery packet still open at a quiet point");
       if (reads_waiting.size() != 0 || writes_waiting_response.size() != 0)
         fail("host transactions still open at a quiet point");

@@ -71,11 +71,11 @@
       $display("[%0d] rst_core_n asserted at %0t", core_cycle, $time);
     endtask
 
-    // Release after the host side has finished what the reset cut
-    task core_reset_release(int cycles_low = 24);
+    // Release after the host side has finished what the reset cut, unless told not to wait
+    task core_reset_release(int cycles_low = 24, bit wait_host = 1);
       int waited = 0;
       repeat (cycles_low) @(posedge clk_core_pll);
-      while (!host_idle() && waited < 2000) begin
+      while (wait_host && !host_idle() && waited < 2000) begin
         @(posedge clk_core_pll);
         waited++;
       end
@@ -330,11 +330,65 @@
       sink_measure = 0;
     endtask
 
+    // Mark the segment queued last as the start or the end of the measurement window
+    function void mark_window(bit opens, bit closes);
+      rac_segment segment = source_queue[source_queue.size() - 1];
+      segment.opens_window = opens;
+      segment.closes_window = closes;
+    endfunction
+
+    // Print the arrival and delivery rates of the window and hold each to its bar
+    function void window_figures(string name, int unsigned bar);
+      int unsigned arrival_rate;
+      int unsigned delivery_rate;
+      if (window_open || window_last == 0) begin
+        env.fail($sformatf("the %s window never closed", name));
+        return;
+      end
+      arrival_rate = per_kcycle(window_arrival_beats, window_first, window_last);
+      delivery_rate = per_kcycle(window_delivery_beats, window_first, window_last);
+      $display("[%0d] %s: %0d beats in and %0d beats out over the %0d cycles from %0d", core_cycle, name,
+               window_arrival_beats, window_delivery_beats, window_last - window_first + 1, window_first);
+      $display("FIGURE %s_arrival_beats_per_kcycle %0d", name, arrival_rate);
+      $display("FIGURE %s_delivery_beats_per_kcycle %0d", name, delivery_rate);
+      if (arrival_rate < bar) env.fail($sformatf("%s arrival rate %0d beats per kcycle, below %0d", name, arrival_rate, bar));
+      if (delivery_rate < bar) env.fail($sformatf("%s delivery rate %0d beats per kcycle, below %0d", name, delivery_rate, bar));
+      window_first = 0;
+      window_last = 0;
+    endfunction
+
+    // Queue a burst of segments of one connection, each displaced by at most three places from
+    // its sequence order. Each segment's sort key lies within four places of its own index, so
+    // no segment passes one that is four or more places away.
+    task send_reordered_burst(int unsigned conn, int count, bit opens, bit closes);
+      int unsigned first = stream_next(conn);
+      int unsigned firsts[$];
+      int unsigned lengths[$];
+      int keys[$];
+      int order[$];
+      for (int k = 0; k < count; k++) begin
+        int unsigned length = $urandom_range(1504, 33);
+        firsts.push_back(first);
+        lengths.push_back(length);
+        keys.push_back(1000 * k + $urandom_range(3999));
+        order.push_back(k);
+        first += length;
+      end
+      order.sort() with (keys[item]);
+      foreach (order[k]) begin
+        send(conn, firsts[order[k]], lengths[order[k]]);
+        if (k == 0 && opens) mark_window(1, 0);
+        if (k == count - 1 && closes) mark_window(0, 1);
+      end
+      next_seq[conn] = first;
+    endtask
+
     // ----------------------------------------------------------------
     // sustained workload and throughput
 
     task test_workload();
       int unsigned conns[$];
+      int unsigned reorder_conns[$];
       int fills_before;
       int unsigned arrival_rate;
       int unsigned delivery_rate;
@@ -366,6 +420,8 @@
       $display("FIGURE power_to_ns %0d", $time);
       $display("FIGURE arrival_beats_per_kcycle %0d", arrival_rate);
       $display("FIGURE delivery_beats_per_kcycle %0d", delivery_rate);
+      if (arrival_rate < 1000) env.fail($sformatf("full-rate arrival %0d beats per kcycle, below 1000", arrival_rate));
+      if (delivery_rate < 1000) env.fail($sformatf("full-rate delivery %0d beats per kcycle, below 1000", delivery_rate));
 
       // back-to-back two-beat segments to one connection
       measure_start();
@@ -376,6 +432,38 @@
       $display("[%0d] %0d two-beat segments over %0d cycles", core_cycle, source_measure_segments,
                source_measure_last - source_measure_first + 1);
       $display("FIGURE segments_per_kcycle %0d", segment_rate);
+      if (segment_rate < 500) env.fail($sformatf("two-beat segments at %0d per kcycle, below 500", segment_rate));
+
+      // Swapped pairs of 46-beat segments on one warm connection. The window runs from the first
+      // beat of pair 5 to the last beat of pair 104, so the first five pairs (pipeline and bank
+      // start) and the last five (the final drain) stay outside it.
+      $display("[%0d] swapped pairs of 46-beat segments", core_cycle);
+      fills_before = env.fill_log.size();
+      for (int pair = 0; pair < 110; pair++) begin
+        int unsigned first = stream_next(conns[5]);
+        send(conns[5], first + 1472, 1472);
+        if (pair == 5) mark_window(1, 0);
+        send(conns[5], first, 1472);
+        if (pair == 104) mark_window(0, 1);
+        next_seq[conns[5]] = first + 2944;
+      end
+      wait_quiet();
+      if (env.fill_log.size() != fills_before) env.fail("the swapped pairs missed");
+      window_figures("swapped_pairs", 950);
+
+      // Reordering over 64 warm connections, one a set. Each burst holds eight segments of 2 to 47
+      // beats of one connection, so that the ranges waiting for a hole stay within the page pool
+      // above the reserve. The window runs from the first beat of burst 5 to the last of burst 34.
+      $display("[%0d] reordered bursts over 64 connections", core_cycle);
+      for (int i = 0; i < 64; i++) reorder_conns.push_back(16'h0A00 + i);
+      foreach (reorder_conns[i]) send_next(reorder_conns[i], 64);
+      wait_quiet();
+      fills_before = env.fill_log.size();
+      for (int burst = 0; burst < 40; burst++)
+        send_reordered_burst(reorder_conns[$urandom_range(63)], 8, burst == 5, burst == 34);
+      wait_quiet();
+      if (env.fill_log.size() != fills_before) env.fail("a warm connection missed in the reordered bursts");
+      window_figures("reorder", 870);
 
       // mixed traffic with swapped pairs and a slower sink
       $display("[%0d] mixed traffic", core_cycle);
@@ -573,8 +661,94 @@
         wait_quiet();
         check_counters($sformatf("after burst %0d", round));
       end
+      pipeline_cases();
       complete_all();
       check_counters("at the end");
+    endtask
+
+    // ----------------------------------------------------------------
+    // forwarding and the write-back bypass, as the pipeline model found them
+
+    // Bytes of a segment of exactly the given number of beats
+    function int unsigned bytes_of(int beats);
+      return 32 * beats - $urandom_range(beats > 1 ? 31 : 0);
+    endfunction
+
+    // Queue in-order segments of one connection back to back, up to the first zero, with idle
+    // cycles before the first and the second
+    task send_in_order(int unsigned conn, int beats[4], int gap_first, int gap_second);
+      foreach (beats[k]) begin
+        if (beats[k] == 0) break;
+        send_next(conn, bytes_of(beats[k]), k == 0 ? gap_first : k == 1 ? gap_second : 0);
+      end
+    endtask
+
+    // Every byte of each connection delivered, then one more segment that must follow directly
+    task expect_delivered(int unsigned conns[$], string where);
+      wait_quiet();
+      foreach (conns[i]) begin
+        if (!env.track(conns[i]).pointer_known || env.track(conns[i]).pointer != next_seq[conns[i]])
+          env.fail($sformatf("%s: connection %0d delivered to %0d, expected %0d", where, conns[i],
+                             env.track(conns[i]).pointer, next_seq[conns[i]]));
+        send_next(conns[i], 100);
+      end
+      wait_quiet();
+      foreach (conns[i]) begin
+        if (env.track(conns[i]).pointer != next_seq[conns[i]])
+          env.fail($sformatf("%s: connection %0d did not go on at %0d (delivered to %0d)", where, conns[i],
+                             next_seq[conns[i]] - 100, env.track(conns[i]).pointer));
+      end
+    endtask
+
+    task pipeline_cases();
+      int unsigned conns[$];
+      int forward_patterns[7][4] = '{'{2, 3, 0, 0}, '{2, 3, 2, 0}, '{2, 3, 3, 0}, '{2, 3, 2, 3}, '{3, 2, 3, 0},
+                                     '{2, 2, 3, 0}, '{3, 3, 3, 0}};
+      int holes[3] = '{1, 40, 70};
+      int unsigned conn;
+      int unsigned first;
+
+      // resident connections, one a set
+      for (int i = 0; i < 40; i++) conns.push_back(16'h0C00 + i);
+      foreach (conns[i]) send_next(conns[i], 64);
+      wait_quiet();
+
+      // forwarding: a three-beat segment right behind a two-beat one merges three cycles after it
+      $display("[%0d] forwarding into three-beat segments", core_cycle);
+      foreach (forward_patterns[p]) send_in_order(conns[p], forward_patterns[p], 20, 0);
+
+      // forwarding of a stored range: in order, three beats out of order, then the hole
+      $display("[%0d] forwarding with a range between", core_cycle);
+      foreach (holes[p]) begin
+        conn = conns[8 + p];
+        first = stream_next(conn);
+        send(conn, first, 64, 20);
+        send(conn, first + 64 + holes[p], 96);
+        send(conn, first + 64, holes[p]);
+        next_seq[conn] = first + 160 + holes[p];
+      end
+
+      // write-back bypass: the next segment reads the entry three to eight cycles after the one
+      // ahead, while the merged descriptor may still wait in the write-back register
+      $display("[%0d] reads of an entry whose merge waits for write-back", core_cycle);
+      for (int distance = 3; distance <= 8; distance++) begin
+        int index = 2 * (distance - 3);
+        send_in_order(conns[12 + index], '{distance, 2, 2, 0}, 20, 0);
+        send_in_order(conns[13 + index], '{2, 2, 3, 0}, 20, distance - 2);
+      end
+
+      // the same with a segment of another connection between, so that the port has a read each
+      // time the write-back waits
+      for (int k = 0; k < 4; k++) begin
+        conn = conns[24 + k];
+        send_next(conn, bytes_of(2 + k % 2), 20);
+        send_next(conns[32 + k], bytes_of(2));
+        send_next(conn, bytes_of(2));
+        send_next(conns[36 + k], bytes_of(2 + k / 2));
+        send_next(conn, bytes_of(3));
+      end
+      expect_delivered(conns, "pipeline cases");
+      check_counters("after the pipeline cases");
     endtask
 
     // ----------------------------------------------------------------
@@ -677,7 +851,72 @@
       // the pool drains and every byte is delivered once
       complete_connection(y_conn);
       complete_all();
+      check_counters("after the pool drained");
+
+      // in-order data through the reserve alone, down to one page
+      reserve_passage(6);
+      reserve_passage(1);
+      reserve_passage(0);
+      reg_write(REG_PAGE_RESERVE, 32'd6);
+      env.model.page_reserve = 6;
+      complete_all();
       check_counters("at the end");
+    endtask
+
+    // Ranges of one connection hold every page above the reserve. A segment then reaches the
+    // first range, and in-order segments of six other connections arrive during its drain, so
+    // they are stored behind it through the reserve and wait for the pages that drains free.
+    task reserve_passage(int reserve);
+      int unsigned holder = 16'h0790 + reserve;
+      int unsigned others[$];
+      int unsigned holder_first;
+      int unsigned dropped_before;
+      int above;
+      int unsigned offset;
+      int held = 0;
+
+      $display("[%0d] in-order segments through a reserve of %0d", core_cycle, reserve);
+      reg_write(REG_PAGE_RESERVE, reserve);
+      env.model.page_reserve = reserve;
+      for (int i = 0; i < 6; i++) begin
+        others.push_back(16'h07A0 + 8 * reserve + i);
+        touch(others[i]);
+      end
+      touch(holder);
+
+      // A first range of six pages, then a second range of adjacent segments that takes every page
+      // left above the reserve, and one page more, which must be dropped. A reserve of 0 acts as 1.
+      holder_first = stream_next(holder);
+      above = TOTAL_PAGES - (reserve == 0 ? 1 : reserve) - 6;
+      offset = 1736;
+      send(holder, holder_first + 100, 1536);
+      while (above > 0) begin
+        int pages = above > 6 ? 6 : above;
+        send(holder, holder_first + offset, 256 * pages);
+        offset += 256 * pages;
+        above -= pages;
+      end
+      dropped_before = env.model.seg_drop;
+      send(holder, holder_first + offset, 256);
+      wait_quiet();
+      if (env.model.seg_drop != dropped_before + 1)
+        env.fail($sformatf("the model stores the page beyond a reserve of %0d", reserve));
+      check_counters($sformatf("with every page above a reserve of %0d taken", reserve));
+
+      // the hole of the first range, then full segments of the others right behind it
+      send(holder, holder_first, 100);
+      foreach (others[i]) send_next(others[i], 1536);
+      while (!source_idle()) begin
+        @(posedge clk_core_pll);
+        if (arrival_tvalid && arrival_tready !== 1'b1) held++;
+      end
+      $display("[%0d] arrival held %0d cycles while the segments passed a reserve of %0d", core_cycle, held, reserve);
+      expect_delivered(others, $sformatf("in-order segments through a reserve of %0d", reserve));
+      if (env.track(holder).pointer != holder_first + 1636)
+        env.fail($sformatf("connection %0d delivered to %0d after its first range, expected %0d", holder,
+                           env.track(holder).pointer, holder_first + 1636));
+      check_counters($sformatf("after in-order segments through a reserve of %0d", reserve));
+      complete_connection(holder);
     endtask
 
     // ----------------------------------------------------------------
@@ -1108,6 +1347,83 @@
       complete_connection(conn);
     endtask
 
+    function int desc_reads_of(int unsigned conn);
+      int count = 0;
+      foreach (env.fill_log[f]) if (env.fill_log[f] == conn) count++;
+      return count;
+    endfunction
+
+    // Core reset between a descriptor read's address and its data. The data, given while the core
+    // is in reset or after the release, changes nothing: the segment's retransmission misses and
+    // reads again. After the release a second connection misses too, so that the stale data
+    // arrives ahead of the answer to that connection's own read.
+    task reset_between_read_address_and_data(bit data_after_release);
+      int unsigned members[$];
+      int unsigned conn;
+      int unsigned other;
+      int unsigned lost_first;
+      int reads_before;
+      int waited = 0;
+
+      string when = data_after_release ? "after" : "before";
+      $display("[%0d] core reset between a descriptor read's address and its data, data %s the release", core_cycle, when);
+      fresh_set(6, members);
+      conn = members[0];
+      other = members[1];
+      touch(conn);
+      touch(other);
+      for (int round = 0; round < 6 && (env.model.conn(conn).resident || env.model.conn(other).resident); round++)
+        for (int m = 2; m < 6; m++) touch(members[m]);
+      if (env.model.conn(conn).resident || env.model.conn(other).resident)
+        env.fail($sformatf("connections %0d and %0d were not both spilled by their set mates", conn, other));
+
+      // the miss sends its descriptor read, whose data the host holds back
+      u_host.hold_reads = 1;
+      reads_before = desc_reads_of(conn);
+      lost_first = stream_next(conn);
+      send_next(conn, 64);
+      while (!(u_host.r_open.size() > 0 && u_host.r_open[0].addr == desc_addr(conn)) && waited < 20000) begin
+        @(posedge clk_dma_pll);
+        waited++;
+      end
+      if (waited >= 20000) env.fail($sformatf("no descriptor read of connection %0d", conn));
+      repeat (6) @(posedge clk_dma_pll);
+      core_reset_assert();
+
+      if (!data_after_release) begin
+        u_host.hold_reads = 0;
+        waited = 0;
+        while (u_host.r_open.size() > 0 && waited < 2000) begin
+          @(posedge clk_dma_pll);
+          waited++;
+        end
+        core_reset_release();
+      end else begin
+        core_reset_release(24, 0);
+        send_next(other, 64);
+        waited = 0;
+        while (u_host.r_open.size() < 2 && waited < 2000) begin
+          @(posedge clk_dma_pll);
+          waited++;
+        end
+        if (u_host.r_open.size() < 2) env.fail($sformatf("connection %0d sent no descriptor read behind the held one", other));
+        repeat (10) @(posedge clk_dma_pll);
+        u_host.hold_reads = 0;
+      end
+      wait_quiet();
+
+      // the lost segment again: it misses and reads the descriptor anew
+      send(conn, lost_first, 64);
+      wait_quiet();
+      if (desc_reads_of(conn) != reads_before + 2)
+        env.fail($sformatf("connection %0d read its descriptor %0d times around the core reset, expected 2",
+                           conn, desc_reads_of(conn) - reads_before));
+      if (env.track(conn).pointer != next_seq[conn] || env.track(other).pointer != next_seq[other])
+        env.fail($sformatf("after the stale descriptor data: connection %0d delivered to %0d of %0d, connection %0d to %0d of %0d",
+                           conn, env.track(conn).pointer, next_seq[conn], other, env.track(other).pointer, next_seq[other]));
+      check_counters("after a core reset between a descriptor read's address and its data");
+    endtask
+
     task test_reset_spill_fill();
       int unsigned members[$];
       int unsigned conn;
@@ -1192,6 +1508,10 @@
         env.fail($sformatf("connection %0d did not go on in order after the dma reset", conn));
       complete_connection(conn);
       check_counters("after the dma reset of a far victim");
+
+      // core reset between a descriptor read's address and its data
+      reset_between_read_address_and_data(0);
+      reset_between_read_address_and_data(1);
 
       // dma reset with reads and writes open
       $display("[%0d] dma reset with reads and writes open", core_cycle);
@@ -1781,6 +2101,65 @@
       check_counters("after queued drains");
     endtask
 
+    // Segments that close the holes of many connections, back to back behind one long drain.
+    // Where the arrival goes on during a drain, each of them is stored and queues a drain of its
+    // own range behind it, so the drain queue fills as deep as it is built.
+    task drain_queue_fill(int closer_bytes);
+      int unsigned long_conn = 16'h0700;
+      int unsigned conns[$];
+      int unsigned long_first;
+      int unsigned firsts[$];
+      int held = 0;
+
+      // one long range, twelve pages, and eleven short ones, each behind a hole
+      touch(long_conn);
+      long_first = stream_next(long_conn);
+      send(long_conn, long_first + closer_bytes, 1472);
+      send(long_conn, long_first + closer_bytes + 1472, 1472);
+      for (int i = 0; i < 11; i++) begin
+        conns.push_back(16'h0710 + i);
+        touch(conns[i]);
+        firsts.push_back(stream_next(conns[i]));
+        send(conns[i], firsts[i] + closer_bytes, 64 + 32 * (i % 3));
+      end
+      wait_quiet();
+
+      // every hole closed back to back, the long range first
+      send(long_conn, long_first, closer_bytes);
+      next_seq[long_conn] = long_first + closer_bytes + 2944;
+      foreach (conns[i]) begin
+        send(conns[i], firsts[i], closer_bytes);
+        next_seq[conns[i]] = firsts[i] + closer_bytes + 64 + 32 * (i % 3);
+      end
+      while (!source_idle()) begin
+        @(posedge clk_core_pll);
+        if (arrival_tvalid && arrival_tready !== 1'b1) held++;
+      end
+      $display("[%0d] arrival held %0d cycles while the %0d-byte segments closed their holes", core_cycle, held, closer_bytes);
+      conns.push_back(long_conn);
+      expect_delivered(conns, $sformatf("drains queued behind %0d-byte segments", closer_bytes));
+    endtask
+
+    // Four ranges of one connection closed by segments back to back, so that each closing
+    // segment arrives during the drain of the range ahead of it
+    task drain_queue_one_connection();
+      int unsigned conn = 16'h0730;
+      int unsigned conns[$];
+      int unsigned first;
+      int unsigned holes[4];
+      touch(conn);
+      first = stream_next(conn);
+      for (int r = 0; r < 4; r++) begin
+        holes[r] = first + r * (70 + 1472);
+        send(conn, holes[r] + 70, 1472);
+      end
+      wait_quiet();
+      foreach (holes[r]) send(conn, holes[r], 70);
+      next_seq[conn] = first + 4 * (70 + 1472);
+      conns.push_back(conn);
+      expect_delivered(conns, "drains of one connection queued behind its own segments");
+    endtask
+
     // One write error at each position modulo 8 of the host writes, LAST_ERROR read after each
     task errors_every_position();
       int unsigned members[$];
@@ -1813,6 +2192,10 @@
       four_range_spills();
       $display("[%0d] queued drains", core_cycle);
       queued_drains();
+      $display("[%0d] drain queue filled behind stores", core_cycle);
+      for (int bytes = 20; bytes <= 84; bytes += 32) drain_queue_fill(bytes);
+      drain_queue_one_connection();
+      check_counters("after the drain queue cases");
       $display("[%0d] write errors at every position", core_cycle);
       errors_every_position();
       complete_all();
