@@ -220,13 +220,15 @@ A miss holds the front alone. The other three cases hold the back of the
 delay line and with it the front. Stored beats never wait for the output or
 for a bank, so a drain no longer holds the arrival. A cut-through beat never
 meets a running drain, because an in-order segment is cut through only when
-no drain is queued or running (see In-order delivery).
+no drain is owed, queued or running (see In-order delivery).
 
 The last two holds are decided a cycle ahead, like every advance enable,
 from the beat that will be in stage 6. For a header that is still being
 classified in stage 5 the decision assumes that it will be stored in order
 whenever a drain is busy, so such a hold can last one cycle longer than
-needed. Both cases are rare and cost no delivery cycle.
+needed. Either hold is then stretched to an even number of cycles, so that
+the store's bank alternation keeps its phase against the drain (see Bank
+sharing). Both cases cost no delivery cycle.
 
 Tag lookup
 ~~~~~~~~~~
@@ -377,7 +379,18 @@ walker) are taken in the same cycle. The freed pages join the bitmap
 behind the prefetched page, so the page that is allocated is never one that
 is freed in the same cycle.
 
-Within a segment, pages are linked as they are allocated. A merge joins
+Within a segment, pages are linked as they are allocated. A drain that
+has planned the page being filled waits for the store's next link write
+and follows the page that it names, and it plans that page only once it is
+complete. It keeps no state of its own for a page. So when the only free
+page is the one that the drain of the same segment has just freed, the
+allocation links the page to itself and starts its new record in the same
+cycle, and the drain follows the link to the page and waits for its new
+contents like any other. This can happen with a reserve of 1 (see Page
+reserve). Every read of the page's earlier contents was issued before the
+page was freed.
+
+A merge joins
 the segment's chain with the chains of the ranges it touches through a
 small FIFO, one link a cycle. If the segment starts before the first range
 it touches, the joined chain is the segment and then the ranges in order.
@@ -402,11 +415,28 @@ In-order delivery
 
 The delivery unit executes delivery commands in the order in which the
 descriptor pipeline issues them. A segment is issued when its header is
-classified in stage 5. An in-order segment is cut through from stage 7 if,
-at that moment, no drain command is queued or running and no drained beat
-is still on its way to the skid buffer. Otherwise it is stored in the
-payload banks, as an out-of-order segment is, and becomes a drain command
-of its own. Out-of-order, duplicate and dropped segments issue no command.
+classified in stage 5. An in-order segment is cut through from stage 7 only
+if, in the cycle of its classification, the output owes nothing to an
+earlier segment. It is stored in the payload banks, as an out-of-order
+segment is, and becomes a drain command of its own, while any of these
+holds:
+
+- a drain command is queued, or is being walked, planned or read
+- a drained beat is in the read-ahead FIFO on its way to the skid buffer
+- a drain command was registered by a merge at the end of the cycle before
+- an in-order segment ahead has been classified as stored and its command
+  is not yet queued
+
+The merge of a segment is made in the cycle in which its last beat is in
+stage 5, or in stage 6 for a one-beat segment, and its drain command is
+registered at the end of that cycle. The next header is then at most in
+stage 4, so it is classified one cycle later at the earliest and always
+sees the drain that the merge ahead of it has made certain. For two-beat
+segments A and B two cycles apart, where A closes a gap: A is classified in
+cycle ``t`` and cut through, its merge in cycle ``t + 1`` reaches the
+stored range and registers its drain, and B, classified in cycle ``t + 2``,
+is stored behind that drain. Out-of-order, duplicate and dropped segments
+issue no command.
 
 .. list-table::
    :header-rows: 1
@@ -419,16 +449,23 @@ of its own. Out-of-order, duplicate and dropped segments issue no command.
      - connection, the segment's end as the first sequence number to
        deliver, head and tail page of each reached range
    * - drain of a stored in-order segment
-     - as the segment's first beat is written to its first page
+     - as the segment's first beat moves from stage 6 to stage 7 with its
+       first page allocated
      - connection, ``E`` before the segment as the first sequence number
        to deliver, the segment's first page, and from its merge on the
        head and tail page of each range that it reaches
 
-The command of a stored in-order segment is queued before the segment's
-length is known, so its merge adds the reached ranges to the newest entry
-of the queue. The merge comes before the segment's last beat is written, so
-a drain never waits for it in practice, but it would wait at the segment's
-last page if it did not.
+The command of a stored in-order segment is queued at the end of the cycle
+in which its first beat leaves stage 6. Its merge is made in that cycle or
+later (in that cycle for a one- or two-beat segment), and the reached
+ranges are written one cycle after the merge into the newest entry of the
+queue. Both the push and the merge move only with the back of the delay
+line, so a hold in stage 6 delays them together. The newest entry is
+therefore always the segment's own: it is pushed no later than the cycle of
+the merge, and the next command can be pushed only by the next segment's
+first beat in stage 6 or by its merge, both later than the write. A drain
+that reaches the segment's last page before the ranges are written waits
+for them there.
 
 The delivery order follows from these rules:
 
@@ -437,11 +474,11 @@ The delivery order follows from these rules:
 - A drain behind a cut-through segment starts once the last beat of that
   segment has left stage 7.
 - The next segment of the same connection never overtakes, because it is
-  issued later. While a drain is queued or running it is stored and
+  issued later. While a drain is owed, queued or running it is stored and
   drained after that drain.
 - An in-order segment of another connection that is issued while a drain is
-  queued or running is stored too, and waits for every drain issued before
-  it, although its bytes do not depend on them.
+  owed, queued or running is stored too, and waits for every drain issued
+  before it, although its bytes do not depend on them.
 - Cut-through resumes with the first in-order segment that is issued after
   the last drained beat has been handed to the skid buffer.
 
@@ -467,9 +504,13 @@ For each page the drain trims by sequence number what was already
 delivered, and hands the page to a beat job, which issues one bank read a
 cycle. A page that is trimmed whole costs one cycle and no read. The walk
 plans a page while the job of the page before it issues its reads, so the
-pages of a command follow each other without a gap. Between two commands
-the walk spends two cycles (one to finish the command, one to start the
-next), which are hidden behind a job of three beats or more.
+pages of a command follow each other without a gap. In the cycle in which
+the walk finishes a command, it takes the next queued command with its
+first page, so the first page of the next command is planned in the
+following cycle, as a next page of the same command would be. A command
+change therefore costs no cycle for any job length, one beat included. The
+next queued command is never a drain behind a cut-through segment, because
+such a drain is queued only into an empty queue.
 
 Each beat that is read is captured into a two-entry read-ahead FIFO in the
 cycle after its read, and leaves the FIFO for the skid buffer when the
@@ -492,9 +533,18 @@ Store writes come at most one a cycle and alternate between the banks. The
 reads of a drain alternate as well, for as long as they follow data that
 was stored without a break in that alternation. After a slip the two
 streams are therefore out of phase, and they stay so until one of them
-has a gap or its alternation breaks (a drain that reads segments in another
-order than they were stored, or a skipped beat). Each slip costs the output
-one cycle. It never holds the arrival, and it never delays a store.
+has a gap of an odd number of cycles or its alternation breaks (a drain
+that reads segments in another order than they were stored, or a skipped
+beat). Each slip costs the output one cycle. It never holds the arrival,
+and it never delays a store.
+
+A hold of the back for a full drain command queue or for a missing page
+would be such a gap in the store stream, and the slip that follows would
+cost the drain the cycle that the hold gave it. The queue would then stay
+full and hold the arrival again every few cycles, with both streams at
+four beats in five. Every such hold is therefore stretched to an even
+number of cycles, which keeps the two streams out of phase, so each hold
+lets the drain gain on the store until the queue has room.
 
 Drain command queue
 ^^^^^^^^^^^^^^^^^^^
@@ -504,17 +554,24 @@ included. An entry is freed when the walk has planned the last page of its
 command.
 
 Segments are issued every two cycles at most, so two-beat segments that
-are stored behind a drain queue a command every two cycles. The drain of
-such a segment can plan its page about one cycle after the segment's last
-beat is written, and the walk spends two cycles on each command, so while
-the output keeps pace three commands wait and one is drained. Four entries
-cover that. A long drain ahead of them is different, because a 48-beat
-drain takes 48 cycles, in which 24 two-beat segments can arrive. A queue
-that never fills would need 25 entries, about 2,700 flops. Instead, a full
-queue holds the first beat of the next stored in-order segment in stage 6,
-and with it the arrival. That hold costs no delivery cycle, because at
-least three commands are still queued when it starts, and it lifts two
-cycles after an entry is freed.
+are stored behind a drain queue a command every two cycles, and the walk
+takes one every two cycles, since a command change costs it nothing. While
+the output keeps pace, the queue therefore holds as many commands as it
+held when the stream started. A long drain ahead of them fills it, because
+a 48-beat drain takes 48 cycles, in which 24 two-beat segments can arrive.
+A queue that never fills would need 25 entries, about 2,700 flops. Instead,
+a full queue holds the first beat of the next stored in-order segment in
+stage 6, and with it the arrival. That hold costs no delivery cycle,
+because at least three commands are still queued when it starts. It lifts
+two cycles after an entry is freed, or three when that makes its length
+even (see Bank sharing).
+
+After one swapped pair of 46-beat segments, back-to-back two-beat segments
+behind its drain are held for about 40 cycles in all while that drain
+runs. From then on the drain delivers one segment every two cycles, the
+holds make room in the queue, and the arrival goes on at one segment every
+two cycles as well, with the queue never full again while the output keeps
+pace.
 
 Drains behind cut-through segments never meet a full queue, because a
 segment is cut through only when the queue is empty.
@@ -562,19 +619,27 @@ names no page, never an older descriptor next to newer page data. The
 emptied descriptor is written again after an error, three times in all. If
 all three fail, every chain is freed without being written, every range is
 counted in ``RANGES_LOST``, and the final descriptor goes out without
-ranges, with three tries of its own. A dma reset during the emptied write
-sends it again after the release and keeps the ranges, since no page slot
-was touched. The extra write costs one host round trip for each spill with
-stored pages. A range that would pass slot 62 is dropped and counted in
+ranges, with three tries of its own. The extra write costs one host round
+trip for each spill with stored pages. A range that would pass slot 62 is dropped and counted in
 ``RANGES_LOST``. A victim's page is freed as soon as its ``PAGE_WRITE``
 message is in the spill FIFO.
 
 The victim's descriptor is kept in a spill register until its write has an
-``OKAY`` response or its third error, so that it can be written again. If a
-dma reset comes before every page and record write of the spill is
-answered, every range is taken out, because the records go last, and the
-descriptor write is repeated after the release with a fresh count of three
-tries. There is one spill register, so one spill is in flight at a time. A
+``OKAY`` response or its third error, so that it can be written again. What
+a dma reset does to the ranges depends on one point, the ``OKAY`` response
+of the emptied descriptor write:
+
+- Before it, the ranges are kept. No page slot has been touched, so the
+  emptied write is sent again after the release and the spill goes on.
+- After it, and before every page and record write of the spill is
+  answered, every range is taken out, because the records go last. The
+  pages whose ``PAGE_WRITE`` is not yet in the spill FIFO are freed as
+  whole chains, range by range, while the crossing is held. A range that
+  the walk reaches only after the release is still written and freed page
+  by page, but stays out of the descriptor. No page stays allocated.
+
+In both cases the descriptor write is repeated after the release with a
+fresh count of three tries. There is one spill register, so one spill is in flight at a time. A
 miss waits for it when its victim is valid, and the ``DESC_READ`` of a
 connection that is still in the spill register waits for it too.
 
@@ -722,7 +787,10 @@ these synchronizers is reset, so a reset on one side never shows the other
 side a false request or acknowledge.
 
 When the destination domain is in reset (its synchronized reset seen in
-``clk_cfg``), the access completes at once with read data 0. Each slave
+``clk_cfg``), the access completes at once with read data 0. The bridge
+sees the domain's reset through a two-flop synchronizer, so for up to three
+``clk_cfg`` cycles after the domain's logic leaves reset it still answers
+in this way, and the write is lost. Each slave
 makes the access on the rising request alone, and its acknowledge follows
 the request during its own reset, so a request that arrives or is pending
 during the reset is answered without an access. A running destination
@@ -804,8 +872,7 @@ below, and the arrival is held only when pages or queue entries run out.
      - 0
      - every page
    * - command change
-     - 0 if the last page of the command before has 3 beats or more, else
-       up to 2
+     - 0
      - every drain command
    * - page trimmed whole
      - 1
@@ -851,9 +918,9 @@ segments of a burst in sequence order and the store wrote them in arrival
 order, so the read stream breaks its alternation at about half of the
 segment boundaries, and about half of those breaks bring the two bank
 streams into phase. That is one slip for about four segments, about one
-cycle in 100 for a mean segment of 24.5 beats. Command changes behind a
-short last page and the changes between cut-through and drained delivery
-cost about half as much again. The output is then about 98% busy, and the
+cycle in 100 for a mean segment of 24.5 beats. The changes between
+cut-through and drained delivery cost about half as much again, and
+command changes cost nothing. The output is then about 98% busy, and the
 arrival keeps pace with it, held now and then by a full command queue while
 the output is busy. Both rates come to about 980 beats per kcycle, and the
 testbench requires at least 870 of each. The 200 GbE source offers at most
@@ -862,7 +929,10 @@ reordering for as long as pages last.
 
 The in-order figures stay as they were: 1000 beats per kcycle in and out
 for back-to-back in-order segments of 2 to 47 beats, and 500 segments per
-kcycle for back-to-back two-beat segments to one connection.
+kcycle for back-to-back two-beat segments to one connection. Two-beat
+segments that are stored behind a drain keep 500 segments per kcycle in
+and out once the drain ahead of them has run, because command changes cost
+nothing and every hold for a full queue is even (see Drain command queue).
 
 Miss stall
 ~~~~~~~~~~
@@ -888,7 +958,10 @@ segment starts a new page, such a segment needs exactly 6. An out-of-order
 segment takes a page only while more than ``PAGE_RESERVE`` pages are free,
 and a fill brings a range back only if ``PAGE_RESERVE`` pages stay free
 after it. A stored in-order beat takes any free page, the reserve included.
-A value of 0 acts as 1, for the reason given below.
+A value of 0 acts as 1, for the reason given below. With a reserve of 1 a
+beat that waits for a page can take the page that its own segment's drain
+has just freed, and the page is linked to itself. The section Page manager
+gives how the drain follows such a link.
 
 The reserve keeps room for in-order data, which the slice never drops for
 want of a page. When out-of-order ranges hold every page above the reserve,
@@ -1260,7 +1333,13 @@ with ``rst_dma_n``. They fall as the reset is asserted, between clock
 edges, so no transfer completes on the edge at which the reset reaches the
 logic behind the port. ``cfg_ack`` comes from a register and falls within
 two ``clk_cfg`` cycles of the assertion of ``rst_cfg_n``, and an access that
-it completes in those cycles was done in full.
+it completes in those cycles was done in full, so no transfer is accepted
+while the logic behind the port is in reset. ``cfg_ack`` is not gated by
+``rst_cfg_n``, because that gate would put the reset port on a path to a
+port whose output budget is 4.0 ns, which the 1.0 ns bound on every reset
+path cannot hold. At power-up ``cfg_ack`` is unknown until the cfg test mux
+passes ``clk_cfg`` and the bridge's register is cleared, so the requester
+must ignore it while ``rst_cfg_n`` is low.
 
 Every path from the three reset ports, into registers and through the ANDs
 to the handshake outputs, is bounded to 1.0 ns. In ``func`` and
@@ -1743,7 +1822,8 @@ The protocol of spill and fill and the lookup and descriptor pipeline are
 model-checked at the smallest size at which requests collide. ``make
 model`` builds both Murphi models, checks each within five minutes, and
 then applies each broken variant in ``tests/cases/murphi``, which must fail
-with the check named for it. It runs outside CI, in about six minutes.
+with the check named for it. It runs outside CI, on four threads. Most of
+its time goes into compiling the generated verifiers.
 
 .. list-table::
    :header-rows: 1
@@ -1754,19 +1834,24 @@ with the check named for it. It runs outside CI, in about six minutes.
    * - spill and fill (``murphi/spill_fill.m``)
      - three connections, one set of two ways, one range of one page a
        connection, a pool of two pages with a reserve of one, two page
-       contents, crossing FIFOs of one message, one write and one read
-       outstanding at the host, three descriptor tries, at most one reset
-       of each domain
-     - A message that a state does not expect is an error. A connection is
-       resident in at most one way, and its current state is in exactly
-       one place (on chip, in the spill register, or whole in host
-       memory). A fill returns the last descriptor written and the pages
-       it names. Write responses and page data answer the oldest request.
-       Pages are conserved, and every spill and every fill ends.
+       contents, a spill FIFO of one message and a fill FIFO of two, one
+       write and one read open at the host, three tries for each
+       descriptor write, at most one reset of each domain
+     - A message that a state does not expect is an error, and write
+       responses and page data must answer the oldest request. A
+       connection is resident in at most one way, and its current state
+       is in exactly one place (on chip, in the spill register, or in host
+       memory). At every point, each host descriptor names only pages that
+       host memory holds whole, with page records that no reset has cut.
+       A fill returns the last descriptor written, and every fill, also
+       one after a reset, finds the pages that its descriptor names. The
+       fill FIFO never overflows. Pages are conserved, and every spill and
+       every fill ends.
    * - lookup and descriptor pipeline (``murphi/lookup_pipeline.m``)
      - three connections in one set of two ways, update counts modulo 2,
        segments of two and three beats, up to four lookups waiting to be
-       repeated, a fill of any length
+       repeated, a fill of any length, cycles in which the delay line is
+       held
      - The pipeline runs cycle by cycle from the first beat to the merge,
        with the tag table, the descriptor macro and its write-back
        register. A connection is resident in at most one way, a resident
@@ -1775,22 +1860,77 @@ with the check named for it. It runs outside CI, in about six minutes.
        exactly its earlier updates, a spill carries every update, and
        every miss ends.
 
+The spill model follows the order of the section Spill and fill engine.
+A victim with stored pages is spilled with the emptied descriptor first,
+and its page writes, its page-record write and its full descriptor follow
+only after that write's ``OKAY`` response. The dma half holds a descriptor
+whole before it issues the address, so a core reset never cuts a
+descriptor write, while it can cut a page or page-record write. A dma reset
+during the emptied write sends it again with the ranges kept. A dma reset
+after it takes every range out unless each page and page-record write of
+the spill has been answered, and the full descriptor is then written
+again. The repeated writes reach the same host addresses because the bases
+keep their values through ``rst_dma_n``, which the model takes as given. A
+fill whose descriptor read has not been sent waits out a dma reset, and
+every transaction reserves its answer in the fill FIFO when it is
+committed.
+
+What their writer had to decide:
+
+- The emptied descriptor has a message kind of its own in the model, so
+  that its ``WRITE_DONE`` is checked against the order of the spill. At
+  the host it is an ordinary descriptor write.
+- The host answers writes and reads in two queues, so a read can overtake
+  an open write, as on the AXI port. With the answer reserved at commit,
+  that needs a fill FIFO of two messages. With one, only one transaction
+  could be open at a time.
+- A dma reset after the emptied write frees the pages that are still on
+  chip at once. The RTL may still write some of them after the release,
+  into slots that no host descriptor names, so the host copy is the same.
+- After a core reset the connection in the spill register is given up,
+  because the model does not follow which of its committed writes lands
+  last. Its host copy is still held to the check that it names only pages
+  that host memory holds, and a later fill of it must find those pages.
+- The fill's messages may interleave with the spill's. The core half sends
+  the fill's descriptor read only after the spill's page and page-record
+  writes, so the model covers more orders than the RTL uses.
+- The emptied and the full descriptor write each have three tries. After a
+  dma reset the count starts again, as the section Spill and fill engine
+  gives for the full descriptor, and the model does the same for the
+  emptied one.
+- An answered write leaves no state behind, and idle fields are undefined.
+- In the pipeline model a miss reads its victim's descriptor in the first
+  free cycle of the descriptor port, before the back is idle, so the busy
+  mask is checked against more orders than the RTL allows.
+- The pipeline model is not changed by storing in-order segments behind a
+  drain. Every segment, whether cut through or stored, still merges once
+  at its last beat, and the model keeps only the owner and the count of
+  updates of a descriptor. The drain command queue, the pages and the
+  delivery order lie outside it. A miss that also waits for queued drains
+  only reads its victim later than the model already allows. The holds for
+  a full skid buffer, a missing page and a full drain command queue stop
+  the whole delay line. In such a cycle only the write-back register
+  moves, into the macro, so a later read of the entry takes it from the
+  macro. The model has such held cycles, and the miss engine does not run
+  in them, since a miss waits for the back to be idle.
+
 What the models leave out, to stay within five minutes:
 
 - Spill and fill has one range a connection. With two ranges it had not
   finished after 25 million states, so a partial discard, several pages in
-  a range and the order of several page writes are not covered.
-- A trace has error responses or resets, never both.
+  a range, the order of several page writes and the limit of slot 62 are
+  not covered.
+- A trace with a core reset has no error response. Allowing both took
+  seven minutes on four threads. Error responses and a dma reset
+  do meet in one trace.
 - The next expected sequence number, the contents of the page records and
-  the counters are not modelled. A write that fails or is dropped by a dma
-  reset changes no host memory.
-- The spill model does not yet contain the first descriptor write with
-  every range empty, nor a descriptor write that completes with its data
-  after a core reset, so it reaches a torn host descriptor, which it marks
-  as given up.
+  the counters are not modelled. A page-record write is only whole or cut.
+  A write that fails or is dropped by a dma reset changes no host memory.
+- A reset acts in one step. The flush of the crossing FIFOs, and a request
+  pushed in the cycle in which a dma reset rises, are not modelled.
 - The pipeline model has two ways and one LRU bit instead of four ways and
   the tree, no classification into in order, out of order and duplicate,
-  no back-pressure or drains, and no errors or resets.
+  no drains or page allocation, and no errors or resets.
 
 Each broken variant fails as it must:
 
@@ -1799,8 +1939,19 @@ Each broken variant fails as it must:
 
    * - Variant
      - Check that fails
+   * - no emptied descriptor, the old order of pages, page records and
+       descriptor
+     - host descriptor names only pages held in host memory
+   * - page writes sent once the emptied write is pushed, before its
+       response
+     - ``WRITE_DONE`` out of order
+   * - emptied write taken as answered after a dma reset
+     - host descriptor names only pages held in host memory
+   * - dma reset after the emptied write keeps the ranges of unanswered
+       page writes
+     - host descriptor names only pages held in host memory
    * - descriptor written before its pages are answered
-     - current state in exactly one place
+     - host descriptor names only pages held in host memory
    * - fill overtakes the spill of its connection
      - current state in exactly one place
    * - fill waits for pages (R4)
@@ -1809,6 +1960,8 @@ Each broken variant fails as it must:
      - unexpected ``DESC_DATA``
    * - ``WRITE_DONE`` taken after a core reset
      - ``WRITE_DONE`` without a spill
+   * - write committed without reserving its answer
+     - fill FIFO overflow
    * - miss without the cancel (R1)
      - a connection being filled is not resident
    * - busy mask that ignores the pipeline (R1)
@@ -1828,6 +1981,24 @@ connections that share a set by the hash of the section Tag lookup:
 
    * - Counterexample
      - Case at the ports
+   * - no emptied descriptor
+     - a connection spilled with one stored page, refilled, its range
+       drained and a new out-of-order segment stored, then spilled again.
+       The emptied descriptor is written before the page slot, and a core
+       reset between the page write's response and the full descriptor
+       write leaves a host copy that names no page.
+   * - pages before the emptied response
+     - ``SLVERR`` on the emptied descriptor write of a victim with stored
+       pages. No page write is issued until the repeated write has its
+       ``OKAY`` response.
+   * - emptied write lost in a dma reset
+     - a dma reset between the address and the response of the emptied
+       descriptor write. The emptied write is issued again after the
+       release, and the page writes follow its response.
+   * - dma reset keeps ranges
+     - a dma reset between the address and the response of a victim's page
+       write. The full descriptor is written after the release with every
+       range empty, and a later fill reads no page.
    * - descriptor early
      - a victim with one stored page whose page write gets ``SLVERR``. Its
        descriptor write is issued only after the responses of its page and
@@ -1839,8 +2010,7 @@ connections that share a set by the hash of the section Tag lookup:
        comes only after the response of the repeated write.
    * - fill waits for pages
      - the pool held down to the reserve, then a miss of a connection
-       spilled with pages. The records are read, no page is read, and the
-       arrival resumes.
+       spilled with pages. No page is read, and the arrival resumes.
    * - stale read after a core reset
      - a core reset between a descriptor read's address and its data. The
        data changes nothing, and the next segment misses again.
@@ -1848,6 +2018,10 @@ connections that share a set by the hash of the section Tag lookup:
      - a core reset between a write's address and its response. Its
        remaining beats have ``host_wstrb`` zero, the response is taken, and
        the next miss runs normally.
+   * - write without reservation
+     - a victim's page and record writes answered while the descriptor
+       read of the fill is open. ``host_bready`` and ``host_rready`` stay
+       high throughout.
    * - no cancel
      - two two-beat segments of a new connection, two cycles apart. One
        miss, one descriptor read, both delivered in order.
@@ -1862,12 +2036,17 @@ connections that share a set by the hash of the section Tag lookup:
      - two segments of one connection three cycles apart, then a third.
 
 Most of these lie close to cases of the runs above: ``errors`` for the
-early descriptor, ``reset_spill_fill`` for the two reset cases and the
-overtaking fill, ``pages`` for the fill that would wait, ``victim`` for the
-cancel and the busy mask, and the two-beat segments of ``workload`` for
-forwarding. The forwarding case with a three-beat second segment, the
-write-back bypass and the reset between a descriptor read's address and
-its data are not yet in the testbench as such.
+early descriptor and the emptied write's error, ``reset_spill_fill`` for
+the reset cases and the overtaking fill, ``pages`` for the fill that would
+wait, ``victim`` for the cancel and the busy mask, and the two-beat
+segments of ``workload`` for forwarding. The host model of the testbench
+fails a run in which a page slot is written while its host descriptor
+names pages, or before the emptied descriptor of its spill has its
+response. The forwarding case with a three-beat
+second segment, the write-back bypass, the reset between a descriptor
+read's address and its data, the core reset between a page write's
+response and the full descriptor write, and the dma reset during a page
+write are not yet in the testbench as such.
 
 Known limits and open points
 ----------------------------

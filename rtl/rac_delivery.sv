@@ -123,6 +123,9 @@ module rac_delivery #(
   logic [NR-1:0][5:0] head_q;
   logic [NR-1:0][5:0] tail_q;
   logic         start;
+  logic         prefetch;
+  logic         load;
+  logic [1:0]   load_index;
   logic         fetch;
   logic         plannable;
   logic         open_page;
@@ -312,6 +315,12 @@ module rac_delivery #(
   // Start the oldest command once no cut-through beat is ahead of it
   assign start = ~command_q & (queue_count_q != 3'd0) & ~cut_busy;
 
+  // Take the next queued command in the cycle the walk finishes one, so a command change costs no cycle.
+  // The next entry is never a drain behind a cut-through segment, which is queued only into an empty queue.
+  assign prefetch = finish & (queue_count_q >= 3'd2);
+  assign load = start | prefetch;
+  assign load_index = command_q ? queue_rd_q + 2'd1 : queue_rd_q;
+
   // A page of the segment being stored is planned once it is full, and left once it is linked
   assign open_page = fill_open & (cur_page_q == fill_page);
   assign plannable = ~segment_phase_q | ~open_page | fill_full;
@@ -335,9 +344,10 @@ module rac_delivery #(
       cur_valid_q <= 1'b0;
       link_wait_q <= 1'b0;
       range_wait_q <= 1'b0;
-    end else if (start) begin
+    end else if (load) begin
       command_q <= 1'b1;
       cur_valid_q <= 1'b1;
+      range_wait_q <= 1'b0;
     end else if (finish) begin
       command_q <= 1'b0;
       cur_valid_q <= 1'b0;
@@ -360,15 +370,15 @@ module rac_delivery #(
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      command_conn_q <= queue_conn_q[queue_rd_q];
-      command_seq_q <= queue_seq_q[queue_rd_q];
-      segment_phase_q <= queue_segment_q[queue_rd_q];
-      cur_page_q <= queue_segment_q[queue_rd_q] ? queue_first_q[queue_rd_q] : queue_head_q[queue_rd_q][0];
+    if (load) begin
+      command_conn_q <= queue_conn_q[load_index];
+      command_seq_q <= queue_seq_q[load_index];
+      segment_phase_q <= queue_segment_q[load_index];
+      cur_page_q <= queue_segment_q[load_index] ? queue_first_q[load_index] : queue_head_q[load_index][0];
       cur_range_q <= 2'd0;
-      used_q <= queue_used_q[queue_rd_q];
-      head_q <= queue_head_q[queue_rd_q];
-      tail_q <= queue_tail_q[queue_rd_q];
+      used_q <= queue_used_q[load_index];
+      head_q <= queue_head_q[load_index];
+      tail_q <= queue_tail_q[load_index];
     end else if (take_ranges) begin
       segment_phase_q <= 1'b0;
       cur_page_q <= queue_head_q[queue_rd_q][0];
@@ -396,7 +406,7 @@ module rac_delivery #(
 
   // Mark the first page of each command for the plan
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (load) begin
       first_page_q <= 1'b1;
     end else if (fetch) begin
       first_page_q <= 1'b0;
@@ -658,6 +668,8 @@ module rac_delivery #(
     !(segment_push && drain_push));
   a_close_newest: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     drain_close |-> queue_count_q != 3'd0 && queue_segment_q[queue_newest] && queue_pending_q[queue_newest]);
+  a_prefetch_alone: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
+    prefetch |-> !cut_busy && queue_segment_q[load_index]);
   a_skid_room: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     (push_cut || push_drain) |-> skid_count != 2'd2 || pop);
 

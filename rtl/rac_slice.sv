@@ -335,7 +335,9 @@ module rac_slice #(
   // Force the stream and host handshake outputs low with the port resets
   // The port reset, not the synchronized one, gates them, so that no transfer
   // completes at the edge on which a domain's logic is cleared. cfg_ack needs
-  // no gate, because the access it reports is done before it rises.
+  // no gate, because the access it reports is done before it rises, and a gate
+  // would put rst_cfg_n on a path to a port with a 4.0 ns output budget, which
+  // the 1.0 ns bound on reset paths cannot hold.
   assign arrival_tready = core_arrival_tready & rst_core_n;
   assign delivery_tvalid = core_delivery_tvalid & rst_core_n;
   assign host_awvalid = dma_awvalid & rst_dma_n;

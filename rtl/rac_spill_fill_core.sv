@@ -449,6 +449,7 @@ module rac_spill_fill_core #(
       issued_q <= '0;
       acked_q <= '0;
       send_index_q <= '0;
+      tries_q <= '0;
       tr_state_q <= TR_RESET;
     end else begin
       if (issue_write) begin

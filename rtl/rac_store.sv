@@ -67,6 +67,9 @@ module rac_store (
   logic       end_q;
   logic       fill_open_q;
   logic       fill_full_q;
+  logic       held_q;
+  logic       held_odd_q;
+  logic       hold_need;
 
   logic       store_beat;
   logic       page_start;
@@ -177,7 +180,22 @@ module rac_store (
   assign next_first = back_adv ? stage5_first : stage6_first;
   assign next_start = back_adv ? (stage5_index[2:0] == 3'd0) : page_start;
   assign next_in_order = (back_adv & stage5_first) ? issue_busy : segment_in_order;
-  assign store_hold_d = next_valid & next_in_order & ((next_start & ~page_ready_d) | (next_first & queue_full_d));
+  assign hold_need = next_valid & next_in_order & ((next_start & ~page_ready_d) | (next_first & queue_full_d));
+
+  // Stretch every hold to an even number of cycles, so that the store's bank alternation keeps its
+  // phase against a drain that reads on. An odd gap would put both streams on one bank, and each
+  // such clash costs the drain a cycle, which keeps the queue full and the holds coming.
+  assign store_hold_d = hold_need | (held_q & held_odd_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_q <= 1'b0;
+      held_odd_q <= 1'b0;
+    end else begin
+      held_q <= store_hold_d;
+      held_odd_q <= store_hold_d & ~(held_q & held_odd_q);
+    end
+  end
 
   // Free a dropped segment's chain once its last beat is in stage 7
   always_ff @(posedge clk) begin
