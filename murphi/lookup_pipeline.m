@@ -166,6 +166,13 @@ begin
   return miss.phase = MISS_IDLE & replay_count > 0 & beats_left = 0;
 end;
 
+procedure DrainWriteBack();
+begin
+  desc[write_back.way] := write_back.data;
+  undefine write_back;
+  write_back.valid := false;
+end;
+
 -- One clock cycle, with the first beat of a new or repeated segment if start is set
 
 procedure Clock(start: boolean; first: Segment; fill_done: boolean);
@@ -339,9 +346,7 @@ begin
   -- the write-back register drains into the macro in a free cycle and takes the merge result
   if held.valid & !port_busy then
     port_busy := true;
-    desc[held.way] := held.data;
-    undefine write_back;
-    write_back.valid := false;
+    DrainWriteBack();
   end;
   if result.valid then
     assert !write_back.valid "write-back register overrun";
@@ -444,6 +449,15 @@ ruleset fill_done: boolean do
       Clock(true, s, fill_done);
     end;
   end;
+end;
+
+-- A back hold (skid buffer full, no free page, drain command queue full) stops the whole delay line.
+-- Only the write-back register moves then, so a later read finds the entry in the macro instead.
+rule "cycle with the delay line held"
+  write_back.valid
+==>
+begin
+  DrainWriteBack();
 end;
 
 -- Checks

@@ -10,11 +10,16 @@ jobs_max=${MODEL_THREADS:-4}
 
 # the check that each variant must fail
 declare -A expected=(
-  [spill_fill_descriptor_early]='invariant "current state in exactly one place" failed'
+  [spill_fill_no_emptied_descriptor]='invariant "host descriptor names only pages held in host memory" failed'
+  [spill_fill_pages_before_emptied_answered]='WRITE_DONE out of order'
+  [spill_fill_emptied_write_lost_in_dma_reset]='invariant "host descriptor names only pages held in host memory" failed'
+  [spill_fill_dma_reset_keeps_ranges]='invariant "host descriptor names only pages held in host memory" failed'
+  [spill_fill_descriptor_early]='invariant "host descriptor names only pages held in host memory" failed'
   [spill_fill_fill_overtakes_spill]='invariant "current state in exactly one place" failed'
   [spill_fill_fill_waits_for_pages]='deadlock'
   [spill_fill_stale_read_after_core_reset]='unexpected DESC_DATA'
   [spill_fill_write_done_after_core_reset]='WRITE_DONE without a spill'
+  [spill_fill_write_reserves_no_answer]='fill FIFO overflow'
   [lookup_pipeline_no_cancel]='invariant "a connection being filled is not resident" failed'
   [lookup_pipeline_busy_ignores_pipeline]='spill misses an update'
   [lookup_pipeline_no_forwarding]='update lost or out of order'

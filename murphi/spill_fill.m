@@ -7,7 +7,8 @@ const
   PAGE_COUNT: 2;
   PAGE_RESERVE: 1;
   CONTENT_COUNT: 2;
-  FIFO_DEPTH: 1;
+  SPILL_DEPTH: 1;
+  FILL_DEPTH: 2;
   HOST_DEPTH: 1;
   DESC_TRIES: 3;
 
@@ -16,7 +17,8 @@ type
   WayId: scalarset(WAY_COUNT);
   RangeId: 0..RANGE_COUNT-1;
   Content: scalarset(CONTENT_COUNT);
-  FifoCount: 0..FIFO_DEPTH;
+  SpillCount: 0..SPILL_DEPTH;
+  FillCount: 0..FILL_DEPTH;
   HostCount: 0..HOST_DEPTH;
 
   -- A range holds one page, and its content stands for the bytes in it
@@ -34,7 +36,8 @@ type
     content: Content;
   end;
 
-  SpillKind: enum {DESC_WRITE, PAGE_WRITE, RECORD_WRITE, DESC_READ, RECORD_READ, PAGE_READ};
+  -- The emptied descriptor is a DESC_WRITE whose tag sets it apart from the final one
+  SpillKind: enum {EMPTIED_WRITE, PAGE_WRITE, RECORD_WRITE, DESC_WRITE, DESC_READ, RECORD_READ, PAGE_READ};
   FillKind: enum {WRITE_DONE, DESC_DATA, RECORD_DATA, PAGE_DATA};
 
   SpillMessage: record
@@ -51,7 +54,6 @@ type
     conn: ConnId;
     range: RangeId;
     okay: boolean;
-    torn: boolean;
     data: Descriptor;
     page: HostPage;
   end;
@@ -75,13 +77,15 @@ type
     desc: Descriptor;
   end;
 
-  PageWrite: enum {PW_NONE, PW_ONCHIP, PW_PUSHED, PW_DONE};
-  WriteState: enum {WS_NONE, WS_WAIT, WS_PUSHED, WS_DONE};
+  -- An answered write goes back to none, so that a finished step leaves no state behind
+  PageWrite: enum {PW_NONE, PW_ONCHIP, PW_PUSHED};
+  WriteState: enum {WS_NONE, WS_WAIT, WS_PUSHED};
 
   Holding: record
     valid: boolean;
     conn: ConnId;
     desc: Descriptor;
+    emptied: WriteState;
     page: array[RangeId] of PageWrite;
     records: WriteState;
     desc_write: WriteState;
@@ -108,10 +112,10 @@ var
   pages_free: 0..PAGE_COUNT;
 
   -- crossing FIFOs, one entry per message
-  spill_fifo: array[0..FIFO_DEPTH-1] of SpillMessage;
-  spill_count: FifoCount;
-  fill_fifo: array[0..FIFO_DEPTH-1] of FillMessage;
-  fill_count: FifoCount;
+  spill_fifo: array[0..SPILL_DEPTH-1] of SpillMessage;
+  spill_count: SpillCount;
+  fill_fifo: array[0..FILL_DEPTH-1] of FillMessage;
+  fill_count: FillCount;
 
   -- dma half and host fabric, writes (ID 0) and reads (ID 1) each in order
   host_write: array[0..HOST_DEPTH-1] of HostWrite;
@@ -122,13 +126,13 @@ var
   -- host memory
   host_desc: array[ConnId] of Descriptor;
   host_page: array[ConnId] of array[RangeId] of HostPage;
-  host_torn: array[ConnId] of boolean;
+  host_records_torn: array[ConnId] of boolean;
 
   -- current state of each connection, unless the slice gave its host copy up
   latest: array[ConnId] of Descriptor;
   lost: array[ConnId] of boolean;
 
-  -- error responses and resets are not combined in one trace, to bound the run
+  -- error responses and a core reset are not combined in one trace, to bound the run
   core_resets_left: 0..1;
   dma_resets_left: 0..1;
   error_seen: boolean;
@@ -139,6 +143,16 @@ procedure EmptyRange(var r: Range);
 begin
   r.held := false;
   undefine r.content;
+end;
+
+function Emptied(d: Descriptor): Descriptor;
+var e: Descriptor;
+begin
+  e := d;
+  for r: RangeId do
+    EmptyRange(e.range[r]);
+  end;
+  return e;
 end;
 
 function DescIn(): boolean;
@@ -171,11 +185,17 @@ begin
   return false;
 end;
 
-function ReadsReserved(): HostCount;
-var n: HostCount;
+-- Each transaction reserves its message in the fill FIFO when it is committed
+function FillReserved(): 0..FILL_DEPTH+2*HOST_DEPTH;
+var n: 0..FILL_DEPTH+2*HOST_DEPTH;
 begin
-  n := 0;
+  n := fill_count;
   for i: 0..HOST_DEPTH-1 do
+    if i < write_count then
+      if !host_write[i].forgotten then
+        n := n + 1;
+      end;
+    end;
     if i < read_count then
       if !host_read[i].dropped then
         n := n + 1;
@@ -209,14 +229,14 @@ end;
 
 procedure PushSpill(m: SpillMessage);
 begin
-  assert spill_count < FIFO_DEPTH "spill FIFO overflow";
+  assert spill_count < SPILL_DEPTH "spill FIFO overflow";
   spill_fifo[spill_count] := m;
   spill_count := spill_count + 1;
 end;
 
 procedure PopSpill();
 begin
-  for i: 0..FIFO_DEPTH-1 do
+  for i: 0..SPILL_DEPTH-1 do
     if i + 1 < spill_count then
       spill_fifo[i] := spill_fifo[i+1];
     end;
@@ -227,14 +247,14 @@ end;
 
 procedure PushFill(m: FillMessage);
 begin
-  assert fill_count < FIFO_DEPTH "fill FIFO overflow";
+  assert fill_count < FILL_DEPTH "fill FIFO overflow";
   fill_fifo[fill_count] := m;
   fill_count := fill_count + 1;
 end;
 
 procedure PopFill();
 begin
-  for i: 0..FIFO_DEPTH-1 do
+  for i: 0..FILL_DEPTH-1 do
     if i + 1 < fill_count then
       fill_fifo[i] := fill_fifo[i+1];
     end;
@@ -305,6 +325,20 @@ begin
   undefine latest[c];
 end;
 
+-- Take every range out of the spill and free the pages still on chip unwritten
+procedure DropSpillRanges();
+begin
+  for r: RangeId do
+    if hold.page[r] = PW_ONCHIP then
+      pages_free := pages_free + 1;
+    end;
+    hold.page[r] := PW_NONE;
+    EmptyRange(hold.desc.range[r]);
+  end;
+  hold.records := WS_NONE;
+  Track(hold.conn, hold.desc);
+end;
+
 -- End a fill as a descriptor read error does: the tag is left invalid and its pages are freed
 procedure AbandonFill();
 begin
@@ -360,7 +394,7 @@ begin
       host_page[c][r].valid := false;
       undefine host_page[c][r].content;
     end;
-    host_torn[c] := false;
+    host_records_torn[c] := false;
     latest[c] := host_desc[c];
     lost[c] := false;
   end;
@@ -397,7 +431,7 @@ ruleset w: WayId do
   end;
 end;
 
--- Miss: the victim moves to the holding register, which must be free, and the way is filled
+-- Miss: the victim moves to the spill register, which must be free, and the way is filled
 
 ruleset c: ConnId; w: WayId do
   rule "miss"
@@ -408,10 +442,12 @@ ruleset c: ConnId; w: WayId do
       hold.valid := true;
       hold.conn := way[w].conn;
       hold.desc := way[w].desc;
+      hold.emptied := WS_NONE;
       hold.records := WS_NONE;
       for r: RangeId do
         if way[w].desc.range[r].held then
           hold.page[r] := PW_ONCHIP;
+          hold.emptied := WS_WAIT;
           hold.records := WS_WAIT;
         else
           hold.page[r] := PW_NONE;
@@ -434,11 +470,25 @@ ruleset c: ConnId; w: WayId do
   end;
 end;
 
--- Spill pushes in order: pages, page records, descriptor
+-- Spill pushes in order: emptied descriptor, then after its response pages, page records and descriptor
+
+rule "spill emptied descriptor write"
+  hold.valid & hold.emptied = WS_WAIT & spill_count < SPILL_DEPTH
+==>
+var m: SpillMessage;
+begin
+  undefine m;
+  m.kind := EMPTIED_WRITE;
+  m.conn := hold.conn;
+  m.data := Emptied(hold.desc);
+  PushSpill(m);
+  hold.emptied := WS_PUSHED;
+  hold.tries := hold.tries + 1;
+end;
 
 ruleset r: RangeId do
   rule "spill page write"
-    hold.valid & hold.page[r] = PW_ONCHIP & spill_count < FIFO_DEPTH
+    hold.valid & hold.emptied = WS_NONE & hold.page[r] = PW_ONCHIP & spill_count < SPILL_DEPTH
     & forall q: RangeId do q < r -> hold.page[q] != PW_ONCHIP end
   ==>
   var m: SpillMessage;
@@ -455,7 +505,7 @@ ruleset r: RangeId do
 end;
 
 rule "spill record write"
-  hold.valid & hold.records = WS_WAIT & spill_count < FIFO_DEPTH
+  hold.valid & hold.emptied = WS_NONE & hold.records = WS_WAIT & spill_count < SPILL_DEPTH
   & forall q: RangeId do hold.page[q] != PW_ONCHIP end
 ==>
 var m: SpillMessage;
@@ -468,9 +518,9 @@ begin
 end;
 
 rule "spill descriptor write"
-  hold.valid & hold.desc_write = WS_WAIT & spill_count < FIFO_DEPTH
-  & (forall q: RangeId do hold.page[q] != PW_ONCHIP & hold.page[q] != PW_PUSHED end)
-  & hold.records != WS_WAIT & hold.records != WS_PUSHED
+  hold.valid & hold.emptied = WS_NONE & hold.desc_write = WS_WAIT & spill_count < SPILL_DEPTH
+  & (forall q: RangeId do hold.page[q] = PW_NONE end)
+  & hold.records = WS_NONE
 ==>
 var m: SpillMessage;
 begin
@@ -486,7 +536,7 @@ end;
 -- Fill pushes
 
 rule "fill descriptor read"
-  fill.valid & fill.phase = FP_DESC_WAIT & spill_count < FIFO_DEPTH & !InHold(fill.conn)
+  fill.valid & fill.phase = FP_DESC_WAIT & spill_count < SPILL_DEPTH & !InHold(fill.conn)
 ==>
 var m: SpillMessage;
 begin
@@ -498,7 +548,7 @@ begin
 end;
 
 rule "fill record read"
-  fill.valid & fill.phase = FP_RECORD_WAIT & spill_count < FIFO_DEPTH
+  fill.valid & fill.phase = FP_RECORD_WAIT & spill_count < SPILL_DEPTH
 ==>
 var m: SpillMessage;
 begin
@@ -512,7 +562,7 @@ end;
 ruleset r: RangeId do
   rule "fill page read"
     fill.valid & fill.phase = FP_PAGES & fill.page[r] = PR_HOST
-    & pages_free > PAGE_RESERVE & spill_count < FIFO_DEPTH
+    & pages_free > PAGE_RESERVE & spill_count < SPILL_DEPTH
     & forall q: RangeId do q < r -> fill.page[q] != PR_HOST end
   ==>
   var m: SpillMessage;
@@ -557,6 +607,10 @@ begin
 
     -- check that the oldest pushed write answers first
     found := false;
+    if hold.emptied = WS_PUSHED then
+      found := true;
+      assert m.write = EMPTIED_WRITE "WRITE_DONE out of order";
+    end;
     for r: RangeId do
       if !found & hold.page[r] = PW_PUSHED then
         found := true;
@@ -573,19 +627,27 @@ begin
     end;
 
     switch m.write
-    case PAGE_WRITE:
+    case EMPTIED_WRITE:
+      -- after the third error no page is written and the final descriptor goes out without ranges
       if m.okay then
-        hold.page[m.range] := PW_DONE;
+        hold.emptied := WS_NONE;
+        hold.tries := 0;
+      elsif hold.tries < DESC_TRIES then
+        hold.emptied := WS_WAIT;
       else
-        hold.page[m.range] := PW_NONE;
+        hold.emptied := WS_NONE;
+        hold.tries := 0;
+        DropSpillRanges();
+      end;
+    case PAGE_WRITE:
+      hold.page[m.range] := PW_NONE;
+      if !m.okay then
         EmptyRange(hold.desc.range[m.range]);
         Track(c, hold.desc);
       end;
     case RECORD_WRITE:
-      if m.okay then
-        hold.records := WS_DONE;
-      else
-        hold.records := WS_NONE;
+      hold.records := WS_NONE;
+      if !m.okay then
         for r: RangeId do
           EmptyRange(hold.desc.range[r]);
         end;
@@ -609,7 +671,6 @@ begin
     if m.okay then
       fill.trusted := !lost[c];
       if fill.trusted then
-        assert !m.torn "torn descriptor filled";
         assert m.data = latest[c] "filled descriptor is not the last one written";
       end;
       d := m.data;
@@ -644,6 +705,7 @@ begin
     end;
     FinishFillIfDone();
 
+  -- every fill, trusted or not, must find the pages that its descriptor names
   case PAGE_DATA:
     assert fill.valid & fill.conn = c & fill.phase = FP_PAGES & fill.page[m.range] = PR_PUSHED "unexpected PAGE_DATA";
     for q: RangeId do
@@ -652,10 +714,8 @@ begin
       end;
     end;
     if m.okay then
-      if fill.trusted then
-        assert m.page.valid "page read is not the page written";
-        assert m.page.content = way[fill.way].desc.range[m.range].content "page read is not the page written";
-      end;
+      assert m.page.valid "page read is not the page written";
+      assert m.page.content = way[fill.way].desc.range[m.range].content "page read is not the page written";
       fill.page[m.range] := PR_BACK;
     else
       pages_free := pages_free + 1;
@@ -665,22 +725,25 @@ begin
   end;
 end;
 
--- Dma half issues a transaction only when its whole message is in the FIFO
+-- Dma half commits a transaction only when its whole message is in the FIFO and its answer has room
 
 rule "dma issues write"
-  spill_count > 0 & write_count < HOST_DEPTH
-  & (spill_fifo[0].kind = DESC_WRITE | spill_fifo[0].kind = PAGE_WRITE | spill_fifo[0].kind = RECORD_WRITE)
+  spill_count > 0 & write_count < HOST_DEPTH & FillReserved() < FILL_DEPTH
+  & (spill_fifo[0].kind = EMPTIED_WRITE | spill_fifo[0].kind = DESC_WRITE
+     | spill_fifo[0].kind = PAGE_WRITE | spill_fifo[0].kind = RECORD_WRITE)
 ==>
+var descriptor: boolean;
 begin
+  descriptor := spill_fifo[0].kind = EMPTIED_WRITE | spill_fifo[0].kind = DESC_WRITE;
   host_write[write_count].message := spill_fifo[0];
-  host_write[write_count].beats_done := false;
+  host_write[write_count].beats_done := descriptor;
   host_write[write_count].torn := false;
   host_write[write_count].forgotten := false;
   write_count := write_count + 1;
   PopSpill();
 end;
 
--- The W beats leave the FIFO after AW, so a core reset can cut them
+-- Page and record beats leave the FIFO after AW, so a core reset can cut them. A descriptor is held whole.
 rule "dma sends write beats"
   exists i: 0..HOST_DEPTH-1 do i < write_count & !host_write[i].beats_done end
 ==>
@@ -698,9 +761,8 @@ begin
 end;
 
 rule "dma issues read"
-  spill_count > 0 & read_count < HOST_DEPTH
+  spill_count > 0 & read_count < HOST_DEPTH & FillReserved() < FILL_DEPTH
   & (spill_fifo[0].kind = DESC_READ | spill_fifo[0].kind = RECORD_READ | spill_fifo[0].kind = PAGE_READ)
-  & fill_count + ReadsReserved() < FIFO_DEPTH
 ==>
 begin
   host_read[read_count].message := spill_fifo[0];
@@ -713,13 +775,12 @@ end;
 
 function ErrorAllowed(): boolean;
 begin
-  return core_resets_left = 1 & dma_resets_left = 1;
+  return core_resets_left = 1;
 end;
 
 ruleset okay: boolean do
   rule "host write response"
     (okay | ErrorAllowed()) & write_count > 0 & host_write[0].beats_done
-    & (host_write[0].forgotten | fill_count + ReadsReserved() < FIFO_DEPTH)
   ==>
   var h: HostWrite;
       m: FillMessage;
@@ -730,21 +791,18 @@ ruleset okay: boolean do
     PopWrite();
     c := h.message.conn;
     if okay then
-      if h.torn & h.message.kind = PAGE_WRITE then
-        host_page[c][h.message.range].valid := false;
-        undefine host_page[c][h.message.range].content;
-      elsif h.torn then
-        host_torn[c] := true;
-      else
-        switch h.message.kind
-        case DESC_WRITE:
-          host_desc[c] := h.message.data;
-          host_torn[c] := false;
-        case PAGE_WRITE:
-          host_page[c][h.message.range].valid := true;
+      switch h.message.kind
+      case EMPTIED_WRITE, DESC_WRITE:
+        host_desc[c] := h.message.data;
+      case PAGE_WRITE:
+        host_page[c][h.message.range].valid := !h.torn;
+        if h.torn then
+          undefine host_page[c][h.message.range].content;
+        else
           host_page[c][h.message.range].content := h.message.content;
-        case RECORD_WRITE:
         end;
+      case RECORD_WRITE:
+        host_records_torn[c] := h.torn;
       end;
     end;
 
@@ -784,7 +842,6 @@ ruleset okay: boolean do
         m.kind := DESC_DATA;
         if okay then
           m.data := host_desc[c];
-          m.torn := host_torn[c];
         end;
       case RECORD_READ:
         m.kind := RECORD_DATA;
@@ -800,7 +857,7 @@ ruleset okay: boolean do
   end;
 end;
 
--- Core reset: the core and both FIFOs are cleared, host copies stay, started bursts finish with WSTRB zero
+-- Core reset: the core and both FIFOs are cleared, host copies stay, started page bursts finish with WSTRB zero
 
 rule "core reset"
   core_resets_left > 0 & !error_seen
@@ -836,10 +893,10 @@ begin
   end;
 end;
 
--- Dma reset: the host master, the host fabric and both FIFOs are cleared, the fill ends, the descriptor write repeats
+-- Dma reset: the host master, the host fabric and both FIFOs are cleared, and the bases keep their values
 
 rule "dma reset"
-  dma_resets_left > 0 & !error_seen
+  dma_resets_left > 0
 ==>
 begin
   dma_resets_left := 0;
@@ -848,27 +905,24 @@ begin
   read_count := 0;
   undefine host_read;
   ClearFifos();
-  if fill.valid then
+
+  -- a fill whose descriptor read was not sent waits out the reset
+  if fill.valid & fill.phase != FP_DESC_WAIT then
     AbandonFill();
   end;
+
+  -- send an unanswered emptied write again with the ranges kept. After it, an unanswered page or record write loses every range.
   if hold.valid then
-    for r: RangeId do
-      if hold.page[r] = PW_PUSHED then
-        hold.page[r] := PW_NONE;
-        EmptyRange(hold.desc.range[r]);
-      end;
-    end;
-    if hold.records = WS_PUSHED then
-      hold.records := WS_NONE;
-      for r: RangeId do
-        EmptyRange(hold.desc.range[r]);
-      end;
+    if hold.emptied != WS_NONE then
+      hold.emptied := WS_WAIT;
+    elsif hold.records != WS_NONE
+          | exists r: RangeId do hold.page[r] != PW_NONE end then
+      DropSpillRanges();
     end;
     if hold.desc_write = WS_PUSHED then
       hold.desc_write := WS_WAIT;
     end;
     hold.tries := 0;
-    Track(hold.conn, hold.desc);
   end;
 end;
 
@@ -882,21 +936,30 @@ invariant "a connection is resident in at most one way"
 invariant "current state in exactly one place"
   forall c: ConnId do
     !(OnChip(c) & InHold(c))
-    & ((!OnChip(c) & !InHold(c) & !lost[c]) ->
-        (!host_torn[c] & host_desc[c] = latest[c]
-         & forall r: RangeId do
-             host_desc[c].range[r].held ->
-               (host_page[c][r].valid
-                & host_page[c][r].content = host_desc[c].range[r].content)
-           end))
+    & ((!OnChip(c) & !InHold(c) & !lost[c]) -> host_desc[c] = latest[c])
   end;
+
+invariant "host descriptor names only pages held in host memory"
+  forall c: ConnId do forall r: RangeId do
+    host_desc[c].range[r].held ->
+      (host_page[c][r].valid & !host_records_torn[c]
+       & host_page[c][r].content = host_desc[c].range[r].content)
+  end end;
 
 invariant "pages conserved" pages_free + PagesHeld() = PAGE_COUNT;
 
 liveness "every fill ends" !fill.valid;
 liveness "every spill ends" !hold.valid;
 
+cover "page write waits for the emptied descriptor's response"
+  hold.valid & hold.emptied = WS_PUSHED & exists r: RangeId do hold.page[r] = PW_ONCHIP end;
+cover "emptied descriptor tried three times" hold.valid & hold.emptied = WS_PUSHED & hold.tries = DESC_TRIES;
+cover "descriptor write tried three times" hold.valid & hold.desc_write = WS_PUSHED & hold.tries = DESC_TRIES;
+cover "emptied descriptor sent again after a dma reset"
+  dma_resets_left = 0 & hold.valid & hold.emptied = WS_PUSHED;
+cover "page write cut by a core reset"
+  exists i: 0..HOST_DEPTH-1 do i < write_count & host_write[i].torn end;
+cover "read committed while a write is open"
+  write_count > 0 & !host_write[0].forgotten & read_count > 0 & !host_read[0].dropped;
 cover "fill waits for the victim's descriptor write" fill.valid & fill.phase = FP_DESC_WAIT & InHold(fill.conn);
 cover "fill discards a range for want of pages" fill.valid & fill.phase = FP_PAGES & pages_free <= PAGE_RESERVE & exists r: RangeId do fill.page[r] = PR_HOST end;
-cover "descriptor write tried three times" hold.valid & hold.tries = DESC_TRIES;
-cover "host descriptor torn by a core reset" exists c: ConnId do host_torn[c] end;
