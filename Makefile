@@ -45,6 +45,26 @@ dma-unit:
 	for seed in 1 2 3; do build/dma-unit/obj/rac_dma_tb +seed=$$seed | grep -qx PASS || exit 1; done
 	@echo "dma unit bench: 3 seeds PASS"
 
+# Unit bench of the register bridge: latency bound at slow destination clocks, and its bad cases
+.PHONY: regs-unit
+regs-unit:
+	mkdir -p build/regs-unit
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+		--top-module rac_regs_tb -f tb/unit/rac_regs_tb.f --Mdir build/regs-unit/obj -o rac_regs_tb > build/regs-unit/build.log 2>&1 \
+		|| { tail -20 build/regs-unit/build.log; exit 1; }
+	for file in tests/cases/regs_*.txt; do \
+		name=$$(basename $$file .txt); expect=$$(sed -n 's/^# Expect: //p' $$file); \
+		if build/regs-unit/obj/rac_regs_tb +seed=1 $$(grep -v '^#' $$file) > build/regs-unit/$$name.log 2>&1; then \
+			echo "$$name: passed, but must fail"; exit 1; fi; \
+		grep -q -- "$$expect" build/regs-unit/$$name.log || { echo "$$name: failed without /$$expect/"; exit 1; }; \
+		echo "$$name: rejected"; \
+	done
+	for seed in 1 2 3; do \
+		build/regs-unit/obj/rac_regs_tb +seed=$$seed +verilator+seed+$$seed > build/regs-unit/seed$$seed.log 2>&1 \
+			|| { grep -m 5 ERROR build/regs-unit/seed$$seed.log; echo "regs unit bench: seed $$seed FAIL"; exit 1; }; \
+	done
+	@echo "regs unit bench: 3 seeds PASS, bad cases rejected"
+
 # Whole sign-off: the layout to GDS, the sign-off command, then the project's own checks
 SIGNOFF_STEPS = gds signoff-run scan-sim reset-xcheck clock-targets ctrl-sim
 

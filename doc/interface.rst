@@ -231,11 +231,95 @@ Register port
 
 The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata`` and holds all four until ``cfg_ack`` is high for one cycle. It
-lowers ``cfg_req`` in the cycle after ``cfg_ack``. A register of another
-clock domain is reached through a handshake, so ``cfg_ack`` comes 4 to 20
-``clk_cfg`` cycles after the request. An access to a domain that is in reset
-completes with read data 0 and the write is lost. An address that names no
-register reads 0 and ignores writes.
+lowers ``cfg_req`` in the cycle after ``cfg_ack`` and can raise it again one
+cycle later. The latency ``L`` of an access is counted in ``clk_cfg``
+cycles, from the edge that first samples ``cfg_req`` high to the edge that
+first samples ``cfg_ack`` high. ``ID`` and ``SCRATCH`` answer with ``L`` =
+1, as does an address that names no register, which reads 0 and ignores
+writes.
+
+A register of the core or dma domain is reached through a four-phase
+handshake whose request and acknowledge each cross a two-flop synchronizer,
+so the latency depends on the destination clock period ``T_dst`` as well as
+on the ``clk_cfg`` period ``T_cfg``. A remote access also waits until the
+previous handshakes have returned to zero. With ``T_prev`` the destination
+period of an earlier remote access and ``g`` the number of cycles by which
+the request comes later than one raised back to back after it (``cfg_req``
+low for exactly one cycle), an access to a running domain takes
+
+.. math::
+
+   5 + \left\lfloor \frac{2 T_{dst}}{T_{cfg}} \right\rfloor
+   \le L \le
+   5 + \left\lceil \frac{4 T_{dst}}{T_{cfg}} \right\rceil
+   + \max\left(0, \left\lceil \frac{4 T_{prev}}{T_{cfg}} \right\rceil - g\right)
+
+The last term is taken for the last access to each domain, and the larger
+one applies. The bound assumes that the destination clock runs.
+
+An access to a domain that is in reset completes with read data 0 and the
+write is lost. It is answered with ``L`` = 1 when its request comes at least
+``T_dst`` plus ``4 T_cfg`` after the domain's reset is asserted, because the
+bridge sees that reset through a synchronizer on ``clk_cfg``. For the same
+reason the in-reset answer holds until four ``clk_cfg`` cycles after
+``rst_core_n`` or ``rst_dma_n`` is released, and an access that starts in
+that window may take either outcome. You must wait those four cycles before
+an access that must reach the domain.
+
+A reset that is asserted later, while the access waits for its acknowledge,
+can make the bridge answer the access as in reset while its request is still
+crossing. The request then stays up until the slave acknowledges it, which
+the slave does in reset or after it, and the handshake must return to zero
+before the next remote access starts. For the access that follows, the last
+term of the bound taken for that domain becomes
+
+.. math::
+
+   \max\left(0, 2 \left\lceil \frac{4 T_{prev}}{T_{cfg}} \right\rceil + 2 - g\right)
+
+because the left request needs a whole round trip, and two ``clk_cfg``
+cycles more, before it falls. A write answered in this way may or may not
+take effect. The slave can perform it before its reset, which clears
+``PAGE_RESERVE`` but keeps the dma bases, or perform it once after the
+reset when the request reaches it only then. You can read the register back
+to learn which. A read answered in this way returns 0.
+
+With ``clk_cfg`` at 100 MHz and the previous remote access made to the same
+domain, the bound gives these latencies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Destination clock
+     - Fewest cycles
+     - Most cycles, previous handshake settled
+     - Most cycles, back to back
+     - Most cycles, back to back after a reset answer
+   * - 1.0 GHz
+     - 5
+     - 6
+     - 7
+     - 10
+   * - 900 MHz
+     - 5
+     - 6
+     - 7
+     - 10
+   * - 150 MHz
+     - 6
+     - 8
+     - 11
+     - 16
+   * - 50 MHz
+     - 9
+     - 13
+     - 21
+     - 31
+   * - 10 MHz
+     - 25
+     - 45
+     - 85
+     - 127
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +583,8 @@ A reset of one domain, while the other domains run, does this:
        stays low for the rest of the reset. An access that ``cfg_ack``
        completes in those two cycles was done in full. At power-up the cfg
        test mux passes ``clk_cfg`` from its fourth cycle, so ``cfg_ack`` is
-       low from the eighth cycle of the first reset. Registers of the other
+       low from the eighth cycle of the first reset. You must ignore
+       ``cfg_ack`` while ``rst_cfg_n`` is low. Registers of the other
        domains keep their values.
 
 After any reset is released, each port accepts a transfer from the first

@@ -793,10 +793,19 @@ sees the domain's reset through a two-flop synchronizer, so for up to three
 in this way, and the write is lost. Each slave
 makes the access on the rising request alone, and its acknowledge follows
 the request during its own reset, so a request that arrives or is pending
-during the reset is answered without an access. A running destination
-answers in about 5 ``clk_cfg`` cycles. The bound of 20 cycles in the
-Interface of the reassembly cache slice holds for destination clocks above
-about 150 MHz.
+during the reset is answered without an access.
+
+A reset that is asserted while an access waits for its acknowledge makes
+the bridge answer the access at once, but its request stays up until the
+acknowledge comes back, and the next remote access starts only when both
+handshakes are at zero again. Dropping the request with the answer would
+let a request still crossing reach the slave after its reset, whose
+acknowledge would then complete the next access with this one's data. A
+write answered in this way may therefore still be made. A running
+destination at 900 MHz or 1.0 GHz answers in 5 to 7 ``clk_cfg`` cycles.
+The Interface of the reassembly cache slice, section Register port, gives
+the bound for any pair of clock periods, and ``make regs-unit`` checks it
+from 1 GHz down to 10 MHz.
 Each counter is read from one register of its own domain, so it reads as
 one value.
 

@@ -150,6 +150,17 @@ module rac_regs (
       scratch_q <= 32'd0;
     end else begin
       cfg_ack <= 1'b0;
+
+      // Drop a request left up by a reset answer once its acknowledge is back
+      // A slave that comes out of reset may still see the request and answer it, so the
+      // handshake must return to zero before the command registers can change.
+      if (state_q != PORT_WAIT && core_request_q && core_ack_seen) begin
+        core_request_q <= 1'b0;
+      end
+      if (state_q != PORT_WAIT && dma_request_q && dma_ack_seen) begin
+        dma_request_q <= 1'b0;
+      end
+
       case (state_q)
         PORT_IDLE: begin
           if (cfg_req && !(to_core || to_dma)) begin
@@ -183,9 +194,11 @@ module rac_regs (
           if (target_ack || target_down) begin
             cfg_ack <= 1'b1;
             cfg_rdata <= target_ack ? target_rdata : 32'd0;
+            state_q <= PORT_DONE;
+          end
+          if (target_ack) begin
             core_request_q <= 1'b0;
             dma_request_q <= 1'b0;
-            state_q <= PORT_DONE;
           end
         end
         default: begin
