@@ -29,7 +29,7 @@ model:
 	murphi/run.sh
 
 # Every check that CI runs, counted
-CI_STEPS = bench ctrl-sim reset-xcheck synth flow-ci equiv scan-sim check-floorplan check-floorplan-bad check-flow-stops early
+CI_STEPS = bench ctrl-sim regs-unit reset-xcheck synth flow-ci equiv scan-sim check-floorplan check-floorplan-bad check-flow-stops early
 
 .PHONY: ci
 ci:
@@ -66,11 +66,12 @@ regs-unit:
 	@echo "regs unit bench: 3 seeds PASS, bad cases rejected"
 
 # Whole sign-off: the layout to GDS, the sign-off command, then the project's own checks
-SIGNOFF_STEPS = gds signoff-run scan-sim reset-xcheck clock-targets ctrl-sim
+SIGNOFF_STEPS = gds signoff-run scan-sim reset-xcheck clock-targets ctrl-sim regs-unit
 
 .PHONY: signoff signoff-run
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run
 signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
