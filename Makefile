@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 SIGNOFF_CONFIG = signoff/rac_slice.toml
@@ -66,7 +67,7 @@ regs-unit:
 	@echo "regs unit bench: 3 seeds PASS, bad cases rejected"
 
 # Whole sign-off: the layout to GDS, the sign-off command, then the project's own checks
-SIGNOFF_STEPS = gds signoff-run scan-sim reset-xcheck clock-targets ctrl-sim regs-unit
+SIGNOFF_STEPS = gds signoff-run scan-sim reset-xcheck clock-targets ctrl-sim regs-unit views check-views check-views-bad
 
 .PHONY: signoff signoff-run
 signoff:
