@@ -8,14 +8,18 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 # Pick the masters of the domain clocks
 set clock_port {clk_core_pll clk_core_pll clk_dma_pll clk_dma_pll clk_cfg_pin clk_cfg scan_clk scan_clk}
+# The cfg test mux passes scan_clk whenever test_mode is high, so in capture too.
 if {$rac_mode eq "shift"} {
     set core_master scan_clk
     set dma_master scan_clk
-    set cfg_master scan_clk
 } else {
     set core_master clk_core_pll
     set dma_master clk_dma_pll
+}
+if {$rac_mode eq "func"} {
     set cfg_master clk_cfg_pin
+} else {
+    set cfg_master scan_clk
 }
 
 # Domain clocks at the controller outputs

@@ -195,12 +195,14 @@ they stand.
      - Storing during a drain, with one bank written while the other is
        read, and holding the arrival only for segments that need the busy
        output, would lift the limit.
-     - Open, and listed as a known limit in the Specification of the
-       reassembly cache slice, section Throughput. The fix is not built,
-       although each payload bank already has separate store and drain
-       inputs where it could be added. ``+test=ranges`` measures
-       ``FIGURE swapped_pairs_beats_per_kcycle`` at 654 beats per kcycle,
-       against 667 derived.
+     - Fixed in the RTL after the freeze, with this case as its reason. A
+       beat that cannot go out now is stored in one bank while the drain
+       reads the other, and the arrival is held only for want of a page or
+       a drain command entry. ``+test=workload`` asserts at least 950
+       arrival and delivery beats per kcycle over 100 pairs of 46-beat
+       segments and measures 1000 and 1000, and at least 870 for bursts
+       reordered over 64 connections, measured at 979 and 983. The third
+       review below covers the change.
    * - S2
      - A connection that has just been filled can drain a range whose pages
        are not back yet, and so deliver bytes that another connection left

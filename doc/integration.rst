@@ -1,5 +1,5 @@
-Integration notes for the reassembly cache slice
-================================================
+Integration notes of the reassembly cache slice
+===============================================
 
 The slice ``rac_slice`` is one flat, hardened block, and the NIC has four of
 them, one for each port. Each sits between the protocol engine on its west
@@ -8,86 +8,259 @@ north and the register, clock, reset and test pins to the south. Its ports
 and registers are given in the Interface of the reassembly cache slice, and
 its design in the Specification of the reassembly cache slice.
 
-Pin sides
----------
+Pins and keep-outs
+------------------
+
+Each interface has its own edge. The floorplan gives each edge a region
+centred on it, and the pin placer sets every pin inside its region, near
+the logic that it serves. The regions are fixed, while the positions inside
+them can move from one layout to the next, so take them from the abstract
+of the release that you receive. Positions are in um from the slice's
+south-west corner, along the edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-   * - west
-     - ``arrival_*``, in the middle of the edge
-   * - east
-     - ``delivery_*``, in the middle of the edge
-   * - north
-     - ``host_*``, in the middle of the edge
-   * - south
-     - ``cfg_*``, ``clk_core_pll``, ``clk_dma_pll``, ``clk_cfg``,
-       ``scan_clk``, ``rst_core_n``, ``rst_dma_n``, ``rst_cfg_n``,
-       ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Region
+     - Span on routed run 7
+   * - ``arrival_*``
+     - west
+     - M4
+     - 339
+     - 31.55 to 111.55
+     - 31.60 to 111.47
+   * - ``delivery_*``
+     - east
+     - M4
+     - 339
+     - 31.55 to 111.55
+     - 31.60 to 111.47
+   * - ``host_*``
+     - north
+     - M5
+     - 458
+     - 54.48 to 174.48
+     - 54.54 to 174.44
+   * - ``scan_out[15:0]``, ``scan_in[0]``
+     - south
+     - M5
+     - 17
+     - 54.48 to 174.48
+     - 54.54 to 56.08
+   * - ``cfg_*``, ``clk_cfg``, ``clk_dma_pll``, ``scan_clk``, ``scan_en``,
+       ``test_mode``, ``rst_core_n``, ``rst_cfg_n``
+     - south
+     - M5
+     - 90
+     - 54.48 to 174.48
+     - 56.17 to 64.72
+   * - ``clk_core_pll``
+     - south
+     - M5
+     - 1
+     - 54.48 to 174.48
+     - 67.50
+   * - ``rst_dma_n``
+     - south
+     - M5
+     - 1
+     - 54.48 to 174.48
+     - 69.80
+   * - ``scan_in[15:1]``
+     - south
+     - M5
+     - 15
+     - 54.48 to 174.48
+     - 168.01 to 174.44
 
-Each group of pins is centred on its edge, on M4 on the west and east
-edges and on M5 on the north and south edges. The slice uses M1 to M7 for
-its own wiring. Its supply pins are its VDD and VSS straps on M7, 0.544 um
-wide at a 21.6 um pitch, which the NIC's grid must meet from above.
+Every signal pin is a shape 24 nm wide that reaches 84 nm into the outline
+from the edge. On routed run 7 neighbouring pins stand at least 96 nm
+apart. Note that the south pins are not centred on their edge. Most of them
+gather at the west end of the region, and ``scan_in[15:1]`` sit at its east
+end.
+
+Keep-outs
+~~~~~~~~~
+
+The abstract blocks M1 to M7 over the whole outline, because the slice's
+wiring fills those layers up to the edge. On routed run 7 its signal wires
+come within 0.1 um of the edge on every layer from M2 to M7. Its own cells
+stop 2.16 um inside the outline. Around the slice, the top must leave free:
+
+- M1 to M7 over the outline. Cross the slice on M8 and M9 only.
+- A routing channel in front of each pin span, on the layer of its pins
+  (M4 on the west and east edges, M5 on the north and south edges), with
+  none of the top's power straps or routing blockages in it. Each pin can
+  be reached only from outside the outline, on its own layer.
+- A placement halo. Keep the top's standard cells at least 2.16 um from the
+  outline, as the slice keeps its own cells from its outline and from its
+  macros, so that the top's rows end in tap cells beside it and the wires
+  that leave the pins have room to change layer. A row between the slice
+  and another macro must be at least 14.04 um wide or be left empty,
+  because narrower rows beside a macro get no tap cells (the Specification
+  of the reassembly cache slice, section Floorplan).
+
+Supply pins
+~~~~~~~~~~~
+
+VDD and VSS are straps on M7, 0.544 um wide, which run from south to north
+over the core. The NIC's grid meets them from M8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centres, x in um
+     - Extent, y in um
+   * - VDD
+     - 21
+     - 8.28 + 10.8 n, n = 0 to 20
+     - 2.15 to 140.95
+   * - VSS
+     - 21
+     - 7.16 + 10.8 n, n = 0 to 20
+     - 2.15 to 140.95
+   * - VSS
+     - 1
+     - 95.50, over the macro row
+     - 13.33 to 105.42
+
+Each net therefore has a strap every 10.8 um, and each full VSS strap
+lies 1.12 um west of a VDD strap. How the static IR-drop limit is shared
+between the slice and the NIC's grid is given in the section IR drop.
 
 Clocks and controllers
 ----------------------
 
-Bring the raw PLL clocks to the slice's clock pins: ``clk_core_pll`` at
-900 MHz from the core PLL and ``clk_dma_pll`` at 1.0 GHz from the
-host-fabric PLL, which are asynchronous to each other. ``clk_cfg`` is the
-100 MHz register clock, asynchronous to both. ``scan_clk`` is the 100 MHz
-shift clock from a test pin, and must be held low in the product.
+Bring the raw clocks to the slice's clock pins. The slice makes its three
+domain clocks itself, so you build no clock tree for its registers.
 
-Controller A makes ``clk_core`` and controller B makes ``clk_dma``. Each
-controller is inside the slice, so you do not build a clock tree for the
-slice's registers. From the clock pin to every register and SRAM clock pin
-the insertion delay is 420 ps mean at SS in every mode, with every sink
-within 420 +/- 40 ps. This matches the protocol engine, so the arrival and
-delivery streams run between blocks whose clocks are aligned at their
-sinks. The clock of the queue manager and of the host fabric's port
-registers must be aligned the same way.
+.. list-table::
+   :header-rows: 1
 
-In your constraints, create ``clk_core_pll`` and ``clk_dma_pll`` on the
-slice's clock pins under those names, and take ``clk_core``, ``clk_dma``
-and ``clk_cfg`` as generated clocks at the controller and test-mux outputs,
-as the slice's own constraints do. The controllers' own flops run on the
-raw PLL clocks and lie outside the insertion-delay target on purpose.
+   * - Pin
+     - Clock in the constraints
+     - Frequency
+     - What the top delivers
+   * - ``clk_core_pll``
+     - ``clk_core_pll``
+     - 900 MHz
+     - the core PLL's clock
+   * - ``clk_dma_pll``
+     - ``clk_dma_pll``
+     - 1.0 GHz
+     - the host-fabric PLL's clock, asynchronous to ``clk_core_pll``
+   * - ``clk_cfg``
+     - ``clk_cfg_pin``
+     - 100 MHz
+     - the register clock, asynchronous to both PLL clocks
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 100 MHz
+     - the shift clock from a test pin, held low in the product
 
-Modes
-~~~~~
+Controller A makes ``clk_core`` from ``clk_core_pll``, controller B makes
+``clk_dma`` from ``clk_dma_pll``, and the cfg test mux makes ``clk_cfg``
+from the ``clk_cfg`` pin. In test mode the controllers pass ``scan_clk``
+in shift and two pulses of their PLL clock in capture, and the cfg mux
+passes ``scan_clk`` (see Test mode and scan). ``test_mode`` selects the
+source of each, and within test mode ``scan_en`` chooses between shift and
+capture. With ``test_mode`` low and ``scan_clk`` held low, each controller
+follows its PLL clock from the 8th PLL edge after power-up, and the cfg mux
+follows ``clk_cfg`` from its 4th edge. The PLL clocks must run whenever
+``test_mode`` changes and while the resets are held at power-up.
 
-``test_mode`` is 0 in the product, and the slice is then in ``func``. With
-``test_mode`` low the slice reaches ``func`` at power-up with ``scan_clk``
-held low. Each controller follows its PLL clock from the 8th PLL edge, and
-the cfg mux follows ``clk_cfg`` from the 4th ``clk_cfg`` edge.
+In your constraints, create ``clk_core_pll``, ``clk_dma_pll`` and
+``clk_cfg_pin`` on the slice's clock pins, and take ``clk_core``,
+``clk_dma`` and ``clk_cfg`` as generated clocks at the controller and
+test-mux outputs where the slice's netlist is read, as the boundary
+constraints do (see Constraints at the boundary). The controllers' own
+flops run on the raw clocks and lie outside the clock trees on purpose.
 
-In test mode the tester must keep these rules:
+Insertion delay
+~~~~~~~~~~~~~~~
 
-- Change ``test_mode`` only while the PLL clocks run, and at least 0.3 ns
-  away from a ``scan_clk`` edge (the setup of the scan gate's latch).
-- After ``test_mode`` rises, give at least 7 ``scan_clk`` cycles before the
-  first shift cycle that must reach the registers.
-- A ``scan_clk`` high phase in progress when ``test_mode`` falls must end
-  within 7 PLL periods (7.0 ns). At 100 MHz and 50% duty it lasts at most
-  5 ns. With slower or longer ``scan_clk`` pulses, lower ``test_mode`` only
-  while ``scan_clk`` is low.
-- Shift with ``scan_en`` high and ``scan_clk`` at up to 100 MHz.
-- Stop ``scan_clk`` low before ``scan_en`` falls. Each controller then
-  gives exactly two pulses of its PLL clock, the first 7 to 8 PLL periods
-  after the fall. The pair ends at most 8.5 PLL periods after the fall
-  (9.4 ns for ``clk_core``), so keep ``scan_en`` low for at least 10 ns.
-- Raise ``scan_en`` with ``scan_clk`` low, and restart ``scan_clk``
-  afterwards.
-- ``scan_clk`` pulses during capture clock the ``clk_cfg`` registers and
-  may come at any time in the window. They never reach ``clk_core`` or
-  ``clk_dma``.
+The specification's insertion delay, 420 ps mean at SS in every mode with
+every sink within 420 +/- 40 ps, is measured from the controller outputs,
+where the generated clocks start, to the sinks. The top sees the clock at
+the slice's pin, before the wire and the cells that lead to the controller
+output. Balance the registers of your neighbours against the mean arrival
+from the clock pin, not against 420 ps. ``make views`` writes it for each
+mode and corner into ``sdc/rac_slice_MODE_CORNER_latency.tcl``, and the
+port budgets count from it (see Port budgets).
 
-In test mode the reset synchronizers are bypassed, so the reset pins drive
-the domain resets directly during shift and capture. Keep all three resets
-released while shifting, since shift is timed with them held high.
+.. list-table:: Mean clock arrival at the slice's registers from the clock pin, routed run 7, early and late with the slice's 5% derates, in ps
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - ``clk_core``
+     - ``clk_dma``
+     - ``clk_cfg``
+   * - ``func``, ``capture``
+     - SS
+     - 619.7 to 708.6
+     - 569.6 to 650.4
+     - 492.0 to 559.8
+   * - ``func``, ``capture``
+     - FF
+     - 331.0 to 377.3
+     - 305.6 to 347.8
+     - 260.0 to 295.0
+   * - ``shift``
+     - SS
+     - 610.0 to 698.3
+     - 650.2 to 740.8
+     - 687.2 to 781.7
+   * - ``shift``
+     - FF
+     - 327.1 to 373.1
+     - 348.5 to 396.1
+     - 363.2 to 411.8
+
+The arrivals count from ``clk_core_pll``, ``clk_dma_pll`` and ``clk_cfg``
+in ``func`` and ``capture``, and from ``scan_clk`` in ``shift``. In capture
+the ``clk_cfg`` registers are clocked by ``scan_clk``, but the constraints
+of that mode time them from the ``clk_cfg`` pin, so its file repeats the
+``clk_cfg`` figures of ``func``.
+
+On routed run 7 the trees are longer than the specification's target.
+Timed with the views' parasitics at SS in ``func``, midway between the
+early and late arrival, they measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - From
+     - Mean (ps)
+     - Min (ps)
+     - Max (ps)
+   * - ``clk_core``
+     - controller A output
+     - 601.1
+     - 589.7
+     - 617.1
+   * - ``clk_dma``
+     - controller B output
+     - 550.0
+     - 543.6
+     - 557.1
+   * - ``clk_cfg``
+     - cfg mux output
+     - 472.3
+     - 470.3
+     - 475.5
+
+The path from each clock pin to its controller output adds 53 to 63 ps in
+``func``. On extracted wires every sink of the three domains lies outside
+420 +/- 40 ps. The flow's clock report gave 421.7, 431.8 and 404.8 ps mean
+for the same trees, in a session whose timer saw no wire parasitics.
 
 Resets
 ------
@@ -95,13 +268,13 @@ Resets
 Each domain has its own active-low reset: ``rst_core_n`` for ``clk_core``,
 ``rst_dma_n`` for ``clk_dma`` and ``rst_cfg_n`` for ``clk_cfg``. Assert them
 asynchronously, at any time. The handshake outputs of the streams and of
-the host port fall with the pin itself, through one AND gate each. The domain's registers take the
-reset at the next edge of its clock and leave it on the second edge after
-the pin is released, so the clock must run for the reset to take effect. At
-power-up, hold all three asserted until every clock has run for at least 10
-of its cycles (6 for ``clk_cfg``), so that the controllers have taken over
-and every register has seen a clock edge in reset. Release them in any
-order.
+the host port fall with the pin itself, through one AND gate each. The
+domain's registers take the reset at the next edge of its clock and leave
+it on the second edge after the pin is released, so the clock must run for
+the reset to take effect. At power-up, hold all three asserted until every
+clock has run for at least 10 of its cycles (6 for ``clk_cfg``), so that
+the controllers have taken over and every register has seen a clock edge
+in reset. Release them in any order.
 
 What a reset of one domain alone does is given in the Interface of the
 reassembly cache slice, section Resets. Two rules follow from it for the
@@ -123,7 +296,9 @@ blocks around the slice:
 ``rst_cfg_n`` and stays low for the rest of the reset. An access that it
 completes in those two cycles was done in full. Any other access that is
 open when the cfg reset is asserted is lost, and the requester must start
-it again after the release.
+it again after the release. At power-up ``cfg_ack`` is unknown until the
+cfg mux passes ``clk_cfg``, so the requester must ignore it while
+``rst_cfg_n`` is low.
 
 Before traffic starts, software must zero the host memory areas of
 connections that have never been seen, and write ``DESC_BASE_*`` and
@@ -133,12 +308,92 @@ reset. The other registers return to their reset values with their
 domain's reset, so after ``rst_core_n`` software must write
 ``PAGE_RESERVE`` again if it had changed it.
 
+Test mode and scan
+------------------
+
+``test_mode`` is 0 in the product, and the slice is then in ``func``. With
+``test_mode`` high, ``scan_en`` high selects ``shift``, in which
+``scan_clk`` clocks every register through the controllers and the cfg mux,
+and ``scan_en`` low selects ``capture``. In capture each controller gives
+exactly two pulses of its PLL clock, a launch and a capture pulse, so the
+paths inside ``clk_core`` and inside ``clk_dma`` are tested at speed. The
+``clk_cfg`` registers take ``scan_clk`` in both test modes. In test mode
+the reset synchronizers are bypassed, and the reset pins drive the domain
+resets directly.
+
+The 16 chains each stay within one clock domain. Chain ``n`` runs from
+``scan_in[n]`` to ``scan_out[n]``. They are stitched by location in every
+layout, so take their order and lengths from the chain description of your
+release (see Netlist and scan chains).
+
+.. list-table:: Scan chains of routed run 7, 13,523 flops
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0 to 3
+     - ``clk_core``
+     - 933
+   * - 4 to 11
+     - ``clk_core``
+     - 932
+   * - 12 to 14
+     - ``clk_dma``
+     - 736
+   * - 15
+     - ``clk_cfg``
+     - 127
+
+A full load therefore takes 933 ``scan_clk`` cycles. The shifted data
+inverts at every flop and at ``scan_out``, because the ASAP7 scan flop has
+only a ``QN`` output, and the chain description flags each inversion (see
+Netlist and scan chains).
+
+The tester must keep these rules:
+
+- Change ``test_mode`` only while the PLL clocks run, and at least 0.3 ns
+  away from a ``scan_clk`` edge (the setup of the scan gate's latch).
+- After ``test_mode`` rises, give at least 7 ``scan_clk`` cycles before the
+  first shift cycle that must reach the registers.
+- Keep all three resets released while shifting, since shift is timed with
+  them held high, and hold them still during the capture pulses.
+- Shift with ``scan_en`` high and ``scan_clk`` at up to 100 MHz.
+- Stop ``scan_clk`` low before ``scan_en`` falls. The capture sequence
+  starts from the fall of ``scan_en``, synchronized in each PLL domain, and
+  each controller gives its launch pulse 7 to 8 PLL periods after the fall
+  and its capture pulse on the next PLL edge, each one full PLL high phase.
+  The pair ends at most 8.5 PLL periods after the fall (9.4 ns for
+  ``clk_core``), so keep ``scan_en`` low for at least 10 ns.
+- ``scan_clk`` pulses during capture clock the ``clk_cfg`` registers and
+  may come at any time in the window. They never reach ``clk_core`` or
+  ``clk_dma``.
+- Raise ``scan_en`` with ``scan_clk`` low, and restart ``scan_clk``
+  afterwards.
+- A ``scan_clk`` high phase in progress when ``test_mode`` falls must end
+  within 7 PLL periods (7.0 ns). At 100 MHz and 50% duty it lasts at most
+  5 ns. With slower or longer ``scan_clk`` pulses, lower ``test_mode`` only
+  while ``scan_clk`` is low.
+
+The SRAM outputs have no defined value in capture, so the pattern tool must
+take every flop that captures an SRAM output as unknown. Those paths are
+covered by functional simulation alone.
+
 Port budgets
 ------------
 
-Input and output delays are measured from the mean clock arrival at the
-slice's sinks, and are the share of the cycle that the outside takes. In
-shift, the arrival and delivery ports, ``scan_en`` and the chains of
+Each budget is the share of the cycle that the outside takes, and counts
+from the mean clock arrival at the slice's registers of the port's domain
+(see Insertion delay). At the slice's pins an input budget becomes a
+maximum input delay of the budget plus the late arrival and a minimum
+input delay of the early arrival. An output budget becomes a maximum output
+delay of the budget less the late arrival and a minimum output delay of
+minus the early arrival. Both count from the clock at the slice's pin. For
+``arrival_*`` in ``func`` at SS on routed run 7, data launched by a
+``clk_core_pll`` edge at the pin may therefore reach the arrival pins from
+619.7 ps to 1,158.6 ps after that edge.
+
+In shift, the arrival and delivery ports, ``scan_en`` and the chains of
 ``clk_core`` count from ``clk_core``, the host ports and the chains of
 ``clk_dma`` from ``clk_dma``, and the chain of ``clk_cfg`` from
 ``clk_cfg``, because ``scan_clk`` itself reaches only the controllers.
@@ -271,14 +526,12 @@ holds what the layout holds. It is plain text, in this form:
 
 Each chain line gives the domain clock of its flops, which ``scan_clk``
 drives in shift, its length and its two ports. Each flop line gives the
-position from ``scan_in`` and an inversion flag. The ASAP7 scan flop has
-only a QN output, so the shifted data inverts at every flop. A flag of 1
+position from ``scan_in`` and an inversion flag. A flag of 1
 says that the flop holds the complement of the bit that was applied at
 ``scan_in``, and ``scan_out_inverted 1`` says that ``scan_out`` gives the
 complement of the last flop's state. Your pattern tool must apply both.
-On routed run 7 the chains hold 13,523 flops: 12 chains of 932 or 933
-flops on ``clk_core``, 3 of 736 on ``clk_dma`` and 1 of 127 on ``clk_cfg``.
-No inverter stands between two flops there, so the flags alternate.
+On routed run 7 no inverter stands between two flops, so the flags
+alternate. Its chains are listed in the section Test mode and scan.
 
 Parasitics
 ~~~~~~~~~~
@@ -351,13 +604,9 @@ arrivals of its mode and corner from there.
      - no timing from the resets, and none on the scan pins outside
        ``shift``
 
-A port budget counts from the mean clock arrival at the slice's registers,
-so each input delay is the budget plus that arrival, and each output delay
-the budget less it. The late arrival counts against late data and the early
-one against early data. On routed run 7 the mean arrival of ``clk_core``
-from ``clk_core_pll`` ran from 619.7 to 708.6 ps at SS and from 331.0 to
-377.3 ps at FF in ``func``. The registers of your neighbours must be clocked
-at those arrivals for the budgets to hold.
+The port budgets count from the mean clock arrival of the mode and
+corner, as the section Port budgets gives, so the registers of your
+neighbours must be clocked at those arrivals for the budgets to hold.
 
 The slice's own constraints count each budget from the one register
 nearest the mean arrival, and its sign-off credits the clock path that a

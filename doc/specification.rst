@@ -1553,15 +1553,13 @@ Scan
 ----
 
 The slice has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``), each
-within one clock domain: chains 0 to 12 on ``clk_core``, 13 and 14 on
+within one clock domain: chains 0 to 11 on ``clk_core``, 12 to 14 on
 ``clk_dma`` and 15 on ``clk_cfg``. The flops of a domain are shared out
-evenly among its chains. The slice has about 13,200 scan flops, about
-11,200 of them on ``clk_core``, 1,900 on ``clk_dma`` and 127 on
-``clk_cfg``, so chains 0 to 14 hold between about 860 and 980 flops and
-chain 15 holds 127. The longest chain is then under 1.2 times the mean,
-and the flow stops if it passes 1.25 times the mean. Moving a chain from
-``clk_core`` to ``clk_dma`` gives the same longest chain with a worse
-spread.
+evenly among its chains, and the split is the one that makes the longest
+chain shortest. The ninth routed run has 13,997 scan flops, 11,662 of them
+on ``clk_core``, 2,208 on ``clk_dma`` and 127 on ``clk_cfg``, so chains 0
+to 11 hold 971 or 972 flops, chains 12 to 14 hold 736 and chain 15 holds
+127. The flow stops if a chain passes 1.25 times the mean.
 
 Synthesis maps every register to the kit's ``DFFHQN`` flops. After the
 floorplan each is swapped for its scan twin (``SDFH``) of the same drive
