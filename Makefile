@@ -19,6 +19,11 @@ bench:
 rtl-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/rtl-bench -j $(SIGNOFF_JOBS)
 
+# Every bench bad case in tests/cases must make the sign-off bench fail, outside CI
+.PHONY: bench-bad
+bench-bad:
+	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/bench_bad.sh
+
 # Controller simulation in every order of mode changes
 .PHONY: ctrl-sim
 ctrl-sim:

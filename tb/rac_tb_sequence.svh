@@ -434,6 +434,10 @@
       $display("FIGURE segments_per_kcycle %0d", segment_rate);
       if (segment_rate < 500) env.fail($sformatf("two-beat segments at %0d per kcycle, below 500", segment_rate));
 
+      // the same behind the drain of a swapped pair
+      $display("[%0d] two-beat segments behind a drain backlog", core_cycle);
+      drain_backlog_rate(conns[7]);
+
       // Swapped pairs of 46-beat segments on one warm connection. The window runs from the first
       // beat of pair 5 to the last beat of pair 104, so the first five pairs (pipeline and bank
       // start) and the last five (the final drain) stay outside it.
@@ -454,6 +458,8 @@
       // Reordering over 64 warm connections, one a set. Each burst holds eight segments of 2 to 47
       // beats of one connection, so that the ranges waiting for a hole stay within the page pool
       // above the reserve. The window runs from the first beat of burst 5 to the last of burst 34.
+      // Every connection is touched and made resident before the window, so that no first-touch
+      // miss falls inside it, and the fill count below fails the run if one does.
       $display("[%0d] reordered bursts over 64 connections", core_cycle);
       for (int i = 0; i < 64; i++) reorder_conns.push_back(16'h0A00 + i);
       foreach (reorder_conns[i]) send_next(reorder_conns[i], 64);
@@ -537,6 +543,31 @@
       send(conn, 701, 1);
       send(conn, 700, 33);
       wait_quiet();
+
+      // Cut-through segments whose repeated bytes cover the first beat and 0 to 7 bytes of the
+      // second, so that the first beat leaves with no byte and must not be sent. In the second
+      // round a three-beat segment ahead fills the skid buffer with delivery_tready low, so the
+      // back of the delay line holds while that first beat waits in stage 6.
+      $display("[%0d] partial duplicates over one beat and a few bytes", core_cycle);
+      conn = 16'h0307;
+      send(conn, 0, 64);
+      first = 64;
+      for (int held = 0; held < 2; held++) begin
+        for (int extra = 0; extra < 8; extra++) begin
+          if (held) begin
+            sink_stop = 1;
+            send(conn, first, 96);
+            first += 96;
+          end
+          send(conn, first - 32 - extra, 32 + extra + 3 + 29 * extra);
+          first += 3 + 29 * extra;
+          if (held) begin
+            repeat (40) @(posedge clk_core_pll);
+            sink_stop = 0;
+          end
+          wait_quiet();
+        end
+      end
 
       // NUM_RANGES disjoint ranges and one hole too many
       $display("[%0d] range list full", core_cycle);
@@ -860,6 +891,13 @@
       reg_write(REG_PAGE_RESERVE, 32'd6);
       env.model.page_reserve = 6;
       complete_all();
+
+      // page records up to the last slots, then the page reads, with and without a record error
+      fill_of_every_slot(1, 0);
+      fill_of_every_slot(4, 0);
+      fill_of_every_slot(1, 1);
+      fill_of_every_slot(4, 1);
+      complete_all();
       check_counters("at the end");
     endtask
 
@@ -917,6 +955,60 @@
                            env.track(holder).pointer, holder_first + 1636));
       check_counters($sformatf("after in-order segments through a reserve of %0d", reserve));
       complete_connection(holder);
+    endtask
+
+    // Ranges of one connection over every page above a reserve of 1, spilled and filled again, so
+    // that the page records run up to the last slots of the record page and the page reads follow
+    // right behind them. With record_error the record read is answered with SLVERR, and every
+    // range of the fill is discarded.
+    task fill_of_every_slot(int ranges, bit record_error);
+      int unsigned members[$];
+      int unsigned conn;
+      int unsigned first;
+      int unsigned offset = 100;
+      int unsigned lost_before;
+      int left;
+
+      $display("[%0d] fill of %0d ranges over every page above a reserve of 1, record read error %0d", core_cycle,
+               ranges, record_error);
+      reg_write(REG_PAGE_RESERVE, 32'd1);
+      env.model.page_reserve = 1;
+      fresh_set(5, members);
+      conn = members[0];
+      touch(conn);
+      first = stream_next(conn);
+      left = TOTAL_PAGES - env.model.reserve();
+
+      // one page in each range but the first, which takes the rest in segments of six pages
+      for (int r = ranges - 1; r > 0; r--) begin
+        send(conn, first + offset, 256);
+        offset += 256 + 100;
+        left--;
+      end
+      while (left > 0) begin
+        int pages = left > 6 ? 6 : left;
+        send(conn, first + offset, 256 * pages);
+        offset += 256 * pages;
+        left -= pages;
+      end
+      wait_quiet();
+      force_spill(conn);
+      wait_quiet();
+      if (env.track(conn).pages_written.size() != TOTAL_PAGES - 1)
+        env.fail($sformatf("connection %0d spilled %0d pages, expected %0d", conn, env.track(conn).pages_written.size(),
+                           TOTAL_PAGES - 1));
+
+      lost_before = env.model.ranges_lost;
+      u_host.error_code = 2'b10;
+      if (record_error) error_on_reads(page_addr(conn, 63), page_addr(conn, 64), 1);
+      touch(conn);
+      check_counters($sformatf("after the fill of %0d ranges over every page", ranges));
+      if (env.model.ranges_lost != lost_before + (record_error ? ranges : 0))
+        env.fail($sformatf("%0d ranges lost in the fill of %0d ranges over every page, expected %0d",
+                           env.model.ranges_lost - lost_before, ranges, record_error ? ranges : 0));
+      complete_connection(conn);
+      reg_write(REG_PAGE_RESERVE, 32'd6);
+      env.model.page_reserve = 6;
     endtask
 
     // ----------------------------------------------------------------
@@ -1424,6 +1516,79 @@
       check_counters("after a core reset between a descriptor read's address and its data");
     endtask
 
+    // Take every page above the reserve with ranges of a fresh connection, then send one page
+    // more, which must be dropped. A page that a reset left allocated shows as an early drop.
+    task fill_page_pool(string where);
+      int unsigned holder = fresh_conn++;
+      int unsigned first;
+      int unsigned offset = 100;
+      int unsigned dropped_before;
+      int left = TOTAL_PAGES - env.model.reserve();
+
+      touch(holder);
+      first = stream_next(holder);
+      while (left > 0) begin
+        int pages = left > 6 ? 6 : left;
+        send(holder, first + offset, 256 * pages);
+        offset += 256 * pages;
+        left -= pages;
+      end
+      dropped_before = env.model.seg_drop;
+      send(holder, first + offset, 256);
+      wait_quiet();
+      if (env.model.seg_drop != dropped_before + 1)
+        env.fail($sformatf("the model drops %0d segments filling the page pool %s, expected 1",
+                           env.model.seg_drop - dropped_before, where));
+      check_counters($sformatf("with every page above the reserve taken %s", where));
+      complete_connection(holder);
+    endtask
+
+    // Hold the address of a victim's first page write, so that the spill FIFO fills behind it
+    // while the core half still has pages of the victim to push, and assert the dma reset then
+    task dma_reset_in_page_writes();
+      int unsigned members[$];
+      int unsigned conn;
+      int unsigned closing_end;
+      int pages[4] = '{4, 3, 3, 3};
+      bit seen = 0;
+
+      $display("[%0d] dma reset part-way through the page writes of a 13-page victim", core_cycle);
+      fresh_set(5, members);
+      conn = members[0];
+      touch(conn);
+      four_ranges(conn, pages, closing_end);
+      u_host.hold_aw_at = page_addr(conn, 0);
+      traffic_done = 0;
+      spill_seen_by_reset = 0;
+      fork
+        begin
+          force_spill(conn);
+          traffic_done = 1;
+        end
+        begin
+          while (!seen && !traffic_done) begin
+            @(negedge clk_dma_pll);
+            seen = host_awvalid === 1'b1 && host_awaddr == page_addr(conn, 0);
+          end
+          if (!seen) env.fail($sformatf("connection %0d spilled without a page write", conn));
+          repeat (300) @(posedge clk_dma_pll);
+          $display("[%0d] dma reset with %0d page writes of connection %0d seen on the port", core_cycle,
+                   env.track(conn).pages_written.size(), conn);
+          spill_seen_by_reset = 1;
+          dma_reset_assert();
+          u_host.hold_aw_at = 0;
+          dma_reset_release();
+        end
+      join
+      u_host.hold_aw_at = 0;
+      spill_seen_by_reset = 0;
+      wait_quiet();
+      touch(fresh_conn++);
+      complete_connection(conn);
+      check_counters("after a dma reset in the page writes of a spill");
+      fill_page_pool("after a dma reset in the page writes of a spill");
+    endtask
+
     task test_reset_spill_fill();
       int unsigned members[$];
       int unsigned conn;
@@ -1508,6 +1673,9 @@
         env.fail($sformatf("connection %0d did not go on in order after the dma reset", conn));
       complete_connection(conn);
       check_counters("after the dma reset of a far victim");
+
+      // dma reset with pages of the victim not yet pushed: every page comes back to the pool
+      dma_reset_in_page_writes();
 
       // core reset between a descriptor read's address and its data
       reset_between_read_address_and_data(0);
@@ -1926,7 +2094,8 @@
     endtask
 
     // ----------------------------------------------------------------
-    // victims in every set, four ranges, a full spill FIFO, queued drains, errors at every write position
+    // victims in every set, four ranges, a full spill FIFO, queued drains, errors at every write position,
+    // and in-order segments stored behind drains
 
     // Spills since a mark in the spill log
     function void spills_since(int mark, ref int unsigned victims[$]);
@@ -2199,7 +2368,237 @@
       $display("[%0d] write errors at every position", core_cycle);
       errors_every_position();
       complete_all();
+      $display("[%0d] in-order segments stored behind drains", core_cycle);
+      store_drain_cases();
       check_counters("at the end");
+    endtask
+
+    // ----------------------------------------------------------------
+    // in-order segments stored behind drains: the order at the point where a drain is queued,
+    // gap-closing segments of one beat, the rate behind a backlog and the last free page
+
+    // Connections of the store-and-drain cases, one a set
+    function int unsigned drain_conn(int index);
+      return 16'h0B00 + index;
+    endfunction
+
+    // A stored range of the given length that starts the given number of bytes past E
+    task store_range(int unsigned conn, int unsigned offset, int unsigned length);
+      send(conn, stream_next(conn) + offset, length);
+    endtask
+
+    // Segments 2, 1 and 3 of one connection, two beats each, back to back, where 1 reaches the
+    // range that 2 stored. With range_first the range is stored before the pair arrives.
+    task drain_owed_one_connection(bit range_first, int gap_third);
+      int unsigned conn = drain_conn(0);
+      int unsigned first = stream_next(conn);
+      int unsigned conns[$];
+      send(conn, first + 64, 64);
+      if (range_first) wait_quiet();
+      send(conn, first, 64);
+      send(conn, first + 128, 64, gap_third);
+      next_seq[conn] = first + 192;
+      conns.push_back(conn);
+      expect_delivered(conns, $sformatf("segments 2, 1, 3 (range first %0d, gap %0d)", range_first, gap_third));
+    endtask
+
+    // Segments 2 and 1 of one connection, then another connection's in-order segment that is
+    // classified as the drain of the range is queued
+    task drain_owed_other_connection(bit range_first, int beats, int gap_third);
+      int unsigned conn = drain_conn(1);
+      int unsigned other = drain_conn(2);
+      int unsigned first = stream_next(conn);
+      int unsigned conns[$];
+      send(conn, first + 64, 64);
+      if (range_first) wait_quiet();
+      send(conn, first, 64);
+      send_next(other, 32 * beats, gap_third);
+      next_seq[conn] = first + 128;
+      conns.push_back(conn);
+      conns.push_back(other);
+      expect_delivered(conns, $sformatf("segments 2, 1 and a %0d-beat segment of another connection (range first %0d, gap %0d)",
+                                        beats, range_first, gap_third));
+    endtask
+
+    // A drain behind a cut-through segment, a two-beat in-order segment of a second connection
+    // after the given idle cycles, and a seven-beat one of a third right behind it, so that
+    // across the gaps the second is stored as the third is classified
+    task drain_owed_behind_stored(int range_beats, int gap);
+      int unsigned holder = drain_conn(3);
+      int unsigned second = drain_conn(4);
+      int unsigned third = drain_conn(5);
+      int unsigned first = stream_next(holder);
+      int unsigned conns[$];
+      store_range(holder, 32, 32 * range_beats);
+      wait_quiet();
+      send(holder, first, 32);
+      next_seq[holder] = first + 32 + 32 * range_beats;
+      send_next(second, 64, gap);
+      send_next(third, 224);
+      conns.push_back(holder);
+      conns.push_back(second);
+      conns.push_back(third);
+      expect_delivered(conns, $sformatf("stored segment ahead of a seven-beat segment (%0d-beat range, gap %0d)",
+                                        range_beats, gap));
+    endtask
+
+    // A one-beat segment closes the gap to a one-page range of its connection while another
+    // connection's six-page drain runs, after the given idle cycles. With fillers, two-beat
+    // in-order segments of other connections come first, so that the queue is full and the
+    // one-beat segment waits in stage 6.
+    task gap_close_behind_drain(int gap, int fillers);
+      int unsigned drained = drain_conn(6);
+      int unsigned closer = drain_conn(7);
+      int unsigned drained_first = stream_next(drained);
+      int unsigned closer_first = stream_next(closer);
+      int unsigned conns[$];
+      store_range(drained, 32, 1536);
+      store_range(closer, 32, 256);
+      wait_quiet();
+      send(drained, drained_first, 32);
+      next_seq[drained] = drained_first + 32 + 1536;
+      conns.push_back(drained);
+      for (int f = 0; f < fillers; f++) begin
+        send_next(drain_conn(8 + f), 64, f == 0 ? gap : 0);
+        conns.push_back(drain_conn(8 + f));
+      end
+      send(closer, closer_first, 32, fillers == 0 ? gap : 0);
+      next_seq[closer] = closer_first + 32 + 256;
+      conns.push_back(closer);
+      expect_delivered(conns, $sformatf("one-beat gap closer behind a drain (gap %0d, %0d fillers)", gap, fillers));
+    endtask
+
+    // One swapped pair of 46-beat segments leaves a drain running, then 400 two-beat in-order
+    // segments follow back to back. The window runs from segment 40 to segment 360, after the
+    // backlog has formed and before it runs out.
+    task drain_backlog_rate(int unsigned conn);
+      int unsigned first = stream_next(conn);
+      int unsigned arrival_rate;
+      int unsigned delivery_rate;
+      send(conn, first + 1472, 1472);
+      send(conn, first, 1472);
+      first += 2944;
+      for (int k = 0; k < 400; k++) begin
+        send(conn, first, 64);
+        if (k == 40) mark_window(1, 0);
+        if (k == 360) mark_window(0, 1);
+        first += 64;
+      end
+      next_seq[conn] = first;
+      wait_quiet();
+      if (window_open || window_last == 0) begin
+        env.fail("the drain backlog window never closed");
+        return;
+      end
+
+      // Every segment of the window has two beats, in and out
+      arrival_rate = per_kcycle(window_arrival_beats / 2, window_first, window_last);
+      delivery_rate = per_kcycle(window_delivery_beats / 2, window_first, window_last);
+      $display("[%0d] drain backlog: %0d beats in and %0d beats out over the %0d cycles from %0d", core_cycle,
+               window_arrival_beats, window_delivery_beats, window_last - window_first + 1, window_first);
+      $display("FIGURE drain_backlog_arrival_segments_per_kcycle %0d", arrival_rate);
+      $display("FIGURE drain_backlog_delivery_segments_per_kcycle %0d", delivery_rate);
+      $display("FIGURE drain_backlog_segments_per_kcycle %0d", arrival_rate < delivery_rate ? arrival_rate : delivery_rate);
+      if (arrival_rate < 500) env.fail($sformatf("two-beat segments behind a drain arrive at %0d per kcycle, below 500", arrival_rate));
+      if (delivery_rate < 500) env.fail($sformatf("two-beat segments behind a drain leave at %0d per kcycle, below 500", delivery_rate));
+      window_first = 0;
+      window_last = 0;
+    endtask
+
+    // Out-of-order ranges hold every page above the reserve, one of them a one-page range that
+    // waits for its gap. Its drain runs with delivery_tready low until it has issued every read and
+    // freed its page, which an out-of-order segment takes. A long in-order segment then stored
+    // behind that drain takes the last free page with its first beat and needs another with
+    // its ninth, which only its own drain can free.
+    task last_page_behind_drain(int reserve, int beats);
+      int unsigned holder = drain_conn(16 + reserve);
+      int unsigned drained = drain_conn(20 + reserve);
+      int unsigned stored = drain_conn(24 + reserve);
+      int unsigned holder_first;
+      int unsigned drained_first;
+      int unsigned conns[$];
+      int left;
+      int unsigned offset;
+      int held = 0;
+
+      $display("[%0d] %0d-beat in-order segment at the last free page, reserve %0d", core_cycle, beats, reserve);
+      reg_write(REG_PAGE_RESERVE, reserve);
+      env.model.page_reserve = reserve;
+      touch(holder);
+      touch(drained);
+      touch(stored);
+
+      // the one-page range first, then ranges of the holder that take every page above the reserve
+      drained_first = stream_next(drained);
+      store_range(drained, 32, 64);
+      holder_first = stream_next(holder);
+      left = TOTAL_PAGES - env.model.reserve() - 1;
+      offset = 100;
+      while (left > 0) begin
+        int pages = left > 6 ? 6 : left;
+        send(holder, holder_first + offset, 256 * pages);
+        offset += 256 * pages;
+        left -= pages;
+      end
+      wait_quiet();
+      check_counters($sformatf("with every page above a reserve of %0d taken", reserve));
+
+      // the drain with the output stopped, the freed page taken again, then the long segment
+      sink_stop = 1;
+      send(drained, drained_first, 32);
+      next_seq[drained] = drained_first + 96;
+      send(holder, holder_first + offset, 256, 40);
+      send_next(stored, 32 * beats);
+      repeat (300) begin
+        @(posedge clk_core_pll);
+        if (arrival_tready !== 1'b1) held++;
+      end
+      $display("[%0d] arrival_tready low %0d of 300 cycles with delivery_tready low", core_cycle, held);
+      sink_stop = 0;
+      conns.push_back(drained);
+      conns.push_back(stored);
+      expect_delivered(conns, $sformatf("%0d-beat segment stored at the last free page, reserve %0d", beats, reserve));
+      check_counters($sformatf("after the last free page, reserve %0d", reserve));
+      complete_connection(holder);
+    endtask
+
+    task store_drain_cases();
+      int other_beats[4] = '{7, 8, 12, 47};
+      for (int i = 0; i < 28; i++) touch(drain_conn(i));
+
+      $display("[%0d] segments classified as a drain is queued", core_cycle);
+      for (int gap = 0; gap < 4; gap++) begin
+        drain_owed_one_connection(0, gap);
+        drain_owed_one_connection(1, gap);
+      end
+      foreach (other_beats[b]) begin
+        for (int gap = 0; gap < 4; gap++) begin
+          drain_owed_other_connection(0, other_beats[b], gap);
+          drain_owed_other_connection(1, other_beats[b], gap);
+        end
+      end
+      for (int gap = 0; gap < 12; gap++) begin
+        drain_owed_behind_stored(2, gap);
+        drain_owed_behind_stored(4, gap);
+      end
+      check_counters("after segments classified as a drain is queued");
+
+      $display("[%0d] one-beat gap closers behind a drain", core_cycle);
+      for (int gap = 0; gap <= 60; gap += 4) gap_close_behind_drain(gap, 0);
+      for (int fillers = 1; fillers <= 4; fillers++) begin
+        gap_close_behind_drain(0, fillers);
+        gap_close_behind_drain(8, fillers);
+      end
+      check_counters("after one-beat gap closers");
+
+      $display("[%0d] the last free page taken again by its own segment", core_cycle);
+      last_page_behind_drain(1, 9);
+      last_page_behind_drain(0, 9);
+      last_page_behind_drain(1, 40);
+      last_page_behind_drain(0, 40);
+      reg_write(REG_PAGE_RESERVE, 32'd6);
+      env.model.page_reserve = 6;
+      complete_all();
     endtask
 
     // ----------------------------------------------------------------
