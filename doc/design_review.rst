@@ -201,7 +201,7 @@ they stand.
        a drain command entry. ``+test=workload`` asserts at least 950
        arrival and delivery beats per kcycle over 100 pairs of 46-beat
        segments and measures 1000 and 1000, and at least 870 for bursts
-       reordered over 64 connections, measured at 979 and 983. The third
+       reordered over 64 connections, measured at 983 and 980. The third
        review below covers the change.
    * - S2
      - A connection that has just been filled can drain a range whose pages
@@ -257,3 +257,122 @@ they stand.
        first segment accepted after the release, which this run showed, is
        fixed in the RTL, where a miss now waits until the crossing FIFOs'
        flush has ended. The run passes.
+
+Third review
+------------
+
+The storing of beats while a drain reads, and the changes made after the
+first two reviews (the emptied descriptor written first, the spill bases
+that keep their values through ``rst_dma_n``, ``cfg_ack`` without a reset
+gate, the resets held released in shift), were reviewed against the
+requirements, the Specification and the Interface alone. The review stopped
+at five serious faults. Each case was then checked against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - A segment classified in the cycle in which a drain is queued is cut
+       through. With ``E`` = 0 and a stored range [64, 128), segments
+       [0, 64) and [128, 192) back to back: the first closes the gap and
+       queues its drain at its merge, and the second, classified in that
+       cycle from the forwarded descriptor, sees an empty queue and leaves
+       before the drained bytes.
+     - serious
+     - The RTL already counts the command registered at the merge, which
+       comes a cycle before the next header can be classified. The
+       Specification now says that a segment is cut through only when no
+       drain is owed, queued or running, and names what counts.
+     - ``+test=limits`` runs segments 2, 1, 3 with 0 to 2 idle cycles and
+       with another connection's 7 to 47-beat segment third, and passes.
+       The broken variant ``bench_cut_past_registered_drain`` fails the
+       bench.
+   * - T2
+     - The merge of a one-beat stored in-order segment adds its reached
+       ranges to the newest queue entry, which is another connection's
+       drain, because the segment's own command is pushed only as its beat
+       is written.
+     - serious
+     - The RTL pushes the command as the first beat leaves stage 6 and
+       writes the reached ranges one cycle after the merge, so the entry is
+       the segment's own. The Specification's push timing was corrected.
+     - ``+test=limits`` closes a one-page gap with a one-beat segment
+       behind a six-page drain at 16 offsets and with a full queue, and
+       passes.
+   * - T3
+     - Back-to-back two-beat in-order segments behind a drain run at 333
+       segments per kcycle, because each command change costs the walk
+       two cycles and the queue stays full.
+     - serious
+     - The walk takes the next queued command in the cycle it finishes one,
+       and a hold for a full queue or a missing page lasts an even number
+       of cycles, so the bank streams stay out of phase.
+     - ``+test=workload`` asserts ``FIGURE drain_backlog_segments_per_kcycle``
+       at 500 after one swapped pair and measures 500. The RTL before the
+       fix gave 400.
+   * - T4
+     - ``cfg_ack`` can be high while the register logic is in reset: an
+       access completed at the edge after ``rst_cfg_n`` falls, and at
+       power-up before ``clk_cfg`` reaches the bridge.
+     - serious
+     - No gate. A gate by ``rst_cfg_n`` would put the reset port on a path
+       to a port with a 4.0 ns output budget, which the 1.0 ns bound on
+       every reset path cannot hold. An access that ``cfg_ack`` completes
+       after the assertion was done in full, and the requester, which
+       shares the reset, must ignore ``cfg_ack`` while ``rst_cfg_n`` is
+       low. The Specification and the Interface say so.
+     - ``make reset-xcheck`` samples ``cfg_ack`` low at every falling edge
+       of ``clk_cfg`` in a 200 ns reset from an unknown start. An access
+       completed at the edge after the assertion is not simulated, and
+       rests on the argument above. A gated variant passed a check that
+       samples ``cfg_ack`` every 0.25 ns in reset, and was dropped for the
+       budget above.
+   * - T5
+     - At a page reserve of 0 or 1 a freed page can be taken again by the
+       segment whose drain freed it, so the page is linked to itself, and
+       one reading of the text deadlocks.
+     - serious
+     - The RTL follows the store's next link write and plans the page only
+       once it is full again. The Specification states this rule and the
+       reserve of 0 acting as 1.
+     - ``+test=limits`` stores 9 and 40-beat segments at reserves 1 and 0
+       with the output stopped until the last free page is taken again,
+       and passes.
+   * - T6
+     - The text gave two rules for a dma reset during the emptied
+       descriptor write.
+     - minor
+     - One rule: the ranges are kept if the reset comes before that write's
+       response, and taken out after it.
+     - Murphi model of spill and fill, variant
+       ``spill_fill_emptied_write_lost_in_dma_reset``
+   * - T7
+     - A dma reset part-way through a spill's page writes could leave the
+       pages that were not yet pushed allocated.
+     - minor
+     - No leak in the RTL: those chains are freed while the crossing is
+       held. The Specification says so.
+     - ``+test=reset_spill_fill`` resets the dma domain after the first
+       pages of a 13-page victim and then fills the pool to the reserve,
+       which must drop exactly one segment. It passes.
+   * - T8
+     - The outcome of a register access right after a fast-domain reset is
+       released was not defined.
+     - minor
+     - The Interface gives the window of four ``clk_cfg`` cycles in which
+       either outcome can happen.
+     - ``make regs-unit`` sweeps reset pulses through accesses. It also
+       found that a short reset could make a read return the previous
+       access's data, which is fixed in the register bridge.
+   * - T9
+     - The reordering figure might include cold misses.
+     - minor
+     - The 64 connections are made resident before the measured window, and
+       a fill inside it fails the run.
+     - ``+test=workload``, reordering at 983 and 980 beats per kcycle
