@@ -32,3 +32,44 @@ constraints, once for each value (``make synth`` at commit d86c830, with
 about 1,700 cells, most of them in the descriptor merge and the spill
 engine's descriptor conversion. Placement adds about 7,300 cells (scan is a
 swap, so the growth is buffers from repair), which gives 53,923 placed cells.
+
+Count after the change to storing during drains
+-----------------------------------------------
+
+The RTL was frozen at a23c562 with 49,355 cells, above the first count
+because of later fixes and the registers that synthesis keeps as written.
+Storing beats while a drain reads added the two-entry read-ahead FIFO of
+256-bit beats, a bank address select for stores and drain reads, page frees
+in the same cycle as allocations, and drain commands for stored in-order
+segments. The fixes of the third design review took some of that back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Run
+     - Cells
+     - Registers
+     - Area (um2, macros included)
+   * - a23c562, frozen
+     - synthesis of the sixth layout
+     - 49,355
+     - 13,573
+     - not recorded
+   * - 98a58ed, store while a drain reads
+     - synthesis of the eighth layout
+     - 51,454
+     - 14,046
+     - 16,747
+   * - 23a8a96, after the third review
+     - synthesis of the tenth layout (``build/pnr/run10``)
+     - 51,313
+     - 14,047
+     - 16,741
+
+With ``NUM_RANGES`` at 4 the slice now synthesizes to 51,313 cells, 6.9%
+above the estimate of about 48,000. A range costs about 1,700 cells, so 3
+ranges would come to about 49,600, still above the estimate, and would cut
+the ranges a connection can hold for no gain in throughput. ``NUM_RANGES``
+stays at 4. The count lies well within the 1.5 times the planned cells that
+sign-off's size check allows.
