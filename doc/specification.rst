@@ -1776,9 +1776,10 @@ sign-off repeats them on netlists and mutants.
        beats over 16 resident connections, one a set, then 400
        back-to-back two-beat segments to one connection, then 110 swapped
        pairs of 46-beat segments on one connection, then 40 reordered
-       bursts of eight segments over 64 connections, then 200 mixed
-       segments over 64 connections with one in ten swapped and a sink
-       ready 90% of the time
+       bursts of eight segments over 64 resident connections, then one
+       swapped pair followed by 400 two-beat in-order segments, then 200
+       mixed segments over 64 connections with one in ten swapped and a
+       sink ready 90% of the time
    * - ``ranges``
      - adjacent, overlapping and duplicate segments of odd lengths, partial
        duplicates, one hole more than ``NUM_RANGES``, the window edge, the
@@ -1786,13 +1787,16 @@ sign-off repeats them on netlists and mutants.
        connections, and 46-beat segments in swapped pairs
    * - ``victim``
      - segments right behind a miss, to the newcomer and to every resident
-       of its set
+       of its set, a three-beat segment right behind a two-beat one of the
+       same connection, forwarding across a stored range, and reads of an
+       index whose merged descriptor waits in the write-back register
    * - ``spill``
      - connections with stored ranges spilled by their set mates and
        refilled, then in-order traffic over more connections than ways
    * - ``pages``
      - the page pool full, then a miss of a connection spilled with eight
-       pages
+       pages, reserves of 6, 1 and 0 with in-order segments stored behind a
+       drain, and a fill whose page records run to slot 62
    * - ``errors``
      - an error response on every kind of transaction
    * - ``resets``
@@ -1801,8 +1805,21 @@ sign-off repeats them on netlists and mutants.
        inside a register access
    * - ``reset_spill_fill``
      - each domain's reset during a spill and during a fill, a dma reset
-       while the descriptor write of a victim is open, and a dma reset
-       with reads and writes open
+       while the descriptor write of a victim is open, a dma reset with
+       reads and writes open, a dma reset part-way through the page writes
+       of a 13-page victim, and a core reset between a descriptor read's
+       address and its data
+   * - ``modes``
+     - capture sequences on the arrival stream and on the host write data
+       channel, with ``test_mode`` and ``scan_en`` driven, then traffic
+       after test mode
+   * - ``limits``
+     - a victim in every set, drains and spills of four ranges, queued
+       drains and a drain queue filled behind stores, write errors at every
+       position, segments 2, 1, 3 of one connection and another
+       connection's segment behind a queued drain, one-beat gap closers
+       behind a drain and a full queue, and a freed page taken again by its
+       own segment at reserves 1 and 0
    * - ``random`` (``+seed=1`` and ``+seed=2``)
      - four phases of a random mix of in-order, out-of-order, duplicate and
        out-of-window segments, over 41 connections and then 300, with
@@ -1819,8 +1836,14 @@ run also prints ``FIGURE swapped_pairs_arrival_beats_per_kcycle``, ``FIGURE
 swapped_pairs_delivery_beats_per_kcycle``, ``FIGURE
 reorder_arrival_beats_per_kcycle`` and ``FIGURE
 reorder_delivery_beats_per_kcycle``, each over a window that leaves out
-the first and last pairs or bursts. The rates that they must reach are
-given in the section Throughput.
+the first and last pairs or bursts, and ``FIGURE
+drain_backlog_segments_per_kcycle`` from the two-beat segments behind a
+swapped pair. Each run asserts its figures: 1000, 1000 and 500 for the
+in-order figures, at least 950 for the swapped pairs, at least 870 for
+the reordering and 500 for the segments behind the pair (see Throughput).
+Segments 2 to 47 beats long are used for the reordering, and the 64
+connections are made resident before its window, so that no fill falls
+inside it.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -2049,11 +2072,11 @@ wait, ``victim`` for the cancel and the busy mask, and the two-beat
 segments of ``workload`` for forwarding. The host model of the testbench
 fails a run in which a page slot is written while its host descriptor
 names pages, or before the emptied descriptor of its spill has its
-response. The forwarding case with a three-beat
-second segment, the write-back bypass, the reset between a descriptor
-read's address and its data, the core reset between a page write's
-response and the full descriptor write, and the dma reset during a page
-write are not yet in the testbench as such.
+response. The forwarding case with a three-beat second segment and the
+write-back bypass are driven in ``victim``, and the reset between a
+descriptor read's address and its data in ``reset_spill_fill``. The core
+reset between a page write's response and the full descriptor write, and
+the dma reset during a page write, are not in the testbench as such.
 
 Known limits and open points
 ----------------------------
