@@ -108,31 +108,9 @@ Supply pins
 ~~~~~~~~~~~
 
 VDD and VSS are straps on M7, 0.544 um wide, which run from south to north
-over the core. The NIC's grid meets them from M8.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Straps
-     - Centres, x in um
-     - Extent, y in um
-   * - VDD
-     - 21
-     - 8.28 + 10.8 n, n = 0 to 20
-     - 2.15 to 140.95
-   * - VSS
-     - 21
-     - 7.16 + 10.8 n, n = 0 to 20
-     - 2.15 to 140.95
-   * - VSS
-     - 1
-     - 95.50, over the macro row
-     - 13.33 to 105.42
-
-Each net therefore has a strap every 10.8 um, and each full VSS strap
-lies 1.12 um west of a VDD strap. How the static IR-drop limit is shared
-between the slice and the NIC's grid is given in the section IR drop.
+over the core, one of each net every 5.4 um. The NIC's grid meets them from
+M8. The section Supply grid gives their positions and what the slice needs
+from the grid above it.
 
 Clocks and controllers
 ----------------------
@@ -444,15 +422,48 @@ and host output from a register (the handshake outputs through an AND with
 the domain's reset), so the share left inside covers one clock-to-output
 or setup and the wire between the pin and the register.
 
-IR drop
--------
+Supply grid
+-----------
 
-The slice keeps its static IR drop within 3% of each rail at the SS corner,
-measured from feed points on a regular pitch on its
-M7 straps that stand for the NIC's upper grid. That 3% is the slice's own
-share. The drop of the NIC's grid from the bumps to those points adds to
-it, so the NIC's budget for its upper grid is its total limit less the
-slice's 3%.
+The slice brings VDD and VSS up to straps on M7, which are its supply pins.
+They run from the south to the north edge of the core, 0.544 um wide, with
+one strap of each net every 5.4 um. The first VSS strap is 7.16 um from the
+west edge of the die, and each VDD strap lies 1.12 um east of a VSS strap.
+One short VSS strap also stands in the gap between the descriptor pair and
+the first payload bank. The slice draws nothing on M8 and M9, so those layers are free for the NIC's
+grid over the whole outline.
+
+The NIC's grid must reach every M7 strap from above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What the slice needs
+   * - layers
+     - M8 straps running west to east over the slice, fed from the NIC's
+       M9 and bumps
+   * - pitch
+     - one M8 strap of each net every 21.6 um, VDD at 7.56 um plus a
+       multiple of 21.6 um from the south edge of the die and VSS 10.8 um
+       above each VDD strap
+   * - landing
+     - a V7 via array at every crossing of an M8 strap with an M7 strap of
+       the same net, 287 landings on VDD and 251 on VSS
+   * - current
+     - about 130 mA on each net at the SS corner's workload power, 0.5 mA a
+       landing on average and up to 4 mA at the landings over the tag
+       macros
+
+Sign-off feeds the slice at exactly these landings. A coarser grid moves
+drop into the slice: fed at one point of each net every 43.2 um in both
+directions, the slice alone dropped 18% of its supply.
+
+The specification's static IR drop limit of 3% of each rail, 18.9 mV at
+0.63 V, is the slice's own share. It is measured from the landings to every
+cell and macro pin. The drop of the NIC's grid from its bumps down to the
+landings adds to it, so you must hold the NIC's bumps, M9 and M8 over the
+slice to the NIC's total limit less these 3%.
 
 Hand-off views
 --------------

@@ -1535,19 +1535,21 @@ Power grid
 
 The grid has M1 and M2 rails under the standard-cell rows, and VDD and VSS
 straps on M5 (0.12 um wide) and M6 (0.288 um wide) at a 5.4 um pitch. The
-supply pins are M7 straps (0.544 um wide) at a 21.6 um pitch. Each macro's
-M4 supply pins join the M5 straps above it. Over the tall macros the M6
-straps are a pair every 21.6 um instead of every 5.4 um, which leaves most
-of the row's M6 tracks to the signals that cross it. Sign-off feeds the
-grid at points on a regular pitch on the M7 straps, which stand for the
-NIC's upper grid.
+supply pins are M7 straps (0.544 um wide) at the same 5.4 um pitch, so
+that each strap carries only a short way the current that the NIC's grid
+lands on it. Each macro's M4 supply pins join the M5 straps above it, and
+the tag macros get M5 straps at half that pitch, because a tag draws about
+3 mW on 5.5 um of width. Over the tall macros the M6 straps are a pair every
+21.6 um instead of every 5.4 um, which leaves most of the row's M6 tracks
+to the signals that cross it. Sign-off feeds the grid where the NIC's M8
+straps cross the M7 straps of the same net.
 
 The static IR drop target is 3% of each rail, 18.9 mV at the SS corner's
 0.63 V, with the power of the workload run and the macros at 3.0, 1.2 and
 0.4 mW (``fakeram_256x128``, ``fakeregfile_128x64`` and
 ``fakeram7_64x21``). The macros take 24.4 mW of that. How the 3% is shared
-with the NIC's grid is given in the Integration notes of the reassembly
-cache slice, section IR drop.
+with the NIC's grid, and what the slice needs from that grid, are given in
+the Integration notes of the reassembly cache slice, section Supply grid.
 
 Scan
 ----

@@ -14,7 +14,9 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+# The M7 straps take the M5 pitch, because the NIC's grid lands on every one of them: each then carries half the
+# current away from a landing that it did at 10.8 um, and each tall macro has three straps of each net over it.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m5_pitch -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -33,6 +35,14 @@ add_pdn_connect -grid macro_row -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 # Other macros: join their M4 supply pins to the M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $grid_halo
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Tag macros: M5 straps at half the core pitch over each of them
+# A tag draws about 3 mW on 5.5 um of width, and the core pitch leaves it one strap pair at its west end, so its
+# current ran along the M4 pins to that pair. With no halo the core straps beside the column stay whole.
+define_pdn_grid -name tags -voltage_domains CORE -macro -cells $tag_master -halo 0
+add_pdn_stripe -grid tags -layer M5 -width $m5_width -spacing $m5_spacing -pitch [expr {$m5_pitch / 2}] -offset $m5_offset
+add_pdn_connect -grid tags -layers {M4 M5}
+add_pdn_connect -grid tags -layers {M5 M6}
 
 pdngen
 
