@@ -7,9 +7,9 @@ set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
 
 # Measure the routed trees
-# Estimates before routing price the trees' trunks well above what extraction finds, so the pad chains that the
-# clock tree stage built fall short of the target once routed.
-extract_parasitics -ext_model_file $rules -allow_connection_faults
+# Timing sees the extracted wires only with -for_timing. Read without them, the routed trees were 65 to 175 ps
+# short, and the trim padded them far over the target.
+extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
 report_clock_targets 11_clock_trim_before
 
 # Hold every routed cell in place, so that only the new pad buffers move when legalized
@@ -47,7 +47,7 @@ foreach {clock root} $domain_roots {
         foreach changed_net $changed {
             if {[$changed_net getWire] ne "NULL"} { odb::dbWire_destroy [$changed_net getWire] }
         }
-        extract_parasitics -ext_model_file $rules -allow_connection_faults
+        extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
         set before $mean
         set insertion [clock_insertion $clock $root/Y]
         set mean [expr {[tcl::mathop::+ {*}[dict values $insertion]] / [dict size $insertion]}]
@@ -69,5 +69,5 @@ puts "routing violations left: $violations"
 save_stage 11_clock_trim
 
 # Measure the trees again
-extract_parasitics -ext_model_file $rules -allow_connection_faults
+extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
 report_clock_targets 11_clock_trim

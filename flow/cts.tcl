@@ -119,9 +119,10 @@ foreach {iterm clock} $hung {
     puts [format "hung %s on %s through %s: %.1f ps against a mean of %.1f ps" $pin_name [$feed getName] $master $arrival $mean]
 }
 
-# Take the trees behind the controller outputs up to the insertion-delay target
+# Take the trees behind the controller outputs up to the insertion-delay target, less what routing adds
 # Each domain's root net gets a chain of buffers at the controller output, which delays every sink alike,
-# so the chain is common to all paths of the domain and adds no skew.
+# so the chain is common to all paths of the domain and adds no skew. The trim after routing can only add
+# delay, so the chain stops short of the target by the 2 to 23 ps that routing added on earlier layouts.
 estimate_parasitics -placement
 set pad_index 0
 foreach {clock root} $domain_roots {
@@ -131,7 +132,7 @@ foreach {clock root} $domain_roots {
     set mean [expr {[tcl::mathop::+ {*}[dict values $insertion]] / [dict size $insertion]}]
     set step 25.0
     puts [format "%s: mean insertion %.1f ps before padding" $clock $mean]
-    while {$clock_latency_target - $mean > $step / 2} {
+    while {$clock_latency_target - $clock_route_allowance - $mean > $step / 2} {
         set net [[$root_inst findITerm Y] getNet]
         set buffer [insert_buffer -buffer_cell $clock_pad_buffer -net [get_nets [$net getName]] \
             -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \

@@ -114,13 +114,17 @@ $(FLOW_RESULTS)/12_route_repair.odb: flow/route_repair.tcl $(FLOW_COMMON) $(FLOW
 $(FLOW_RESULTS)/13_fill.odb: flow/fill.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/12_route_repair.odb
 	$(call run_stage,13_fill,fill)
 
+$(FLOW_RESULTS)/14_eco.odb: flow/eco.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/13_fill.odb
+	$(call run_stage,14_eco,eco)
+
 $(FLOW_RESULTS)/9_global_route.def: $(FLOW_RESULTS)/9_global_route.odb
 $(FLOW_RESULTS)/10_route.def: $(FLOW_RESULTS)/10_route.odb
 $(FLOW_RESULTS)/13_fill.def: $(FLOW_RESULTS)/13_fill.odb
+$(FLOW_RESULTS)/14_eco.def: $(FLOW_RESULTS)/14_eco.odb
 
 # Layout of the routed design: the kit's cell layouts merged into the routed DEF
 # The memories have no layout in the kit, so their cells stay empty and sign-off treats them as black boxes.
-FLOW_FINAL ?= 13_fill
+FLOW_FINAL ?= 14_eco
 PYTHON_EXE ?= python3
 PLATFORM_DIR = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -143,16 +147,17 @@ $(FLOW_REPORTS)/$(FLOW_FINAL).png: flow/image.tcl $(FLOW_RESULTS)/$(FLOW_FINAL).
 		$(OPENROAD) flow/image.tcl > $(FLOW_LOGS)/9_global_route_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/9_global_route_image.log; exit 1; }
 	@test -s $@ && test -s $(FLOW_REPORTS)/9_global_route_congestion.png
 
-.PHONY: global-route route clock-trim route-repair fill gds
+.PHONY: global-route route clock-trim route-repair fill eco gds
 global-route: $(FLOW_RESULTS)/9_global_route.odb
 route: $(FLOW_RESULTS)/10_route.odb
 clock-trim: $(FLOW_RESULTS)/11_clock_trim.odb
 route-repair: $(FLOW_RESULTS)/12_route_repair.odb
 fill: $(FLOW_RESULTS)/13_fill.odb
+eco: $(FLOW_RESULTS)/14_eco.odb
 gds: $(FLOW_RESULTS)/rac_slice.gds $(FLOW_REPORTS)/$(FLOW_FINAL).png
 
 # Insertion delay and skew of the domain clocks in each mode at SS
-CLOCK_STAGE ?= 13_fill
+CLOCK_STAGE ?= 14_eco
 .PHONY: clock-report
 clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	@mkdir -p $(FLOW_LOGS)

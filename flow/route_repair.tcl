@@ -42,7 +42,7 @@ foreach {mode value} {func 0 capture 0} {
 set_mode func
 
 # Time every mode at both corners on extracted wires
-extract_parasitics -ext_model_file $rules -allow_connection_faults
+extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
 report_scenes 12_route_repair_before
 
 # Repair setup, hold and limits, routing and extracting again after each round
@@ -58,7 +58,7 @@ save_stage 12_route_repair
 check_antennas -report_file $reports_dir/12_route_repair_antennas.txt
 
 # Report every mode and corner on extracted wires
-extract_parasitics -ext_model_file $rules -allow_connection_faults
+extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
 report_timing_by_clock 12_route_repair
 report_hold_by_clock 12_route_repair
 report_scenes 12_route_repair

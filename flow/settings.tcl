@@ -86,8 +86,6 @@ set m6_offset 0.513
 set m6_row_pitch 21.6
 set m7_width 0.544
 set m7_spacing 0.576
-# M7 pitch under the width of a tall macro, so that each macro grid reaches a pair of M7 straps
-set m7_pitch 10.8
 set m7_offset 5.0
 # Macro grids end inside the row keep-out, so that the rails beside a macro keep their vias
 set grid_halo 1.08
@@ -115,6 +113,16 @@ set domain_roots {
 # Global placement
 set place_density 0.65
 
+# Buffer trees of the test controls, which case analysis holds in every mode
+set control_ports {scan_en test_mode}
+set tree_leaf_buffer BUFx4_ASAP7_75t_R
+set tree_branch_buffer BUFx6f_ASAP7_75t_R
+# Loads of one leaf buffer, within a half perimeter of 20 um
+set tree_leaf_fanout 24
+set tree_leaf_span 20.0
+# Longest wire from any driver of a tree to a load, repeaters added beyond it
+set tree_max_wire 40.0
+
 # Port buffers
 set port_buffer BUFx2_ASAP7_75t_R
 
@@ -127,6 +135,8 @@ set timing_corners {slow SS fast FF}
 # Clock tree: insertion delay from each controller output to its sinks, in every mode at SS
 set clock_latency_target 420.0
 set clock_latency_window 40.0
+# Delay that routing adds to the trees after their padding at the clock tree stage
+set clock_route_allowance 25.0
 set clock_skew_limit 80.0
 # Skew that the tree builder aims at, leaving room for routing and for the memories hung on it later
 set cts_max_skew 30.0
