@@ -91,7 +91,7 @@ Every extraction in the trim and route repair stages now passes
 The trim can only lengthen a chain. The clock tree stage pads in steps of
 about 31 ps until the estimate is within half a step of the target, so it
 can end up to 16 ps over it, and routing added 2 to 23 ps on these runs.
-On the eleventh run the estimate stopped at 427.5 ps and the routed tree
+On trial layout E11 the estimate stopped at 427.5 ps and the routed tree
 at 451.3 ps. Padding to one step below the target and leaving the last
 step to the trim would keep the routed mean inside the window. That change
 has not been made or run.
@@ -102,7 +102,7 @@ Sign-off clocks group
 ``signoff run ... --only clocks`` on the seventh run's layout (the
 committed flow, trees padded without wires) had not ended after two hours
 on a loaded machine; its timing sessions finished and it was still in the
-capture mode's audit (``build/clocks7``). The ninth run's sign-off with
+capture mode's audit (``build/clocks7``). Trial layout E9's sign-off with
 the clocks group was stopped before that group ended. The clocks group has
 therefore still not been reported by any run.
 

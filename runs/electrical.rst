@@ -64,7 +64,7 @@ and drives those pins again through a tree built by place:
 
 The first try grouped the leaf buffers by fanout into branches of up to
 eight, and doubled the allowed span at each level. Its top branches ran
-up to 250 um, and the eighth run's route repair left 126 pins over the
+up to 250 um, and trial layout E8's route repair left 126 pins over the
 limit on the ``scan_en`` tree (worst 972 ps at
 ``scan_en_tree_buffer11883/A``). The halving tree replaced it, but the
 ninth and tenth runs still left 22 and 3 pins over. Their tree cells had
@@ -105,7 +105,7 @@ the changed nets are routed again, and the fillers go back. It ends with
 the limits report with ``scan_en`` and ``test_mode`` free of case
 analysis, the same view of the held nets that sign-off takes.
 
-On the ninth run it padded the two hold ends that route repair left under
+On trial layout E9 it padded the two hold ends that route repair left under
 the margin (worst +9.9 ps, after the ECO +10.4 ps, with two hold buffers
 and no marker after routing). On the tenth it found
 nothing to change.
@@ -115,7 +115,9 @@ Results
 
 Pins over the slew limit with the test controls free of case analysis,
 from the flow's own report on extracted wires, and from sign-off where it
-was run:
+was run. The trial layouts E8 to E11 were built from the frozen RTL's
+netlist with the flow changes of this record, one after the other, in a
+build folder of their own:
 
 .. list-table::
    :header-rows: 1
@@ -132,30 +134,30 @@ was run:
      - left to repair
      - 0
      - not run
-   * - eighth
+   * - trial E8
      - fanout levels, cells free
      - 126 (972 ps), ``scan_en`` free in ``func`` only
      - not run
-   * - ninth
+   * - trial E9
      - halving, 60 um, cells free
      - 22 (454 ps, ``test_mode_tree_1_buffer12322/A``)
      - FAIL, 22 pins over, 443 ps (``build/signoff9``)
-   * - tenth
+   * - trial E10
      - halving, 25 um, cells free
      - 3 (323 ps)
      - not run
-   * - eleventh
+   * - trial E11
      - halving, 40 um, cells kept
      - 0
      - PASS, 19 of 19 items (``build/signoff11``)
 
-The ninth run's sign-off (``--only clocks,electrical,slack``, stopped
+Trial layout E9's sign-off (``--only clocks,electrical,slack``, stopped
 before the clocks group ended) passed slack, 60 of 60 items. Its worst
 setup was +3.5 ps at SS in ``func`` and ``capture``, from ``rst_core_n``
 to ``delivery_tvalid`` under the 1.0 ns reset bound, where the flow
 reported +48.9 ps, and its worst hold +10.3 ps at FF.
 
-The eleventh run's sign-off (``--only electrical,slack`` on ``14_eco``)
+Trial layout E11's sign-off (``--only electrical,slack`` on ``14_eco``)
 passed both groups:
 
 .. code-block:: text
@@ -168,7 +170,7 @@ Its worst setup path is again ``rst_core_n`` to ``delivery_tvalid`` at SS
 (+8.0 ps), which the flow reads 70 ps better. That path has the least room
 of any at sign-off.
 
-The eleventh run, at the flow's last stage, has +78.5 ps of setup and
+Trial layout E11, at the flow's last stage, has +78.5 ps of setup and
 +10.3 ps of hold over every mode at SS and FF, 60,603 cells at 61%, and
 8.2% SLVT. The trees add about 2,200 buffers to ``scan_en`` and 22 to
 ``test_mode``, against the 906 buffers and inverters that repair had put
@@ -177,7 +179,7 @@ on ``scan_en``.
 Not checked
 -----------
 
-The eleventh run has had no sign-off of the clocks group, nor a whole
+Trial layout E11 has had no sign-off of the clocks group, nor a whole
 sign-off, and its GDS was merged but not checked. Equivalence of the rebuilt control cones with the synthesized
 netlist was not run here (the cones keep the same logic, with the
 inverted pins on one new inverter). The trees are placed by the global
