@@ -19,8 +19,11 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 # Domain clocks inside, where the slice's netlist is read
 # The model folds clk_core, clk_dma and clk_cfg into arcs from the clock pin that drives them in this mode.
+# The cfg test mux passes scan_clk whenever test_mode is high, so in capture too.
 if {$rac_mode eq "shift"} {
     set masters {clk_core scan_clk clk_dma scan_clk clk_cfg scan_clk}
+} elseif {$rac_mode eq "capture"} {
+    set masters {clk_core clk_core_pll clk_dma clk_dma_pll clk_cfg scan_clk}
 } else {
     set masters {clk_core clk_core_pll clk_dma clk_dma_pll clk_cfg clk_cfg_pin}
 }
