@@ -64,7 +64,8 @@ early: $(FLOW_RESULTS)/6_place.def
 	signoff run signoff/rac_slice.toml --early $<
 
 # Floorplan and scan targets of the placed design and the flow's settings
-CHECK_FLOORPLAN = FLOORPLAN_DEF=$(FLOW_RESULTS)/6_place.def $(OPENROAD) scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = FLOORPLAN_DEF=$(FLOW_RESULTS)/6_place.def FLOORPLAN_START_DEF=$(FLOW_RESULTS)/1_floorplan.def \
+	$(OPENROAD) scripts/check_floorplan.tcl
 check-floorplan: $(FLOW_RESULTS)/6_place.def scripts/check_floorplan.tcl
 	$(CHECK_FLOORPLAN)
 

@@ -46,7 +46,32 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
 }
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core, at the floorplan and as placed
+# The specification's 56% is the starting utilization, so only the floorplan's figure is held to it.
+proc def_utilization {def_file core_area} {
+    set db [ord::get_db]
+    set used 0.0
+    set stream [open $def_file]
+    set in_components 0
+    while {[gets $stream line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} {
+            set in_components 1
+            continue
+        }
+        if {[string match "END COMPONENTS*" $line]} break
+        if {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} { error "floorplan check: no master $master_name in $def_file" }
+            set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    close $stream
+    return [expr {100.0 * $used / $core_area}]
+}
+
+set start_def $::env(FLOORPLAN_START_DEF)
+if {![file exists $start_def]} { error "floorplan check: no floorplan database $start_def" }
+set start_utilization [def_utilization $start_def $core_area]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -54,10 +79,12 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 set faults {}
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-    lappend faults [format "utilization %.1f%%, target %.1f%% +/- %.1f" $utilization $target_utilization $utilization_tolerance]
+if {abs($start_utilization - $target_utilization) > $utilization_tolerance} {
+    lappend faults [format "utilization %.1f%% at the floorplan, target %.1f%% +/- %.1f" \
+        $start_utilization $target_utilization $utilization_tolerance]
 }
-puts [format "utilization %.1f%% of a core of %.1f x %.1f um" $utilization [um [$core dx]] [um [$core dy]]]
+puts [format "utilization %.1f%% at the floorplan and %.1f%% as placed, of a core of %.1f x %.1f um" \
+    $start_utilization $utilization [um [$core dx]] [um [$core dy]]]
 verdict utilization $faults
 
 # Aspect ratio of the outline, 1.6:1
