@@ -5,6 +5,9 @@ Each row is one run of the flow on the committed sources. Slack is at the SS
 corner with 5% OCV and the specification's uncertainty. Before the clock tree
 the clocks are ideal, so the figures are estimates. The SRAMs have only a
 typical timing view, so every figure that includes them is an estimate too.
+Up to run 10 the flow's extraction after routing did not reach its timer, so
+the flow's routed slack of those runs was taken without wires; sign-off's
+figures, where a run has them, are the ones that count.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +82,73 @@ typical timing view, so every figure that includes them is an estimate too.
      - 0 markers
      - 59,016, 60%
      - `routing <routing.rst>`_
+   * - seventh full flow (run 7)
+     - RTL a23c562, flow 45045f2
+     - GDS
+     - +49.8 / +34.9 (flow, without wires)
+     - 0
+     - +10.0 (flow, FF)
+     - 0
+     - 0 markers
+     - 60%
+     - `IR drop <ir_drop.rst>`_, `clocks <clocks.rst>`_, `closure <closure.rst>`_
+   * - eighth full flow (run 8)
+     - RTL 98a58ed, storing during drains
+     - GDS
+     - placed +100.3 / +193.9; routed +74.5 / +77.3 (flow, without wires)
+     - 0
+     - +9.9 (flow, FF)
+     - 0
+     - 0 markers
+     - 51,454 synthesized, 60%
+     - `closure <closure.rst>`_
+   * - ninth full flow (run 9)
+     - RTL of the third review's fixes, before the retry count fix
+     - GDS
+     - placed +148.5 / +154.1; routed +63.6 / +58.8 (flow, without wires)
+     - 0
+     - +10.0 (flow, FF)
+     - 0
+     - 0 markers
+     - 51,635 synthesized, 60%
+     - `closure <closure.rst>`_
+   * - tenth full flow (run 10) and whole sign-off
+     - 965a2ce (RTL 23a8a96)
+     - GDS, sign-off
+     - placed -132.8 / +100.1; sign-off setup +27.8 at SS (capture, reset bound)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - sign-off DRC pass
+     - 51,313 synthesized, 60%
+     - `sign-off <signoff.rst>`_, `closure <closure.rst>`_
+   * - trial layouts E8 to E11 (frozen RTL, flow changes)
+     - working trees before fed4ea5
+     - GDS, ECO stage
+     - E11: +78.5 (flow), sign-off slack 60 of 60
+     - 0
+     - E11: +10.3 (flow, FF)
+     - 0
+     - 0 markers
+     - 60,603, 61% (E11)
+     - `electrical <electrical.rst>`_, `clocks <clocks.rst>`_
+   * - grid trial G1 (frozen RTL, new grid)
+     - working tree before bc2b2aa
+     - GDS
+     - +58.2 / +51.6 (flow, without wires)
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - 0 markers
+     - 60%
+     - `IR drop <ir_drop.rst>`_
+   * - twelfth full flow (run 12), the closing layout, and whole sign-off
+     - fed4ea5 (RTL 23a8a96), clean checkout
+     - GDS after 14_eco, sign-off
+     - placed -84.3 / +185.3; routed +80.2 / +75.6 (flow, with wires); sign-off setup +96.8 at SS
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0 markers; sign-off DRC pass
+     - 62,074 logic cells, 61.4%
+     - `closure <closure.rst>`_, `sign-off <signoff.rst>`_

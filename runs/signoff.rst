@@ -1,5 +1,118 @@
-Whole sign-off on the routed layout
-===================================
+Sign-off runs
+=============
+
+Whole sign-off of the closing layout
+------------------------------------
+
+The twelfth layout was built by ``make gds`` in a clean checkout of commit
+fed4ea5, and ``make signoff-run SIGNOFF_ARGS=--record`` ran there on six
+threads at commit 560cce0's sign-off files (the pending list without its
+slew row), in 84 minutes, beside the run on the tenth layout below. Its
+report, in the order it printed it, with its notes shortened:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 65 s
+   PASS  size         2 of 2 items passed, 82 s
+   PASS  grid         7 of 7 items passed, 82 s
+   PASS  design       14 of 14 items passed, 87 s
+   PASS  structure    7 of 7 items passed, 99 s
+   PASS  lvs          7 of 7 items passed, 500 s
+   PASS  crossings    13 of 13 items passed, 723 s
+   PASS  equiv        6 of 6 items passed, 791 s
+   PASS  parasitics   3 of 3 items passed, 818 s
+   PASS  electrical   19 of 19 items passed, 819 s
+   PASS  slack        60 of 60 items passed, 826 s
+   PASS  corners      14 of 14 items passed, 828 s
+   PASS  routing      5 of 5 items passed, 1132 s
+   PASS  power        5 of 5 items passed, 1419 s
+   PASS  coverage     3 of 3 items passed, 1530 s
+   PASS  bench        18 of 18 items passed, 1591 s
+   PASS  macros       15 of 15 items passed, 1698 s
+   PASS  ir           2 of 2 items passed, 2096 s
+           note: static, with ideal supplies: VDD at the 287 points of power.sources; VSS at the 251 points of power.sources
+   PASS  gatesim      24 of 24 items passed, 2452 s
+   PASS  rtl          6 of 6 items passed, 2604 s
+   PASS  drc          3 of 3 items passed, 2744 s
+           note: the deck ran on 69 of the die's 345 windows; --seed draws others
+           note: 42502 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 3000 s
+           note: survivor 30 (all): rtl/rac_dma.sv:478: u_dma.write_job_q[96] inverted
+           note: survivor 95 (control): rtl/rac_spill_fill_core.sv:945: u_core.u_engine.rx_status stuck at 0
+   PASS  exceptions   3 of 3 items passed, 5022 s
+   PASS  constrained  26 of 26 items passed, 5023 s
+           note: timed by set_max_delay alone, with no port budget: rst_cfg_n, rst_core_n, rst_dma_n
+   PASS  clocks       33 of 33 items passed, 5023 s
+   PASS  sdc          35 of 35 items passed, 5026 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       29 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rac_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The static drop was 1.87% on VDD and 1.84% on VSS (11.6 mV at worst), the
+worst setup slack +96.8 ps at SS in ``func`` and ``capture``, from
+``delivery_tready`` into ``u_core/u_arrival/back_copy_q[5]``, and the worst
+hold slack +10.1 ps at FF. The worst path of each mode and corner is in
+``closing/worst_paths.txt``. The run's notes say what it left out: the
+SRAMs have only typical timing and power views, so slack, power and IR drop
+that involve them are estimates, the DRC deck ran on 69 of 345 windows, LVS
+traced metal to the cells' pins with no device extraction, and the two
+mutant survivors stand above the bars (29 of 30 and 19 of 20).
+
+The project's own checks ran on the same layout, one after the other, beside
+the sign-off run (``scripts/ci_steps.sh`` with the targets of ``make
+signoff`` after ``signoff-run``):
+
+.. code-block:: text
+
+   === step scan-sim: PASS in 11 s
+   === step reset-xcheck: PASS in 0 s
+   === step clock-targets: PASS in 214 s
+   === step ctrl-sim: PASS in 45 s
+   === step regs-unit: PASS in 58 s
+   === step views: PASS in 174 s
+   === step check-views: FAIL in 334 s
+   === step check-views-bad: PASS in 35 s
+
+The views check failed the capture models at the register port's inputs by
+26.5 ps at SS and 12.7 ps at FF, because the boundary constraints still took
+``clk_cfg`` from its port in capture after the slice's own constraints had
+moved it to ``scan_clk``. With that fixed (commit 60b577a), ``make
+check-views`` passed 6 of 6 comparisons, with gaps of 2.3 to 6.6 ps. The
+clock targets are given in the closure record. ``make signoff`` as one
+command, which runs the same steps in sequence, was not run from a clean
+checkout.
+
+Whole sign-off of the tenth layout
+----------------------------------
+
+The tenth layout (commit 965a2ce, the committed flow before the new grid and
+the test-control trees) ran whole with ``--record`` in 104 minutes. It
+printed PASS for every check but these:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 1029 s
+           fail pending/slew/*: nothing fails under the pending row rac_slice:electrical:slew/*: remove the row
+   OPEN  ir           0 of 2 items passed, 2266 s
+           fail drop/VDD: 18.904 % (at most 3), 119 mV at u_core/u_desc/u_desc_hi/u_macro (84.48, 58.128)
+           fail drop/VSS: 18.486 % (at most 3), 116 mV at u_core/u_desc/u_desc_hi/u_macro (84.48, 58.128)
+   PASS  exceptions   3 of 3 items passed, 6237 s
+   PASS  constrained  26 of 26 items passed, 6239 s
+   PASS  clocks       33 of 33 items passed, 6239 s
+   PASS  sdc          35 of 35 items passed, 6242 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF FAIL rac_slice (not signed off): 26 passed; failed: electrical; open: ir
+
+It was the first run to report the clocks, sdc, constrained, exceptions and
+goals groups, all of which passed. Its slew was already clean, so the
+pending row had to go, and its IR drop was that of the old feed points and
+grid (see Static IR drop and the supply grid). Its worst setup slack was
++27.8 ps at SS in ``capture``, from ``rst_cfg_n`` through the reset
+synchronizer's test-mode bypass under the 1.0 ns reset bound.
+
+Whole sign-off of the fourth layout
+-----------------------------------
 
 ``signoff run signoff/rac_slice.toml`` ran on the fourth routed layout (RTL
 of commit a23c562, the routed GDS with no router marker) in about 65 minutes
@@ -50,7 +163,7 @@ at placement), and routing and LVS (four shorts at the register files' pin
 edges, now clear).
 
 Causes and next steps
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 IR drop
    The worst drop sits on the descriptor macro ``u_desc_hi``. Its supply
