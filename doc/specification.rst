@@ -2099,22 +2099,30 @@ Known limits and open points
   them are not tested at speed (see Scan).
 - In shift, the timer passes no clock edge through a clock gate whose test
   pin is held high, so the registers behind clock gates are not timed in
-  shift. The path from the reset pins through the test-mode bypass of the
-  reset synchronizers is bounded but not yet repaired for capture.
-  ``scan_en`` reaches about 7,000 scan enables and gets its buffer tree at
-  the clock tree stage.
-- ``host_wlast`` is unknown after reset until the first write beat,
-  because it is a bit of the write slice's data register, which has no
-  reset, so the four-state reset simulation fails. Data outputs such as
-  ``delivery_tuser``, the host addresses and the write data stay unknown
-  after reset too, and that simulation does not judge them.
+  shift.
+- In capture the reset pins reach every register of their domain through
+  the test-mode bypass of the reset synchronizers. These paths are timed
+  under the 1.0 ns bound on reset paths and repaired in every mode, but
+  they have no hold check, because the bound counts from the reset pin and
+  not from a clock. ``scan_en`` and ``test_mode`` get buffer trees built
+  by location at placement.
+- Data outputs such as ``delivery_tuser``, the host addresses and the write
+  data stay unknown after reset until they are first written, and the
+  four-state reset simulation does not judge them.
+- The drain's page walk, which takes the next queued command in the cycle
+  in which it finishes one, is the longest path at placement (-84.3 ps on
+  the closing layout) and is closed only by the repair after the clock
+  tree.
 - The scan shift simulation has zero delay and proves connectivity, order,
   length and polarity of the chains, not their hold or ``scan_en``
   timing, and capture is not simulated.
 - A fill request pushed into the spill FIFO in the cycle in which a dma
   reset rises, before the core half has seen the reset, is lost in the
-  flush. The miss then ends as a descriptor read error does and its
-  segment is dropped.
+  flush. The miss then ends as a descriptor read error does: the
+  connection's tag is left invalid, its segment is dropped and the
+  arrival goes on. The sender sees the segment
+  accepted and never delivered, and TCP retransmits it, which fills the
+  connection again.
 - The controller simulation has zero delay. Metastability, the setup window
   of a gate's latch when ``test_mode`` or ``scan_en`` change near a
   ``scan_clk`` edge, and the skew between the two inputs of the OR cell rest
