@@ -172,7 +172,7 @@ from the clock pin, not against 420 ps. ``make views`` writes it for each
 mode and corner into ``sdc/rac_slice_MODE_CORNER_latency.tcl``, and the
 port budgets count from it (see Port budgets).
 
-.. list-table:: Mean clock arrival at the slice's registers from the clock pin, routed run 7, early and late with the slice's 5% derates, in ps
+.. list-table:: Mean clock arrival at the slice's registers from the clock pin, closing layout (run 12), early and late with the slice's 5% derates, in ps
    :header-rows: 1
 
    * - Mode
@@ -180,65 +180,49 @@ port budgets count from it (see Port budgets).
      - ``clk_core``
      - ``clk_dma``
      - ``clk_cfg``
-   * - ``func``, ``capture``
+   * - ``func``
      - SS
-     - 619.7 to 708.6
-     - 569.6 to 650.4
-     - 492.0 to 559.8
-   * - ``func``, ``capture``
+     - 444.8 to 513.8
+     - 433.6 to 498.8
+     - 449.2 to 512.2
+   * - ``func``
      - FF
-     - 331.0 to 377.3
-     - 305.6 to 347.8
-     - 260.0 to 295.0
+     - 241.5 to 277.7
+     - 233.8 to 267.5
+     - 238.5 to 270.9
+   * - ``capture``
+     - SS
+     - 444.8 to 513.8
+     - 433.6 to 498.8
+     - 626.8 to 715.5
+   * - ``capture``
+     - FF
+     - 241.5 to 277.7
+     - 233.8 to 267.5
+     - 327.5 to 372.4
    * - ``shift``
      - SS
-     - 610.0 to 698.3
-     - 650.2 to 740.8
-     - 687.2 to 781.7
+     - 438.3 to 504.7
+     - 503.7 to 580.1
+     - 626.8 to 715.5
    * - ``shift``
      - FF
-     - 327.1 to 373.1
-     - 348.5 to 396.1
-     - 363.2 to 411.8
+     - 239.6 to 274.6
+     - 268.5 to 307.6
+     - 327.5 to 372.4
 
-The arrivals count from ``clk_core_pll``, ``clk_dma_pll`` and ``clk_cfg``
-in ``func`` and ``capture``, and from ``scan_clk`` in ``shift``. In capture
-the ``clk_cfg`` registers are clocked by ``scan_clk``, but the constraints
-of that mode time them from the ``clk_cfg`` pin, so its file repeats the
-``clk_cfg`` figures of ``func``.
+The arrivals count from ``clk_core_pll`` and ``clk_dma_pll`` in ``func``
+and ``capture`` and from ``scan_clk`` in ``shift``. ``clk_cfg`` counts from
+its pin in ``func`` and from ``scan_clk`` in ``shift`` and ``capture``,
+because the cfg test mux passes ``scan_clk`` whenever ``test_mode`` is
+high.
 
-On routed run 7 the trees are longer than the specification's target.
-Timed with the views' parasitics at SS in ``func``, midway between the
-early and late arrival, they measure:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - From
-     - Mean (ps)
-     - Min (ps)
-     - Max (ps)
-   * - ``clk_core``
-     - controller A output
-     - 601.1
-     - 589.7
-     - 617.1
-   * - ``clk_dma``
-     - controller B output
-     - 550.0
-     - 543.6
-     - 557.1
-   * - ``clk_cfg``
-     - cfg mux output
-     - 472.3
-     - 470.3
-     - 475.5
-
-The path from each clock pin to its controller output adds 53 to 63 ps in
-``func``. On extracted wires every sink of the three domains lies outside
-420 +/- 40 ps. The flow's clock report gave 421.7, 431.8 and 404.8 ps mean
-for the same trees, in a session whose timer saw no wire parasitics.
+From the controller outputs, the trees of the closing layout measure 427.7,
+416.7 and 435.5 ps mean at SS (``clk_core``, ``clk_dma``, ``clk_cfg``), with
+every sink within 420 +/- 40 ps and a skew of 32.6, 15.1 and 2.0 ps, in all
+three modes (``make clock-targets``, with the routed wires extracted). The
+path from each clock pin to its controller output adds 78 to 88 ps in
+``func`` and up to 267 ps for ``clk_cfg`` from ``scan_clk``.
 
 Resets
 ------
@@ -304,18 +288,18 @@ The 16 chains each stay within one clock domain. Chain ``n`` runs from
 layout, so take their order and lengths from the chain description of your
 release (see Netlist and scan chains).
 
-.. list-table:: Scan chains of routed run 7, 13,523 flops
+.. list-table:: Scan chains of the closing layout (run 12), 13,997 flops
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops in each
-   * - 0 to 3
+   * - 0 to 9
      - ``clk_core``
-     - 933
-   * - 4 to 11
+     - 972
+   * - 10 and 11
      - ``clk_core``
-     - 932
+     - 971
    * - 12 to 14
      - ``clk_dma``
      - 736
@@ -323,7 +307,7 @@ release (see Netlist and scan chains).
      - ``clk_cfg``
      - 127
 
-A full load therefore takes 933 ``scan_clk`` cycles. The shifted data
+A full load therefore takes 972 ``scan_clk`` cycles. The shifted data
 inverts at every flop and at ``scan_out``, because the ASAP7 scan flop has
 only a ``QN`` output, and the chain description flags each inversion (see
 Netlist and scan chains).
@@ -367,9 +351,9 @@ maximum input delay of the budget plus the late arrival and a minimum
 input delay of the early arrival. An output budget becomes a maximum output
 delay of the budget less the late arrival and a minimum output delay of
 minus the early arrival. Both count from the clock at the slice's pin. For
-``arrival_*`` in ``func`` at SS on routed run 7, data launched by a
+``arrival_*`` in ``func`` at SS on the closing layout, data launched by a
 ``clk_core_pll`` edge at the pin may therefore reach the arrival pins from
-619.7 ps to 1,158.6 ps after that edge.
+444.8 ps to 963.8 ps after that edge.
 
 In shift, the arrival and delivery ports, ``scan_en`` and the chains of
 ``clk_core`` count from ``clk_core``, the host ports and the chains of
@@ -666,8 +650,8 @@ that it expects: an abstract with ``arrival_tvalid`` moved to the east
 edge, and a view set of ``func`` at SS written with the inputs' driving
 cell.
 
-Results on routed run 7
-~~~~~~~~~~~~~~~~~~~~~~~
+Results on the closing layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -679,16 +663,19 @@ Results on routed run 7
        west edge, 339 on the east, 458 on the north and 124 on the south,
        VDD and VSS on M7, M1 to M7 blocked
    * - model against the flat netlist, widest gap
-     - pass: ``func`` 6.4 ps at SS and 1.5 ps at FF, ``shift`` 6.7 and
-       1.6 ps, ``capture`` 6.4 and 1.5 ps
+     - pass: ``func`` 6.3 ps at SS and 2.3 ps at FF, ``shift`` 6.6 and
+       2.3 ps, ``capture`` 6.3 and 2.3 ps
    * - abstract with ``arrival_tvalid`` on the east edge
      - fails as expected
    * - view set of ``func`` at SS written with the driving cell
-     - fails as expected, every compared class 23 to 42 ps off
+     - fails as expected, 38.5 ps off at the widest
 
-On that run the check took 6 minutes, with two flat timing sessions side
-by side, and the bad cases took under a minute, since they reuse the flat
-figures of ``func`` at SS.
+On the closing layout ``make views`` took 174 s and the check 334 s, with
+two flat timing sessions side by side. The bad cases took 35 s, since they
+reuse the flat figures of ``func`` at SS. The first check of these views
+failed ``capture`` at the register port's inputs by 26.5 ps, because the
+boundary constraints still clocked ``clk_cfg`` from its pin in capture; the
+figures above are from the check after that fix.
 
-The slice counts as signed off only when the sign-off run passes at its
-level, and until then the README says that it is not.
+The slice is signed off at its level: the whole sign-off run on the
+closing layout passed (see the run records).
