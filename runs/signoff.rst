@@ -83,6 +83,28 @@ clock targets are given in the closure record. ``make signoff`` as one
 command, which runs the same steps in sequence, was not run from a clean
 checkout.
 
+Release run
+-----------
+
+With ``runs/signoff.csv`` committed and the pending list empty (commit
+560cce0), ``signoff run signoff/rac_slice.toml --release`` ran on the same
+layout and checkout on eight threads in 50 minutes. It repeated every check
+of the whole run with the same results and figures, and the record check
+compared them with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 1024 s
+   PASS  ir           2 of 2 items passed, 1851 s
+   PASS  mutants      2 of 2 items passed, 2047 s
+   PASS  constrained  26 of 26 items passed, 2981 s
+   PASS  exceptions   3 of 3 items passed, 2981 s
+   PASS  clocks       33 of 33 items passed, 2981 s
+   PASS  sdc          35 of 35 items passed, 2983 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS rac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Whole sign-off of the tenth layout
 ----------------------------------
 

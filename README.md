@@ -39,11 +39,17 @@ fed4ea5 in a clean checkout) and its whole sign-off run, recorded in
 
 ## What is closed and what is open
 
-The slice is signed off: the whole sign-off run on the closing layout gave
-`SIGNOFF PASS rac_slice: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record` in 84 minutes, and the project's own
-scripts pass on the same layout (see [runs/signoff.rst](runs/signoff.rst)).
-Nothing stands in [signoff/pending](signoff/pending).
+This is release 1.0 of the slice, and it is signed off. The whole sign-off
+run on the closing layout gave `SIGNOFF PASS rac_slice: 28 passed` in 84
+minutes and wrote [runs/signoff.csv](runs/signoff.csv), and the release run,
+`signoff run signoff/rac_slice.toml --release`, then gave `SIGNOFF PASS
+rac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults` in 50 minutes, with the record check within 2% on all 31 items.
+Both ran at commit 560cce0 on the layout built from fed4ea5, and the
+project's own scripts and the hand-off views pass on the same layout (see
+[runs/signoff.rst](runs/signoff.rst)). Later commits change only documents,
+records and the tool notes. Nothing stands in
+[signoff/pending](signoff/pending).
 
 Closed: the RTL of every unit at full size; the testbench (twelve runs)
 with coverage (99% of lines) and mutants (29 of 30 and 19 of 20 caught);
