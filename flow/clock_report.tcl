@@ -12,16 +12,11 @@ if {[$root_net getWire] ne "NULL"} {
     estimate_parasitics -placement
 }
 
-# Free scan_en in shift
-# The timer passes no rising edge through a clock gate whose test pin is held at 1, so the registers behind the
-# gates would get no clock. The gate's clock arc is the same with the pin free.
-if {$flow_mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
-
-# Stop if a domain misses its insertion delay or skew
+# Stop if a domain misses its insertion delay or skew, or a gate stands elsewhere than in the place of a leaf
 set worst [report_clock_targets $stage]
+lassign [report_clock_gates $stage] misplaced late
 report_clock_skew -clocks {clk_core clk_dma clk_cfg}
 if {$worst > $clock_latency_window} {
     error [format "a sink is %.1f ps from the %.0f ps insertion-delay target in %s mode" $worst $clock_latency_target $flow_mode]
 }
+if {$misplaced > 0} { error "$misplaced clock gates stand elsewhere than in the place of a leaf in $flow_mode mode" }

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 load_stage 10_route
 set_thread_count $route_threads
 set block [ord::get_db_block]
+set db [ord::get_db]
 set rules $platform_dir/rcx_patterns.rules
 
 # Measure the routed trees
@@ -57,6 +58,42 @@ foreach {clock root} $domain_roots {
         set step [expr {max(5.0, $mean - $before)}]
         puts [format "%s: pad buffer added, mean insertion %.1f ps" $clock $mean]
     }
+
+    # Size the last pad of the chain, which drives the tree, so that the mean comes nearest the target
+    # A pad stage adds about 31 ps, so whole stages leave the mean up to 15 ps off. The last pad's delay follows
+    # its drive on the tree's root net, which gives steps of a few picoseconds. The trials keep the extracted
+    # wires, and the pad's two nets are routed again only if its cell changes.
+    if {abs($mean - $clock_latency_target) <= $clock_trim_tolerance} continue
+    set pad NULL
+    set net [[$root_inst findITerm Y] getNet]
+    while {1} {
+        set loads [net_loads_of $net]
+        if {[llength $loads] != 1 || ![regexp {^clock_(pad|trim)_} [[[lindex $loads 0] getInst] getName]]} break
+        set pad [[lindex $loads 0] getInst]
+        set net [[$pad findITerm Y] getNet]
+    }
+    if {$pad eq "NULL"} continue
+    set start [[$pad getMaster] getName]
+    $pad setDoNotTouch 0
+    set best {}
+    foreach master $clock_trim_masters {
+        $pad swapMaster [$db findMaster $master]
+        set insertion [clock_insertion $clock]
+        set trial [expr {[tcl::mathop::+ {*}[dict values $insertion]] / [dict size $insertion]}]
+        puts [format "%s: %s as %s, mean insertion %.1f ps" $clock [$pad getName] $master $trial]
+        if {$best eq "" || abs($trial - $clock_latency_target) < abs([lindex $best 0] - $clock_latency_target)} {
+            set best [list $trial $master]
+        }
+    }
+    $pad swapMaster [$db findMaster [lindex $best 1]]
+    $pad setDoNotTouch 1
+    if {[lindex $best 1] ne $start} {
+        foreach pad_net [list [[$pad findITerm A] getNet] [[$pad findITerm Y] getNet]] {
+            if {[$pad_net getWire] ne "NULL"} { odb::dbWire_destroy [$pad_net getWire] }
+        }
+        if {[$pad getPlacementStatus] eq "LOCKED"} { $pad setPlacementStatus PLACED }
+    }
+    puts [format "%s: %s sized from %s to %s, mean insertion %.1f ps" $clock [$pad getName] $start [lindex $best 1] [lindex $best 0]]
 }
 if {$trim_index > 0} { set_dont_touch [get_cells clock_trim_*] }
 

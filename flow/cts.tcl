@@ -9,40 +9,249 @@ set db [ord::get_db]
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 estimate_parasitics -placement
 
-# Take the memories' clock pins off the domain roots
-# The tree builder gives memory clock pins a tree of their own, which arrives well before the registers.
-# They are hung on the register tree after it is built, so that they are balanced with the registers.
+# Split loads {iterm x y} into groups of 16 to 32 by place, as few as groups of 32 would make
+# Each cut is taken across the axis and at the place that leaves the two sides the least spread, so that groups
+# follow the clusters of a unit's registers rather than their count alone.
+proc split_by_place {loads} {
+    global clock_gate_group_min clock_gate_group_max
+    set count [llength $loads]
+    if {$count <= $clock_gate_group_max} { return [list $loads] }
+    set groups [group_count $count]
+    set best {}
+    foreach axis {1 2} {
+        set sorted [lsort -integer -index $axis $loads]
+        set before [spreads $sorted]
+        set after [lreverse [spreads [lreverse $sorted]]]
+        for {set cut $clock_gate_group_min} {$cut <= $count - $clock_gate_group_min} {incr cut} {
+            if {[group_count $cut] + [group_count [expr {$count - $cut}]] != $groups} continue
+            set cost [expr {[lindex $before [expr {$cut - 1}]] + [lindex $after $cut]}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $axis $cut] }
+        }
+    }
+    lassign $best cost axis cut
+    set sorted [lsort -integer -index $axis $loads]
+    concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]]] [split_by_place [lrange $sorted $cut end]]
+}
+
+# Number of groups of at most 32 that a count of registers needs
+proc group_count {count} {
+    expr {($count + $::clock_gate_group_max - 1) / $::clock_gate_group_max}
+}
+
+# Half perimeter of the loads {iterm x y} up to each place in a list
+proc spreads {loads} {
+    lassign [lindex $loads 0] iterm x0 y0
+    lassign [list $x0 $y0 $x0 $y0] low_x low_y high_x high_y
+    lmap load $loads {
+        lassign $load iterm x y
+        set low_x [expr {min($low_x, $x)}]
+        set low_y [expr {min($low_y, $y)}]
+        set high_x [expr {max($high_x, $x)}]
+        set high_y [expr {max($high_y, $y)}]
+        expr {$high_x - $low_x + $high_y - $low_y}
+    }
+}
+
+# Connect a pin to a net, where either net may be kept from change
+proc reconnect {iterm net} {
+    set nets [list $net]
+    if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    set held [lmap each $nets { $each isDoNotTouch }]
+    foreach each $nets { $each setDoNotTouch 0 }
+    $iterm disconnect
+    $iterm connect $net
+    foreach each $nets flag $held { $each setDoNotTouch $flag }
+}
+
+# Copy a clock gate with its enable and test pin onto a gated net of its own; copy 0 is the gate itself
+proc copy_gate {gate index} {
+    if {$index == 0} { return $gate }
+    set block [ord::get_db_block]
+    set name "[$gate getName]_$index"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    set gated [odb::dbNet_create $block ${name}_gclk]
+    $gated setSigType CLOCK
+    [$copy findITerm GCLK] connect $gated
+    foreach pin {ENA SE} { reconnect [$copy findITerm $pin] [[$gate findITerm $pin] getNet] }
+    return $copy
+}
+
+# Tell whether a net carries a port's value uninverted, through buffers and inverters
+proc carries_port {net port} {
+    set inverted 0
+    while {1} {
+        foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq $port && !$inverted}] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} { return 0 }
+        if {[string match INV* [[[$driver getInst] getMaster] getName]]} { set inverted [expr {!$inverted}] }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Scan enable net that most registers of a group are on, where it carries scan_en, else a fallback
+proc scan_enable_net {iterms fallback} {
+    set counts [dict create]
+    foreach iterm $iterms {
+        set pin [[$iterm getInst] findITerm SE]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { dict incr counts [$pin getNet] }
+    }
+    foreach {net count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+        if {[carries_port $net scan_en]} { return $net }
+    }
+    return $fallback
+}
+
+# Give a driver the first master of a list under which its sinks arrive within a picosecond of a target, else
+# the one that brings them nearest, and return the arrival and the master
+proc choose_master {inst sinks target masters} {
+    set db [ord::get_db]
+    set best {}
+    foreach master $masters {
+        $inst swapMaster [$db findMaster $master]
+        set arrival [mean_arrival $sinks]
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} { set best [list $arrival $master] }
+        if {abs($arrival - $target) <= 1.0} break
+    }
+    $inst swapMaster [$db findMaster [lindex $best 1]]
+    return $best
+}
+
+# Take off a tree buffer that drives nothing, and each buffer above it left so, and return how many
+proc take_off_unloaded {inst} {
+    set count 0
+    while {[clock_load_kind [$inst findITerm A]] eq "buffer" && ![$inst isDoNotTouch]} {
+        set out [[$inst findITerm Y] getNet]
+        if {[llength [net_loads_of $out]]} break
+        set above [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr count
+        set driver [$above getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+    }
+    return $count
+}
+
+# Find the clock gates and the memory clock pins on the domain roots
 set root_nets [dict create]
 foreach {clock root} $domain_roots {
     dict set root_nets [[[$block findInst $root] findITerm Y] getNet] $clock
 }
+set register_gates {}
+set macro_gates {}
 set hung {}
 foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm CLK] getNet]
+        if {[string match clock_entry_net_* [$net getName]]} continue
+        if {![dict exists $root_nets $net]} { error "clock gate [plain_name $inst] is not on a domain root" }
+        set sinks [net_loads_of [[$inst findITerm GCLK] getNet]]
+        set kinds [lsort -unique [lmap iterm $sinks { clock_load_kind $iterm }]]
+        if {$kinds eq "register"} {
+            lappend register_gates [list $inst [dict get $root_nets $net] $sinks]
+        } elseif {$kinds eq "macro"} {
+            lappend macro_gates [list $inst [dict get $root_nets $net] $sinks]
+        } else {
+            error "clock gate [plain_name $inst] drives [join $kinds {, }], not registers or memory clock pins alone"
+        }
+        continue
+    }
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || ![dict exists $root_nets $net]} continue
-        lappend hung $iterm [dict get $root_nets $net]
-        $iterm disconnect
+        lappend hung [list $iterm [dict get $root_nets $net] {}]
     }
 }
-puts "memory clock pins taken off the roots: [expr {[llength $hung] / 2}]"
 
-# Build the trees
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -apply_ndr none
+# Split each register gate into copies of 16 to 32 registers by place, each at the centre of its registers
+# Each copy drives its registers directly, about the load of a leaf. Copies spread over a whole unit, so each
+# takes scan_en from the leaf of the scan enable tree that its own registers are on, rather than loading the
+# gate's leaf with all of them.
+set copies {}
+foreach entry $register_gates {
+    lassign $entry gate clock sinks
+    set loads [lmap iterm $sinks { lassign [$iterm getAvgXY] ok x y; list $iterm $x $y }]
+    set groups [split_by_place $loads]
+    set index 0
+    set sizes {}
+    foreach group $groups {
+        set copy [copy_gate $gate $index]
+        incr index
+        if {$copy ne $gate} { [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet] }
+        set gated [[$copy findITerm GCLK] getNet]
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load iterm x y
+            if {[$iterm getNet] ne $gated} {
+                $iterm disconnect
+                $iterm connect $gated
+            }
+            incr sum_x $x
+            incr sum_y $y
+        }
+        reconnect [$copy findITerm SE] [scan_enable_net [lmap load $group { lindex $load 0 }] [[$gate findITerm SE] getNet]]
+        $copy swapMaster [$db findMaster $clock_gate_tree_master]
+        set master [$copy getMaster]
+        $copy setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
+            [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+        $copy setPlacementStatus PLACED
+        lappend copies [list $copy $clock [lmap load $group { lindex $load 0 }]]
+        lappend sizes [llength $group]
+    }
+    puts "[plain_name $gate]: [llength $sinks] registers in [llength $groups] copies of [join [lsort -integer -unique $sizes] {, }]"
+}
+puts "register gates: [llength $register_gates], split into [llength $copies] copies"
 
-# Take the tree builder's buffers off the clock entry nets
-# The builder counts the controllers' gates and flops as sinks of the port clocks, and delays some of them to
-# balance the trees behind the gates, which sets the functional and scan paths into one controller apart.
-# The gates go back on their entry nets, and the flops of each entry net get one buffer of their own, so that
-# the shared scan_clk entry carries as few loads beyond its gates as a functional entry does.
+# Give each memory clock pin behind a gate a copy of that gate of its own, beside the pin
+# The copies and the ungated memory clock pins are taken off the roots while the tree is built, since the builder
+# gives memory clock pins a tree of their own, which arrives well before the registers. They are hung on the
+# finished tree in the place of leaves.
+foreach entry $macro_gates {
+    lassign $entry gate clock sinks
+    set index 0
+    foreach iterm $sinks {
+        set copy [copy_gate $gate $index]
+        if {$copy ne $gate} { reconnect $iterm [[$copy findITerm GCLK] getNet] }
+        incr index
+        lassign [$iterm getAvgXY] ok x y
+        $copy setPlacementStatus PLACED
+        $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] $y
+        lappend hung [list $iterm $clock $copy]
+    }
+    [$gate findITerm CLK] disconnect
+}
+foreach entry $hung {
+    lassign $entry iterm clock driver
+    if {$driver eq ""} { $iterm disconnect }
+}
+puts "memory clock pins taken off the roots: [llength $hung], behind [llength $macro_gates] gates"
+
+# Legalize the copies
+detailed_placement
+estimate_parasitics -placement
+
+# Build the trees from the domain roots, and none behind the gates
+# The builder counts each copy as a sink that passes its registers on after its own delay, and hangs it where a
+# leaf buffer would stand. Built on every clock net instead, it gave most copies buffers of their own behind
+# them and balanced the tree with those.
+set clock_roots [lmap {clock root} $domain_roots { get_nets [[[[$block findInst $root] findITerm Y] getNet] getName] }]
+clock_tree_synthesis -clk_nets $clock_roots -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
+    -apply_ndr none
+
+# Hang the controllers' flops on each clock entry net behind one buffer of their own
+# The entry nets carry the controllers' gates and flops and get no tree, so that the functional and scan paths
+# into one controller stay alike. Each entry net's flops get one buffer, so that the shared scan_clk entry
+# carries as few loads beyond its gates as a functional entry does. A buffer found on an entry net is taken off.
 set entry_flop_index 0
 foreach name $clock_pin_order {
     set entry [$block findInst clock_entry_$name]
     set entry_net [[$entry findITerm Y] getNet]
 
-    # Take off the root buffer that the builder puts between the pin and the entry buffer
+    # Take off any buffer between the pin and the entry buffer
     set feed [[$entry findITerm A] getNet]
     while {[llength [$feed getBTerms]] == 0} {
         set root [[$feed getFirstOutput] getInst]
@@ -123,92 +332,128 @@ foreach name $clock_pin_order {
     puts "$name: [llength $buffers] tree buffers taken off the entry net, $gates gates on it"
 }
 
-# Find the leaf nets of a domain: nets of its tree that reach register clock pins
-proc leaf_nets {root_net} {
-    set leaves {}
-    set frontier [list $root_net]
-    set seen [dict create]
+# Take any buffer from behind the register gates' copies
+set behind 0
+foreach entry $copies {
+    lassign $entry copy clock registers
+    set gated [[$copy findITerm GCLK] getNet]
+    set buffers {}
+    set frontier [list $gated]
     while {[llength $frontier]} {
-        set next {}
-        foreach net $frontier {
-            if {[dict exists $seen $net]} continue
-            dict set seen $net 1
-            set registers 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                set master [[$iterm getInst] getMaster]
-                if {[regexp {^(BUF|INV|CLKBUF|HB)} [$master getName]]} {
-                    set out [[$iterm getInst] findITerm Y]
-                    if {[$out getNet] ne "NULL"} { lappend next [$out getNet] }
-                } elseif {[$iterm getMTerm] eq [$master findMTerm CLK] && ![string match ICG* [$master getName]]} {
-                    incr registers
-                }
-            }
-            if {$registers > 0} { lappend leaves $net }
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [net_loads_of $net] {
+            if {[clock_load_kind $iterm] ne "buffer"} continue
+            lappend buffers [$iterm getInst]
+            lappend frontier [[[$iterm getInst] findITerm Y] getNet]
         }
-        set frontier $next
     }
-    return $leaves
+    if {![llength $buffers]} continue
+    foreach iterm $registers { $iterm disconnect }
+    foreach inst $buffers {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    foreach iterm $registers { $iterm connect $gated }
+    incr behind [llength $buffers]
 }
+puts "tree buffers taken from behind the register gates' copies: $behind"
 
-# Hang each memory clock pin on the tree through a driver of its own
-# A memory clock pin loads a leaf as much as twenty registers do, so each gets its own buffer, fed from the
-# net above the nearest leaf. The buffer's size, and the level that feeds it, are chosen so that the pin's
-# insertion delay comes nearest the registers' mean.
+# Hang each copy that the builder put elsewhere than in the place of a leaf on the net above the leaves nearest it
+# A copy is in the place of a leaf where its net holds no registers and it passes its registers through as many
+# stages as the leaves beside it pass theirs.
+set leaves [dict create]
+foreach {clock root} $domain_roots {
+    dict set leaves $clock [domain_leaves [[[$block findInst $root] findITerm Y] getNet]]
+}
+set stages [dict create]
+foreach entry [tree_gates] { dict set stages [lindex $entry 0] [lindex $entry 2] }
+set moved 0
+set removed 0
+foreach entry $copies {
+    lassign $entry copy clock registers
+    set feed [[$copy findITerm CLK] getNet]
+    lassign [$copy getLocation] x y
+    set depths [lsort -unique [lmap leaf [leaves_beside [dict get $leaves $clock] $feed $x $y] { lindex $leaf 4 }]]
+    set kinds [lmap iterm [net_loads_of $feed] { clock_load_kind $iterm }]
+    if {"register" ni $kinds && $depths eq [expr {[dict get $stages $copy] + 1}]} continue
+    set leaf [lindex [leaves_beside [dict get $leaves $clock] NULL $x $y] 0]
+    reconnect [$copy findITerm CLK] [lindex $leaf 3]
+    incr moved
+    set driver [$feed getFirstOutput]
+    if {$driver ne "NULL"} { incr removed [take_off_unloaded [$driver getInst]] }
+}
+puts "register gates' copies hung again in the place of a leaf: $moved, tree buffers left without loads taken off: $removed"
+
+# Size each register gate's copy so that its registers arrive nearest those of the leaves beside it
+estimate_parasitics -placement
+set misses 0
+foreach entry $copies {
+    lassign $entry copy clock registers
+    lassign [$copy getLocation] x y
+    set beside [leaves_beside [dict get $leaves $clock] [[$copy findITerm CLK] getNet] $x $y]
+    set target [mean_arrival [concat {*}[lmap leaf $beside { lindex $leaf 5 }]]]
+    lassign [choose_master $copy $registers $target [concat $clock_gate_masters $clock_gate_dc_masters]] arrival master
+    if {abs($arrival - $target) > $clock_gate_tolerance} {
+        incr misses
+        puts [format "%s: %.1f ps against %.1f ps at the leaves beside it, as %s" [plain_name $copy] $arrival $target $master]
+    }
+}
+puts "register gates' copies sized: $misses of [llength $copies] more than $clock_gate_tolerance ps from the leaves beside them"
+# Hang each memory clock pin on the tree through a driver of its own: its gate's copy, or a buffer if ungated
+# A memory clock pin loads a leaf as much as twenty registers do. Its driver is fed from the net above the leaf
+# nearest the pin, and sized so that the pin arrives nearest the registers of the leaves beside it. A buffer may
+# also be fed from one level higher.
 estimate_parasitics -placement
 set hang_index 0
-foreach {iterm clock} $hung {
-    set root [dict get $domain_roots $clock]
-    set root_net [[[$block findInst $root] findITerm Y] getNet]
+set macro_copies {}
+foreach entry $hung {
+    lassign $entry iterm clock driver
     lassign [$iterm getAvgXY] ok pin_x pin_y
-    set best {}
-    foreach net [leaf_nets $root_net] {
-        lassign [[[$net getFirstOutput] getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
-    }
-    if {$best eq ""} { error "no leaf of the $clock tree for [plain_name [$iterm getInst]]" }
-    set leaf [lindex $best 1]
-
-    # Feeds to try: the leaf's own input net, then the one above it
-    set feeds {}
-    set net $leaf
-    for {set level 0} {$level < 2} {incr level} {
-        set input [[[$net getFirstOutput] getInst] findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL" || [$input getNet] eq $root_net} break
-        set net [$input getNet]
-        lappend feeds $net
-    }
-    if {![llength $feeds]} { set feeds [list $leaf] }
-
     set pin_name "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
-    set registers [clock_insertion $clock]
-    set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
-    set driver [odb::dbInst_create $block [$db findMaster [lindex $cts_buffers 0]] "clock_memory_$hang_index"]
-    set driven [odb::dbNet_create $block "clock_memory_net_$hang_index"]
-    $driven setSigType CLOCK
-    incr hang_index
-    [$driver findITerm Y] connect $driven
-    $iterm connect $driven
-    $driver setLocation $pin_x $pin_y
-    $driver setPlacementStatus PLACED
+    set leaf [lindex [leaves_beside [dict get $leaves $clock] NULL $pin_x $pin_y] 0]
+    if {$leaf eq ""} { error "no leaf of the $clock tree for $pin_name" }
+    set feeds [list [lindex $leaf 3]]
+    if {$driver eq ""} {
+        set driver [odb::dbInst_create $block [$db findMaster [lindex $cts_buffers 0]] "clock_memory_$hang_index"]
+        set driven [odb::dbNet_create $block "clock_memory_net_$hang_index"]
+        $driven setSigType CLOCK
+        incr hang_index
+        [$driver findITerm Y] connect $driven
+        $iterm connect $driven
+        $driver setLocation $pin_x $pin_y
+        $driver setPlacementStatus PLACED
+        set input A
+        set masters $cts_buffers
+        set above [[lindex $feeds 0] getFirstOutput]
+        if {$above ne "NULL" && [clock_load_kind [[$above getInst] findITerm A]] eq "buffer"} {
+            lappend feeds [[[$above getInst] findITerm A] getNet]
+        }
+    } else {
+        set input CLK
+        set masters $clock_gate_dc_masters
+        lappend macro_copies [list $driver $pin_x $pin_y $pin_name]
+    }
     set choice {}
     foreach feed $feeds {
-        [$driver findITerm A] connect $feed
-        foreach master $cts_buffers {
-            $driver swapMaster [$db findMaster $master]
-            estimate_parasitics -placement
-            set arrival [dict get [clock_insertion $clock] [string map {\\ ""} $pin_name]]
-            if {$choice eq "" || abs($arrival - $mean) < abs([lindex $choice 0] - $mean)} {
-                set choice [list $arrival $feed $master]
-            }
+        [$driver findITerm $input] connect $feed
+        estimate_parasitics -placement
+        lassign [$driver getLocation] x y
+        set target [mean_arrival [concat {*}[lmap beside [leaves_beside [dict get $leaves $clock] $feed $x $y] { lindex $beside 5 }]]]
+        lassign [choose_master $driver [list $iterm] $target $masters] arrival master
+        if {$choice eq "" || abs($arrival - $target) < abs([lindex $choice 0] - [lindex $choice 3])} {
+            set choice [list $arrival $feed $master $target]
         }
     }
-    lassign $choice arrival feed master
-    [$driver findITerm A] connect $feed
+    lassign $choice arrival feed master target
+    [$driver findITerm $input] connect $feed
     $driver swapMaster [$db findMaster $master]
-    puts [format "hung %s on %s through %s: %.1f ps against a mean of %.1f ps" $pin_name [$feed getName] $master $arrival $mean]
+    puts [format "hung %s on %s through %s %s: %.1f ps against %.1f ps at the leaves beside it" $pin_name [$feed getName] \
+        [plain_name $driver] $master $arrival $target]
 }
+
+global_connect
 
 # Take each domain's insertion delay from its clock pin up to the target, less what routing adds
 # Each domain's root net gets a chain of buffers at the controller output, which delays every sink alike,
@@ -241,13 +486,26 @@ foreach {clock root} $domain_roots {
     }
 }
 
-# Keep the pad chains and the memory drivers through the repairs to come
+# Keep the pad chains, the memory drivers and the gates through the repairs to come
 if {$pad_index > 0} { set_dont_touch [get_cells clock_pad_*] }
 if {$hang_index > 0} { set_dont_touch [get_cells clock_memory_*] }
+foreach entry [tree_gates] { set_dont_touch [sta::db_to_sta_inst [lindex $entry 0]] }
 
-# Legalize the tree cells and the pad chains
+# Legalize the tree cells, the gates' copies and the pad chains
 detailed_placement
 check_placement -verbose
+
+# Fix each memory clock pin's copy of its gate where it was legalized, near the pin
+foreach entry $macro_copies {
+    lassign $entry copy pin_x pin_y pin_name
+    lassign [$copy getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    if {$distance > $macro_gate_distance} {
+        error [format "%s stands %.1f um from %s, over %.0f um" [plain_name $copy] $distance $pin_name $macro_gate_distance]
+    }
+    $copy setPlacementStatus FIRM
+    puts [format "%s fixed %.1f um from %s" [plain_name $copy] $distance $pin_name]
+}
 estimate_parasitics -placement
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
@@ -257,6 +515,8 @@ estimate_parasitics -placement
 
 # Report the trees against their targets, the slack and the scan enable tree
 report_clock_targets 7_cts
+lassign [report_clock_gates 7_cts] misplaced late
+if {$misplaced > 0} { error "$misplaced clock gates stand elsewhere than in the place of a leaf" }
 report_clock_skew -clocks {clk_core clk_dma clk_cfg}
 report_timing_by_clock 7_cts
 set scan_en_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]

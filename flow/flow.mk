@@ -167,6 +167,7 @@ clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 		FLOW_MODE=$$mode FLOW_STAGE=$(CLOCK_STAGE) $(FLOW_ENV) $(PNR) flow/clock_report.tcl \
 			> $(FLOW_LOGS)/clock_report_$${mode}.log 2>&1 || { tail -20 $(FLOW_LOGS)/clock_report_$${mode}.log; exit 1; }; \
 		sed -n '/^clock  *sinks/,/^clk_cfg/p' $(FLOW_LOGS)/clock_report_$${mode}.log; \
+		grep -E '^(clk_[a-z]+ (gated|ungated) sinks|clock gates:)' $(FLOW_LOGS)/clock_report_$${mode}.log; \
 	done
 
 .PHONY: cts cts-repair

@@ -38,7 +38,7 @@ proc corner_libraries {tag} {
     global lib_dir vt_list macro_masters
     set files {}
     foreach vt $vt_list {
-        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        lappend files [clock_gate_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib]
         foreach group {AO OA SIMPLE} {
             lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
         }
@@ -48,6 +48,30 @@ proc corner_libraries {tag} {
         lappend files $lib_dir/$macro.lib
     }
     return $files
+}
+
+# Copy a sequential Liberty file into the build folder with the open condition taken off each ICG cell's falling arc
+# The kit gives the rising edge only in the unconditional arc, which the timer disables as the default of the
+# pair once SE is held at 1, so in shift no register behind a gate would be clocked. Sign-off reads the cells
+# without that condition, and so does the flow.
+proc clock_gate_liberty {source} {
+    global flow_dir
+    set folder $flow_dir/liberty
+    file mkdir $folder
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    set cells [regexp -all {cell \(ICG[^)]*\)} $text]
+    set arcs [regsub -all {(timing_type : combinational_fall;\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
+    if {$cells == 0 || $arcs != $cells} {
+        error "[file tail $source]: $arcs ICG falling arcs changed for $cells ICG cells"
+    }
+    set copy $folder/[file tail $source]
+    set channel [open $copy.part w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $copy.part $copy
+    return $copy
 }
 
 # Read the constraints and the wire model
@@ -485,4 +509,183 @@ proc report_scenes {stage} {
     }
     close $channel
     puts "scene report: $file"
+}
+
+# Kind of a load on a clock net: register, macro, gate, buffer or other
+proc clock_load_kind {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock]} { return [expr {$pin in $::macro_clock_pins ? "macro" : "other"}] }
+    set name [$master getName]
+    if {[string match ICG* $name]} { return [expr {$pin eq "CLK" ? "gate" : "other"}] }
+    if {[regexp {^(BUF|HB)} $name]} { return buffer }
+    if {$pin eq "CLK"} { return register }
+    return other
+}
+
+# Loads of a net, without its drivers
+proc net_loads_of {net} {
+    lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+# Ungated leaves of a domain's tree: for each leaf buffer, its place, input net, stages from the root and registers
+# A leaf is a buffer that drives registers. The registers behind clock gates are not counted.
+proc domain_leaves {root_net} {
+    set leaves {}
+    set frontier [list $root_net 0]
+    while {[llength $frontier]} {
+        set next {}
+        foreach {net depth} $frontier {
+            set registers {}
+            foreach iterm [net_loads_of $net] {
+                switch [clock_load_kind $iterm] {
+                    buffer {
+                        set out [[[$iterm getInst] findITerm Y] getNet]
+                        if {$out ne "NULL"} { lappend next $out [expr {$depth + 1}] }
+                    }
+                    register { lappend registers $iterm }
+                }
+            }
+            if {[llength $registers] && $depth > 0} {
+                set driver [[$net getFirstOutput] getInst]
+                lassign [$driver getLocation] x y
+                lappend leaves [list $driver $x $y [[$driver findITerm A] getNet] $depth $registers]
+            }
+        }
+        set frontier $next
+    }
+    return $leaves
+}
+
+# Leaves beside a point, nearest first: those fed from the same net, else the three nearest
+proc leaves_beside {leaves feed x y} {
+    set ranked [lsort -integer -index 0 [lmap leaf $leaves {
+        list [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}] $leaf
+    }]]
+    set same [lmap entry $ranked { expr {[lindex $entry 1 3] eq $feed ? [lindex $entry 1] : [continue]} }]
+    if {[llength $same]} { return $same }
+    lmap entry [lrange $ranked 0 2] { lindex $entry 1 }
+}
+
+# Mean clock arrival at pins, each midway between early and late
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set pin [sta::db_to_sta_pin $iterm]
+        set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+# Clock gates on the domain trees, each with its domain and the buffers between the domain root and its clock pin
+# The controllers' gates are on the entry nets and are left out.
+proc tree_gates {} {
+    set roots [dict create]
+    foreach {clock root} $::domain_roots {
+        dict set roots [[[[ord::get_db_block] findInst $root] findITerm Y] getNet] $clock
+    }
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        set stages 0
+        while {$net ne "NULL" && ![dict exists $roots $net]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [clock_load_kind [[$driver getInst] findITerm A]] ne "buffer"} { set net NULL; break }
+            set net [[[$driver getInst] findITerm A] getNet]
+            incr stages
+        }
+        if {$net ne "NULL"} { lappend found [list $inst [dict get $roots $net] $stages] }
+    }
+    return $found
+}
+
+# Write the place, loads and insertion delay of every tree gate against the leaves beside it
+# It returns the number of gates out of place, with a load other than a sink behind them or another number of
+# stages above their sinks than the leaves beside them, and the number whose sinks arrive further from those
+# leaves than the specification allows.
+proc report_clock_gates {stage} {
+    global reports_dir domain_roots flow_mode clock_gate_tolerance clock_gate_macro_tolerance
+    set block [ord::get_db_block]
+    set file $reports_dir/${stage}_clock_gates_$flow_mode.txt
+    set report [open $file w]
+    puts $report [format "%-64s %-8s %-22s %5s %6s %6s %7s %7s %7s %7s %7s %7s %7s  %s" gate clock master sinks behind \
+        stages dist_um span_um gate_ps min_ps mean_ps max_ps leaf_ps verdict]
+    set leaves [dict create]
+    foreach {clock root} $domain_roots {
+        dict set leaves $clock [domain_leaves [[[$block findInst $root] findITerm Y] getNet]]
+    }
+    set misplaced 0
+    set late 0
+    set gated [dict create]
+    foreach entry [tree_gates] {
+        lassign $entry gate clock above
+        set loads [net_loads_of [[$gate findITerm GCLK] getNet]]
+        set sinks [lmap iterm $loads { expr {[clock_load_kind $iterm] in {register macro} ? $iterm : [continue]} }]
+        set behind [expr {[llength $loads] - [llength $sinks]}]
+        set macro [expr {[llength $sinks] && [clock_load_kind [lindex $sinks 0]] eq "macro"}]
+        lassign [$gate getLocation] x y
+        set xs [lmap iterm $sinks { lindex [$iterm getAvgXY] 1 }]
+        set ys [lmap iterm $sinks { lindex [$iterm getAvgXY] 2 }]
+        set distance 0.0
+        set span 0.0
+        if {[llength $sinks]} {
+            set distance [ord::dbu_to_microns [expr {abs($x - [tcl::mathop::+ {*}$xs] / [llength $xs]) \
+                + abs($y - [tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+            set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        }
+        set beside [leaves_beside [dict get $leaves $clock] [[$gate findITerm CLK] getNet] $x $y]
+        set leaf_stages [lsort -unique [lmap leaf $beside { lindex $leaf 4 }]]
+        set leaf_arrival [mean_arrival [concat {*}[lmap leaf $beside { lindex $leaf 5 }]]]
+        set values [lmap iterm $sinks {
+            set pin [sta::db_to_sta_pin $iterm]
+            expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+        }]
+        if {![llength $values]} {
+            puts $report [format "%-64s %-8s %-22s %5d %6d  no sinks, $behind loads behind" [plain_name $gate] $clock \
+                [[$gate getMaster] getName] 0 $behind]
+            incr misplaced
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set own [expr {[mean_arrival [list [$gate findITerm GCLK]]] - [mean_arrival [list [$gate findITerm CLK]]]}]
+        set tolerance [expr {$macro && $clock eq "clk_dma" ? $clock_gate_macro_tolerance : $clock_gate_tolerance}]
+        set verdict ok
+        if {$behind > 0} {
+            set verdict "$behind loads behind"
+            incr misplaced
+        } elseif {[llength $leaf_stages] != 1 || $above + 1 != $leaf_stages} {
+            set verdict "[expr {$above + 1}] stages against [join $leaf_stages ,] at the leaves"
+            incr misplaced
+        } elseif {$mean - $leaf_arrival > $tolerance || $leaf_arrival - $mean > $clock_gate_tolerance} {
+            set verdict [format "%+.1f ps from the leaves" [expr {$mean - $leaf_arrival}]]
+            incr late
+        }
+        dict lappend gated $clock {*}$values
+        puts $report [format "%-64s %-8s %-22s %5d %6d %6d %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f  %s" [plain_name $gate] \
+            $clock [[$gate getMaster] getName] [llength $sinks] $behind [expr {$above + 1}] $distance $span $own \
+            [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] $leaf_arrival $verdict]
+    }
+
+    # Gated and ungated sinks of each domain
+    puts $report ""
+    foreach {clock root} $domain_roots {
+        set ungated [concat {*}[lmap leaf [dict get $leaves $clock] { lindex $leaf 5 }]]
+        set ungated [lmap iterm $ungated {
+            set pin [sta::db_to_sta_pin $iterm]
+            expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+        }]
+        foreach {label values} [list gated [expr {[dict exists $gated $clock] ? [dict get $gated $clock] : {}}] ungated $ungated] {
+            if {![llength $values]} continue
+            set line [format "%s %s sinks %d: mean %.1f, min %.1f, max %.1f ps" $clock $label [llength $values] \
+                [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
+                [tcl::mathfunc::max {*}$values]]
+            puts $report $line
+            puts $line
+        }
+    }
+    close $report
+    puts "clock gates: [llength [tree_gates]] on the trees, $misplaced out of place, $late off the leaves beside them, see $file"
+    return [list $misplaced $late]
 }

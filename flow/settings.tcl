@@ -153,6 +153,9 @@ set clock_latency_target 420.0
 set clock_latency_window 40.0
 # Delay that routing adds to the trees after their padding at the clock tree stage
 set clock_route_allowance 25.0
+# Trim after routing: how near the target a domain's mean is left, and the cells that the pad next to the root is sized among
+set clock_trim_tolerance 4.0
+set clock_trim_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_skew_limit 80.0
 # Skew that the tree builder aims at, leaving room for routing and for the memories hung on it later
 set cts_max_skew 30.0
@@ -161,6 +164,30 @@ set cts_root_buffer BUFx12f_ASAP7_75t_R
 # Cell that pads each domain's root up to the insertion-delay target
 set clock_pad_buffer BUFx4_ASAP7_75t_R
 set macro_clock_pins {clk wclk rclk}
+# Clock gates: the cell of a copy while the tree is built, about as fast as the builder's leaf buffer (BUFx12f)
+set clock_gate_tree_master ICGx5_ASAP7_75t_SL
+# Registers behind one copy of a register gate
+set clock_gate_group_min 16
+set clock_gate_group_max 32
+# ICG cells that copies are sized from, RVT first
+# A register gate's copy is taken first among the cells whose clock pin loads the net above as a leaf buffer
+# does (2.1 fF), so that the tree above keeps the balance it was built with, and among the DC cells, whose clock
+# pin takes 5.6 fF, only where none of those comes near enough. A memory clock pin's copy is a DC cell.
+set clock_gate_masters {}
+set clock_gate_dc_masters {}
+foreach tag {R L SL} {
+    foreach size {x2 x3 x4 x5} {
+        lappend clock_gate_masters ICG${size}_ASAP7_75t_$tag
+    }
+    foreach size {x4DC x5p33DC x6p67DC x8DC} {
+        lappend clock_gate_dc_masters ICG${size}_ASAP7_75t_$tag
+    }
+}
+# Largest difference between the sinks of a copy and those of the leaves beside it, and later for a memory on clk_dma
+set clock_gate_tolerance 5.0
+set clock_gate_macro_tolerance 15.0
+# Farthest that a memory clock pin's copy of its gate may stand from the pin
+set macro_gate_distance 20.0
 
 # Timing repair after the tree
 set hold_margin 10.0
