@@ -2013,10 +2013,20 @@ are still to be written, except where an existing run is named.
        has a reset.
      - The assertions, and the ``resets`` run, whose register reads and
        lookups after each reset differ from the reference model if a
-       counter or a valid bit kept its value. To be written: the four-state
-       reset simulation checks, from all unknown, that every gated register
-       with a reset value holds it after the release, and a bench patch
-       without the reset term in the lookup gate must fail.
+       counter or a valid bit kept its value. A bench patch without the
+       reset term in the lookup gate must fail (``make bench-bad``). The
+       four-state reset simulation (``make reset-xcheck``) finds in the
+       elaborated RTL every register whose block on the output of a
+       ``rac_clock_gate`` sets a constant while ``rst_n`` is low. Each of
+       them must hold that constant after the release of its unit's reset,
+       both after the power-up reset from all unknown and after a second
+       reset from the idle state, inside which the check makes them unknown
+       again. The second reset is needed because at power-up an unknown
+       enable takes the gate's output from 0 to x, which the simulator
+       counts as a rising edge, so the first reset passes even without the
+       reset term. The patch without the reset term in the access gate of
+       the core registers (``tests/cases/reset_access_gate_no_reset.patch``)
+       must fail it (``make checks-bad``).
    * - A gate cuts a pulse at a change of mode, or at the start or end of a
        reset.
      - Every gate is an ICG, whose latch holds ``ENA`` and ``SE`` through
@@ -2031,11 +2041,19 @@ are still to be written, except where an existing run is named.
        ``scan_en``, which is low in ``func``, only while the domain clocks
        are low (the Integration notes of the reassembly cache slice,
        section Test mode and scan).
-     - To be written: the controller simulation gets one gate behind each
-       controller output, with an enable flop that toggles at random and a
-       reset through ``rac_reset_sync``, and checks every gated pulse as it
-       checks the controller outputs, through every change of mode and
-       every reset. A variant in which the gate is a plain AND must fail.
+     - The controller simulation (``make ctrl-sim``) puts one gate behind
+       each controller output, with ``scan_en`` on its test pin. Its enable
+       is a flop on the domain clock that takes a random value at every
+       edge, or the domain reset from ``rac_reset_sync``, and settles 50 ps
+       after the edge. Besides the power-up reset and the reset in
+       ``shift``, the port reset is pulsed at random in ``func`` and, after
+       the capture pair, in ``capture``. Every gated pulse must start and
+       end with a pulse of the controller output, no phase may be shorter
+       than half a period, as at the controller outputs, and a pulse must
+       pass exactly when the enable or ``scan_en`` was high at its rising
+       edge, through every change of mode and every reset. The variant with
+       a plain AND in place of the gate
+       (``tests/cases/ctrl_gate_plain_and.patch``) fails it.
    * - Capture pulses miss a gated register, or reach it while its enable
        is low.
      - The test pin is low in capture, so every gate follows its functional
@@ -2045,10 +2063,13 @@ are still to be written, except where an existing run is named.
        launched state, at speed, exactly as in ``func``. Enables come from
        scan flops and from pins that the tester holds. The pattern tool
        takes each ICG as a latch and an AND.
-     - To be written in the same controller simulation: the gated flop
-       takes the launch pulse exactly when the shifted-in enable is 1 and
-       the capture pulse exactly when the launched enable is 1. A variant
-       with ``test_mode`` on the test pin must fail.
+     - In the same controller simulation (``make ctrl-sim``), the gated
+       flops on ``clk_core`` and ``clk_dma`` must take the launch pulse
+       exactly when the enable shifted in last is 1, and the capture pulse
+       exactly when the enable that the launch pulse loaded is 1. Every run
+       must meet both values at both pulses in capture windows entered from
+       ``shift``. The variant with ``test_mode`` on the gate's test pin
+       (``tests/cases/ctrl_gate_test_mode.patch``) fails it.
    * - The dma or core reset fails to clear a FIFO while its macro clocks
        are gated.
      - Only the register files' clock pins are gated, ``fetch`` is low
@@ -2066,10 +2087,12 @@ are still to be written, except where an existing run is named.
    * - A gated register does not shift.
      - ``scan_en`` on the test pin opens every gate in ``shift``, whatever
        its enable.
-     - The scan shift simulation compares every flop of every chain with
-       an ideal shift register in every cycle, gated flops included. To be
-       written: a netlist case in which one gate's test pin is tied low,
-       which must fail it.
+     - The scan shift simulation (``make scan-sim``) compares every flop of
+       every chain with an ideal shift register in every cycle, gated flops
+       included. A copy of the netlist with the test pin of the ICG cell of
+       one register gate tied low, that of page record 17
+       (``tests/cases/scan_gate_test_pin_low.txt``), must fail it
+       (``make checks-bad``).
 
 Power
 ^^^^^

@@ -572,7 +572,7 @@ No group changed in the window between clock edges.
 
 The run printed the same window as sign-off's runs (``FIGURE power_from_ns
 2035``, ``FIGURE power_to_ns 10066``) and the same 39,456 cycles, and every
-one of the 435 groups was found in the RTL. ``poppy verilate`` built and
+one of the 435 groups was found in the RTL. The four-state simulator built and
 passed the same bench too, but its random draws differ from Verilator's, so
 its window fell at 2040 to 10611 ns (40,348 cycles), which is not sign-off's.
 Verilator was used for that reason.

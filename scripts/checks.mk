@@ -9,7 +9,7 @@ CLOCK_LAYOUT ?=
 CLOCK_SPEF ?=
 
 .PHONY: scan-sim scan-sim-verilator reset-xcheck reset-xcheck-netlist clock-targets checks-bad
-.PHONY: power-breakdown power-breakdown-bad register-activity
+.PHONY: power-breakdown power-breakdown-bad power-standard-cell register-activity
 
 # Shift a pattern through every chain of the stitched or later netlist
 scan-sim:
@@ -51,13 +51,20 @@ power-breakdown:
 	set -o pipefail; scripts/power_breakdown.py $(POWER_TABLE) $(if $(POWER_REPORT),--report $(POWER_REPORT)) \
 		| tee $(CHECKS_BUILD)/power/breakdown.txt
 
+# Standard-cell share of the workload power: 15.4 mW, 30% below release 1.0's 22.0 mW
+STANDARD_CELL_MAX_MW = 15.4
+power-standard-cell:
+	@mkdir -p $(CHECKS_BUILD)/power
+	set -o pipefail; scripts/power_breakdown.py $(POWER_TABLE) --standard-cell-max-mw $(STANDARD_CELL_MAX_MW) \
+		| tee $(CHECKS_BUILD)/power/standard_cell.txt | grep -E '^(FIGURE standard_cell_mw|standard-cell power|POWER BREAKDOWN)'
+
 # Every bad table in tests/cases must make the breakdown fail
 power-breakdown-bad:
 	@mkdir -p $(CHECKS_BUILD)/power
 	@for file in tests/cases/power_table_*.tsv; do \
 		name=$$(basename $$file .tsv); expect=$$(sed -n 's/^# Expect: //p' $$file); log=$(CHECKS_BUILD)/power/$$name.log; \
 		[ -n "$$expect" ] || { echo "$$name: no Expect line"; exit 1; }; \
-		if scripts/power_breakdown.py $$file > $$log 2>&1; then echo "$$name: passed, but must fail"; exit 1; fi; \
+		if scripts/power_breakdown.py $$file --standard-cell-max-mw $(STANDARD_CELL_MAX_MW) > $$log 2>&1; then echo "$$name: passed, but must fail"; exit 1; fi; \
 		grep -Eq -- "$$expect" $$log || { echo "$$name: failed without /$$expect/ (see $$log)"; exit 1; }; \
 		echo "$$name: rejected, $$(grep -m 1 FAIL $$log)"; \
 	done

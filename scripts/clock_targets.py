@@ -24,8 +24,8 @@ TREE_FANOUT = 64
 FIGURE = {
     "utilization": r"utilization (floorplan|layout) (\S+)(?: target (\S+) tolerance (\S+))? core (\S+) (\S+)",
     "slvt": r"slvt (\d+) cells (\d+) limit (\S+)",
-    "network": r"network (\w+) root (\S+) sinks (\d+) macro_pins (\d+) buffers (\d+) gates (\d+) max_fanout (\d+) "
-               r"other_loads (\d+)",
+    "network": r"network (\w+) root (\S+) sinks (\d+) macro_pins (\d+) buffers (\d+) gates (\d+) gated_sinks (\d+) "
+               r"gated_buffers (\d+) max_fanout (\d+) other_loads (\d+)",
     "off_tree": r"off_tree (\d+)",
     "insertion": r"insertion (\w+) (\w+) sinks (\d+) untimed (\d+)(?: mean (\S+)(?: registers (\S+))? min (\S+) "
                  r"max (\S+) outside (\d+))? root (\S+)",
@@ -133,15 +133,17 @@ def judge(figures, unread, verdicts, measured_modes):
             verdicts.judge(f"clock_tree {domain}", False, "no figure")
             trees[domain] = False
             continue
-        _, root, sinks, macro_pins, buffers, gates, fanout, others = networks[domain]
+        _, root, sinks, macro_pins, buffers, gates, gated_sinks, gated_buffers, fanout, others = networks[domain]
         trees[domain] = int(buffers) > 0 and int(fanout) <= TREE_FANOUT
-        text = (f"{sinks} sinks ({macro_pins} memory clock pins) from {root}, {buffers} buffers, {gates} clock gates, "
-                f"largest fanout {fanout}")
+        text = (f"{sinks} sinks ({macro_pins} memory clock pins, {gated_sinks} behind gates) from {root}, {buffers} "
+                f"buffers, {gates} clock gates, largest fanout {fanout}")
         if not trees[domain]:
             text = f"no clock tree: {text}"
         if int(others):
             text += f", {others} clock pins that are no sinks"
-        verdicts.judge(f"clock_tree {domain}", trees[domain] and int(others) == 0, text)
+        if int(gated_buffers):
+            text += f", {gated_buffers} buffers behind clock gates"
+        verdicts.judge(f"clock_tree {domain}", trees[domain] and int(others) == 0 and int(gated_buffers) == 0, text)
 
     # Every register and memory clock pin outside the controllers on a domain tree
     found = [groups for kind, groups in figures if kind == "off_tree"]
@@ -247,7 +249,7 @@ def main():
             options.spef = extracted
         figures, unread = read_figures(report)
         no_tree = [groups[0] for kind, groups in figures
-                   if kind == "network" and (int(groups[4]) == 0 or int(groups[6]) > TREE_FANOUT)]
+                   if kind == "network" and (int(groups[4]) == 0 or int(groups[8]) > TREE_FANOUT)]
 
         # Time each mode at SS, in parallel sessions, once every domain has a tree
         measured = set()

@@ -62,7 +62,8 @@ foreach inst [$block getInsts] {
 puts "FIGURE slvt $slvt_cells cells $logic_cells limit $slvt_limit_pct"
 
 # Walk each domain's clock network from the controller or mux output to the sinks
-# Buffers, inverters and clock gates are passed; a flop's clock pin or a macro pin ends the walk.
+# Buffers, inverters and clock gates are passed; a flop's clock pin or a macro pin ends the walk. Each gate must
+# drive its sinks directly, so buffers behind a gate are counted apart.
 proc clock_network {root_name} {
     set root ""
     foreach inst [[ord::get_db_block] getInsts] {
@@ -70,18 +71,20 @@ proc clock_network {root_name} {
     }
     if {$root eq ""} { error "clock root $root_name not found" }
     set output [lindex [lmap iterm [$root getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-    set frontier [list [$output getNet]]
+    set frontier [list [$output getNet] 0]
     set seen [dict create]
     set sinks {}
     set macro_pins 0
     set buffers 0
     set gates 0
+    set gated_buffers 0
+    set gated_sinks 0
     set others {}
     set max_fanout 0
     set max_net ""
     while {[llength $frontier]} {
         set next {}
-        foreach net $frontier {
+        foreach {net gated} $frontier {
             if {$net eq "NULL" || [dict exists $seen $net]} continue
             dict set seen $net 1
             set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
@@ -97,14 +100,17 @@ proc clock_network {root_name} {
                 if {[$master isBlock]} {
                     lappend sinks "[plain_name $inst]/$pin"
                     incr macro_pins
+                    incr gated_sinks $gated
                 } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} {
                     incr gates
-                    foreach item $outputs { lappend next [$item getNet] }
+                    foreach item $outputs { lappend next [$item getNet] 1 }
                 } elseif {[regexp {^(BUF|INV|HB|CKINV|CLKBUF)} [$master getName]] && [llength $outputs] == 1} {
                     incr buffers
-                    lappend next [[lindex $outputs 0] getNet]
+                    incr gated_buffers $gated
+                    lappend next [[lindex $outputs 0] getNet] $gated
                 } elseif {$pin eq "CLK"} {
                     lappend sinks "[plain_name $inst]/$pin"
+                    incr gated_sinks $gated
                 } else {
                     lappend others "[plain_name $inst]/$pin"
                 }
@@ -112,17 +118,17 @@ proc clock_network {root_name} {
         }
         set frontier $next
     }
-    return [list $sinks $macro_pins $buffers $gates $max_fanout $max_net $others]
+    return [list $sinks $macro_pins $buffers $gates $gated_sinks $gated_buffers $max_fanout $max_net $others]
 }
 
 set networks [dict create]
 set on_tree [dict create]
 dict for {clock root} $domain_roots {
-    lassign [clock_network $root] sinks macro_pins buffers gates max_fanout max_net others
+    lassign [clock_network $root] sinks macro_pins buffers gates gated_sinks gated_buffers max_fanout max_net others
     dict set networks $clock [list $root $sinks]
     foreach sink $sinks { dict set on_tree $sink $clock }
     puts "FIGURE network $clock root $root sinks [llength $sinks] macro_pins $macro_pins buffers $buffers gates $gates\
-        max_fanout $max_fanout other_loads [llength $others]"
+        gated_sinks $gated_sinks gated_buffers $gated_buffers max_fanout $max_fanout other_loads [llength $others]"
     puts "  largest fanout on $max_net"
     foreach other [lrange $others 0 4] { puts "  other load $other" }
 }

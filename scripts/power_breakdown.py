@@ -212,6 +212,8 @@ def main():
     parser.add_argument("--groups", type=int, default=40, help="register groups to list, largest first")
     parser.add_argument("--report", help="sign-off report.json of the same run, to compare with")
     parser.add_argument("--limits", default=os.path.join(ROOT, "signoff", "rac_slice.limits.toml"))
+    parser.add_argument("--standard-cell-max-mw", type=float,
+                        help="fail when the standard cells together take more than this")
     options = parser.parse_args()
 
     # Read the table
@@ -281,6 +283,11 @@ def main():
         print(f"UNIT {unit.replace(' ', '_')} {units[unit]['all'].count} {units[unit]['all'].total:.4f}")
     for name in order:
         print(f"GROUP {name} {groups[name].count} {groups[name].total:.4f}")
+    if options.standard_cell_max_mw is not None:
+        standard = kinds["standard cells"].total
+        if standard > options.standard_cell_max_mw:
+            fail(f"standard-cell power {standard:.2f} mW is over {options.standard_cell_max_mw:.2f} mW")
+        print(f"standard-cell power {standard:.2f} mW, at most {options.standard_cell_max_mw:.2f} mW: PASS")
     print("POWER BREAKDOWN DONE")
 
 

@@ -12,6 +12,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHAIN_COUNT = 16
 SCAN_MASTER = re.compile(r"^SDF[HL]x\d_ASAP7_75t_(R|L|SL)$")
+GATE_MASTER = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 
 
@@ -77,19 +78,20 @@ def set_pin_net(text, span, pin, net):
     return text[:span[1]] + block + text[span[2]:]
 
 
-# Spoil a copy of the netlist as a bad case asks: tie one SI low, or swap two flops in the scan order
+# Spoil a copy of the netlist as a bad case asks: tie one SI low, swap two flops in the scan order, or tie the
+# test pin of one clock gate low
 def apply_case(text, chains, instances, case_path):
     with open(case_path) as handle:
         edits = [line.split() for line in handle if line.strip() and not line.startswith("#")]
     if not edits:
         fail(f"{case_path} holds no edit")
 
-    # Collect the new SI net of each flop
+    # Collect the new net of each pin
     changes = []
     for edit in edits:
         if edit[0] == "tie_si" and len(edit) == 3:
             flop = chains[int(edit[1])]["flops"][int(edit[2])]
-            changes.append((flop, "1'b0"))
+            changes.append((flop, "SI", "1'b0"))
             print(f"case: SI of {flop} (chain {edit[1]}, position {edit[2]}) tied low")
         elif edit[0] == "swap" and len(edit) == 4:
             flops = chains[int(edit[1])]["flops"]
@@ -100,15 +102,26 @@ def apply_case(text, chains, instances, case_path):
             for one, other in pairs:
                 one_net = pin_net(text, instances[one], "SI")
                 other_net = pin_net(text, instances[other], "SI")
-                changes += [(one, other_net), (other, one_net)]
+                changes += [(one, "SI", other_net), (other, "SI", one_net)]
             print(f"case: {flops[first]} and {flops[second]} (chain {edit[1]}, positions {first} and {second}) "
                   f"swapped in the scan order")
+        elif edit[0] == "tie_se" and len(edit) == 2:
+            gate = edit[1]
+            if gate not in instances or not GATE_MASTER.match(instances[gate][0]):
+                fail(f"{case_path}: {gate} is no clock gate of the netlist")
+            clock = pin_net(text, instances[gate], "GCLK")
+            listed = {flop for chain in chains for flop in chain["flops"]}
+            behind = [name for name in listed if pin_net(text, instances[name], "CLK") == clock]
+            if not behind:
+                fail(f"{case_path}: no chain flop behind {gate}")
+            changes.append((gate, "SE", "1'b0"))
+            print(f"case: SE of {gate} ({instances[gate][0]}) tied low, {len(behind)} chain flops behind it")
         else:
             fail(f"{case_path}: unknown edit {' '.join(edit)}")
 
     # Rewire from the end of the file first, so that earlier spans stay valid
-    for flop, net in sorted(changes, key=lambda change: -instances[change[0]][1]):
-        text = set_pin_net(text, instances[flop], "SI", net)
+    for name, pin, net in sorted(changes, key=lambda change: -instances[change[0]][1]):
+        text = set_pin_net(text, instances[name], pin, net)
     return text
 
 

@@ -20,22 +20,31 @@ for model in "${models[@]}"; do
 done
 
 rtl_files=(rac_sync.sv rac_clock_gate.sv rac_reset_sync.sv rac_clock_ctrl.sv rac_cfg_clock_mux.sv)
-bench=("$root/tests/ctrl/clock_monitor.sv" "$root/tests/ctrl/tb_ctrl.sv")
+bench_files=(clock_monitor.sv gated_register.sv tb_ctrl.sv)
 mkdir -p "$out"
 failures=0
 
+# List the RTL and bench files of a tree
+tree_sources() {
+  local file
+  for file in "${rtl_files[@]}"; do
+    echo "$1/rtl/$file"
+  done
+  for file in "${bench_files[@]}"; do
+    echo "$1/tests/ctrl/$file"
+  done
+}
+
 # Run one simulation and require its verdict
 simulate() {
-  local name=$1 rtl=$2
+  local name=$1 tree=$2
   shift 2
   local log=$out/$name.log
   local sources=()
-  for file in "${rtl_files[@]}"; do
-    sources+=("$rtl/$file")
-  done
+  mapfile -t sources < <(tree_sources "$tree")
   local status=0
   SIM_THREADS=1 SIM_TIMESCALE=1ns/10fs timeout "$limit" "$root/tools/sim.sh" tb_ctrl "$log" \
-    "${sources[@]}" "${bench[@]}" "${models[@]}" "$@" || status=$?
+    "${sources[@]}" "${models[@]}" "$@" || status=$?
   echo "$status"
 }
 
@@ -55,7 +64,7 @@ for run in "${runs[@]}"; do
   start=${run%%:*}
   initreg=${run#*:}
   # shellcheck disable=SC2086
-  status=$(simulate "four_state_$index" "$root/rtl" +seed="$index" +start="$start" +steps="$steps" $initreg)
+  status=$(simulate "four_state_$index" "$root" +seed="$index" +start="$start" +steps="$steps" $initreg)
   line=$(verdict "$out/four_state_$index.log")
   if [[ $status -eq 0 && $line == "CTRL SIM PASS"* ]]; then
     echo "  run $index ($start): $line"
@@ -67,14 +76,11 @@ done
 
 # Repeat in the second simulator
 echo "verilator: building"
-sources=()
-for file in "${rtl_files[@]}"; do
-  sources+=("$root/rtl/$file")
-done
+mapfile -t sources < <(tree_sources "$root")
 rm -rf "$out/verilator"
 if ! timeout "$limit" verilator --binary --timing -j 4 --timescale 1ns/10fs -Wno-fatal -Wno-SPECIFYIGN \
     -Wno-MULTIDRIVEN -Wno-ZERODLY --Mdir "$out/verilator" --top-module tb_ctrl -o tb_ctrl \
-    "${sources[@]}" "${bench[@]}" "${models[@]}" >"$out/verilator_build.log" 2>&1; then
+    "${sources[@]}" "${models[@]}" >"$out/verilator_build.log" 2>&1; then
   echo "  build failed (see $out/verilator_build.log)"
   failures=$((failures + 1))
 else
@@ -104,16 +110,19 @@ for patch_file in "${cases[@]}"; do
   expected=$(sed -n 's/^Expect: //p' "$patch_file")
   copy=$out/cases/$name
   rm -rf "$copy"
-  mkdir -p "$copy/rtl"
+  mkdir -p "$copy/rtl" "$copy/tests/ctrl"
   for file in "${rtl_files[@]}"; do
     cp "$root/rtl/$file" "$copy/rtl/"
+  done
+  for file in "${bench_files[@]}"; do
+    cp "$root/tests/ctrl/$file" "$copy/tests/ctrl/"
   done
   if [[ -z $expected ]] || ! patch -s -p1 -d "$copy" <"$patch_file" >"$copy/patch.log" 2>&1; then
     echo "  $name: cannot apply, or no Expect line"
     failures=$((failures + 1))
     continue
   fi
-  status=$(simulate "case_$name" "$copy/rtl" +seed=1 +start=ones +steps=100 -initreg 1)
+  status=$(simulate "case_$name" "$copy" +seed=1 +start=ones +steps=100 -initreg 1)
   log=$out/case_$name.log
   line=$(verdict "$log")
   if [[ $status -ne 0 && $line == "CTRL SIM FAIL"* ]] && grep -Eq "ERROR.*$expected" "$log"; then

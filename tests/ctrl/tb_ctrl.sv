@@ -35,6 +35,8 @@ module tb_ctrl;
   mode_t   mode = FUNC;
   int      walk [3][3];
   int      reset_errors = 0;
+  int      func_resets = 0;
+  int      capture_resets = 0;
 
   // Designs under test
   rac_clock_ctrl u_ctrl_a (
@@ -128,6 +130,41 @@ module tb_ctrl;
     .scan_en  (1'b1)
   );
 
+  // Gated registers
+  gated_register #(
+    .NAME        ("gated clk_core"),
+    .MIN_PHASE   (PERIOD_A / 2.0),
+    .CHECK_START (10.0 * PERIOD_A)
+  ) u_gated_core (
+    .clk      (clk_core),
+    .reset_n  (rst_out_n[0]),
+    .test_mode(test_mode),
+    .scan_en  (scan_en)
+  );
+
+  gated_register #(
+    .NAME        ("gated clk_dma"),
+    .MIN_PHASE   (PERIOD_B / 2.0),
+    .CHECK_START (10.0 * PERIOD_B)
+  ) u_gated_dma (
+    .clk      (clk_dma),
+    .reset_n  (rst_out_n[1]),
+    .test_mode(test_mode),
+    .scan_en  (scan_en)
+  );
+
+  gated_register #(
+    .NAME        ("gated clk_cfg"),
+    .CAPTURE_PAIR(1'b0),
+    .MIN_PHASE   (PERIOD_SLOW / 2.0),
+    .CHECK_START (6.0 * PERIOD_SLOW)
+  ) u_gated_cfg (
+    .clk      (clk_cfg),
+    .reset_n  (rst_out_n[2]),
+    .test_mode(test_mode),
+    .scan_en  (scan_en)
+  );
+
   function automatic string mode_name(mode_t value);
     case (value)
       FUNC:    return "func";
@@ -211,6 +248,17 @@ module tb_ctrl;
     end
   endtask
 
+  // Pulse the port reset at a random time, in half of the calls
+  task automatic maybe_reset(inout int count);
+    if ($urandom_range(1, 0) == 1) begin
+      #(pick(1000, 10000));
+      rst_n = 1'b0;
+      #(pick(2000, 40000));
+      rst_n = 1'b1;
+      count++;
+    end
+  endtask
+
   task automatic scan_pulses(int count);
     if (count > 0) begin
       scan_start();
@@ -264,6 +312,7 @@ module tb_ctrl;
       FUNC: begin
         #(pick(20000, 60000));
         if ($urandom_range(1, 0) == 1) scan_stop();
+        maybe_reset(func_resets);
         #(pick(20000, 60000));
       end
       SHIFT: begin
@@ -273,11 +322,15 @@ module tb_ctrl;
         if (mode == FUNC) begin
           #(pick(75000, 90000));
           scan_stop();
+          maybe_reset(capture_resets);
           #(pick(40000, 60000));
         end else begin
           #(pick(0, 30000));
           scan_pulses($urandom_range(3, 0));
-          #(pick(40000, 60000));
+          #(pick(20000, 30000));
+          // Pulse the reset only once the capture pair is over, as the tester must
+          maybe_reset(capture_resets);
+          #(pick(20000, 30000));
         end
       end
     endcase
@@ -366,6 +419,9 @@ module tb_ctrl;
     u_monitor_a.summary();
     u_monitor_b.summary();
     u_monitor_cfg.summary();
+    u_gated_core.summary();
+    u_gated_dma.summary();
+    u_gated_cfg.summary();
     missing = 0;
     for (int from = 0; from < 3; from++) begin
       for (int to = 0; to < 3; to++) begin
@@ -375,8 +431,10 @@ module tb_ctrl;
         end
       end
     end
+    $display("port resets in the walk: %0d in func, %0d in capture", func_resets, capture_resets);
     $display("reset synchronizers: %0d errors", reset_errors);
-    errors = u_monitor_a.errors + u_monitor_b.errors + u_monitor_cfg.errors + missing + reset_errors;
+    errors = u_monitor_a.errors + u_monitor_b.errors + u_monitor_cfg.errors + missing + reset_errors
+           + u_gated_core.errors + u_gated_dma.errors + u_gated_cfg.errors;
     if (errors == 0) begin
       $display("CTRL SIM PASS (seed %0d, start %s, %0.1f us)", seed, start, $realtime / 1000.0);
       $finish;

@@ -182,6 +182,8 @@ module reset_xcheck_tb;
   realtime release_time = 0.0;
   bit in_reset = 1'b0;
   bit released = 1'b0;
+  bit reset_again = 1'b0;
+  bit released_again = 1'b0;
   realtime last_unknown [PORTS];
   int samples [PORTS];
   int errors = 0;
@@ -216,6 +218,23 @@ module reset_xcheck_tb;
       end
     end
   endtask
+
+  // Compare a gated register with its reset value after a release, once its unit's reset has risen
+  // The power-up reset alone cannot fail a gate without its reset term: while the enable is still unknown the
+  // gate's output goes from 0 to x, which clocks the register as a rising edge. Each register is therefore made
+  // unknown again inside a second reset, from a known and idle state, in which such a gate stays closed.
+  int gated_checked = 0;
+
+  task automatic check_gated_register(input string name, input string reset, input bit holds, input string value,
+                                      input string expected);
+    gated_checked++;
+    $display("GATED %s %s %s value %s expected %s at %.3f ns", name, reset, holds ? "holds" : "WRONG", value,
+             expected, $realtime);
+    if (!holds) report_error($sformatf("gated register %s is %s after the %s release, expected %s", name, value,
+                                       reset, expected));
+  endtask
+
+  `include "gated_registers.svh"
 
   always @(negedge clk_core_pll) sample(CORE);
   always @(negedge clk_dma_pll) sample(DMA);
@@ -262,6 +281,28 @@ module reset_xcheck_tb;
                  int'((last_unknown[index] - release_time) / PERIOD[domain]) + 1, samples[index]);
       end
     end
+
+    // Reset again from the idle state, with the gated registers made unknown inside the reset
+    released = 1'b0;
+    rst_core_n = 1'b0;
+    rst_dma_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    #0.1;
+    in_reset = 1'b1;
+    reset_again = 1'b1;
+    $display("reset: all three asserted again at %.3f ns, held %.0f ns", $realtime, RESET_NS);
+    #(RESET_NS);
+    in_reset = 1'b0;
+    rst_core_n = 1'b1;
+    rst_dma_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    released_again = 1'b1;
+    $display("reset: released again at %.3f ns", $realtime);
+    #(SETTLE_CYCLES * PERIOD[CFG]);
+
+    if (gated_checked != 2 * GATED_REGISTERS) begin
+      report_error($sformatf("%0d of %0d gated register checks made", gated_checked, 2 * GATED_REGISTERS));
+    end
     if (errors == 0) $display("RESET XCHECK PASS");
     else $display("RESET XCHECK FAIL: %0d errors", errors);
     $finish;
@@ -269,7 +310,7 @@ module reset_xcheck_tb;
 
   // Stop a run that hangs
   initial begin
-    #(RESET_NS + (SETTLE_CYCLES + CHECK_CYCLES + 10) * PERIOD[CFG]);
+    #(2 * RESET_NS + (2 * SETTLE_CYCLES + CHECK_CYCLES + 10) * PERIOD[CFG]);
     $display("RESET XCHECK FAIL: watchdog");
     $finish;
   end
