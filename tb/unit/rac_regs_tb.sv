@@ -158,6 +158,10 @@ module rac_regs_tb;
     .dma_reg_rdata  (dma_reg_rdata)
   );
 
+  // counter events, driven only in the carry phase
+  logic [5:0] count_events = '0;
+  logic [3:0] count_lost = '0;
+
   rac_core_regs u_core_regs (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
@@ -169,13 +173,13 @@ module rac_regs_tb;
     .reg_ack      (core_reg_ack),
     .reg_rdata    (core_reg_rdata),
     .page_reserve (page_reserve),
-    .count_in     (1'b0),
-    .count_ooo    (1'b0),
-    .count_dup    (1'b0),
-    .count_drop   (1'b0),
-    .count_miss   (1'b0),
-    .count_spill  (1'b0),
-    .count_lost   (4'd0)
+    .count_in     (count_events[5]),
+    .count_ooo    (count_events[4]),
+    .count_dup    (count_events[3]),
+    .count_drop   (count_events[2]),
+    .count_miss   (count_events[1]),
+    .count_spill  (count_events[0]),
+    .count_lost   (count_lost)
   );
 
   rac_dma u_dma (
@@ -807,6 +811,53 @@ module rac_regs_tb;
              $time, storm_kind, storm_resets, count, storm_left_up, failures - failures_before);
   endtask
 
+  // Count each counter across bit 31 and check the value read through the bridge
+  // The counters have no write, and 2^31 events would take hours, so each one is
+  // set just below the carry by a deposit from the bench.
+  localparam logic [31:0] BELOW_CARRY = 32'h7FFF_FFFD;
+  localparam int CARRY_EVENTS = 4;
+
+  task automatic deposit_counter(input int counter);
+    @(negedge clk_core);
+    case (counter)
+      0: u_core_regs.spills_q = BELOW_CARRY;
+      1: u_core_regs.misses_q = BELOW_CARRY;
+      2: u_core_regs.seg_drop_q = BELOW_CARRY;
+      3: u_core_regs.seg_dup_q = BELOW_CARRY;
+      4: u_core_regs.seg_ooo_q = BELOW_CARRY;
+      5: u_core_regs.seg_in_q = BELOW_CARRY;
+      default: u_core_regs.lost_q = BELOW_CARRY;
+    endcase
+  endtask
+
+  task automatic counter_carries();
+    logic [15:0] addrs[7] = '{REG_SPILLS, REG_MISSES, REG_SEG_DROP, REG_SEG_DUP, REG_SEG_OOO, REG_SEG_IN, REG_RANGES_LOST};
+    logic [31:0] rdata;
+    int latency;
+    int first_edge;
+    bit near_reset;
+    bit left_up;
+    int failures_before = failures;
+
+    for (int c = 0; c < 7; c++) begin
+      deposit_counter(c);
+      repeat (CARRY_EVENTS) begin
+        @(negedge clk_core);
+        if (c == 6) count_lost = 4'd1;
+        else count_events[c] = 1'b1;
+        @(negedge clk_core);
+        count_events = '0;
+        count_lost = '0;
+      end
+      repeat (8) @(posedge clk_core);
+      port_access(1'b0, addrs[c], 32'd0, rdata, latency, first_edge, near_reset, left_up);
+      if (rdata !== BELOW_CARRY + CARRY_EVENTS)
+        fail($sformatf("counter at %h reads %h after %0d events from %h, expected %h", addrs[c], rdata, CARRY_EVENTS,
+                       BELOW_CARRY, BELOW_CARRY + CARRY_EVENTS));
+    end
+    if (failures == failures_before) $display("[%0t ps] every counter carried across bit 31", $time);
+  endtask
+
   // Watchdog
   initial begin
     #20_000_000_000;
@@ -909,6 +960,10 @@ module rac_regs_tb;
     clear_figures();
     random_traffic(accesses, 1'b0, 1'b0);
     report_figures("after the storm");
+
+    $display("[%0t ps] phase counter carries", $time);
+    set_clocks(1_111, 1_000, 10_000);
+    counter_carries();
 
     $display("[%0t ps] %0d accesses around resets had the round trip in their bound, least slack %0d cycles", $time,
              reset_bounds, reset_slack);

@@ -1,0 +1,253 @@
+Mutants of the gated RTL
+========================
+
+The RTL of release 1.2 puts most registers, the register files and the
+descriptor macros behind clock gates (the specification's section Clock
+gating of registers and memories). Each gate opens on the load enable that
+its registers already have, so the enable now stands twice, once in the
+gate and once in the register's own logic. A mutant in either copy is
+hidden by the other as long as the gate works, and the draw on the gated
+RTL left more survivors than release 1.1's did. This record gives the
+draw, a new run of the extra testbench that takes the gates out of the
+way, and what is known of each survivor.
+
+The sign-off bars are 26 of 30 mutants drawn over all modules (85%) and 14
+of 20 drawn in control logic. Runs of the extra testbench count for both
+bars, but not at a release, where the design's own testbench alone binds.
+
+The draw
+--------
+
+Both runs below used the same command, at commit f5411de with the extra
+testbench and its entry in the sign-off configuration uncommitted. In run
+``mut`` the configuration named ``test=victim_busy`` alone, while the
+testbench file that it built already held the new runs:
+
+.. code-block:: text
+
+   signoff run signoff/rac_slice.toml --only lock,design,bench,coverage,mutants \
+       --out build/signoff/NAME -j 4
+
+The mutated source (the default seed) was the same in both runs and in the
+earlier run on this RTL. A mutant that is set aside is replaced by the next
+one drawn, so run ``mut`` counted mutants 30 and 31 in place of 9 and 24,
+and run ``mut2``, where 24 is caught, counted 30 alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Extra testbench runs
+     - All modules
+     - Control logic
+     - Set aside
+     - Own testbench alone (all, control)
+   * - ``mut``
+     - ``test=victim_busy``
+     - 25 of 30 (83.3%), open
+     - 18 of 20, 2 proved equal (90%)
+     - 9, 24
+     - 80.0%, 90.0%
+   * - ``mut2``
+     - ``test=victim_busy``, ``test=gates_open``, ``test=write_errors``
+     - 27 of 30 (90%), passed
+     - 18 of 20, 2 proved equal (90%)
+     - 9
+     - 76.7%, 90.0%
+
+The mutants stage took 714 s and 622 s. In run ``mut2`` the three extra
+runs took 0.16, 2.0 and 2.9 s without a mutant, far below the 40 s that the
+runs of one testbench may take together. The mutants check of ``mut2``
+printed:
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 622 s
+           fail pending/all: nothing fails under the pending row rac_slice:mutants:all: remove the row
+           note: all: set aside by rule, without proof, and redrawn: 9. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: all: 76.7% by the design's own bench alone, which is what binds at a release
+
+The row was then removed from the pending list, so the check passes with
+the extra testbench. At a release it does not: mutant 24, which run
+``mut`` set aside, is now caught by ``test=gates_open`` and stays in the
+draw, and the design's own testbench catches 23 of those 30. Whether a
+release run sets mutant 24 aside again was not tried.
+
+Gates held open
+---------------
+
+``scan_en`` drives the test pin of every gate outside the clock
+controllers. With ``test_mode`` low the controllers stay on the PLL
+clocks, so raising ``scan_en`` alone runs the slice in ``func`` with every
+gate open. The run ``test=gates_open`` does exactly that and then runs the
+page test of the design's own testbench unchanged. Every register and
+memory must then hold by its own enable, as in release 1.1, which had no
+register gates. The unmutated RTL passes it, and so does every other test
+of the design's own testbench that was run the same way (workload, ranges,
+victim, spill, errors, reset_spill_fill, limits and random with seed 1). The page
+test was chosen because it fills every slot of a page: the record reads
+stall the fill FIFO while its register files take an edge in every cycle.
+
+Note that ``scan_en`` high with ``test_mode`` low is not one of the modes in
+the specification's section Clocks, controllers and modes. The run treats
+it as ``func`` with the gates forced open, which is how the RTL behaves.
+
+The write-error ring
+--------------------
+
+``LAST_ERROR`` names the connection of the write job that an error answers,
+and the dma half keeps eight write jobs in a ring. The design's own error
+test gives few enough write errors that some entries never answer one.
+``test=write_errors`` gives a page write error in each of a series of
+spills, one page further each round and shifted by a spill without pages
+every four rounds. The testbench counts the write responses at the AXI
+ports and stops once each of the eight entries has answered an error,
+which took 20 rounds. It fails if 32 rounds do not reach all eight.
+
+Survivors of run ``mut``
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 5
+     - ``rac_desc_pipe.sv:379``, ``stage_header[5]`` stuck at 1 in the
+       load condition of ``behind_q``
+     - Caught by ``test=gates_open``. With the context gate working,
+       ``behind_q`` sees an edge only at a header load or in reset. With the
+       gate open it loads at every back advance: ``delivery tuser changed
+       within a packet`` at core cycle 1199.
+   * - 8
+     - ``rac_spill_fill_core.sv:819``, ``walk_range_q[1]`` stuck at 1 in
+       ``walk_range_q != 3'(NR)``, for ``walk_page_q``
+     - Survives. It loads range 0's head into ``walk_page_q`` in the cycle
+       in which the range walk ends. The record header and the next spill
+       reload it before any use. Until then it drives only the page
+       manager's read address and the payload macros' address pins, and
+       nothing takes their data in those cycles. Not proved (see below).
+   * - 17
+     - ``rac_core_regs.sv:180``, bit 25 of the ``SEG_OOO`` increment stuck
+       at 0
+     - Survives at the top: bit 25 is first set after 2^25 out-of-order
+       segments, which no run reaches. Caught by the register unit bench
+       (``make regs-unit``), whose new last phase sets each counter just
+       below bit 31 and counts four events: ``counter at 0034 reads
+       7c000001 after 4 events from 7ffffffd, expected 80000001``.
+   * - 23
+     - ``rac_regfile_128x64.sv:15``, ``ren`` of ``u_fill_fifo.u_ram_hi``
+       stuck at 1
+     - Caught by ``test=gates_open``. With the read gate open, the upper
+       register file loads the next word while the FIFO's output waits for
+       the engine: ``connection 4370 stuck at 2801508438 of 2801522006 after
+       retransmission`` at core cycle 30748.
+   * - 29
+     - ``rac_dma.sv:621``, bit 0 of the slot of read job 0 stuck at 1
+     - Survives at the top. The slot of a read job goes only into bits
+       25:20 of the read response's header and status words in the fill
+       FIFO, and the core half reads their type, tag, page and error alone.
+       Caught by the dma half's unit bench (``make dma-unit``), which
+       checks the slot that each header echoes (``header of connection 7919 echoes slot 21 page 60 tag
+       12`` with seed 1, and likewise with seeds 2 and 3). Not proved (see
+       below).
+   * - 94
+     - ``rac_desc_pipe.sv:206``, ``!drop4_q`` stuck at 1 in the enable of
+       ``u_desc_gate``
+     - Survives. The descriptor gate also opens while a dropped header
+       waits in stage 4, which gives the macros an edge with ``ce`` low.
+       Their output is then unknown, but every use of ``desc_rdata`` is in
+       the cycle after a read, and ``test=gates_open`` passes with such an
+       edge in every cycle. This is the kind that sign-off sets aside (a
+       RAM's idle pins), but its analysis did not decide it.
+   * - 97
+     - ``rac_spill_fill_core.sv:1011``, ``rx_status`` stuck at 0 where it
+       clears ``request_done_q`` after the page records
+     - Survives. ``request_done_q`` is already 0 there unless the last
+       kept range ends at slot 63, where no record word follows it. Slot
+       63 holds the page records, and the slice never writes a descriptor
+       with a page there. Only a host that returns such a descriptor
+       reaches it, and the specification does not say what the slice does
+       then, so no run was written. The module proof shows the effect:
+       the page read requests that follow name other slots.
+   * - release 1.0's 30
+     - ``u_dma.write_job_q[96]`` inverted, bit 13 of the connection of
+       write job 2
+     - Not in this draw. Written by hand into a copy of ``rac_dma.sv``, it
+       is caught by ``test=write_errors``: ``LAST_ERROR reads 00023112,
+       expected 00021112`` at core cycle 4046, and again in three later
+       rounds.
+
+Sign-off counts neither unit bench. Mutant 11 (``victim_ok3_q`` stuck at
+0) stays caught by
+``test=victim_busy``. Mutant 24 (the ``ce`` pin of way 3's tag macro stuck
+at 1), which sign-off set aside in run ``mut``, is caught by
+``test=gates_open`` in run ``mut2``.
+
+To repeat a mutant's run, use ``mutants/runs/NUMBER.log.cmd`` of the
+sign-off run. The catches above were first seen on a copy of the
+mutant testbench built from the draw's mutated source with the new extra
+testbench, where ``+signoff_mutant=N`` selects the mutant.
+
+Proofs
+------
+
+Each remaining survivor was written by hand into a copy of ``rtl/`` and
+given to ``tools/mutant_equiv.sh``, which compares the mutated module with
+its RTL from reset (see Tools, section Mutant proofs). Each
+unchanged module was compared first, and all five passed, ``rac_core`` in
+37 s and the others in 4 to 9 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Module
+     - Result
+   * - 8
+     - ``rac_spill_fill_core``
+     - differs at ``chain_head[0]`` in frame 188, in 58 s
+   * - 8
+     - ``rac_core``
+     - no answer in 817 s (budget 900 s)
+   * - 17
+     - ``rac_core_regs``
+     - no answer, stopped by itself after 469 s
+   * - 29
+     - ``rac_dma``
+     - differs at ``fill_data[20]`` in frame 14, in 19 s
+   * - 94
+     - ``rac_desc_pipe``
+     - differs at ``u_desc_lo.u_macro.clk`` in frame 4, in 15 s
+   * - 94
+     - ``rac_core``
+     - no answer in 847 s (budget 900 s)
+   * - 97
+     - ``rac_spill_fill_core``
+     - differs at ``spill_data[20]`` in frame 241, in 667 s
+
+None is proved. The checker compares macros at their pins, and each of 8,
+29 and 94 changes macro pins inside every unit that encloses it. Mutant 8
+changes the payload macros' address while the engine owns them and makes
+no access. Mutant 29 changes the header words that the fill FIFO's
+register files store, and the core half passes those words on to the
+payload macros' write data in cycles without a write. Mutant 94 gives the
+descriptor macros extra clock edges. No enclosing unit can therefore be
+proved equal either, and on ``rac_core`` the checker still named the
+descriptor gate's enable (94) and a 6-bit register (8) as the points that
+differ when its budget ran out. An earlier attempt on the whole slice in mode
+``replace``, without the resets named, gave no answer on 5, 8, 17, 29, 94
+and 97 in 5 to 18 minutes, and found 23 different at the register file's
+``ren_in`` pin.
+
+Not decided
+-----------
+
+- Mutants 8, 29 and 94 are judged unreachable from the RTL alone, and no
+  tool confirms it.
+- Mutant 97 is reachable only from a descriptor that the slice never writes.
+  Whether the specification should define the fill of such a descriptor is
+  open.
+- The release figure of the design's own testbench on this draw (76.7% in
+  run ``mut2``, 80.0% in run ``mut``) is below the bar.
