@@ -248,9 +248,14 @@ way, else any way that is not busy. If every way is busy, the lookup and
 every younger one are cancelled and repeated without a miss. The LRU bits
 are updated at the descriptor read of a hit and at a fill. With four ways
 and the tree updated at the read, the two most recently read ways are never
-the victim, so the busy mask may never change a choice. It is kept as a
-guard. The registered victim drives the clock-gate enables of the four tag
-macros.
+the victim, but the pseudo-LRU way can still be busy, because more than two
+segments of a set can be in the descriptor pipeline at once. Reads of ways
+0, 1 and 2 in three one-beat segments, for example, leave the tree pointing
+at way 0, whose merge still waits for its write-back when a miss of the same
+set is looked up right behind them. The busy mask then moves the choice to
+way 3, the only way that is not busy. The extra testbench's run
+``test=victim_busy`` checks this case. The registered victim drives the
+clock-gate enables of the four tag macros.
 
 A miss that moves into stage 3 holds the front of the delay line. The
 miss is served once the back is idle, which is when every older beat has
@@ -1833,10 +1838,14 @@ ungated one:
 - Each copy takes the place of a leaf buffer, or of the memory driver that
   its pin would otherwise have (see Clock tree). It is fed from the net
   that feeds the leaves nearest it, drives its sinks directly, and is sized
-  among the kit's ICG cells so that its sinks arrive within 5 ps of those
-  of the leaves beside it. The pin behind a macro gate on ``clk_dma`` may
-  arrive up to 15 ps later, because the leaves there are faster than any
-  ICG cell into a macro pin.
+  among the kit's ICG cells, plain ones first, so that its sinks arrive as
+  near as it can to those of the leaves beside it. The aim is 5 ps, or
+  15 ps later for a macro pin on ``clk_dma``, where the leaves are faster
+  than any ICG cell into a macro pin. A copy that cannot come that near
+  is reported, not stopped, because the skew limit is the target.
+- The tree builder is given the three domain roots alone. Given every
+  clock net, it treats the net behind each copy as a clock of its own and
+  puts buffers behind the copies.
 - No buffer sits between a gate and its sinks, and the clock tree stage
   removes any that the tree builder puts there. No ungated register hangs
   on a gate's output, and no gate hangs behind another.
@@ -1845,7 +1854,7 @@ ungated one:
   at most 80 ps in the domain, in ``func``, ``shift`` and ``capture``. The
   gates themselves are not sinks.
 
-.. list-table:: Last stage before a sink at SS. The leaves and memory drivers are those of run 15, the gates are from the kit's SS Liberty at 20 to 40 ps slews
+.. list-table:: Last stage before a sink at SS. The leaves and memory drivers are those of run 15, the gates those of run 17, the gated layout of release 1.2
    :header-rows: 1
 
    * - Sink
@@ -1855,52 +1864,81 @@ ungated one:
      - ``BUFx8`` leaf, 16 to 28 flops
      - 41 to 49 ps
    * - ``clk_core`` register behind a gate
-     - ``ICGx5``, 16 to 32 flops (8 to 16 fF)
-     - 42 to 60 ps, against 40 to 55 ps for ``BUFx8`` into the same load
+     - ``ICGx3`` to ``ICGx5`` (33 copies) or ``ICGx4DC`` to ``ICGx8DC``
+       (231 copies), 16 to 32 flops
+     - 18 to 42 ps in run 17
    * - ``clk_dma`` register
      - ``BUFx12f`` or ``BUFx6f`` leaf, 12 to 39 flops
      - 32 to 36 ps
    * - ``clk_dma`` register behind a gate
-     - ``ICGx5p33DC`` to ``ICGx8DC``, 16 to 32 flops
-     - 28 to 45 ps
+     - ``ICGx4`` (1 copy) or ``ICGx5p33DC`` to ``ICGx8DC`` (63 copies), 16
+       to 32 flops
+     - 18 to 42 ps in run 17
    * - macro clock pin
      - memory driver, ``BUFx4`` to ``BUFx12f``
      - 39 to 93 ps
    * - macro clock pin behind a gate
-     - ``ICGx6p67DC`` or ``ICGx8DC``, one pin (25 to 30 fF)
-     - 43 to 56 ps
+     - ``ICGx5p33DC`` to ``ICGx8DC``, one pin (25 to 30 fF)
+     - 26 to 34 ps in run 17
 
-The gates are set against the layout of release 1.1 (run 15, see Clock
-entry). The controller outputs are reached 79 to 81 ps after the pin edge
-in ``func`` and 85 to 86 ps in ``shift``, and the ``clk_core`` tree built
-alone takes about 280 ps, so the clock tree stage found a mean of 357.0 ps
-before padding on ``clk_core`` (304.9 ps on ``clk_dma``) and the pad chain
-filled the rest of the 335 ps. A gate in the place of a leaf changes no
-path by more than 5 ps, so the mean before padding moves by less than that
-and the pad chain pads as it does now. Run 15's sinks span 18.8 ps on
-``clk_core`` and 15.8 ps on ``clk_dma``, and its latest sink arrives at
-439.3 ps, on ``clk_core`` in ``shift``. The gates widen a span by at most
-10 ps, or 20 ps on ``clk_dma`` with its macro pins, so every span stays
-under 40 ps against the 80 ps limit, and no sink should arrive later than
-about 445 ps against the 460 ps bound. These are estimates until a gated
-tree is built.
+The plain ICG cells have the leaf buffers' 2.1 fF clock pin but drive 16
+to 32 flops more slowly than a leaf, so most copies came out as DC cells,
+whose 5.6 fF clock pin loads the net above them more. Run 17, the layout of
+release 1.2, has 328 copies of the 97 register gates (16 to 32 registers
+each, 30.1 on average, placed on average 1.3 um from the centre of their
+registers) and 18 copies of the macro gates. Every gate stands 8 stages
+from the controller output on ``clk_core`` and 9 on ``clk_dma``, as the
+leaves do. 290 of the 346 copies bring their sinks within the aim; 52 are
+up to 21.4 ps earlier and 14 up to 7.8 ps later than the leaves beside
+them. The table gives the flow's figures after the ECO stage, at SS, and
+the clock-target script's figures for the same layout, which take the
+platform's via resistance, are in the run record Clocks.
 
-``make clock-targets`` already counts the registers behind gates, and frees
-``scan_en`` in ``shift`` so that the timer sees them. On the layout of
-release 1.2 it must also give, in each mode, the minimum, maximum and mean
-arrival of each gate's sinks and the gate's own delay beside the ungated
-sinks of its domain, and fail a buffer between a gate and its sinks. The
-clock tree stage records each domain's mean before padding. Static timing
-in ``shift`` must see the gated registers too, and ``scan_en`` stays held at
-1 on its port there, as the mode is. The kit's Liberty gives the rising
-edge of an ICG cell only in its unconditional clock arc, and its falling
-arc carries the condition ``(ENA) + (!ENA * SE)``. With ``SE`` held at 1
-that condition is true, and the timer then disables the unconditional arc
-as the default of the pair, rise included, so the gate's output only
-falls. Sign-off reads the ICG cells without that condition and times every
-register behind a gate in ``shift``. The flow's own timing must do the
-same, so it reads run-time copies of the kit's sequential Liberty with that
-one condition taken off, made in the build folder and never committed.
+.. list-table:: Sinks behind gates and ungated sinks in run 17, func at SS (flow's clock report)
+   :header-rows: 1
+
+   * - Domain
+     - Sinks behind gates
+     - Their arrivals (ps)
+     - Ungated sinks
+     - Their arrivals (ps)
+   * - ``clk_core``
+     - 7,947
+     - 414.5 to 441.2, mean 423.2
+     - 3,731
+     - 413.4 to 442.7, mean 423.8
+   * - ``clk_dma``
+     - 1,932
+     - 408.3 to 425.8, mean 414.0
+     - 282
+     - 410.9 to 427.3, mean 413.3
+
+The gated and ungated sinks of a domain arrive alike, so a gate adds no
+skew of its own. The clock tree stage found a mean of 347.5 ps before
+padding on ``clk_core`` and 330.9 ps on ``clk_dma``, and the trim after
+routing sizes the pad that drives each tree so that each mean comes within
+a few picoseconds of 420 ps.
+
+``make clock-targets`` counts the registers and macro pins behind gates
+among the sinks of their domain, and fails a buffer between a gate and its
+sinks. The flow's clock report (``make clock-report``) gives, in each mode,
+each gate's cell, its sinks' minimum, mean and maximum arrival, its own
+delay and the leaves beside it, and it stops on a gate with a buffer or
+another load behind it, or at another depth than the leaves. The clock tree
+stage logs each domain's mean before padding.
+
+Static timing in ``shift`` must see the gated registers too, and
+``scan_en`` stays held at 1 on its port there, as the mode is. The kit's
+Liberty gives the rising edge of an ICG cell only in its unconditional
+clock arc, and its falling arc carries the condition ``(ENA) + (!ENA *
+SE)``. With ``SE`` held at 1 that condition is true, and the timer then
+disables the unconditional arc as the default of the pair, rise included,
+so the gate's output only falls. Sign-off reads the ICG cells without that
+condition and times every register behind a gate in ``shift``. The flow
+does the same: it reads run-time copies of the kit's sequential Liberty
+with that one condition taken off, made in the build folder and never
+committed, and stops if the number of changed arcs differs from the number
+of ICG cells.
 
 Enable timing
 ^^^^^^^^^^^^^
@@ -1911,8 +1949,8 @@ Optimization for Multi Corner Multi Mode Timing Closure with Integrated
 Clock Gating Cells, section III). The slice does not skew the enables'
 source registers early, since every register is held to 420 +/- 40 ps, so
 each enable path carries the loss. Every gate drives its sinks directly,
-so the loss is the gate's own delay, at most 60 ps by the table above, an
-estimate until the tree of release 1.2 is built. The setup of ``ENA`` is
+so the loss is the gate's own delay, budgeted at 60 ps and at most 42 ps
+in run 17. The setup of ``ENA`` is
 71 ps for ``ICGx5`` and about 120 ps for the DC cells, in the kit's SS
 Liberty at 40 ps slews. ``clk_dma`` has 860 ps after its 30 ps of
 setup uncertainty, the 80 ps of skew and the same 30 ps of clock OCV as
@@ -1985,7 +2023,16 @@ an inverter and two logic cells beside the delivery pins and the buffer
 that drives the copies, within the 315 ps of its row. The longest enable
 that starts from registers is that of the record entries, the store's or
 the engine's record write decoded to one of 64 entries, about fifteen
-cells, inside 672 ps. No enable may depend on an SRAM output, a port other
+cells, inside 672 ps.
+
+In run 17, timed by the flow on extracted wires in ``func`` at SS, the
+worst enable slack is +113.2 ps, on ``delivery_tready`` into two copies of
+the hold registers' gate (89.5 ps of setup for ``ICGx6p67DC``), and
++190.3 ps on a record entry's enable. At placement, with ideal clocks, the
+worst was +222.9 ps. Sign-off times every enable in every mode at both
+corners as part of its setup slack.
+
+No enable may depend on an SRAM output, a port other
 than ``delivery_tready``, another domain, a controller flop or the first
 stage of a synchronizer. The one exception is the reset term in test mode,
 which comes from the reset pins (see Hazards).
@@ -2572,24 +2619,34 @@ not here.
        modes in two fixed orders, then 300 random changes. Every phase at
        least half the fast period, every edge from an edge of its source,
        no scan pulse in ``func`` or capture, no PLL pulse in shift, exactly
-       two PLL pulses one period apart in each capture window. Each broken
-       variant in ``tests/cases`` must fail it.
+       two PLL pulses one period apart in each capture window. A gate with
+       a random enable behind each controller output passes whole pulses
+       only, exactly when its enable or ``scan_en`` is high, and takes the
+       launch and capture pulses on their enables. Each broken variant in
+       ``tests/cases`` must fail it.
    * - scan shift simulation (``make scan-sim``)
      - the stitched netlist in four states from all unknown: every flop of
        the chain list is a scan flop of the netlist and the reverse, and
        random data shifted through all 16 chains at 100 MHz comes out after
        exactly the chain's length, inverted for an odd length, with every
-       flop compared with an ideal shift register on every cycle
+       flop compared with an ideal shift register on every cycle, gated
+       flops included
    * - four-state reset simulation (``make reset-xcheck``)
      - the RTL or a netlist from all unknown, the three resets asserted
        together and released. The gated handshake outputs are 0 during the
        reset, and every control output (valid, ready, last, acknowledge)
-       is 0 or 1 from 16 cycles of its domain after the release.
+       is 0 or 1 from 16 cycles of its domain after the release. On the
+       RTL every gated register with a reset value holds it after that
+       release and after a second reset from a known state.
    * - clock targets (``make clock-targets``)
      - from the layout: utilization, the SLVT share, and for each domain and
        mode every sink within 420 +/- 40 ps of the clock pin and a skew of
-       at most 80 ps, SRAM clock pins included, with the controller output's
-       arrival beside it
+       at most 80 ps, SRAM clock pins and the sinks behind gates included,
+       with the controller output's arrival beside it, and no buffer behind
+       a clock gate
+   * - standard-cell power (``make power-standard-cell``)
+     - the standard cells' share of the sign-off power check's instance
+       table, at most 15.4 mW
    * - sign-off
      - the testbench on RTL and netlists, coverage, mutants, equivalence,
        crossings, timing in every mode and corner, layout, IR drop, DRC and
@@ -2935,15 +2992,12 @@ Known limits and open points
   macros have only a typical view.
 - The SRAM outputs have no defined value in capture, so the paths behind
   them are not tested at speed (see Scan).
-- In ``shift`` the flow's own timing, which reads the kit's Liberty as it
-  is, passes no rising edge through a clock gate whose test pin is held
-  high, so the flow repairs no hold into the registers and macros behind
-  gates in ``shift``. Sign-off reads the ICG cells without the condition
-  that causes it and times them (see Clock gating of registers and
-  memories). Up to release 1.1 only the tag and payload macros sit behind
-  gates, and sign-off's worst ``shift`` hold into them is 21 ps at FF on
-  the thirteenth layout. From release 1.2 about 70% of the flops do, and
-  the flow must read the corrected copies.
+- The kit's ICG Liberty passes no rising edge through a clock gate whose
+  test pin is held high, so a timer that reads it as it is leaves every
+  register behind a gate unclocked in ``shift``. Sign-off and, from
+  release 1.2, the flow read the ICG cells without the condition that
+  causes it (see Clock gating of registers and memories). Any other tool
+  that times the slice in ``shift`` must do the same.
 - In capture the reset pins reach every register of their domain through
   the test-mode bypass of the reset synchronizers. These paths are timed
   under the 1.0 ns bound on reset paths and repaired in every mode, but

@@ -182,3 +182,23 @@ figures, where a run has them, are the ones that count.
      - 0 markers; sign-off DRC pass
      - 62,072 logic cells, 61.4%
      - `clocks <clocks.rst>`_, `sign-off <signoff.rst>`_
+   * - sixteenth full flow (run 16), trial of the gated trees on the RTL of release 1.2
+     - working tree before d5d5bde (RTL a37da28)
+     - GDS after 14_eco
+     - placed +149.4 / +179.1; routed +90.1 / +69.7 (flow, with wires)
+     - 0
+     - +11.0 (flow, FF)
+     - 0
+     - 0 markers
+     - 64,252 logic cells, 62%
+     - `clocks <clocks.rst>`_
+   * - seventeenth full flow (run 17), gated trees with the pad sized at the trim, the layout of release 1.2
+     - d5d5bde (RTL a37da28)
+     - GDS after 14_eco
+     - placed +149.4 / +179.1; routed +90.1 / +71.9 (flow, with wires); worst gate enable +113.2 (flow, func)
+     - 0
+     - +11.0 (flow, FF)
+     - 0
+     - 0 markers
+     - 64,252 logic cells, 62%
+     - `clocks <clocks.rst>`_, `power <power.rst>`_

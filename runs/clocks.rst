@@ -120,8 +120,9 @@ sign-off. Timed on sign-off's own parasitics it agreed within 0.7 ps in
 Sign-off puts the platform's via resistances on the cut layers before it
 extracts, and the extraction rules hold none, so the script's wires had
 no via resistance. The script now sets them as sign-off and the hand-off
-views do (commit 938fb3d). The flow's own extractions in the trim, route
-repair and ECO stages still leave them out, so the trim aims 4 to 8 ps low.
+views do (commit 938fb3d). The flow's own stages had them all along,
+because each one sources the platform's ``setRC.tcl``, which puts the same
+figures on the cut layers (see Gated trees of release 1.2).
 
 On the layout of release 1.1 (run 15), after that change, the script and
 the whole sign-off run (``make signoff`` in a clean checkout of 3fcc3c1)
@@ -251,6 +252,72 @@ on a loaded machine; its timing sessions finished and it was still in the
 capture mode's audit (``build/clocks7``). Trial layout E9's sign-off with
 the clocks group was stopped before that group ended. The clocks group has
 therefore still not been reported by any run.
+
+Gated trees of release 1.2
+--------------------------
+
+From release 1.2 each clock gate of the RTL is copied by the clock tree
+stage into copies of 16 to 32 registers, or one for each macro clock pin,
+and each copy stands in the place of a leaf (see the Specification, section
+Clock gating of registers and memories). Run 16 was the first layout of the
+gated RTL. It routed cleanly and met timing, and the clock-target script
+passed 24 of 24, but the trim could add only whole ``BUFx4`` stages of
+about 31 ps. ``clk_dma`` was 373.2 ps routed, one stage took it to 404.1 ps
+and a second to 435.4 ps, and its latest sink in ``shift`` came out at
+458.8 ps by the script, 1.2 ps inside the window.
+
+Run 17 adds one step to the trim: after the whole stages it sizes the last
+pad of each chain, the one that drives the tree's root net, among
+``BUFx2``, ``BUFx3``, ``BUFx4``, ``BUFx6f`` and ``BUFx12f``, on the routed
+wires, and keeps the size that brings the mean nearest 420 ps. The pad's two
+nets are routed again if its cell changes. Everything before the trim is as
+in run 16.
+
+::
+
+    clk_dma: pad buffer added, mean insertion 435.4 ps
+    clk_dma: clock_pad_115498 as BUFx2_ASAP7_75t_R, mean insertion 457.1 ps
+    clk_dma: clock_pad_115498 as BUFx6f_ASAP7_75t_R, mean insertion 411.5 ps
+    clk_dma: clock_pad_115498 as BUFx12f_ASAP7_75t_R, mean insertion 403.9 ps
+    clk_dma: clock_pad_115498 sized from BUFx4_ASAP7_75t_R to BUFx6f_ASAP7_75t_R, mean insertion 411.5 ps
+    clk_cfg: clock_pad_215499 sized from BUFx4_ASAP7_75t_R to BUFx3_ASAP7_75t_R, mean insertion 424.8 ps
+
+.. list-table:: Run 17, clock-target script at SS (``make clock-targets``), ps from the clock pin
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core`` mean, range, skew
+     - ``clk_dma`` mean, range, skew
+     - ``clk_cfg`` mean, range, skew
+   * - func
+     - 421.9, 410.9 to 441.7, 30.8
+     - 416.8, 411.3 to 431.5, 20.2
+     - 427.4, 426.4 to 431.8, 5.4
+   * - shift
+     - 429.6, 418.6 to 449.4, 30.8
+     - 421.6, 416.1 to 436.3, 20.2
+     - 434.8, 433.8 to 439.2, 5.4
+   * - capture
+     - 421.9, 410.9 to 441.7, 30.8
+     - 416.8, 411.3 to 431.5, 20.2
+     - 434.8, 433.8 to 439.2, 5.4
+
+The latest sink is now 10.6 ps inside the window, and the ``clk_dma``
+latest 23.7 ps. The ``clk_core`` skew grew from 18.8 ps (run 15) to
+30.8 ps, because 69 of the 346 copies could not bring their sinks within
+5 ps of the leaves beside them (52 early by up to 21.4 ps, 14 late by up to
+7.8 ps, in the flow's clock report). Gated and ungated sinks arrive alike
+on the whole (``clk_core`` means 423.2 and 423.8 ps, ``clk_dma`` 414.0 and
+413.3 ps, in the flow's report for ``func``).
+
+The flow's own figures for run 17 are within 3 ps of the script's (423.4,
+413.9 and 425.8 ps means in ``func``). The flow's extraction was once taken
+to lack the platform's via resistance, but every stage sources the
+platform's ``setRC.tcl``, which sets it. Run 17's database after detailed
+routing (stage ``10_route``) reads 17.2 ohm on V1 to V3 and 11.8 ohm on V4,
+and its ``clk_core`` mean stays at 391.38 ps when the via table is sourced
+again.
+The gap of 4 to 8 ps was the clock-target script's alone, before 938fb3d.
 
 Not checked
 -----------

@@ -66,8 +66,8 @@ segments. The fixes of the third design review took some of that back.
      - 51,313
      - 14,047
      - 16,741
-   * - clock gating of release 1.2, not frozen
-     - ``make synth`` of the gated RTL (the CI run of its working tree)
+   * - a37da28, clock gating of release 1.2 (frozen)
+     - ``make synth`` of the gated RTL, again in the clean checkout of 0d56da1 that built run 17
      - 51,061
      - 14,047
      - 16,741
@@ -84,5 +84,7 @@ The clock gating of release 1.2 adds 102 clock gates to the 12 of release
 count is unchanged. Synthesis then gives 252 cells fewer, and its worst
 slack, before placement and repair, moves from -356.9 to -453.9 ps, now on
 the paths from the core reset synchronizer through the reset term of the
-gate enables. This count is not final: the RTL is not frozen, and the
-layout has not been built.
+gate enables. The RTL of release 1.2 is frozen at a37da28, and the
+synthesis in the clean checkout of 0d56da1, which built run 17, gave the
+same 51,061 cells. Placement and repair closed those paths (+149.4 ps on
+``clk_core`` at placement), and run 17 has 64,252 logic cells after routing.
