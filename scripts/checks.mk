@@ -9,7 +9,7 @@ CLOCK_LAYOUT ?=
 CLOCK_SPEF ?=
 
 .PHONY: scan-sim scan-sim-verilator reset-xcheck reset-xcheck-netlist clock-targets checks-bad
-.PHONY: power-breakdown power-breakdown-bad power-standard-cell register-activity
+.PHONY: power-breakdown power-breakdown-bad power-standard-cell register-activity register-activity-bad
 
 # Shift a pattern through every chain of the stitched or later netlist
 scan-sim:
@@ -69,6 +69,19 @@ power-breakdown-bad:
 		echo "$$name: rejected, $$(grep -m 1 FAIL $$log)"; \
 	done
 
-# Load fraction of each register group in the power window, from a Verilator run of the workload
+# Load fraction of each register group and open share of each clock gate in the power window, from a
+# Verilator run of the workload (the gates alone with POWER_TABLE empty)
 register-activity:
-	scripts/register_activity.py --table $(POWER_TABLE) --out $(ACTIVITY_BUILD)
+	scripts/register_activity.py $(if $(POWER_TABLE),--table $(POWER_TABLE)) --out $(ACTIVITY_BUILD)
+
+# Every bad case in tests/cases must make the gate measurement fail
+register-activity-bad:
+	@mkdir -p $(ACTIVITY_BUILD)/bad
+	@for file in tests/cases/register_activity_*.txt; do \
+		name=$$(basename $$file .txt); expect=$$(sed -n 's/^# Expect: //p' $$file); log=$(ACTIVITY_BUILD)/bad/$$name.log; \
+		options=$$(grep -v '^#' $$file); \
+		[ -n "$$expect" ] || { echo "$$name: no Expect line"; exit 1; }; \
+		if (set -f; scripts/register_activity.py --out $(ACTIVITY_BUILD)/bad $$options) > $$log 2>&1; then echo "$$name: passed, but must fail"; exit 1; fi; \
+		grep -Eq -- "$$expect" $$log || { echo "$$name: failed without /$$expect/ (see $$log)"; exit 1; }; \
+		echo "$$name: rejected, $$(grep -m 1 FAIL $$log)"; \
+	done

@@ -47,6 +47,24 @@ struct Enable {
     uint64_t window_high[MAX_CLOCKS] = {};
 };
 
+// A clock gate: its latch holds the enable of the low phase, so each rising edge of its
+// clock passes when the enable was high in the step before
+struct Gate {
+    std::string name;
+    Signal clock, enable, test_enable, gated;
+    bool level = false;
+    bool gated_level = false;
+    bool enable_before = false;
+    uint64_t edges = 0;
+    uint64_t window_edges = 0;
+    uint64_t open = 0;
+    uint64_t window_open = 0;
+    uint64_t passed = 0;
+    uint64_t window_passed = 0;
+    uint64_t test_steps = 0;
+    uint64_t apart[MAX_CLOCKS] = {};
+};
+
 std::string plusarg(const char* name) {
     const std::string match = Verilated::commandArgsPlusMatch(name);
     const std::string prefix = std::string("+") + name;
@@ -110,6 +128,7 @@ int main(int argc, char** argv) {
     std::vector<Clock> clocks;
     std::vector<Register> registers;
     std::vector<Enable> enables;
+    std::vector<Gate> gates;
     std::ifstream list(list_path);
     if (!list) fail("cannot read " + list_path);
     std::string line;
@@ -135,13 +154,21 @@ int main(int argc, char** argv) {
             }
             if (enable.terms.empty()) fail("enable " + name + " has no signal");
             enables.push_back(enable);
+        } else if (kind == "gate") {
+            Gate gate;
+            gate.name = name;
+            gate.clock = find(*context, name, scope, "clk");
+            gate.enable = find(*context, name, scope, "enable");
+            gate.test_enable = find(*context, name, scope, "test_enable");
+            gate.gated = find(*context, name, scope, "gated_clk");
+            gates.push_back(gate);
         } else {
             fail("unread line in " + list_path + ": " + line);
         }
     }
     if (clocks.empty() || clocks.size() > MAX_CLOCKS) fail("1 to 8 clocks are needed");
-    std::fprintf(stderr, "watching %zu clocks, %zu registers, %zu enables\n", clocks.size(), registers.size(),
-                 enables.size());
+    std::fprintf(stderr, "watching %zu clocks, %zu registers, %zu enables, %zu gates\n", clocks.size(),
+                 registers.size(), enables.size(), gates.size());
 
     // Simulate, comparing every register after each time step
     bool started = false;
@@ -150,6 +177,7 @@ int main(int argc, char** argv) {
             enable.before = false;
             for (const auto& term : enable.terms) enable.before |= nonzero(term.first) != term.second;
         }
+        for (Gate& gate : gates) gate.enable_before = nonzero(gate.enable);
         top->eval();
         const uint64_t now = context->time();
         const bool inside = now > from && now <= to;
@@ -188,6 +216,22 @@ int main(int argc, char** argv) {
                 enable.window_high[index] += clocks[index].rose && inside && enable.before;
             }
         }
+        for (Gate& gate : gates) {
+            const bool level = nonzero(gate.clock);
+            const bool rose = started && level && !gate.level;
+            const bool gated_level = nonzero(gate.gated);
+            const bool passed = started && gated_level && !gate.gated_level;
+            gate.level = level;
+            gate.gated_level = gated_level;
+            gate.edges += rose;
+            gate.window_edges += rose && inside;
+            gate.open += rose && gate.enable_before;
+            gate.window_open += rose && inside && gate.enable_before;
+            gate.passed += passed;
+            gate.window_passed += passed && inside;
+            gate.test_steps += nonzero(gate.test_enable);
+            for (size_t index = 0; index < clocks.size(); ++index) gate.apart[index] += level != clocks[index].level;
+        }
         started = true;
         if (!top->eventsPending()) break;
         context->time(top->nextTimeSlot());
@@ -211,6 +255,12 @@ int main(int argc, char** argv) {
     for (const Enable& enable : enables) {
         out << "enable " << enable.name;
         for (size_t index = 0; index < clocks.size(); ++index) out << " " << enable.window_high[index];
+        out << "\n";
+    }
+    for (const Gate& gate : gates) {
+        out << "gate " << gate.name << " " << gate.edges << " " << gate.window_edges << " " << gate.open << " "
+            << gate.window_open << " " << gate.passed << " " << gate.window_passed << " " << gate.test_steps;
+        for (size_t index = 0; index < clocks.size(); ++index) out << " " << gate.apart[index];
         out << "\n";
     }
     out << "done\n";

@@ -117,7 +117,8 @@ step.
 | `make place`, `make gds` | the flow to a legal placement, or to the GDS, under `build/flow` |
 | `make ctrl-sim`, `make regs-unit`, `make dma-unit` | the controller simulation, the register bridge bench, the dma half's unit bench |
 | `make model` | the Murphi models of spill and fill and of the lookup pipeline (outside CI) |
-| `make power-breakdown`, `make register-activity` | the power of a sign-off run by cell kind, unit and register group, and each register group's load fraction in the power window (`POWER_TABLE` names the run's `power/instances.tsv`; see [runs/power.rst](runs/power.rst)) |
+| `make power-breakdown`, `make register-activity` | the power of a sign-off run by cell kind, unit and register group, each register group's load fraction and each clock gate's open share in the power window (`POWER_TABLE` names the run's `power/instances.tsv`; see [runs/power.rst](runs/power.rst)) |
+| `make register-activity POWER_TABLE=` | the share of cycles in which each clock gate of the RTL is open, in the power window and over the whole workload run, without a sign-off run. `make register-activity-bad` shows that a missing gate, enable or clock makes it fail |
 
 The specification is in [doc/](doc/index.rst), starting with the
 [interface](doc/interface.rst), and the [integration notes](doc/integration.rst)
