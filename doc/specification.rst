@@ -2193,9 +2193,16 @@ Both targets are met in the estimate, 53.1 mW against 71.3 mW and 10.8 mW of
 standard cells against 15.4 mW. If the leaf buffers behind the gates saved
 nothing, the figures would be 56.2 mW and 13.9 mW. The register files alone
 bring the total to 68.8 mW, but the standard-cell target needs the register
-gates. The static IR drop is taken with this power, so it can only fall. A
-gated netlist must be run through the power check before any of these figures
-is taken as a result.
+gates. The static IR drop is taken with this power, so it can only fall.
+
+The estimate is for the full-rate window, but sign-off's power check takes
+the whole workload run, in which the drain, reordering and miss phases open
+the gates far more often. On the layout of release 1.2 (run 17) the check
+gives 56.26 mW, with 13.71 mW of standard cells, so both targets are met.
+The clock tree and gates draw 4.91 mW against the estimate's 2.76 mW,
+because each gate copy takes a leaf's place and the tree above it still
+runs, and the registers 5.88 mW against 5.12 mW (the run record Power of
+release 1.2).
 
 Resets
 ------

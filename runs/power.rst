@@ -1,9 +1,385 @@
+Power of release 1.2
+====================
+
+Release 1.2 puts 9,861 of the 14,047 registers, the four register files and
+the two descriptor macros behind clock gates (the Specification, section
+Clock gating of registers and memories). On its layout (run 17) the whole
+sign-off run of ``make signoff`` in a clean checkout of f18ce14 gives
+56.26 mW (``power_mw``) on the unchanged workload run, 31.86 mW from
+Liberty and the same fixed 24.4 mW of the macros. That is 36.9% below the
+89.2 mW of release 1.0 (89.43 mW in release 1.1), against the goal of
+71.3 mW. The standard cells draw 13.71 mW against 22.04 mW, 37.8% less,
+against the goal of 15.4 mW (``make power-standard-cell`` on the run's
+instance table). All macro figures rest on the kit's typical-only views and
+are estimates.
+
+What the power check measures
+-----------------------------
+
+The check takes the activity of the whole workload run, 0 to 43,835 ns
+(39,456 ``clk_core`` cycles). The configuration gives the power check no
+window, and the workload's command line in the check's activity folder
+carries none. The record of release 1.0 below first said that the check
+took the full-rate window, which was wrong for every release. The workload,
+its plusargs and the configuration are as in release 1.0, so the releases
+compare. The full-rate window is 7,228 of the run's 39,456 ``clk_core``
+cycles, and the drain, reordering and miss phases take most of the rest,
+so the whole-run open shares below are the ones that the figure follows.
+
+By cell kind
+------------
+
+Both columns are read by ``make power-breakdown`` from the instance table of
+a whole sign-off run (release 1.0: run 12, commit 6931983; release 1.2:
+run 17, commit f18ce14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.0 (mW)
+     - Release 1.2 (mW)
+     - Cells in release 1.2
+   * - four register files
+     - 20.96
+     - 0.67
+     - 4
+   * - two descriptor RAMs
+     - 5.12
+     - 0.76
+     - 2
+   * - four tag RAMs
+     - 10.18
+     - 10.18
+     - 4
+   * - four payload RAMs
+     - 6.52
+     - 6.53
+     - 4
+   * - registers
+     - 13.76
+     - 5.88
+     - 14,047 flops
+   * - clock tree
+     - 5.32
+     - 4.04
+     - 809 buffers
+   * - clock gates
+     - 0.014
+     - 0.87
+     - 352
+   * - other logic
+     - 2.95
+     - 2.92
+     - 49,044
+   * - standard cells
+     - 22.04
+     - 13.71
+     -
+   * - all, from Liberty
+     - 64.83
+     - 31.86
+     -
+   * - fixed macro powers
+     - 24.4
+     - 24.4
+     -
+   * - ``power_mw``
+     - 89.23
+     - 56.26
+     -
+
+The register files and the descriptor macros give 24.65 mW of the 32.97 mW
+saved. The registers give 7.88 mW, and the tree 1.28 mW, less the 0.86 mW
+that the gates themselves draw. The tag and payload RAMs are unchanged,
+because their gates are those of release 1.0.
+
+By unit
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0 (mW)
+     - Release 1.2 (mW)
+     - Registers, 1.0 and 1.2 (mW)
+   * - ``u_core/u_lookup``
+     - 10.68
+     - 10.34
+     - 0.49, 0.07
+   * - ``u_fill_fifo``
+     - 10.58
+     - 0.49
+     - 0.10, 0.10
+   * - ``u_spill_fifo``
+     - 10.57
+     - 0.39
+     - 0.09, 0.09
+   * - ``u_core/u_payload``
+     - 6.53
+     - 6.57
+     - 0.00, 0.00
+   * - ``u_core/u_desc``
+     - 6.41
+     - 1.02
+     - 1.29, 0.15
+   * - clock tree (no unit)
+     - 5.32
+     - 4.04
+     -
+   * - ``u_core/u_arrival``
+     - 3.26
+     - 3.27
+     - 3.26, 3.27
+   * - ``u_core/u_delivery``
+     - 2.58
+     - 1.64
+     - 2.58, 1.40
+   * - ``u_core/u_pages``
+     - 2.08
+     - 0.31
+     - 2.08, 0.20
+   * - ``u_dma``
+     - 2.05
+     - 0.31
+     - 2.05, 0.19
+   * - ``u_core/u_engine``
+     - 1.52
+     - 0.45
+     - 1.52, 0.32
+   * - repair buffers (no unit)
+     - 1.39
+     - 1.40
+     -
+   * - synthesized logic (no unit)
+     - 1.12
+     - 1.01
+     -
+   * - port buffers (no unit)
+     - 0.29
+     - 0.25
+     -
+   * - ``u_core/u_regs``
+     - 0.24
+     - 0.03
+     - 0.24, 0.01
+   * - all others
+     - 0.24
+     - 0.35
+     -
+
+A unit's figure in release 1.2 includes its gates. Of the registers that
+remain, the arrival and delivery data paths (``data_q``, ``user_q``,
+``keep_q``, ``data7_q``, ``out_data_q``) draw 3.94 mW and stay on the domain
+clock, because they load in 99% of the full-rate cycles. The delivery FIFO
+entries (``fifo_data_q``) still draw 0.19 mW, because their gates are open
+in 24% of the run's cycles.
+
+Gated groups and their open share
+---------------------------------
+
+``make register-activity`` measured, in the RTL on the same workload run,
+the share of each gate's clock cycles in which its enable was high, for the
+full-rate window (2035 to 10066 ns) and for the whole run. It ran on commit
+35a063e with the instance table of run 17 in 71 s, and found all 97 register
+gates and 11 memory gates. Every gate's count of gated clock edges equalled
+its open count, and ``test_enable`` stayed low throughout. The whole-run
+share includes the reset cycles, in which every register gate is open.
+
+.. list-table:: Register gates by unit
+   :header-rows: 1
+
+   * - Unit
+     - RTL gates (layout copies)
+     - Flops behind
+     - Open in window
+     - Open over the run
+     - Registers of the unit, 1.0 and 1.2 (mW)
+   * - ``rac_page_mgr``
+     - 67 (81)
+     - 2,256
+     - 0
+     - record entries 0.1 to 5.4% (mean 0.9%), links 5.0%, others 0.1 to 0.2%
+     - 2.08, 0.20
+   * - ``rac_delivery``
+     - 5 (61)
+     - 1,879
+     - 0
+     - FIFO entries 24.0% each, walk 48.6%, queue 3.9%, hold 1.4%
+     - 2.58, 1.40
+   * - ``rac_desc_pipe``
+     - 5 (46)
+     - 1,409
+     - 4.2%
+     - 5.0%
+     - 1.29, 0.15
+   * - ``rac_spill_fill_core``
+     - 1 (50)
+     - 1,582
+     - 0
+     - 11.7%
+     - 1.52, 0.32
+   * - ``rac_tag_lookup``
+     - 2 (16)
+     - 512
+     - 4.2%
+     - 5.0%
+     - 0.49, 0.07
+   * - ``rac_core_regs``
+     - 8 (9)
+     - 263
+     - ``seg_in_q`` 4.2%, others 0
+     - 0.1 to 5.0%
+     - 0.24, 0.01
+   * - ``rac_arrival``
+     - 1 (1)
+     - 32
+     - 4.2%
+     - 5.0%
+     - 3.26, 3.27
+   * - ``rac_dma`` with its two AXI slices
+     - 8 (64)
+     - 1,928
+     - 0
+     - 0.1 to 3.5%
+     - 2.05, 0.19
+   * - all
+     - 97 (328)
+     - 9,861
+     -
+     -
+     - 13.76, 5.88 (all registers)
+
+.. list-table:: Memory gates
+   :header-rows: 1
+
+   * - Gate
+     - Macros
+     - Open in window
+     - Open over the run
+     - Macros, 1.0 and 1.2 (mW)
+   * - ``u_spill_fifo``: ``u_write_gate``, ``u_read_gate`` (new)
+     - 2 register files
+     - 0, 0
+     - 0.3%, 0.3%
+     - 10.48, 0.29
+   * - ``u_fill_fifo``: ``u_write_gate``, ``u_read_gate`` (new)
+     - 2 register files
+     - 0, 0
+     - 1.1%, 1.3%
+     - 10.48, 0.38
+   * - ``u_desc_gate`` (new)
+     - 2 descriptor RAMs
+     - 8.3%
+     - 10.2%
+     - 5.12, 0.76
+   * - payload bank gates (release 1.0)
+     - 4 payload RAMs
+     - 0
+     - 58.7%
+     - 6.52, 6.53
+   * - tag gates (release 1.0)
+     - 4 tag RAMs
+     - 100%
+     - 99.8%
+     - 10.18, 10.18
+
+The tag gates open in every cycle of the run, so the tag RAMs, at 10.18 mW
+the largest part left, take every clock edge as in release 1.0. Why their
+enables stay high was not examined in this release.
+
+Against the estimate
+--------------------
+
+The Specification's estimate (section Clock gating of registers and
+memories, Power) gave 53.1 mW and 10.8 mW of standard cells, for the
+full-rate window. The check gives 56.26 and 13.71 mW over the whole run.
+The clock tree and gates draw 4.91 mW where the estimate gave 2.76 mW,
+because every gate copy took the place of a leaf buffer, so the tree above
+the copies still runs in every cycle and the copies add their own 0.87 mW.
+The registers draw 5.88 mW where the estimate gave 5.12 mW, and the
+register files and descriptor macros 1.43 mW where it gave 1.20 mW, mostly
+because several gates are open for far more of the whole run than of the
+window (the delivery FIFO, the drain walk and the engine).
+
+Timing, drop and power, before and after
+----------------------------------------
+
+Release 1.1 has the RTL of release 1.0 and is the layout that release 1.2
+starts from. Both columns are from whole sign-off runs in clean checkouts
+(release 1.1: run 15, commit 3fcc3c1; release 1.2: run 17, commit
+f18ce14). The power and the static drop are judged once, in ``func`` at
+SS on the workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup, 1.1 and 1.2 (ps)
+     - Worst hold, 1.1 and 1.2 (ps)
+   * - ``func``
+     - SS
+     - +68.2, +43.8
+     - +21.3, +27.4
+   * - ``func``
+     - FF
+     - +232.6, +219.3
+     - +10.2, +10.8
+   * - ``shift``
+     - SS
+     - +305.5, +293.7
+     - +21.3, +27.4
+   * - ``shift``
+     - FF
+     - +669.0, +664.5
+     - +10.2, +10.8
+   * - ``capture``
+     - SS
+     - +68.2, +43.8
+     - +21.3, +27.4
+   * - ``capture``
+     - FF
+     - +232.6, +219.3
+     - +10.2, +10.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ``func`` at SS
+     - Release 1.1
+     - Release 1.2
+   * - ``power_mw``
+     - 89.43
+     - 56.26
+   * - static drop, VDD
+     - 1.88%
+     - 1.87%
+   * - static drop, VSS
+     - 1.83%
+     - 1.83%
+
+The worst setup path in ``func`` and ``capture`` is in both releases the
+output path from ``rst_core_n`` through the reset gate of
+``delivery_tvalid``, whose 1.0 ns budget the gating does not touch. It is
+24.4 ps worse in run 17, which was not examined further. The worst path
+between registers is +109.3 ps (``u_core/u_regs/event_q`` into
+``seg_in_q``), against +94.4 ps in release 1.1. The worst drop on VDD is
+11.8 mV in both releases.
+
+
 Power of release 1.0
 ====================
 
-Release 1.0 is signed off at 89.2 mW (``power_mw``) on the full-rate window
-of the workload run (``+test=workload``, 2035 to 10066 ns, ``clk_core`` at
-1.111 ns and ``clk_dma`` at 1.0 ns), in mode ``func`` at the SS corner. The
+Release 1.0 is signed off at 89.2 mW (``power_mw``) on the workload run
+(``+test=workload``, ``clk_core`` at 1.111 ns and ``clk_dma`` at 1.0 ns),
+in mode ``func`` at the SS corner. This record first said that the check
+takes the run's full-rate window (2035 to 10066 ns). It takes the whole
+run, 0 to 43,835 ns (see What the power check measures, under Power of
+release 1.2), so the figures below for the window describe the full-rate
+phase alone, and the whole-run load fractions are the ones that match the
+signed-off figure. The
 power check runs the workload on the routed netlist, annotates every pin
 (255,156 of 255,156) from that run, takes loads and drivers from the SDC and
 wires from its own extraction, and leaves glitches out. To the 64.8 mW that
@@ -593,6 +969,6 @@ What was not measured
   5.32 mW of clock tree were not split by unit.
 - The macros' figures are estimates twice over: the kit's typical-only views
   on the Liberty side, and the specification's fixed powers on top.
-- Only the power window was judged. The out-of-order phases of the workload,
-  in which the page manager and delivery FIFO load, are not part of the
-  signed-off figure.
+- The groups were ranked by their load in the full-rate window, while the
+  signed-off figure covers the whole run, in which the page manager and
+  the delivery FIFO load too (the last column).
