@@ -11,12 +11,17 @@ estimate_parasitics -placement
 
 # Split loads {iterm x y} into groups of 16 to 32 by place, as few as groups of 32 would make
 # Each cut is taken across the axis and at the place that leaves the two sides the least spread, so that groups
-# follow the clusters of a unit's registers rather than their count alone.
+# follow the clusters of a unit's registers rather than their count alone. A group that spreads wider than
+# clock_gate_group_spread is cut in two again while both halves keep at least 16 registers.
 proc split_by_place {loads} {
-    global clock_gate_group_min clock_gate_group_max
+    global clock_gate_group_min clock_gate_group_max clock_gate_group_spread
     set count [llength $loads]
-    if {$count <= $clock_gate_group_max} { return [list $loads] }
     set groups [group_count $count]
+    if {$groups == 1} {
+        set spread [expr {[lindex [spreads $loads] end] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+        if {$count < 2 * $clock_gate_group_min || $spread <= $clock_gate_group_spread} { return [list $loads] }
+        set groups 2
+    }
     set best {}
     foreach axis {1 2} {
         set sorted [lsort -integer -index $axis $loads]

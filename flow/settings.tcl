@@ -169,6 +169,10 @@ set clock_gate_tree_master ICGx5_ASAP7_75t_SL
 # Registers behind one copy of a register gate
 set clock_gate_group_min 16
 set clock_gate_group_max 32
+# Widest half perimeter of a copy's registers, in um, above which a copy of 32 or more is split further
+# A copy of 32 registers spread over 162 um drove them at 73 ps of slew at TT as ICGx8DC, the largest gate,
+# where sign-off allows 60 ps at a clock pin.
+set clock_gate_group_spread 60.0
 # ICG cells that copies are sized from, RVT first
 # A register gate's copy is taken first among the cells whose clock pin loads the net above as a leaf buffer
 # does (2.1 fF), so that the tree above keeps the balance it was built with, and among the DC cells, whose clock
