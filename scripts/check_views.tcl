@@ -244,8 +244,11 @@ if {$step in {flat model}} {
 
 if {$step eq "flat"} {
     # Read the flat netlist with its parasitics at this corner
+    # The clock gates come from the flow's mended copies, as in the models, since the kit's own view passes no
+    # rising edge through a gate whose test pin is held high, which leaves every gated register unclocked in shift.
+    source flow/load.tcl
     foreach vt $vt_list {
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty [clock_gate_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
         foreach group {AO OA SIMPLE} {
             read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
         }
