@@ -26,7 +26,7 @@ south-west corner, along the edge.
      - Layer
      - Pins
      - Region
-     - Span in release 1.1
+     - Span in release 1.2
    * - ``arrival_*``
      - west
      - M4
@@ -38,7 +38,7 @@ south-west corner, along the edge.
      - M4
      - 339
      - 31.55 to 111.55
-     - 31.60 to 111.47
+     - 31.60 to 106.57
    * - ``host_*``
      - north
      - M5
@@ -56,13 +56,13 @@ south-west corner, along the edge.
      - M5
      - 18
      - 54.48 to 174.48
-     - 62.51 to 64.14
+     - 62.51 to 65.48 (``scan_out``), 88.43, 118.86
    * - ``scan_en``, ``rst_dma_n``, ``test_mode``
      - south
      - M5
      - 3
      - 54.48 to 174.48
-     - 84.59, 96.78, 100.04
+     - 131.72, 96.11, 118.76
    * - ``clk_cfg``, ``clk_core_pll``, ``scan_clk``, ``clk_dma_pll``
      - south
      - M5

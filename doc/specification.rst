@@ -1831,7 +1831,10 @@ ungated one:
 
 - The clock tree stage copies each register gate so that each copy drives
   16 to 32 of its registers, about the load of a leaf, and places the copy
-  at the centre of those registers.
+  at the centre of those registers. A copy of 32 registers that spread over
+  more than 60 um of half perimeter is split into two of 16, because the
+  wire then takes the clock slew at TT past the 60 ps that sign-off allows
+  at a clock pin, even from the largest gate cell.
 - It copies each macro gate so that each copy drives one macro clock pin,
   and fixes the copy within 20 um of its pin. This includes the tag and
   payload gates, so each payload bank gate becomes two.
@@ -1854,7 +1857,7 @@ ungated one:
   at most 80 ps in the domain, in ``func``, ``shift`` and ``capture``. The
   gates themselves are not sinks.
 
-.. list-table:: Last stage before a sink at SS. The leaves and memory drivers are those of run 15, the gates those of run 17, the gated layout of release 1.2
+.. list-table:: Last stage before a sink at SS. The leaves and memory drivers are those of run 15, the gates those of run 18, the layout of release 1.2
    :header-rows: 1
 
    * - Sink
@@ -1864,37 +1867,37 @@ ungated one:
      - ``BUFx8`` leaf, 16 to 28 flops
      - 41 to 49 ps
    * - ``clk_core`` register behind a gate
-     - ``ICGx3`` to ``ICGx5`` (33 copies) or ``ICGx4DC`` to ``ICGx8DC``
-       (231 copies), 16 to 32 flops
-     - 18 to 42 ps in run 17
+     - ``ICGx3`` to ``ICGx5`` (50 copies) or ``ICGx4DC`` to ``ICGx8DC``
+       (238 copies), 16 to 32 flops
+     - 19 to 38 ps in run 18
    * - ``clk_dma`` register
      - ``BUFx12f`` or ``BUFx6f`` leaf, 12 to 39 flops
      - 32 to 36 ps
    * - ``clk_dma`` register behind a gate
-     - ``ICGx4`` (1 copy) or ``ICGx5p33DC`` to ``ICGx8DC`` (63 copies), 16
+     - ``ICGx4`` (1 copy) or ``ICGx5p33DC`` to ``ICGx8DC`` (64 copies), 16
        to 32 flops
-     - 18 to 42 ps in run 17
+     - 18 to 28 ps in run 18
    * - macro clock pin
      - memory driver, ``BUFx4`` to ``BUFx12f``
      - 39 to 93 ps
    * - macro clock pin behind a gate
      - ``ICGx5p33DC`` to ``ICGx8DC``, one pin (25 to 30 fF)
-     - 26 to 34 ps in run 17
+     - 25 to 35 ps in run 18
 
 The plain ICG cells have the leaf buffers' 2.1 fF clock pin but drive 16
 to 32 flops more slowly than a leaf, so most copies came out as DC cells,
-whose 5.6 fF clock pin loads the net above them more. Run 17, the layout of
-release 1.2, has 328 copies of the 97 register gates (16 to 32 registers
-each, 30.1 on average, placed on average 1.3 um from the centre of their
+whose 5.6 fF clock pin loads the net above them more. Run 18, the layout of
+release 1.2, has 353 copies of the 97 register gates (16 to 32 registers
+each, 27.9 on average, placed on average 1.4 um from the centre of their
 registers) and 18 copies of the macro gates. Every gate stands 8 stages
 from the controller output on ``clk_core`` and 9 on ``clk_dma``, as the
-leaves do. 290 of the 346 copies bring their sinks within the aim; 52 are
-up to 21.4 ps earlier and 14 up to 7.8 ps later than the leaves beside
+leaves do. 316 of the 371 copies bring their sinks within the aim; 50 are
+up to 11.7 ps earlier and 5 up to 7.8 ps later than the leaves beside
 them. The table gives the flow's figures after the ECO stage, at SS, and
 the clock-target script's figures for the same layout, which take the
 platform's via resistance, are in the run record Clocks.
 
-.. list-table:: Sinks behind gates and ungated sinks in run 17, func at SS (flow's clock report)
+.. list-table:: Sinks behind gates and ungated sinks in run 18, func at SS (flow's clock report)
    :header-rows: 1
 
    * - Domain
@@ -1904,20 +1907,22 @@ platform's via resistance, are in the run record Clocks.
      - Their arrivals (ps)
    * - ``clk_core``
      - 7,947
-     - 414.5 to 441.2, mean 423.2
+     - 410.4 to 433.3, mean 419.5
      - 3,731
-     - 413.4 to 442.7, mean 423.8
+     - 411.9 to 438.2, mean 419.8
    * - ``clk_dma``
      - 1,932
-     - 408.3 to 425.8, mean 414.0
+     - 426.4 to 443.5, mean 430.1
      - 282
-     - 410.9 to 427.3, mean 413.3
+     - 428.0 to 442.0, mean 431.5
 
 The gated and ungated sinks of a domain arrive alike, so a gate adds no
-skew of its own. The clock tree stage found a mean of 347.5 ps before
-padding on ``clk_core`` and 330.9 ps on ``clk_dma``, and the trim after
-routing sizes the pad that drives each tree so that each mean comes within
-a few picoseconds of 420 ps.
+skew of its own. The clock tree stage found a mean of 349.0 ps before
+padding on ``clk_core`` and 325.4 ps on ``clk_dma``, and the trim after
+routing sizes the pad that drives each tree so that each mean comes as near
+420 ps as the pad's sizes allow. In run 18 the nearest on ``clk_dma`` were
+430.0 ps as ``BUFx3`` and 406.0 ps as ``BUFx6f``, so that tree stays
+10 ps late, inside the window.
 
 ``make clock-targets`` counts the registers and macro pins behind gates
 among the sinks of their domain, and fails a buffer between a gate and its
@@ -1949,8 +1954,8 @@ Optimization for Multi Corner Multi Mode Timing Closure with Integrated
 Clock Gating Cells, section III). The slice does not skew the enables'
 source registers early, since every register is held to 420 +/- 40 ps, so
 each enable path carries the loss. Every gate drives its sinks directly,
-so the loss is the gate's own delay, budgeted at 60 ps and at most 42 ps
-in run 17. The setup of ``ENA`` is
+so the loss is the gate's own delay, budgeted at 60 ps and at most 38 ps
+in run 18. The setup of ``ENA`` is
 71 ps for ``ICGx5`` and about 120 ps for the DC cells, in the kit's SS
 Liberty at 40 ps slews. ``clk_dma`` has 860 ps after its 30 ps of
 setup uncertainty, the 80 ps of skew and the same 30 ps of clock OCV as
@@ -2025,11 +2030,11 @@ that starts from registers is that of the record entries, the store's or
 the engine's record write decoded to one of 64 entries, about fifteen
 cells, inside 672 ps.
 
-In run 17, timed by the flow on extracted wires in ``func`` at SS, the
-worst enable slack is +113.2 ps, on ``delivery_tready`` into two copies of
-the hold registers' gate (89.5 ps of setup for ``ICGx6p67DC``), and
-+190.3 ps on a record entry's enable. At placement, with ideal clocks, the
-worst was +222.9 ps. Sign-off times every enable in every mode at both
+In run 18, timed on the flow's extracted wires in ``func`` at SS, the
+worst enable slack is +119.1 ps, on ``delivery_tready`` into a copy of the
+hold registers' gate, and +133.6 ps on ``clk_dma`` (the fill data gate).
+In run 17 it was +113.2 ps, and at placement, with ideal clocks,
++222.9 ps. Sign-off times every enable in every mode at both
 corners as part of its setup slack.
 
 No enable may depend on an SRAM output, a port other

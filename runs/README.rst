@@ -192,7 +192,7 @@ figures, where a run has them, are the ones that count.
      - 0 markers
      - 64,252 logic cells, 62%
      - `clocks <clocks.rst>`_
-   * - seventeenth full flow (run 17), gated trees with the pad sized at the trim, the layout of release 1.2
+   * - seventeenth full flow (run 17), gated trees with the pad sized at the trim; sign-off failed clock slew at TT behind one copy
      - d5d5bde (RTL a37da28)
      - GDS after 14_eco
      - placed +149.4 / +179.1; routed +90.1 / +71.9 (flow, with wires); worst gate enable +113.2 (flow, func)
@@ -201,4 +201,14 @@ figures, where a run has them, are the ones that count.
      - 0
      - 0 markers
      - 64,252 logic cells, 62%
-     - `clocks <clocks.rst>`_, `power <power.rst>`_
+     - `clocks <clocks.rst>`_, `power <power.rst>`_, `sign-off <signoff.rst>`_
+   * - eighteenth full flow (run 18), gate copies split where their registers spread, the layout of release 1.2
+     - ddcc55e (RTL a37da28)
+     - GDS after 14_eco
+     - placed +149.4 / +179.1; routed +51.8 / +47.8 (flow, with wires); worst gate enable +119.1 (flow, func)
+     - 0
+     - +10.4 (flow, FF)
+     - 0
+     - 0 markers
+     - 63,066 logic cells, 62%
+     - `clocks <clocks.rst>`_, `sign-off <signoff.rst>`_

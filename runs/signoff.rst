@@ -1,6 +1,96 @@
 Sign-off runs
 =============
 
+Release 1.2, first whole run on run 17
+--------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` ran in a clean clone
+of commit f18ce14, with four threads for the flow, in 75 minutes. The
+layout came out byte for byte as run 17 (``14_eco.def`` md5
+f0a43241a9a7373acf1f746f1c4e1029). The sign-off command failed one check,
+and the views check failed on a fault of its own:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 770 s
+   PASS  power        5 of 5 items passed, 1397 s
+   PASS  ir           2 of 2 items passed, 1798 s
+   PASS  mutants      2 of 2 items passed, 2257 s
+           note: survivor 8 (all): rtl/rac_spill_fill_core.sv:819: u_core.u_engine.walk_range_q[1] stuck at 1 ...
+           note: survivor 17 (all): rtl/rac_core_regs.sv:180: bit 25 of 'seg_ooo_q + 32'(event_q[4])' stuck at 0 ...
+           note: survivor 29 (all): rtl/rac_dma.sv:621: u_dma.read_job_q[11] stuck at 1 ...
+           note: survivor 94 (control): rtl/rac_desc_pipe.sv:206: '!drop4_q' stuck at 1 ...
+           note: survivor 97 (control): rtl/rac_spill_fill_core.sv:1011: u_core.u_engine.rx_status stuck at 0 ...
+   FAIL  clocks       30 of 33 items passed, 2927 s
+           fail slew/func/TT: 73.235 ps (at most 60), u_core/u_delivery/plan_command_seq_q[21]$_DFFE_PP_/CLK; 32 of 14047 pins over
+           fail slew/shift/TT: 73.235 ps (at most 60), u_core/u_delivery/plan_command_seq_q[21]$_DFFE_PP_/CLK; 32 of 14047 pins over
+           fail slew/capture/TT: 73.235 ps (at most 60), u_core/u_delivery/plan_command_seq_q[21]$_DFFE_PP_/CLK; 32 of 14047 pins over
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF FAIL rac_slice (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: lock, placement, grid, design, size, structure,
+crossings, lvs, macros, parasitics, electrical, corners, routing,
+coverage, bench, gatesim, equiv, rtl, drc, constrained, exceptions and sdc.
+Both power goals were met (56.26 mW, and 13.71 mW of standard cells by
+``make power-standard-cell``), and the project's scan, reset, clock-target,
+controller and register checks passed.
+
+Clock slew behind one gate copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 32 pins are the registers of one copy of the drain walk's gate,
+``u_core/u_delivery/u_walk_gate/u_icg_6``. Timed at TT on sign-off's own
+parasitics, each copy's worst clock slew and the half perimeter of its
+registers were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Cell
+     - Registers
+     - Half perimeter (um)
+     - Worst slew at TT (ps)
+   * - ``u_walk_gate/u_icg_6``
+     - ``ICGx8DC``
+     - 32
+     - 162.3
+     - 73.2
+   * - ``u_walk_gate/u_icg_5``
+     - ``ICGx8DC``
+     - 32
+     - 133.1
+     - 59.1
+   * - ``u_data_gate/u_icg_3`` (engine)
+     - ``ICGx5``
+     - 32
+     - 69.3
+     - 56.5
+   * - ``u_fill_data_gate/u_icg_1`` (dma)
+     - ``ICGx6p67DC``
+     - 32
+     - 115.3
+     - 54.2
+
+The split by place made as few copies as groups of 32 allow, and the walk
+gate's 436 registers lie along the whole delivery unit, so two of its
+copies spanned most of the die's height. The copy was already the largest
+gate cell. The flow now cuts a copy of 32 registers whose half perimeter
+exceeds 60 um into two of 16 (``clock_gate_group_spread``), which splits 25
+of the 346 copies of run 17. The flow's own checks do not judge clock slew
+at TT, so the layout had passed them.
+
+The views check
+~~~~~~~~~~~~~~~
+
+The hand-off views were written, but their check stopped in ``shift``: its
+flat timing read the kit's clock gate view, which passes no rising edge
+through a gate whose test pin is held high, so every gated register was
+unclocked, the mean arrival came out infinite and the boundary constraints
+could not be written. The models are written with the flow's mended view
+(the Specification, section Known limits), and the check's flat side now
+reads it too.
+
 Release 1.1 from a clean checkout
 ---------------------------------
 
