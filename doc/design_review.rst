@@ -421,9 +421,9 @@ the tests and runs on the RTL and layout of release 1.2.
        the minimum, maximum and mean of each gate's sinks and the gate's
        delay beside the ungated sinks, failing a buffer behind a gate, and
        the clock tree stage's mean before padding. Run on the layout of
-       release 1.2 (run 17), it passed 24 of 24 items: every sink, gated or
-       not, lies between 410.9 and 449.4 ps in every mode, the skew is
-       30.8, 20.2 and 5.4 ps, and no buffer stands behind a gate. The
+       release 1.2 (run 18), it passed 24 of 24 items: every sink, gated or
+       not, lies between 408.3 and 455.7 ps in every mode, the skew is
+       30.5, 18.6 and 4.6 ps, and no buffer stands behind a gate. The
        register copies drive 16 to 32 registers each (the Clocks run
        record, section Gated trees of release 1.2).
    * - G2
@@ -437,9 +437,9 @@ the tests and runs on the RTL and layout of release 1.2.
        as clock OCV. With the gate in a leaf's place it is
        (518 - 71 - 60 - 40 - 16) / 1.05 = 315 ps.
      - Static timing of the path from ``delivery_tready`` to the hold
-       gates' enable in ``func`` and ``capture`` at SS. On run 17 the
-       flow's timing on extracted wires gives +113.2 ps on this path, the
-       worst enable of the slice, and the whole sign-off run of release 1.2
+       gates' enable in ``func`` and ``capture`` at SS. On run 18, the
+       layout of release 1.2, the flow's timing on extracted wires gives
+       +119.1 ps on this path, the worst enable of the slice, and the whole sign-off run of release 1.2
        passed setup in every mode at both corners, every gate's enable
        included.
    * - G3
@@ -462,8 +462,8 @@ the tests and runs on the RTL and layout of release 1.2.
        behind the tag and payload gates on run 15's layout.
      - ``make clock-targets`` as for G1, with every macro pin among the
        sinks of its domain, and static timing of the macro gates' enables
-       in every mode. On run 17 the 18 macro copies (one for each macro
-       clock pin) have 26 to 34 ps of delay, every macro pin lies inside
+       in every mode. On run 18 the 18 macro copies (one for each macro
+       clock pin) have 25 to 35 ps of delay, every macro pin lies inside
        its domain's range given for G1, and the whole sign-off run of
        release 1.2 passed setup and hold in every mode at both corners.
    * - G4
@@ -506,7 +506,7 @@ the tests and runs on the RTL and layout of release 1.2.
        11.2 mW, and the estimate is 53.1 mW in all and 10.8 mW of standard
        cells.
      - The power check on a gated netlist, against the estimate. The whole
-       sign-off run of release 1.2 (run 17) gives 56.26 mW and 13.71 mW of
+       sign-off run of release 1.2 (run 18) gives 56.46 mW and 13.91 mW of
        standard cells, over the whole workload run rather than the window
        that the estimate took, and ``make power-standard-cell`` passes.
 

@@ -174,11 +174,11 @@ mean arrival that ``make views`` writes for each mode and corner into
 ``sdc/rac_slice_MODE_CORNER_latency.tcl``. The port budgets count from it
 too (see Port budgets). The views leave out the driving cell at the clock
 pin, which your own constraints give. With the slice's constraints, which
-drive each clock pin from a ``BUFx2``, sign-off reads the mean arrival at
-SS in ``func`` as 429.7, 418.4 and 413.6 ps (``clk_core``, ``clk_dma``,
-``clk_cfg``).
+drive each clock pin from a ``BUFx2``, the clock-target script reads the
+mean arrival at SS in ``func`` as 419.0, 436.3 and 435.4 ps (``clk_core``,
+``clk_dma``, ``clk_cfg``).
 
-.. list-table:: Mean clock arrival at the slice's registers from the clock pin, layout of release 1.1 (run 15), early and late with the slice's 5% derates, without a driving cell at the pin, in ps
+.. list-table:: Mean clock arrival at the slice's registers from the clock pin, layout of release 1.2 (run 18), early and late with the slice's 5% derates, without a driving cell at the pin, in ps
    :header-rows: 1
 
    * - Mode
@@ -188,34 +188,34 @@ SS in ``func`` as 429.7, 418.4 and 413.6 ps (``clk_core``, ``clk_dma``,
      - ``clk_cfg``
    * - ``func``
      - SS
-     - 382.7 to 444.0
-     - 369.3 to 428.6
-     - 366.2 to 418.0
+     - 372.8 to 435.4
+     - 383.5 to 446.0
+     - 389.9 to 447.0
    * - ``func``
      - FF
-     - 203.6 to 234.9
-     - 197.8 to 228.0
-     - 192.3 to 219.2
+     - 199.4 to 231.5
+     - 203.5 to 235.5
+     - 202.9 to 231.8
    * - ``capture``
      - SS
-     - 382.7 to 444.0
-     - 369.3 to 428.6
-     - 373.1 to 426.2
+     - 372.8 to 435.4
+     - 383.5 to 446.0
+     - 397.1 to 455.5
    * - ``capture``
      - FF
-     - 203.6 to 234.9
-     - 197.8 to 228.0
-     - 196.2 to 223.7
+     - 199.4 to 231.5
+     - 203.5 to 235.5
+     - 207.1 to 236.5
    * - ``shift``
      - SS
-     - 390.2 to 453.0
-     - 373.6 to 433.8
-     - 373.1 to 426.2
+     - 380.3 to 444.5
+     - 388.0 to 451.5
+     - 397.1 to 455.5
    * - ``shift``
      - FF
-     - 207.8 to 239.8
-     - 200.4 to 230.9
-     - 196.2 to 223.7
+     - 203.7 to 236.4
+     - 206.3 to 238.6
+     - 207.1 to 236.5
 
 The arrivals count from ``clk_core_pll`` and ``clk_dma_pll`` in ``func``
 and ``capture`` and from ``scan_clk`` in ``shift``. ``clk_cfg`` counts from
@@ -223,13 +223,13 @@ its pin in ``func`` and from ``scan_clk`` in ``shift`` and ``capture``,
 because the cfg test mux passes ``scan_clk`` whenever ``test_mode`` is
 high.
 
-Without derates, the layout of release 1.1 measures 429.1, 417.8 and
-413.2 ps mean at SS in ``func`` (``clk_core``, ``clk_dma``, ``clk_cfg``)
-and 436.8, 422.5 and 420.1 ps in ``shift``, with every sink within
-420 +/- 40 ps and a skew of 21.1, 17.0 and 3.9 ps, in all three modes
-(``make clock-targets``, with the routed wires extracted). Of this, 79 to
-81 ps lie between the pin and the controller output in ``func`` and 85 to
-87 ps in ``shift``. The clock pins sit in the middle of the south edge, in
+Without derates, the layout of release 1.2 measures 419.0, 436.3 and
+435.4 ps mean at SS in ``func`` (``clk_core``, ``clk_dma``, ``clk_cfg``)
+and 426.8, 441.2 and 442.9 ps in ``shift``, with every sink, the registers
+behind clock gates included, within 420 +/- 40 ps and a skew of 30.5, 18.6
+and 4.6 ps, in all three modes (``make clock-targets``, with the routed
+wires extracted). Of this, 79 to 80 ps lie between the pin and the
+controller output in ``func`` and 85 to 87 ps in ``shift``. The clock pins sit in the middle of the south edge, in
 the order and at the places given under Pins.
 
 Resets

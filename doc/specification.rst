@@ -2202,11 +2202,11 @@ gates. The static IR drop is taken with this power, so it can only fall.
 
 The estimate is for the full-rate window, but sign-off's power check takes
 the whole workload run, in which the drain, reordering and miss phases open
-the gates far more often. On the layout of release 1.2 (run 17) the check
-gives 56.26 mW, with 13.71 mW of standard cells, so both targets are met.
-The clock tree and gates draw 4.91 mW against the estimate's 2.76 mW,
+the gates far more often. On the layout of release 1.2 (run 18) the check
+gives 56.46 mW, with 13.91 mW of standard cells, so both targets are met.
+The clock tree and gates draw 4.97 mW against the estimate's 2.76 mW,
 because each gate copy takes a leaf's place and the tree above it still
-runs, and the registers 5.88 mW against 5.12 mW (the run record Power of
+runs, and the registers 5.92 mW against 5.12 mW (the run record Power of
 release 1.2).
 
 Resets

@@ -319,6 +319,41 @@ and its ``clk_core`` mean stays at 391.38 ps when the via table is sourced
 again.
 The gap of 4 to 8 ps was the clock-target script's alone, before 938fb3d.
 
+Run 18 splits every copy of 32 registers that spread over more than 60 um
+into two of 16 (the run record Sign-off runs gives the clock slew at TT that
+called for it). The clock tree stage then made 353 register copies in place
+of 328, and every copy came within 5 ps of the leaves beside it as it was
+sized. After routing and the trim, 316 of the 371 copies are within the aim
+(50 up to 11.7 ps early, 5 up to 7.8 ps late, in the flow's report for
+``func``). The trim could bring ``clk_dma`` only to 430.0 ps by the flow's
+extraction (``BUFx3``) or 406.0 ps (``BUFx6f``), so that tree stays late:
+
+.. list-table:: Run 18, clock-target script at SS (``make clock-targets`` in the ``make signoff`` run of bf4ea50), ps from the clock pin
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core`` mean, range, skew
+     - ``clk_dma`` mean, range, skew
+     - ``clk_cfg`` mean, range, skew
+   * - func
+     - 419.0, 408.3 to 438.8, 30.5
+     - 436.3, 432.2 to 450.8, 18.6
+     - 435.4, 434.5 to 439.1, 4.6
+   * - shift
+     - 426.8, 416.0 to 446.6, 30.6
+     - 441.2, 437.1 to 455.7, 18.6
+     - 442.9, 442.1 to 446.6, 4.5
+   * - capture
+     - 419.0, 408.3 to 438.8, 30.5
+     - 436.3, 432.2 to 450.8, 18.6
+     - 442.9, 442.1 to 446.6, 4.5
+
+All 24 items pass, but the latest ``clk_dma`` sink in ``shift`` is 4.3 ps
+inside the window, and the script reads ``clk_dma`` 6 ps later than the
+flow's extraction did (430.3 ps mean in ``func``), where run 17 showed a gap
+of under 3 ps. Sign-off's clocks check passed all 33 items, the clock slew
+at TT and the port skew included.
+
 Not checked
 -----------
 

@@ -3,15 +3,16 @@ Power of release 1.2
 
 Release 1.2 puts 9,861 of the 14,047 registers, the four register files and
 the two descriptor macros behind clock gates (the Specification, section
-Clock gating of registers and memories). On its layout (run 17) the whole
-sign-off run of ``make signoff`` in a clean checkout of f18ce14 gives
-56.26 mW (``power_mw``) on the unchanged workload run, 31.86 mW from
-Liberty and the same fixed 24.4 mW of the macros. That is 36.9% below the
+Clock gating of registers and memories). On its layout (run 18) the whole
+sign-off run of ``make signoff`` in a clean checkout of bf4ea50 gives
+56.46 mW (``power_mw``) on the unchanged workload run, 32.06 mW from
+Liberty and the same fixed 24.4 mW of the macros. That is 36.7% below the
 89.2 mW of release 1.0 (89.43 mW in release 1.1), against the goal of
-71.3 mW. The standard cells draw 13.71 mW against 22.04 mW, 37.8% less,
+71.3 mW. The standard cells draw 13.91 mW against 22.04 mW, 36.9% less,
 against the goal of 15.4 mW (``make power-standard-cell`` on the run's
-instance table). All macro figures rest on the kit's typical-only views and
-are estimates.
+instance table). Run 17, whose sign-off failed on clock slew (see the run
+record Sign-off runs), gave 56.26 mW and 13.71 mW. All macro figures rest
+on the kit's typical-only views and are estimates.
 
 What the power check measures
 -----------------------------
@@ -31,7 +32,7 @@ By cell kind
 
 Both columns are read by ``make power-breakdown`` from the instance table of
 a whole sign-off run (release 1.0: run 12, commit 6931983; release 1.2:
-run 17, commit f18ce14).
+run 18, commit bf4ea50).
 
 .. list-table::
    :header-rows: 1
@@ -54,31 +55,31 @@ run 17, commit f18ce14).
      - 4
    * - four payload RAMs
      - 6.52
-     - 6.53
+     - 6.54
      - 4
    * - registers
      - 13.76
-     - 5.88
+     - 5.92
      - 14,047 flops
    * - clock tree
      - 5.32
-     - 4.04
-     - 809 buffers
+     - 4.09
+     - 746 buffers
    * - clock gates
      - 0.014
-     - 0.87
-     - 352
+     - 0.88
+     - 377
    * - other logic
      - 2.95
-     - 2.92
-     - 49,044
+     - 3.01
+     - 47,896
    * - standard cells
      - 22.04
-     - 13.71
+     - 13.91
      -
    * - all, from Liberty
      - 64.83
-     - 31.86
+     - 32.06
      -
    * - fixed macro powers
      - 24.4
@@ -86,11 +87,11 @@ run 17, commit f18ce14).
      -
    * - ``power_mw``
      - 89.23
-     - 56.26
+     - 56.46
      -
 
-The register files and the descriptor macros give 24.65 mW of the 32.97 mW
-saved. The registers give 7.88 mW, and the tree 1.28 mW, less the 0.86 mW
+The register files and the descriptor macros give 24.65 mW of the 32.77 mW
+saved. The registers give 7.84 mW, and the tree 1.23 mW, less the 0.87 mW
 that the gates themselves draw. The tag and payload RAMs are unchanged,
 because their gates are those of release 1.0.
 
@@ -106,7 +107,7 @@ By unit
      - Registers, 1.0 and 1.2 (mW)
    * - ``u_core/u_lookup``
      - 10.68
-     - 10.34
+     - 10.33
      - 0.49, 0.07
    * - ``u_fill_fifo``
      - 10.58
@@ -122,23 +123,23 @@ By unit
      - 0.00, 0.00
    * - ``u_core/u_desc``
      - 6.41
-     - 1.02
+     - 1.01
      - 1.29, 0.15
    * - clock tree (no unit)
      - 5.32
-     - 4.04
+     - 4.09
      -
    * - ``u_core/u_arrival``
      - 3.26
-     - 3.27
-     - 3.26, 3.27
+     - 3.28
+     - 3.26, 3.28
    * - ``u_core/u_delivery``
      - 2.58
-     - 1.64
-     - 2.58, 1.40
+     - 1.65
+     - 2.58, 1.41
    * - ``u_core/u_pages``
      - 2.08
-     - 0.31
+     - 0.34
      - 2.08, 0.20
    * - ``u_dma``
      - 2.05
@@ -146,15 +147,15 @@ By unit
      - 2.05, 0.19
    * - ``u_core/u_engine``
      - 1.52
-     - 0.45
-     - 1.52, 0.32
+     - 0.48
+     - 1.52, 0.33
    * - repair buffers (no unit)
      - 1.39
-     - 1.40
+     - 1.47
      -
    * - synthesized logic (no unit)
      - 1.12
-     - 1.01
+     - 1.09
      -
    * - port buffers (no unit)
      - 0.29
@@ -163,10 +164,10 @@ By unit
    * - ``u_core/u_regs``
      - 0.24
      - 0.03
-     - 0.24, 0.01
+     - 0.24, 0.02
    * - all others
      - 0.24
-     - 0.35
+     - 0.29
      -
 
 A unit's figure in release 1.2 includes its gates. Of the registers that
@@ -191,7 +192,7 @@ share includes the reset cycles, in which every register gate is open.
    :header-rows: 1
 
    * - Unit
-     - RTL gates (layout copies)
+     - RTL gates (layout copies in run 18)
      - Flops behind
      - Open in window
      - Open over the run
@@ -203,23 +204,23 @@ share includes the reset cycles, in which every register gate is open.
      - record entries 0.1 to 5.4% (mean 0.9%), links 5.0%, others 0.1 to 0.2%
      - 2.08, 0.20
    * - ``rac_delivery``
-     - 5 (61)
+     - 5 (70)
      - 1,879
      - 0
      - FIFO entries 24.0% each, walk 48.6%, queue 3.9%, hold 1.4%
-     - 2.58, 1.40
+     - 2.58, 1.41
    * - ``rac_desc_pipe``
-     - 5 (46)
+     - 5 (47)
      - 1,409
      - 4.2%
      - 5.0%
      - 1.29, 0.15
    * - ``rac_spill_fill_core``
-     - 1 (50)
+     - 1 (64)
      - 1,582
      - 0
      - 11.7%
-     - 1.52, 0.32
+     - 1.52, 0.33
    * - ``rac_tag_lookup``
      - 2 (16)
      - 512
@@ -231,25 +232,25 @@ share includes the reset cycles, in which every register gate is open.
      - 263
      - ``seg_in_q`` 4.2%, others 0
      - 0.1 to 5.0%
-     - 0.24, 0.01
+     - 0.24, 0.02
    * - ``rac_arrival``
      - 1 (1)
      - 32
      - 4.2%
      - 5.0%
-     - 3.26, 3.27
+     - 3.26, 3.28
    * - ``rac_dma`` with its two AXI slices
-     - 8 (64)
+     - 8 (65)
      - 1,928
      - 0
      - 0.1 to 3.5%
      - 2.05, 0.19
    * - all
-     - 97 (328)
+     - 97 (353)
      - 9,861
      -
      -
-     - 13.76, 5.88 (all registers)
+     - 13.76, 5.92 (all registers)
 
 .. list-table:: Memory gates
    :header-rows: 1
@@ -294,11 +295,11 @@ Against the estimate
 
 The Specification's estimate (section Clock gating of registers and
 memories, Power) gave 53.1 mW and 10.8 mW of standard cells, for the
-full-rate window. The check gives 56.26 and 13.71 mW over the whole run.
-The clock tree and gates draw 4.91 mW where the estimate gave 2.76 mW,
+full-rate window. The check gives 56.46 and 13.91 mW over the whole run.
+The clock tree and gates draw 4.97 mW where the estimate gave 2.76 mW,
 because every gate copy took the place of a leaf buffer, so the tree above
 the copies still runs in every cycle and the copies add their own 0.87 mW.
-The registers draw 5.88 mW where the estimate gave 5.12 mW, and the
+The registers draw 5.92 mW where the estimate gave 5.12 mW, and the
 register files and descriptor macros 1.43 mW where it gave 1.20 mW, mostly
 because several gates are open for far more of the whole run than of the
 window (the delivery FIFO, the drain walk and the engine).
@@ -308,8 +309,8 @@ Timing, drop and power, before and after
 
 Release 1.1 has the RTL of release 1.0 and is the layout that release 1.2
 starts from. Both columns are from whole sign-off runs in clean checkouts
-(release 1.1: run 15, commit 3fcc3c1; release 1.2: run 17, commit
-f18ce14). The power and the static drop are judged once, in ``func`` at
+(release 1.1: run 15, commit 3fcc3c1; release 1.2: run 18, commit
+bf4ea50). The power and the static drop are judged once, in ``func`` at
 SS on the workload run.
 
 .. list-table::
@@ -321,28 +322,28 @@ SS on the workload run.
      - Worst hold, 1.1 and 1.2 (ps)
    * - ``func``
      - SS
-     - +68.2, +43.8
-     - +21.3, +27.4
+     - +68.2, +44.9
+     - +21.3, +20.9
    * - ``func``
      - FF
-     - +232.6, +219.3
-     - +10.2, +10.8
+     - +232.6, +234.4
+     - +10.2, +10.4
    * - ``shift``
      - SS
-     - +305.5, +293.7
-     - +21.3, +27.4
+     - +305.5, +327.6
+     - +21.3, +20.9
    * - ``shift``
      - FF
-     - +669.0, +664.5
-     - +10.2, +10.8
+     - +669.0, +672.0
+     - +10.2, +10.4
    * - ``capture``
      - SS
-     - +68.2, +43.8
-     - +21.3, +27.4
+     - +68.2, +44.9
+     - +21.3, +20.9
    * - ``capture``
      - FF
-     - +232.6, +219.3
-     - +10.2, +10.8
+     - +232.6, +234.4
+     - +10.2, +10.4
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +353,7 @@ SS on the workload run.
      - Release 1.2
    * - ``power_mw``
      - 89.43
-     - 56.26
+     - 56.46
    * - static drop, VDD
      - 1.88%
      - 1.87%
@@ -363,10 +364,11 @@ SS on the workload run.
 The worst setup path in ``func`` and ``capture`` is in both releases the
 output path from ``rst_core_n`` through the reset gate of
 ``delivery_tvalid``, whose 1.0 ns budget the gating does not touch. It is
-24.4 ps worse in run 17, which was not examined further. The worst path
-between registers is +109.3 ps (``u_core/u_regs/event_q`` into
-``seg_in_q``), against +94.4 ps in release 1.1. The worst drop on VDD is
-11.8 mV in both releases.
+23.3 ps worse in run 18, which was not examined further. The worst path
+between registers is +69.9 ps, in the descriptor merge
+(``u_core/u_desc/last_desc_q`` into ``range_start_rel_q``), against
++94.4 ps in release 1.1. The worst drop on VDD is 11.8 mV in both
+releases.
 
 
 Power of release 1.0

@@ -1,6 +1,91 @@
 Sign-off runs
 =============
 
+Release 1.2 from a clean checkout
+---------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` ran in a clean clone
+of commit bf4ea50 with an empty build folder, on four threads for the flow,
+in 85 minutes. It synthesized the frozen RTL, built the layout to GDS (run
+18, byte for byte the DEF that ``make gds`` gave in the working tree of
+ddcc55e, md5 944437ad9be6cf6a0c06a1a4f64082a7), ran the whole sign-off with
+``--record``, which wrote ``runs/signoff.csv``, and then the project's own
+checks and the hand-off views. Its steps:
+
+.. code-block:: text
+
+   === step gds: PASS in 895 s
+   === step signoff-run: PASS in 3422 s
+   === step power-standard-cell: PASS in 4 s
+   === step power-breakdown-bad: PASS in 1 s
+   === step scan-sim: PASS in 10 s
+   === step reset-xcheck: PASS in 1 s
+   === step clock-targets: PASS in 196 s
+   === step ctrl-sim: PASS in 46 s
+   === step regs-unit: PASS in 66 s
+   === step views: PASS in 109 s
+   === step check-views: PASS in 320 s
+   === step check-views-bad: PASS in 36 s
+   12 passed, 0 failed
+
+The sign-off report, in the order it printed it, with its notes shortened:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 53 s
+   PASS  size         2 of 2 items passed, 70 s
+   PASS  grid         7 of 7 items passed, 72 s
+   PASS  structure    7 of 7 items passed, 83 s
+   PASS  design       14 of 14 items passed, 135 s
+   PASS  lvs          7 of 7 items passed, 372 s
+   PASS  electrical   19 of 19 items passed, 782 s
+   PASS  parasitics   3 of 3 items passed, 785 s
+   PASS  slack        60 of 60 items passed, 796 s
+   PASS  corners      14 of 14 items passed, 801 s
+   PASS  bench        18 of 18 items passed, 1043 s
+   PASS  coverage     3 of 3 items passed, 1149 s
+           note: lines: 98.9% by the design's own bench alone, which is what binds at a release
+           note: branches: 98.1% by the design's own bench alone, which is what binds at a release
+   PASS  crossings    13 of 13 items passed, 1417 s
+   PASS  macros       15 of 15 items passed, 1947 s
+   PASS  power        5 of 5 items passed, 2013 s
+   PASS  routing      5 of 5 items passed, 2080 s
+   PASS  gatesim      24 of 24 items passed, 2329 s
+   PASS  ir           2 of 2 items passed, 2379 s
+   PASS  drc          3 of 3 items passed, 2382 s
+   PASS  equiv        6 of 6 items passed, 2515 s
+   PASS  mutants      2 of 2 items passed, 2709 s
+           note: survivor 8 (all): rtl/rac_spill_fill_core.sv:819: u_core.u_engine.walk_range_q[1] stuck at 1 ...
+           note: survivor 17 (all): rtl/rac_core_regs.sv:180: bit 25 of 'seg_ooo_q + 32'(event_q[4])' stuck at 0 ...
+           note: survivor 29 (all): rtl/rac_dma.sv:621: u_dma.read_job_q[11] stuck at 1 ...
+           note: survivor 94 (control): rtl/rac_desc_pipe.sv:206: '!drop4_q' stuck at 1 ...
+           note: survivor 97 (control): rtl/rac_spill_fill_core.sv:1011: u_core.u_engine.rx_status stuck at 0 ...
+   PASS  rtl          7 of 7 items passed, 3120 s
+   PASS  exceptions   3 of 3 items passed, 3405 s
+   PASS  clocks       33 of 33 items passed, 3405 s
+   PASS  constrained  26 of 26 items passed, 3405 s
+   PASS  sdc          35 of 35 items passed, 3408 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       29 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rac_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup slack was +44.9 ps at SS in ``func`` and ``capture``, on the
+output path from ``rst_core_n`` through the reset gate of
+``delivery_tvalid``, and +69.9 ps between registers (the descriptor merge,
+``last_desc_q`` into ``range_start_rel_q``). The worst hold slack was
++10.4 ps at FF in every mode. The static drop was 1.87% on VDD and 1.83% on
+VSS, the power 56.46 mW on the workload run (goal 71.3 mW), of which the
+standard cells draw 13.91 mW (goal 15.4 mW), and the size check counted
+51,047 cells. The mutants check passed 27 of 30 and 18 of 20 with the extra
+testbench counted. The worst clock slew at a register clock pin at TT, read
+on sign-off's own parasitics, was 44.1 ps, behind a copy of the drain walk's
+gate. The worst path of each mode and corner is in
+``closing/worst_paths.txt``, with the layout picture and the congestion map
+at global routing beside it. The views check passed its six models with
+gaps of at most 5.9 ps at SS and 3.7 ps at FF, and its two bad cases failed
+as they must.
+
 Release 1.2, first whole run on run 17
 --------------------------------------
 

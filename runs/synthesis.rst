@@ -86,5 +86,7 @@ slack, before placement and repair, moves from -356.9 to -453.9 ps, now on
 the paths from the core reset synchronizer through the reset term of the
 gate enables. The RTL of release 1.2 is frozen at a37da28, and the
 synthesis in the clean checkout of 0d56da1, which built run 17, gave the
-same 51,061 cells. Placement and repair closed those paths (+149.4 ps on
-``clk_core`` at placement), and run 17 has 64,252 logic cells after routing.
+same 51,061 cells, as did the clean checkout of bf4ea50 that built run 18,
+the layout of release 1.2 (51,047 by sign-off's size check). Placement and
+repair closed those paths (+149.4 ps on ``clk_core`` at placement), and run
+18 has 63,066 logic cells after routing.
