@@ -250,4 +250,9 @@ Not decided
   Whether the specification should define the fill of such a descriptor is
   open.
 - The release figure of the design's own testbench on this draw (76.7% in
-  run ``mut2``, 80.0% in run ``mut``) is below the bar.
+  run ``mut2``, 80.0% in run ``mut``) is below the bar. The release run of
+  release 1.2 on run 18 (commit e754c94) counted 24 of 30 (80%) against 26,
+  with 2 set aside, and failed the mutants check for that reason. Its
+  survivors were 5, 8, 11, 17, 23 and 29, of which 5, 11 and 23 are caught
+  by the extra testbench, which a release does not count. The control bar
+  passed.

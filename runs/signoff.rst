@@ -86,6 +86,34 @@ at global routing beside it. The views check passed its six models with
 gaps of at most 5.9 ps at SS and 3.7 ps at FF, and its two bad cases failed
 as they must.
 
+Release run of release 1.2
+--------------------------
+
+With ``runs/signoff.csv`` committed and ``tb/pending`` empty (commit
+e754c94), ``signoff run signoff/rac_slice.toml --release -j 8`` ran in the
+same clean checkout, on the same layout (run 18), in 47 minutes. Every
+check but one passed as in the recording run, and the record check found
+all 31 figures equal to ``runs/signoff.csv``. The mutants check failed,
+because a release counts the design's own testbench alone and not the
+extra testbench:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2381 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside); see build/signoff/rac_slice/mutants/mutants.csv
+   PASS  clocks       33 of 33 items passed, 2584 s
+   PASS  rtl          7 of 7 items passed, 2836 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF FAIL rac_slice (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The survivors over all modules were 5, 8, 11, 17, 23 and 29. The extra
+testbench catches 5, 11 and 23 (the run record Mutants of the gated RTL),
+and the register and dma unit benches catch 17 and 29, but none of these
+counts at a release. The top-level testbench is locked as it stood in
+release 1.0, so it cannot be given the runs that would catch them, and the
+release bar for mutants stays missed. The control bar passed.
+
 Release 1.2, first whole run on run 17
 --------------------------------------
 
