@@ -78,9 +78,9 @@ output path from ``rst_core_n`` through the reset gate of
 VSS, the power 56.46 mW on the workload run (goal 71.3 mW), of which the
 standard cells draw 13.91 mW (goal 15.4 mW), and the size check counted
 51,047 cells. The mutants check passed 27 of 30 and 18 of 20 with the extra
-testbench counted. The worst clock slew at a register clock pin at TT, read
-on sign-off's own parasitics, was 44.1 ps, behind a copy of the drain walk's
-gate. The worst path of each mode and corner is in
+testbench counted. Read on sign-off's own parasitics at TT, the worst clock
+slew behind a gate copy was 44.1 ps, at a copy of the drain walk's gate
+with 16 registers over 118 um. The worst path of each mode and corner is in
 ``closing/worst_paths.txt``, with the layout picture and the congestion map
 at global routing beside it. The views check passed its six models with
 gaps of at most 5.9 ps at SS and 3.7 ps at FF, and its two bad cases failed
