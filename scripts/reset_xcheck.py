@@ -11,6 +11,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SETTLE_CYCLES = 16
+IN_RESET_OUTPUTS = 8
 RESET_PORT = re.compile(r"\w*rst_n")
 CONSTANT = re.compile(r"\{?\s*\d+'[hbdo][0-9a-fA-F_]+(\s*,\s*\d+'[hbdo][0-9a-fA-F_]+)*\s*\}?")
 NAME = re.compile(r"\\\S+|[A-Za-z_]\w*")
@@ -287,7 +288,10 @@ def main():
     # Simulate in four states from an unknown start
     log = os.path.join(options.out, "sim.log")
     command = [os.path.join(ROOT, "tools", "sim.sh"), "reset_xcheck_tb", log, "-I", options.out] + sources
-    print("simulation: four-state, every register unknown at the start, assertions off", flush=True)
+    if not options.netlist:
+        command += ["-D", "RTL_RESETS"]
+    print("simulation: four-state, every register unknown at the start, assertions off"
+          + ("" if options.netlist else ", synchronized domain resets judged"), flush=True)
     begun = time.time()
     try:
         status = subprocess.run(command, timeout=options.timeout, env=dict(os.environ, SIM_ASSERTIONS="off")).returncode
@@ -308,6 +312,13 @@ def main():
         found = re.fullmatch(r"PORT (\w+) (\w+) (control|data) known_after_cycles (\d+) samples (\d+)", line.strip())
         if found:
             ports.append(found.groups())
+    judged = []
+    for line in lines:
+        found = re.fullmatch(r"IN_RESET (\w+) low_from_edges (\d+) (\d+) samples (\d+)", line.strip())
+        if found:
+            judged.append(found.groups())
+    domain_resets = [re.fullmatch(r"SYNC_RESET (\w+) samples (\d+)", line.strip())
+                     for line in lines if line.startswith("SYNC_RESET ")]
     checked = [re.fullmatch(r"GATED (\S+) (power-up|second) (holds|WRONG) value (\S+) expected (\S+) at ([\d.]+) ns",
                             line.strip())
                for line in lines if line.startswith("GATED ")]
@@ -315,6 +326,9 @@ def main():
     print(f"  {'output':16s} {'domain':6s} {'kind':8s} {'known after':>12s} {'samples':>8s}")
     for name, domain, kind, cycles, samples in ports:
         print(f"  {name:16s} {domain:6s} {kind:8s} {cycles + ' cycles':>12s} {samples:>8s}")
+    print(f"  {'low in reset':16s} {'from edge':>18s} {'samples':>8s}")
+    for name, power_up, later, samples in judged:
+        print(f"  {name:16s} {power_up + ' then ' + later:>18s} {samples:>8s}")
     for line in errors[:12]:
         print(f"  {line}")
 
@@ -334,6 +348,15 @@ def main():
         problems.append(f"{len(ports)} outputs reported, expected 27")
     if any(int(samples) == 0 for *_, samples in ports):
         problems.append("an output was never sampled")
+    if len(judged) != IN_RESET_OUTPUTS:
+        problems.append(f"{len(judged)} outputs judged in reset, expected {IN_RESET_OUTPUTS}")
+    if any(int(samples) == 0 for *_, samples in judged):
+        problems.append("an output was never sampled in reset")
+    if not options.netlist:
+        if None in domain_resets or len(domain_resets) != 3:
+            problems.append(f"{len(domain_resets)} synchronized domain resets reported, expected 3")
+        elif any(int(found.group(2)) == 0 for found in domain_resets):
+            problems.append("a synchronized domain reset was never sampled")
     if None in checked:
         problems.append("an unread line of a gated register")
     elif len(checked) != 2 * len(registers):
@@ -357,6 +380,8 @@ def main():
         fail(f"{'; '.join(problems)} ({elapsed:.0f} s)")
     controls = sum(1 for port in ports if port[2] == "control")
     print(f"RESET XCHECK PASS: {controls} control outputs known from {SETTLE_CYCLES} cycles after reset, "
+          f"{len(judged)} handshakes low in reset from their deadlines, "
+          f"{len(domain_resets)} synchronized domain resets low in reset and released, "
           f"{len(registers)} gated registers at their reset values after both releases, in {elapsed:.0f} s")
 
 

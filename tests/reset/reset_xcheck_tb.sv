@@ -133,13 +133,21 @@ module reset_xcheck_tb;
     0, 0, 0, 0, 0, 0, 0,
     0, 0, 0, 0, 0,
     1, 0, 0};
-  // Handshake outputs that the port reset forces low
-  localparam bit PORT_GATED [PORTS] = '{
-    1, 1, 0, 0, 0, 0,
-    1, 1, 0, 1, 1, 1,
-    0, 0, 0, 0, 0, 0, 0,
-    0, 0, 0, 0, 0,
-    1, 0, 0};
+  // Handshake outputs that must be low in reset
+  // The port reset gates the stream and host handshakes, so they are low from the assertion. cfg_ack comes from a
+  // register behind the cfg test mux and the reset synchronizer, with no gate, so it must be low from the 8th clk_cfg
+  // rising edge of the power-up reset, and from the 2nd of any later one. At power-up it may be unknown until then.
+  localparam int LOW_NONE = 0;
+  localparam int LOW_PORT_GATE = 1;
+  localparam int LOW_REGISTER = 2;
+  localparam int REGISTER_LOW_EDGES_POWER_UP = 8;
+  localparam int REGISTER_LOW_EDGES_LATER = 2;
+  localparam int PORT_LOW_IN_RESET [PORTS] = '{
+    LOW_PORT_GATE, LOW_PORT_GATE, LOW_NONE, LOW_NONE, LOW_NONE, LOW_NONE,
+    LOW_PORT_GATE, LOW_PORT_GATE, LOW_NONE, LOW_PORT_GATE, LOW_PORT_GATE, LOW_PORT_GATE,
+    LOW_NONE, LOW_NONE, LOW_NONE, LOW_NONE, LOW_NONE, LOW_NONE, LOW_NONE,
+    LOW_NONE, LOW_NONE, LOW_NONE, LOW_NONE, LOW_NONE,
+    LOW_REGISTER, LOW_NONE, LOW_NONE};
 
   function automatic logic [255:0] port_value(input int index);
     case (index)
@@ -181,6 +189,9 @@ module reset_xcheck_tb;
 
   realtime release_time = 0.0;
   bit in_reset = 1'b0;
+  bit power_up = 1'b1;
+  int reset_edges [3] = '{0, 0, 0};
+  int reset_samples [PORTS];
   bit released = 1'b0;
   bit reset_again = 1'b0;
   bit released_again = 1'b0;
@@ -195,13 +206,69 @@ module reset_xcheck_tb;
     errors++;
   endtask
 
+  // Rising edges of the domain clock from which an output must be low in reset, or never
+  function automatic int low_from_edges(input int index);
+    case (PORT_LOW_IN_RESET[index])
+      LOW_PORT_GATE: return 0;
+      LOW_REGISTER: return power_up ? REGISTER_LOW_EDGES_POWER_UP : REGISTER_LOW_EDGES_LATER;
+      default: return 1 << 30;
+    endcase
+  endfunction
+
+  // Count each domain's clock edges while its port reset is low
+  always @(posedge clk_core_pll) if (rst_core_n === 1'b0) reset_edges[CORE]++;
+  always @(posedge clk_dma_pll) if (rst_dma_n === 1'b0) reset_edges[DMA]++;
+  always @(posedge clk_cfg) if (rst_cfg_n === 1'b0) reset_edges[CFG]++;
+
+`ifdef RTL_RESETS
+  // Judge the synchronized domain resets of the RTL as well
+  // An unknown reset takes the else branch of an RTL if, which can clear a handshake register by its default
+  // assignment, so the ports alone can look clean while a domain never leaves an unknown reset.
+  localparam int SYNC_LOW_EDGES_POWER_UP = 16;
+  localparam int SYNC_LOW_EDGES_LATER = 2;
+  int sync_samples [3] = '{0, 0, 0};
+
+  function automatic logic domain_reset(input int domain);
+    case (domain)
+      CORE: return dut.core_rst_n;
+      DMA: return dut.dma_rst_n;
+      default: return dut.cfg_rst_n;
+    endcase
+  endfunction
+
+  task automatic sample_domain_reset(input int domain);
+    logic value = domain_reset(domain);
+    if (in_reset && reset_edges[domain] >= (power_up ? SYNC_LOW_EDGES_POWER_UP : SYNC_LOW_EDGES_LATER)) begin
+      sync_samples[domain]++;
+      if (value !== 1'b0) begin
+        report_error($sformatf("synchronized %s reset is %b during reset at %.3f ns, %0d edges after the assertion",
+                               DOMAIN_NAME[domain], value, $realtime, reset_edges[domain]));
+      end
+    end
+    if (released && $realtime >= release_time + SETTLE_CYCLES * PERIOD[domain]) begin
+      sync_samples[domain]++;
+      if (value !== 1'b1) begin
+        report_error($sformatf("synchronized %s reset is %b at %.3f ns, %0d cycles after reset", DOMAIN_NAME[domain],
+                               value, $realtime, int'(($realtime - release_time) / PERIOD[domain])));
+      end
+    end
+  endtask
+`endif
+
   // Sample one domain's outputs at the falling edge of its clock
   task automatic sample(input int domain);
+`ifdef RTL_RESETS
+    sample_domain_reset(domain);
+`endif
     for (int index = 0; index < PORTS; index++) begin
       if (PORT_DOMAIN[index] == domain) begin
         logic [255:0] value = port_value(index);
-        if (in_reset && PORT_GATED[index] && value[0] !== 1'b0) begin
-          report_error($sformatf("%s is %b during reset at %.3f ns", PORT_NAME[index], value[0], $realtime));
+        if (in_reset && reset_edges[domain] >= low_from_edges(index)) begin
+          reset_samples[index]++;
+          if (value[0] !== 1'b0) begin
+            report_error($sformatf("%s is %b during reset at %.3f ns, %0d %s edges after the assertion",
+                                   PORT_NAME[index], value[0], $realtime, reset_edges[domain], DOMAIN_NAME[domain]));
+          end
         end
         if (released) begin
           realtime settled = release_time + SETTLE_CYCLES * PERIOD[domain];
@@ -244,10 +311,12 @@ module reset_xcheck_tb;
     for (int index = 0; index < PORTS; index++) begin
       last_unknown[index] = -1.0;
       samples[index] = 0;
+      reset_samples[index] = 0;
     end
 
     // Assert all three resets with the clocks running, from an unknown start
     #1.0;
+    reset_edges = '{0, 0, 0};
     rst_core_n = 1'b0;
     rst_dma_n = 1'b0;
     rst_cfg_n = 1'b0;
@@ -256,10 +325,13 @@ module reset_xcheck_tb;
     #0.1;
     in_reset = 1'b1;
     $display("reset: all three asserted at %.3f ns, held %.0f ns", $realtime, RESET_NS);
+    $display("reset: gated handshakes low from the assertion, cfg_ack from clk_cfg edge %0d, and %0d in the next reset",
+             REGISTER_LOW_EDGES_POWER_UP, REGISTER_LOW_EDGES_LATER);
     #(RESET_NS);
 
     // Release them together and let the inputs idle
     in_reset = 1'b0;
+    power_up = 1'b0;
     rst_core_n = 1'b1;
     rst_dma_n = 1'b1;
     rst_cfg_n = 1'b1;
@@ -284,6 +356,7 @@ module reset_xcheck_tb;
 
     // Reset again from the idle state, with the gated registers made unknown inside the reset
     released = 1'b0;
+    reset_edges = '{0, 0, 0};
     rst_core_n = 1'b0;
     rst_dma_n = 1'b0;
     rst_cfg_n = 1'b0;
@@ -299,6 +372,21 @@ module reset_xcheck_tb;
     released_again = 1'b1;
     $display("reset: released again at %.3f ns", $realtime);
     #(SETTLE_CYCLES * PERIOD[CFG]);
+
+    // Report how often each output was judged in reset
+    for (int index = 0; index < PORTS; index++) begin
+      if (PORT_LOW_IN_RESET[index] != LOW_NONE) begin
+        $display("IN_RESET %s low_from_edges %0d %0d samples %0d", PORT_NAME[index],
+                 PORT_LOW_IN_RESET[index] == LOW_REGISTER ? REGISTER_LOW_EDGES_POWER_UP : 0,
+                 PORT_LOW_IN_RESET[index] == LOW_REGISTER ? REGISTER_LOW_EDGES_LATER : 0, reset_samples[index]);
+      end
+    end
+
+`ifdef RTL_RESETS
+    for (int domain = 0; domain < 3; domain++) begin
+      $display("SYNC_RESET %s samples %0d", DOMAIN_NAME[domain], sync_samples[domain]);
+    end
+`endif
 
     if (gated_checked != 2 * GATED_REGISTERS) begin
       report_error($sformatf("%0d of %0d gated register checks made", gated_checked, 2 * GATED_REGISTERS));
