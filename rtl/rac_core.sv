@@ -159,7 +159,6 @@ module rac_core #(
   // engine
   logic              back_idle;
   logic [1:0]        engine_way;
-  logic              tag_prepare;
   logic              tag_write;
   logic [15:0]       tag_conn;
   logic              miss_resolve;
@@ -242,7 +241,6 @@ module rac_core #(
     .miss_victim_used  (miss_victim_used),
     .miss_count        (miss_count),
     .engine_way        (engine_way),
-    .tag_prepare       (tag_prepare),
     .tag_write         (tag_write),
     .tag_conn          (tag_conn),
     .miss_resolve      (miss_resolve),
@@ -496,7 +494,6 @@ module rac_core #(
     .miss_victim_used  (miss_victim_used),
     .back_idle         (back_idle),
     .engine_way        (engine_way),
-    .tag_prepare       (tag_prepare),
     .tag_write         (tag_write),
     .tag_conn          (tag_conn),
     .miss_resolve      (miss_resolve),

@@ -19,7 +19,6 @@ module rac_spill_fill_core #(
 
   // tag lookup
   output logic [1:0]            engine_way,
-  output logic                  tag_prepare,
   output logic                  tag_write,
   output logic [15:0]           tag_conn,
   output logic                  miss_resolve,
@@ -106,7 +105,6 @@ module rac_spill_fill_core #(
     FG_DISCARD,
     FG_BUILD,
     FG_FINISH,
-    FG_TAG_PREPARE,
     FG_TAG_WRITE,
     FG_RESOLVE,
     FG_FAIL
@@ -770,8 +768,7 @@ module rac_spill_fill_core #(
           end
         end
         FG_BUILD: fg_state_q <= FG_FINISH;
-        FG_FINISH: fg_state_q <= FG_TAG_PREPARE;
-        FG_TAG_PREPARE: fg_state_q <= FG_TAG_WRITE;
+        FG_FINISH: fg_state_q <= FG_TAG_WRITE;
         FG_TAG_WRITE: fg_state_q <= FG_RESOLVE;
         FG_RESOLVE: fg_state_q <= FG_IDLE;
         FG_FAIL: begin
@@ -1126,7 +1123,6 @@ module rac_spill_fill_core #(
 
   // tag lookup
   assign engine_way = (fg_state_q == FG_WAIT) ? miss_victim : way_q;
-  assign tag_prepare = fg_state_q == FG_TAG_PREPARE;
   assign tag_write = fg_state_q == FG_TAG_WRITE;
   assign tag_conn = conn_q;
   assign miss_resolve = fg_state_q == FG_RESOLVE;

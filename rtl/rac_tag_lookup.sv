@@ -29,7 +29,6 @@ module rac_tag_lookup #(
 
   // miss engine
   input  logic [1:0]              engine_way,
-  input  logic                    tag_prepare,
   input  logic                    tag_write,
   input  logic [15:0]             tag_conn,
   input  logic                    miss_resolve,
@@ -49,7 +48,6 @@ module rac_tag_lookup #(
   logic [5:0]       set3_q;
   logic [1:0]       victim3_q;
   logic             victim_ok3_q;
-  logic [3:0]       gate_enable_q;
   logic             touch_q;
   logic [5:0]       touch_set_q;
   logic [1:0]       touch_way_q;
@@ -120,7 +118,9 @@ module rac_tag_lookup #(
     return next;
   endfunction
 
-  // Read the tags, or read again while the front holds
+  // Read the tags, or read again while the front holds.
+  // Each macro's clock gate opens on its ce alone, so a macro sees exactly the
+  // edges of its own accesses. Every term of ce is a register output.
   always_comb begin
     macro_we = 1'b0;
     macro_wdata = {5'd0, tag_conn};
@@ -137,21 +137,10 @@ module rac_tag_lookup #(
     end
   end
 
-  // Gate each tag macro; only the victim's clock runs while its tag is written
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gate_enable_q <= 4'b1111;
-    end else if (tag_prepare) begin
-      gate_enable_q <= 4'b0001 << engine_way;
-    end else begin
-      gate_enable_q <= 4'b1111;
-    end
-  end
-
   for (genvar w = 0; w < 4; w++) begin : g_way
     rac_clock_gate u_gate (
       .clk         (clk),
-      .enable      (gate_enable_q[w]),
+      .enable      (macro_ce[w]),
       .test_enable (test_enable),
       .gated_clk   (macro_clk[w])
     );
@@ -305,6 +294,8 @@ module rac_tag_lookup #(
   // Every gate is open for each load behind it, and for the whole reset
   a_tag_gate: assert property (@(posedge clk) disable iff (!check_reset_seen)
     front_adv && stage_header[1] || !rst_n |-> tag_enable);
+  a_tag_read: assert property (@(posedge clk) disable iff (!rst_n || !check_reset_seen)
+    front_adv && stage_header[1] |-> $past(macro_ce == 4'b1111 && !macro_we));
   a_valid_gate: assert property (@(posedge clk) disable iff (!check_reset_seen)
     touch_q || tag_write || miss_abort || !rst_n |-> valid_enable);
 
