@@ -169,6 +169,8 @@ module rac_spill_fill_core #(
   logic [2:0]          fill_range_q;
   logic [5:0]          fill_left_q;
   logic [5:0]          fill_prev_q;
+  logic [15:0]         fill_stop_q;
+  logic [5:0]          fill_slot_q;
   logic [6:0]          total_q;
   logic [6:0]          received_q;
   logic [2:0]          request_range_q;
@@ -226,6 +228,14 @@ module rac_spill_fill_core #(
   logic [15:0]  host_length;
   logic [5:0]   host_count;
   logic [5:0]   host_first;
+  logic [15:0]  host_offset;
+  logic [16:0]  host_stop;
+  logic [6:0]   host_slot_end;
+  logic         conn_match_q;
+  logic         range_sound;
+  logic         range_keep;
+  logic [8:0]   record_count;
+  logic         record_bad;
   logic [5:0]   record_slot;
   logic         record_skip;
   logic [1:0]   range_select;
@@ -559,6 +569,27 @@ module rac_spill_fill_core #(
   assign host_length = host_q[DESC_RANGE + RANGE_BITS*range_select + 16 +: 16];
   assign host_count = host_q[DESC_RANGE + RANGE_BITS*range_select + 38 +: 6];
   assign host_first = host_q[DESC_RANGE + RANGE_BITS*range_select + 32 +: 6];
+  assign host_offset = host_q[DESC_RANGE + RANGE_BITS*range_select +: 16];
+  assign host_stop = 17'(host_offset) + 17'(host_length);
+  assign host_slot_end = 7'(host_first) + 7'(host_count);
+
+  // Compare the connection ID while the descriptor arrives
+  // The compare is registered because conn_q has a large fan-out.
+  always_ff @(posedge data_clk) begin
+    if (fg_state_q == FG_FILL_DESC) begin
+      conn_match_q <= host_q[DESC_CONN +: 16] == conn_q;
+    end
+  end
+
+  // Refuse a range that the slice could not have written
+  // It must start after E and after the end of the range kept before it, end
+  // inside the window, and lie in slots above that range's and below slot 63.
+  // The record walk and the merge both rely on this order.
+  assign range_sound = conn_match_q & (host_offset > fill_stop_q) & ~host_stop[16]
+                     & (host_first >= fill_slot_q) & ~host_slot_end[6];
+  assign range_keep = (host_length != 16'd0) & (host_count != 6'd0) & range_sound
+                    & ({1'b0, free_count} >= {1'b0, page_reserve} + 8'(host_count));
+
   assign record_slot = {rx_index_q, receive_sub_q};
   assign record_skip = (fill_range_q != 3'(NR)) & ~(kept_q[fill_range_q[1:0]] & (request_done_q != host_count));
   assign expected_slot = host_first + request_done_q;
@@ -570,7 +601,7 @@ module rac_spill_fill_core #(
     int slot;
     chip_desc = '0;
     chip_desc[DESC_E +: 32] = host_q[DESC_E +: 32];
-    chip_desc[DESC_KNOWN] = host_q[DESC_KNOWN];
+    chip_desc[DESC_KNOWN] = host_q[DESC_KNOWN] & conn_match_q;
     chip_desc[DESC_CONN +: 16] = conn_q;
     slot = 0;
     for (int r = 0; r < NR; r++) begin
@@ -919,15 +950,19 @@ module rac_spill_fill_core #(
       kept_q <= '0;
       fill_lost_q <= '0;
       total_q <= '0;
+      fill_stop_q <= '0;
+      fill_slot_q <= '0;
     end else begin
       case (fg_state_q)
         FG_FILL_ALLOC: begin
           if (fill_range_q != 3'(NR)) begin
             if (fill_left_q == 6'd0) begin
-              if (host_length != 16'd0 && host_count != 6'd0 && {1'b0, free_count} >= {1'b0, page_reserve} + 8'(host_count)) begin
+              if (range_keep) begin
                 kept_q[fill_range_q[1:0]] <= 1'b1;
                 fill_left_q <= host_count;
                 total_q <= total_q + 7'(host_count);
+                fill_stop_q <= host_stop[15:0];
+                fill_slot_q <= host_slot_end[5:0];
               end else begin
                 fill_range_q <= fill_range_q + 3'd1;
               end
@@ -945,6 +980,9 @@ module rac_spill_fill_core #(
         FG_RECORD_RECEIVE: begin
           if (rx_data && rx_records && record_skip) begin
             fill_range_q <= fill_range_q + 3'd1;
+          end
+          if (record_we && record_bad) begin
+            fill_lost_q[fill_range_q[1:0]] <= 1'b1;
           end
           if (rx_status) begin
             fill_range_q <= '0;
@@ -1008,7 +1046,6 @@ module rac_spill_fill_core #(
     end else if (fg_state_q == FG_RECORD_RECEIVE && rx_status) begin
       request_range_q <= '0;
       request_page_q <= kept_head_q[0];
-      request_done_q <= '0;
     end else if (fg_state_q == FG_PAGES && fg_push) begin
       if (request_done_q + 6'd1 == host_count) begin
         request_range_q <= request_range_q + 3'd1;
@@ -1078,7 +1115,11 @@ module rac_spill_fill_core #(
                    & kept_q[fill_range_q[1:0]] & (request_done_q != host_count) & (record_slot == expected_slot);
   assign record_addr = request_page_q;
   assign rx_word_records = rx_word_q;
-  assign record_data = {1'b1, 1'b0, rx_word_records[receive_sub_q][24:16], rx_word_records[receive_sub_q][15:0]};
+  assign record_count = rx_word_records[receive_sub_q][24:16];
+  assign record_data = {1'b1, 1'b0, record_count, rx_word_records[receive_sub_q][15:0]};
+
+  // Discard the range of a record whose byte count is not 1 to 256
+  assign record_bad = (record_count == 9'd0) | (record_count > 9'd256);
 
   // pages freed as they are spilled, chains freed when lost
   assign free_page = (fg_state_q == FG_SPILL_DATA) & fg_push & (read_word_q == 4'd15) & ~dma_reset;
@@ -1159,6 +1200,12 @@ module rac_spill_fill_core #(
     fg_state_q inside {FG_WAIT, FG_VICTIM_CAPTURE, FG_SPILL_RANGE, FG_SPILL_DATA, FG_RECORD_DATA, FG_FILL_ALLOC, FG_BUILD}
     |-> data_gate_enable);
 
+  // Kept ranges lie below the record slot, so each has all its records by the status word
+  a_records_complete: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
+    fg_state_q == FG_RECORD_RECEIVE && rx_status && rx_records |-> fill_range_q == 3'(NR) && request_done_q == 6'd0);
+  a_page_slot: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
+    fg_push && fg_state_q == FG_PAGES |-> expected_slot != RECORD_SLOT);
+
   // The victim is taken from the descriptor macros only in the cycle after their read
   a_victim_capture: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     fg_state_q == FG_VICTIM_CAPTURE |-> $past(desc_ce && !desc_we));
@@ -1170,8 +1217,7 @@ module rac_spill_fill_core #(
     if ((tr_state_q == TR_ACKS || tr_state_q == TR_RESET) && acks_complete && !(rx_done && rx_done_tag[3:2] != KIND_DESC) && !dma_reset) begin
       count_lost = 4'(lost_new_count);
     end
-    if (fg_state_q == FG_FILL_ALLOC && fill_range_q != 3'(NR) && fill_left_q == 6'd0 && host_length != 16'd0
-        && !(host_count != 6'd0 && {1'b0, free_count} >= {1'b0, page_reserve} + 8'(host_count))) begin
+    if (fg_state_q == FG_FILL_ALLOC && fill_range_q != 3'(NR) && fill_left_q == 6'd0 && host_length != 16'd0 && !range_keep) begin
       count_lost = count_lost + 4'd1;
     end
     if (fg_state_q == FG_DISCARD && fill_range_q != 3'(NR) && !chain_busy && kept_q[fill_range_q[1:0]] && fill_lost_q[fill_range_q[1:0]]) begin
