@@ -83,10 +83,10 @@
     "plusargs": [
       "+test=workload",
       "+test=ranges",
-      "+test=victim",
+      "+test=victim,victim_busy",
       "+test=spill",
-      "+test=pages",
-      "+test=errors",
+      "+test=pages,gates_open",
+      "+test=errors,write_errors",
       "+test=resets",
       "+test=reset_spill_fill",
       "+test=random +seed=1",

@@ -293,6 +293,20 @@ module rac_slice_tb;
     .rlast   (host_rlast)
   );
 
+  // Count write responses since the dma reset and note the place of each error in the ring
+  // of eight write jobs, which the dma half answers in order
+  int unsigned write_answers = 0;
+  bit [7:0] error_entries = '0;
+
+  always @(posedge dma_agent_clk) begin
+    if (!rst_dma_n) begin
+      write_answers = 0;
+    end else if (host_bvalid && host_bready) begin
+      if (host_bresp[1]) error_entries[write_answers % 8] = 1'b1;
+      write_answers++;
+    end
+  end
+
   rac_env env = new(NUM_RANGES);
   string test_name = "workload";
   int seed = 1;
@@ -309,43 +323,79 @@ module rac_slice_tb;
   `include "rac_tb_agents.svh"
   `include "rac_tb_sequence.svh"
 
-  // run the test that the plusargs name
+  function automatic longint unsigned budget_of(string name);
+    case (name)
+      "workload": return 60000;
+      "ranges": return 60000;
+      "victim": return 60000;
+      "spill": return 200000;
+      "pages": return 60000;
+      "errors": return 80000;
+      "resets": return 100000;
+      "reset_spill_fill": return 120000;
+      "modes": return 60000;
+      "limits": return 300000;
+      "victim_busy": return 60000;
+      "gates_open": return 60000;
+      "write_errors": return 60000;
+      default: return 200000;
+    endcase
+  endfunction
+
+  // Split +test=A,B into the tests that one run takes in turn
+  function automatic void split_tests(string text, ref string names[$]);
+    int start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // run the tests that the plusargs name, each with its own cycle budget
   initial begin
     rac_sequence sequence_run;
-    void'($value$plusargs("test=%s", test_name));
+    string tests = "workload";
+    string names[$];
+    longint unsigned test_start;
+    void'($value$plusargs("test=%s", tests));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    $display("test %s, seed %0d", test_name, seed);
-    case (test_name)
-      "workload": cycle_budget = 60000;
-      "ranges": cycle_budget = 60000;
-      "victim": cycle_budget = 60000;
-      "spill": cycle_budget = 200000;
-      "pages": cycle_budget = 60000;
-      "errors": cycle_budget = 80000;
-      "resets": cycle_budget = 100000;
-      "reset_spill_fill": cycle_budget = 120000;
-      "modes": cycle_budget = 60000;
-      "limits": cycle_budget = 300000;
-      default: cycle_budget = 200000;
-    endcase
+    $display("test %s, seed %0d", tests, seed);
+    split_tests(tests, names);
+    cycle_budget = 0;
+    foreach (names[i]) cycle_budget += budget_of(names[i]);
     void'($value$plusargs("budget=%d", cycle_budget));
     sequence_run = new();
-    case (test_name)
-      "workload": sequence_run.test_workload();
-      "ranges": sequence_run.test_ranges();
-      "victim": sequence_run.test_victim();
-      "spill": sequence_run.test_spill();
-      "pages": sequence_run.test_pages();
-      "errors": sequence_run.test_errors();
-      "resets": sequence_run.test_resets();
-      "reset_spill_fill": sequence_run.test_reset_spill_fill();
-      "random": sequence_run.test_random();
-      "modes": sequence_run.test_modes();
-      "limits": sequence_run.test_limits();
-      default: env.fail($sformatf("unknown test %s", test_name));
-    endcase
-    sequence_run.wait_quiet();
+    foreach (names[i]) begin
+      test_name = names[i];
+      test_start = core_cycle;
+      if (i > 0) begin
+        sequence_run.chained = 1;
+        $display("[%0d] test %s follows in the same run", core_cycle, test_name);
+      end
+      case (test_name)
+        "workload": sequence_run.test_workload();
+        "ranges": sequence_run.test_ranges();
+        "victim": sequence_run.test_victim();
+        "spill": sequence_run.test_spill();
+        "pages": sequence_run.test_pages();
+        "errors": sequence_run.test_errors();
+        "resets": sequence_run.test_resets();
+        "reset_spill_fill": sequence_run.test_reset_spill_fill();
+        "random": sequence_run.test_random();
+        "modes": sequence_run.test_modes();
+        "limits": sequence_run.test_limits();
+        "victim_busy": sequence_run.test_victim_busy();
+        "gates_open": sequence_run.test_gates_open();
+        "write_errors": sequence_run.test_write_errors();
+        default: env.fail($sformatf("unknown test %s", test_name));
+      endcase
+      sequence_run.wait_quiet();
+      if (names.size() > 1 && core_cycle - test_start > budget_of(test_name))
+        env.fail($sformatf("watchdog: test %s ran past %0d cycles", test_name, budget_of(test_name)));
+    end
     finish_bench();
   end
 

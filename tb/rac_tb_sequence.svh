@@ -2635,4 +2635,154 @@
       check_counters("at the end");
     endtask
 
+    // ----------------------------------------------------------------
+    // tests that can follow another test in the same run
+
+    // Set when an earlier test of the run has started the slice up
+    bit chained = 0;
+
+    // A fresh set that no connection of the run has used, so its ways are invalid and its tree is
+    // as reset left it. After an earlier test some fresh sets already hold other connections.
+    function void empty_set(int count, ref int unsigned members[$]);
+      bit used;
+      do begin
+        fresh_set(count, members);
+        used = 0;
+        foreach (env.tracks[id]) if (set_of(id) == set_of(members[0])) used = 1;
+      end while (used);
+    endfunction
+
+    // ----------------------------------------------------------------
+    // a miss right behind reads of three ways, while the pseudo-LRU way still waits for its write-back
+
+    // Fill ways 0 to 3 of a fresh set in order, read ways 0, 1 and 2 again with one-beat segments, and
+    // send a newcomer's segment right behind them. The tree then points at way 0, whose merge still
+    // waits for its write-back while the newcomer is looked up in stage 2, and ways 1 and 2 have
+    // segments in the back stages. Way 3 is the only way free of updates, so the stage-2 choice of
+    // way 3 must be kept. Chosen again once the back is idle, the victim would be way 0.
+    task test_victim_busy();
+      if (!chained) start_up(desc_base_value, page_base_value);
+      for (int round = 0; round < 4; round++) begin
+        int unsigned members[$];
+        int unsigned newcomer;
+        int mark;
+
+        empty_set(5, members);
+        newcomer = members[4];
+        for (int m = 0; m < 4; m++) touch(members[m]);
+        wait_quiet();
+
+        $display("[%0d] ways 0, 1 and 2 of set %0d read right before the miss of %0d", core_cycle,
+                 set_of(newcomer), newcomer);
+        mark = env.spill_log.size();
+        for (int m = 0; m < 3; m++) send_next(members[m], 1 + $urandom_range(31));
+        send_next(newcomer, 1 + $urandom_range(31));
+        wait_quiet();
+
+        if (env.spill_log.size() != mark + 1)
+          env.fail($sformatf("miss of %0d spilled %0d connections, expected one", newcomer, env.spill_log.size() - mark));
+        else if (env.spill_log[mark] != members[3])
+          env.fail($sformatf("miss of %0d spilled %0d, expected %0d in way 3, the only way free of updates",
+                             newcomer, env.spill_log[mark], members[3]));
+        else
+          $display("[%0d] miss of %0d spilled %0d", core_cycle, newcomer, members[3]);
+      end
+      complete_all();
+      check_counters("at the end of the busy victim cases");
+    endtask
+
+    // ----------------------------------------------------------------
+    // page traffic with every clock gate held open
+
+    // scan_en drives the test pin of every gate outside the controllers, and with test_mode low
+    // the controllers stay on the PLL clocks, so the slice runs in func mode with no gate shut.
+    // Each register and memory must then hold by its own enable. Alone, the run is the page test.
+    // Behind another test it repeats the page test's spill and fill of a connection with pages
+    // and its fills over every slot, whose record reads stall the fill FIFO while its register
+    // files take an edge in every cycle.
+    task test_gates_open();
+      scan_en_pin = 1'b1;
+      $display("[%0d] scan_en high with test_mode low: every gate open", core_cycle);
+      if (!chained) begin
+        test_pages();
+      end else begin
+        int unsigned members[$];
+        int unsigned conn;
+        int unsigned base;
+
+        // in-order bytes, then four stored segments over eight pages, spilled and filled again
+        empty_set(5, members);
+        conn = members[0];
+        base = stream_next(conn);
+        send(conn, base, 1000);
+        base += 1000;
+        for (int k = 0; k < 4; k++) send(conn, base + 1460 + 365 * k, 365);
+        wait_quiet();
+        force_spill(conn);
+        wait_quiet();
+        send(conn, base, 1460);
+        wait_quiet();
+        check_counters("after a fill with pages, every gate open");
+        complete_connection(conn);
+
+        // page records up to the last slots, then the page reads, with and without a record error
+        fill_of_every_slot(1, 0);
+        fill_of_every_slot(4, 0);
+        fill_of_every_slot(1, 1);
+        fill_of_every_slot(4, 1);
+        complete_all();
+        check_counters("at the end, every gate open");
+      end
+      if (scan_en !== 1'b1 || test_mode !== 1'b0)
+        env.fail("scan_en or test_mode moved during the run");
+    endtask
+
+    // ----------------------------------------------------------------
+    // a page write error in every entry of the write job ring
+
+    // LAST_ERROR names the connection of the write job that an error answers. The dma half keeps
+    // eight write jobs in a ring, so errors are given on page writes of successive spills, one
+    // page further each round and shifted by a spill without pages every four rounds, until each
+    // entry of the ring has answered one.
+    task test_write_errors();
+      int round = 0;
+      if (!chained) start_up(desc_base_value, page_base_value);
+      u_host.error_code = 2'b10;
+      error_entries = '0;
+      while (error_entries != 8'hFF && round < 32) begin
+        int unsigned members[$];
+        int unsigned conn;
+
+        empty_set(5, members);
+        conn = members[0];
+        touch(conn);
+        give_ranges(conn);
+        u_host.write_errors_skip = round % 4;
+        error_on_writes(page_addr(conn, 0), page_addr(conn, 63), 1);
+        force_spill(conn);
+        wait_quiet();
+        if (u_host.write_errors_left != 0)
+          env.fail($sformatf("page write error of connection %0d not given in round %0d", conn, round));
+        u_host.write_errors_left = 0;
+        u_host.write_errors_skip = 0;
+        check_counters($sformatf("after a page write error of connection %0d, round %0d, entries %b", conn, round,
+                                 error_entries));
+        touch(conn);
+        complete_connection(conn);
+
+        // shift the ring by the writes of a spill without pages after every four rounds
+        if (round % 4 == 3) begin
+          empty_set(5, members);
+          touch(members[0]);
+          force_spill(members[0]);
+          wait_quiet();
+        end
+        round++;
+      end
+      if (error_entries != 8'hFF)
+        env.fail($sformatf("page write errors reached ring entries %b only", error_entries));
+      complete_all();
+      check_counters("at the end of the write error rounds");
+    endtask
+
   endclass
