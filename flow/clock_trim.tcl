@@ -12,6 +12,21 @@ set rules $platform_dir/rcx_patterns.rules
 # short, and the trim padded them far over the target.
 extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
 report_clock_targets 11_clock_trim_before
+set own_means [clock_means]
+
+# Aim each domain so that sign-off's extraction finds it at the target
+# The router's extraction reads the trees a few picoseconds early, by a different amount in each domain, so the
+# gap is measured once on the routed wires, and the trim's own extractions aim at the target less that gap.
+read_spef [reference_spef $results_dir/10_route.def $results_dir/10_route_reference.spef]
+set reference_means [clock_means]
+set aims [dict create]
+dict for {clock own} $own_means {
+    set gap [expr {[dict get $reference_means $clock] - $own}]
+    dict set aims $clock [expr {$clock_latency_target - $gap}]
+    puts [format "%s: mean insertion %.1f ps by the router's extraction, %.1f ps by sign-off's, aim %.1f ps" \
+        $clock $own [dict get $reference_means $clock] [dict get $aims $clock]]
+}
+extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
 
 # Hold every routed cell in place, so that only the new pad buffers move when legalized
 set held {}
@@ -33,7 +48,8 @@ foreach {clock root} $domain_roots {
     # A BUFx4 stage at the root adds about 31 ps, so a stage is added only where it brings the mean nearer the target
     set step 31.0
     puts [format "%s: mean insertion %.1f ps routed" $clock $mean]
-    while {$clock_latency_target - $mean > $step / 2} {
+    set aim [dict get $aims $clock]
+    while {$aim - $mean > $step / 2} {
         set net [[$root_inst findITerm Y] getNet]
         $root_inst setDoNotTouch 0
         insert_buffer -buffer_cell $clock_pad_buffer -net [get_nets [$net getName]] \
@@ -59,41 +75,45 @@ foreach {clock root} $domain_roots {
         puts [format "%s: pad buffer added, mean insertion %.1f ps" $clock $mean]
     }
 
-    # Size the last pad of the chain, which drives the tree, so that the mean comes nearest the target
-    # A pad stage adds about 31 ps, so whole stages leave the mean up to 15 ps off. The last pad's delay follows
-    # its drive on the tree's root net, which gives steps of a few picoseconds. The trials keep the extracted
-    # wires, and the pad's two nets are routed again only if its cell changes.
-    if {abs($mean - $clock_latency_target) <= $clock_trim_tolerance} continue
-    set pad NULL
+    # Size the last two pads of the chain so that the mean comes nearest the aim
+    # A pad stage adds about 31 ps, so whole stages leave the mean up to 15 ps off. The last pad drives the tree's
+    # root net, and its drive and threshold voltage move the mean in steps of 2 to 24 ps; the pad before it drives
+    # that pad alone, which gives steps of a picosecond or two. The trials keep the extracted wires, and a pad's two
+    # nets are routed again only if its cell changes.
+    if {abs($mean - $aim) <= $clock_trim_tolerance} continue
+    set chain {}
     set net [[$root_inst findITerm Y] getNet]
     while {1} {
         set loads [net_loads_of $net]
         if {[llength $loads] != 1 || ![regexp {^clock_(pad|trim)_} [[[lindex $loads 0] getInst] getName]]} break
         set pad [[lindex $loads 0] getInst]
+        lappend chain $pad
         set net [[$pad findITerm Y] getNet]
     }
-    if {$pad eq "NULL"} continue
-    set start [[$pad getMaster] getName]
-    $pad setDoNotTouch 0
-    set best {}
-    foreach master $clock_trim_masters {
-        $pad swapMaster [$db findMaster $master]
-        set insertion [clock_insertion $clock]
-        set trial [expr {[tcl::mathop::+ {*}[dict values $insertion]] / [dict size $insertion]}]
-        puts [format "%s: %s as %s, mean insertion %.1f ps" $clock [$pad getName] $master $trial]
-        if {$best eq "" || abs($trial - $clock_latency_target) < abs([lindex $best 0] - $clock_latency_target)} {
-            set best [list $trial $master]
+    set best [list $mean {}]
+    foreach pad [lreverse [lrange $chain end-1 end]] {
+        set start [[$pad getMaster] getName]
+        set chosen $start
+        $pad setDoNotTouch 0
+        foreach master $clock_trim_masters {
+            $pad swapMaster [$db findMaster $master]
+            set insertion [clock_insertion $clock]
+            set trial [expr {[tcl::mathop::+ {*}[dict values $insertion]] / [dict size $insertion]}]
+            if {abs($trial - $aim) < abs([lindex $best 0] - $aim)} {
+                set best [list $trial $pad]
+                set chosen $master
+            }
         }
-    }
-    $pad swapMaster [$db findMaster [lindex $best 1]]
-    $pad setDoNotTouch 1
-    if {[lindex $best 1] ne $start} {
-        foreach pad_net [list [[$pad findITerm A] getNet] [[$pad findITerm Y] getNet]] {
-            if {[$pad_net getWire] ne "NULL"} { odb::dbWire_destroy [$pad_net getWire] }
+        $pad swapMaster [$db findMaster $chosen]
+        $pad setDoNotTouch 1
+        if {$chosen ne $start} {
+            foreach pad_net [list [[$pad findITerm A] getNet] [[$pad findITerm Y] getNet]] {
+                if {[$pad_net getWire] ne "NULL"} { odb::dbWire_destroy [$pad_net getWire] }
+            }
+            if {[$pad getPlacementStatus] eq "LOCKED"} { $pad setPlacementStatus PLACED }
         }
-        if {[$pad getPlacementStatus] eq "LOCKED"} { $pad setPlacementStatus PLACED }
+        puts [format "%s: %s sized from %s to %s, mean insertion %.1f ps" $clock [$pad getName] $start $chosen [lindex $best 0]]
     }
-    puts [format "%s: %s sized from %s to %s, mean insertion %.1f ps" $clock [$pad getName] $start [lindex $best 1] [lindex $best 0]]
 }
 if {$trim_index > 0} { set_dont_touch [get_cells clock_trim_*] }
 
@@ -108,6 +128,6 @@ set violations [finish_route]
 puts "routing violations left: $violations"
 save_stage 11_clock_trim
 
-# Measure the trees again
-extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
+# Measure the trees again, on sign-off's extraction
+read_spef [reference_spef $results_dir/11_clock_trim.def $results_dir/11_clock_trim_reference.spef]
 report_clock_targets 11_clock_trim

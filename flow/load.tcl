@@ -67,10 +67,10 @@ proc clock_gate_liberty {source} {
         error "[file tail $source]: $arcs ICG falling arcs changed for $cells ICG cells"
     }
     set copy $folder/[file tail $source]
-    set channel [open $copy.part w]
+    set channel [open $copy.[pid] w]
     puts -nonewline $channel $text
     close $channel
-    file rename -force $copy.part $copy
+    file rename -force $copy.[pid] $copy
     return $copy
 }
 
@@ -81,6 +81,9 @@ proc read_timing {} {
     global flow_sdc platform_dir
     read_sdc $flow_sdc
     source $platform_dir/setRC.tcl
+    foreach layer {V1 V2 V3 V4 V5 V6} {
+        if {[[[ord::get_db_tech] findLayer $layer] getResistance] <= 0} { error "cut layer $layer has no resistance" }
+    }
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
         set_extraction_rules_file $platform_dir/rcx_patterns.rules
@@ -407,6 +410,27 @@ proc clock_insertion {clock {root_pin ""}} {
         dict set found [get_full_name $pin] [expr {($late + $early) / 2 - $start}]
     }
     return $found
+}
+
+# Mean insertion delay of each domain clock, as a dict from clock to ps
+proc clock_means {} {
+    set means [dict create]
+    foreach {clock root} $::domain_roots {
+        set insertion [clock_insertion $clock]
+        dict set means $clock [expr {[tcl::mathop::+ {*}[dict values $insertion]] / [dict size $insertion]}]
+    }
+    return $means
+}
+
+# Extract a routed DEF by sign-off's extraction into a SPEF, in a session of the open tools
+proc reference_spef {def spef} {
+    set log [file rootname $spef].log
+    if {[catch {exec env REFERENCE_DEF=$def REFERENCE_SPEF=$spef QT_QPA_PLATFORM=offscreen \
+            openroad -exit -no_init -threads $::route_threads flow/reference_spef.tcl > $log 2>@1} message]} {
+        error "reference extraction of $def failed: $message (see $log)"
+    }
+    if {![file exists $spef]} { error "reference extraction wrote no $spef (see $log)" }
+    return $spef
 }
 
 # Arrival of one clock's rising edge at a pin, midway between early and late

@@ -153,10 +153,15 @@ set clock_latency_target 420.0
 set clock_latency_window 40.0
 # Delay that routing adds to the trees after their padding at the clock tree stage
 set clock_route_allowance 25.0
-# Trim after routing: how near the target a domain's mean is left, and the cells that the pad next to the root is sized among
+# Trim after routing: how near the aim a domain's mean is left, and the cells that the last two pads are sized among
 set clock_trim_tolerance 4.0
-set clock_trim_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_trim_masters {}
+foreach vt {R L} {
+    foreach size {2 3 4 5 6f 8 12f} { lappend clock_trim_masters BUFx${size}_ASAP7_75t_$vt }
+}
 set clock_skew_limit 80.0
+# Sign-off's limit on the slew at a register or memory clock pin, at TT
+set clock_slew_limit 60.0
 # Skew that the tree builder aims at, leaving room for routing and for the memories hung on it later
 set cts_max_skew 30.0
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
