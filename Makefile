@@ -70,8 +70,8 @@ regs-unit:
 	@echo "regs unit bench: 3 seeds PASS, bad cases rejected"
 
 # Whole sign-off: the layout to GDS, the sign-off command, then the project's own checks
-SIGNOFF_STEPS = gds signoff-run power-standard-cell power-breakdown-bad scan-sim reset-xcheck clock-targets ctrl-sim \
-	regs-unit views check-views check-views-bad
+SIGNOFF_STEPS = gds clock-report clock-report-bad signoff-run power-standard-cell power-breakdown-bad scan-sim reset-xcheck \
+	clock-targets ctrl-sim regs-unit views reset-xcheck-netlist check-views check-views-bad
 
 .PHONY: signoff signoff-run
 signoff:

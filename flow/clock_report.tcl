@@ -4,10 +4,10 @@ set ::clock_tree_built 1
 set stage $::env(FLOW_STAGE)
 load_stage $stage
 
-# Time on extracted wires once routed, else on global routes or the placement
+# Time on sign-off's extraction once routed, else on global routes or the placement
 set root_net [[[[ord::get_db_block] findInst [lindex $domain_roots 1]] findITerm Y] getNet]
 if {[$root_net getWire] ne "NULL"} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
+    read_spef $::env(FLOW_SPEF)
 } elseif {[catch {estimate_parasitics -global_routing}]} {
     estimate_parasitics -placement
 }

@@ -157,17 +157,39 @@ fill: $(FLOW_RESULTS)/13_fill.odb
 eco: $(FLOW_RESULTS)/14_eco.odb
 gds: $(FLOW_RESULTS)/rac_slice.gds $(FLOW_REPORTS)/$(FLOW_FINAL).png
 
-# Insertion delay and skew of the domain clocks in each mode at SS
+# Clock report of a routed stage: insertion delay and skew of the domain clocks in each mode at SS, and the clock
+# slew at TT, all on sign-off's extraction
 CLOCK_STAGE ?= 14_eco
-.PHONY: clock-report
-clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb flow/clock_report.tcl
-	@mkdir -p $(FLOW_LOGS)
+CLOCK_SPEF = $(FLOW_REPORTS)/$(CLOCK_STAGE)_reference.spef
+
+$(CLOCK_SPEF): $(FLOW_RESULTS)/$(CLOCK_STAGE).def flow/reference_spef.tcl
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	REFERENCE_DEF=$(FLOW_RESULTS)/$(CLOCK_STAGE).def REFERENCE_SPEF=$@ $(OPENROAD) -no_init flow/reference_spef.tcl \
+		> $(FLOW_LOGS)/$(CLOCK_STAGE)_reference_spef.log 2>&1 || { tail -20 $(FLOW_LOGS)/$(CLOCK_STAGE)_reference_spef.log; rm -f $@; exit 1; }
+
+.PHONY: clock-report clock-report-bad
+clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb $(CLOCK_SPEF) flow/clock_report.tcl flow/clock_slew.tcl
 	@for mode in func shift capture; do \
 		echo "clock-report: $(CLOCK_STAGE) in $$mode mode"; \
-		FLOW_MODE=$$mode FLOW_STAGE=$(CLOCK_STAGE) $(FLOW_ENV) $(PNR) flow/clock_report.tcl \
+		FLOW_MODE=$$mode FLOW_STAGE=$(CLOCK_STAGE) FLOW_SPEF=$(CLOCK_SPEF) $(FLOW_ENV) $(PNR) flow/clock_report.tcl \
 			> $(FLOW_LOGS)/clock_report_$${mode}.log 2>&1 || { tail -20 $(FLOW_LOGS)/clock_report_$${mode}.log; exit 1; }; \
 		sed -n '/^clock  *sinks/,/^clk_cfg/p' $(FLOW_LOGS)/clock_report_$${mode}.log; \
 		grep -E '^(clk_[a-z]+ (gated|ungated) sinks|clock gates:)' $(FLOW_LOGS)/clock_report_$${mode}.log; \
+	done
+	@echo "clock-report: $(CLOCK_STAGE) clock slew at TT"
+	@FLOW_STAGE=$(CLOCK_STAGE) FLOW_SPEF=$(CLOCK_SPEF) $(FLOW_ENV) $(PNR) flow/clock_slew.tcl \
+		> $(FLOW_LOGS)/clock_report_slew.log 2>&1 || { tail -20 $(FLOW_LOGS)/clock_report_slew.log; exit 1; }
+	@grep -A10 '^clock slew at TT' $(FLOW_LOGS)/clock_report_slew.log
+
+# Every clock slew case in tests/cases must make the slew judgement fail
+clock-report-bad: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb $(CLOCK_SPEF) flow/clock_slew.tcl
+	@for case in tests/cases/clock_slew_*.tcl; do \
+		expect=$$(sed -n 's/^# Expect: //p' $$case); log=$(FLOW_LOGS)/$$(basename $$case .tcl).log; \
+		[ -n "$$expect" ] || { echo "$$case: no Expect line"; exit 1; }; \
+		if FLOW_CASE=$$case FLOW_STAGE=$(CLOCK_STAGE) FLOW_SPEF=$(CLOCK_SPEF) $(FLOW_ENV) $(PNR) flow/clock_slew.tcl > $$log 2>&1; then \
+			echo "$$case: passed, but must fail"; exit 1; fi; \
+		grep -Eq -- "$$expect" $$log || { tail -20 $$log; echo "$$case: failed without /$$expect/"; exit 1; }; \
+		echo "$$case: rejected, $$(grep -m 1 '^clock slew at TT' $$log)"; \
 	done
 
 .PHONY: cts cts-repair

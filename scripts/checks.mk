@@ -25,10 +25,10 @@ scan-sim-verilator:
 reset-xcheck:
 	scripts/reset_xcheck.py --out $(CHECKS_BUILD)/reset
 
-# The same on the newest netlist
+# The same on the routed netlist of the hand-off views
+RESET_NETLIST ?= $(or $(VIEWS_DIR),$(or $(FLOW_BUILD),build/flow)/views)/rac_slice.v
 reset-xcheck-netlist:
-	scripts/reset_xcheck.py --netlist $(or $(SCAN_SIM_NETLIST),$(lastword $(sort $(wildcard $(CHECKS_RESULTS)/[5-9]_*.v)))) \
-		--out $(CHECKS_BUILD)/reset_netlist
+	scripts/reset_xcheck.py --netlist $(RESET_NETLIST) --out $(CHECKS_BUILD)/reset_netlist
 
 # Starting utilization, SLVT share, and insertion delay and skew of each domain in each mode
 clock-targets:
