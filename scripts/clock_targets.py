@@ -16,6 +16,8 @@ DOMAINS = ["clk_core", "clk_dma", "clk_cfg"]
 # Targets of the specification (section Targets), at SS
 INSERTION_PS = 420.0
 INSERTION_TOLERANCE_PS = 40.0
+# Each domain's mean over its sinks, in every mode
+MEAN_TOLERANCE_PS = 10.0
 SKEW_PS = 80.0
 SLVT_PCT = 32.0
 # A clock net that drives more pins than this has no tree below it
@@ -161,16 +163,19 @@ def judge(figures, unread, verdicts, measured_modes):
             name = f"{mode} {domain}"
             if not trees.get(domain):
                 verdicts.judge(f"insertion {name}", False, "no clock tree, so no insertion delay")
+                verdicts.judge(f"mean {name}", False, "no clock tree, so no mean")
                 verdicts.judge(f"skew {name}", False, "no clock tree, so no skew")
                 continue
             if mode not in measured_modes or (mode, domain) not in insertion:
                 verdicts.judge(f"insertion {name}", False, "no figure")
+                verdicts.judge(f"mean {name}", False, "no figure")
                 verdicts.judge(f"skew {name}", False, "no figure")
                 continue
             _, _, sinks, untimed, mean, registers, low, high, outside, root = insertion[(mode, domain)]
             expected = int(networks[domain][2])
             if mean is None:
                 verdicts.judge(f"insertion {name}", False, f"no sink timed ({untimed} untimed, root {root})")
+                verdicts.judge(f"mean {name}", False, "no sink timed")
                 verdicts.judge(f"skew {name}", False, "no sink timed")
                 continue
             mean, low, high = float(mean), float(low), float(high)
@@ -183,6 +188,9 @@ def judge(figures, unread, verdicts, measured_modes):
             if not complete:
                 text += f", {untimed} untimed of {expected}"
             verdicts.judge(f"insertion {name}", complete and int(outside) == 0, text)
+            verdicts.judge(f"mean {name}", complete and abs(mean - INSERTION_PS) <= MEAN_TOLERANCE_PS,
+                           f"{mean:.1f} ps over {sinks} sinks, {mean - INSERTION_PS:+.1f} ps from {INSERTION_PS:.0f} ps, "
+                           f"at most {MEAN_TOLERANCE_PS:.0f} ps off")
             verdicts.judge(f"skew {name}", complete and high - low <= SKEW_PS,
                            f"{high - low:.1f} ps over {sinks} sinks, memory clock pins included, "
                            f"at most {SKEW_PS:.0f} ps")
