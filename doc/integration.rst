@@ -281,7 +281,10 @@ domain's reset, so after ``rst_core_n`` software must write
 Test mode and scan
 ------------------
 
-``test_mode`` is 0 in the product, and the slice is then in ``func``. With
+``test_mode`` is 0 in the product, and the slice is then in ``func``. Keep
+``scan_en`` at 0 as well whenever ``test_mode`` is 0. A high ``scan_en``
+there holds every clock gate of the registers and memories open, which
+leaves the function unchanged but costs the power that the gates save. With
 ``test_mode`` high, ``scan_en`` high selects ``shift``, in which
 ``scan_clk`` clocks every register through the controllers and the cfg mux,
 and ``scan_en`` low selects ``capture``. In capture each controller gives

@@ -485,6 +485,54 @@ The 256-bit descriptor is little-endian (bits 127:0 at the lower 16 bytes).
 Ranges at and above ``NUM_RANGES`` are always empty. A range's pages lie in
 consecutive slots in the order in which they are drained.
 
+The slice checks a descriptor and its page records on every fill, and
+refuses what a spill could not have written. The checks are given in the
+Specification of the reassembly cache slice, section Descriptors from the
+host. None of the outcomes below is an error response, so ``AXI_ERRORS``
+and ``LAST_ERROR`` do not change, and the arrival resumes as after any
+fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Host copy
+     - ``RANGES_LOST``
+     - Reads after the descriptor read
+     - Delivery and next spill
+   * - valid bit clear
+     - unchanged
+     - none
+     - The connection starts with no state, so the segment that missed sets
+       ``E``.
+   * - valid bit set, connection ID other than the one that missed
+     - plus one for each range below ``NUM_RANGES`` with a nonzero length
+     - none
+     - As with the valid bit clear. The next spill writes the connection ID
+       that missed.
+   * - range with length 0
+     - unchanged
+     - none for that range
+     - The range is ignored.
+   * - range that fails a check of the range decision
+     - plus one
+     - none for that range. The page-record read is made only if another
+       range is kept.
+     - The range's bytes are not delivered. The other ranges are filled as
+       usual.
+   * - kept range with a page record whose byte count is 0 or above 256
+     - plus one for the range
+     - its page reads, as for a kept range
+     - The range's bytes are not delivered, and its pages are freed.
+   * - wrong record sequence number
+     - unchanged
+     - as for a sound descriptor
+     - The page is trimmed by its record, which can deliver the wrong bytes
+       of this connection.
+
+In every case the next spill writes the connection as the slice then holds
+it, with its own ``E`` and valid bit and without the ranges that the fill
+discarded.
+
 Page records
 ~~~~~~~~~~~~
 

@@ -243,19 +243,26 @@ Tags are read and registered, and in the next cycle the compare, the busy
 mask and the victim choice are made from registered values and registered.
 A way is busy from the cycle in which it is chosen as victim, and while its
 connection has a segment in the descriptor pipeline or a spill or fill in
-flight. The victim is an invalid way if there is one, else the pseudo-LRU
-way, else any way that is not busy. If every way is busy, the lookup and
-every younger one are cancelled and repeated without a miss. The LRU bits
-are updated at the descriptor read of a hit and at a fill. With four ways
-and the tree updated at the read, the two most recently read ways are never
-the victim, but the pseudo-LRU way can still be busy, because more than two
-segments of a set can be in the descriptor pipeline at once. Reads of ways
-0, 1 and 2 in three one-beat segments, for example, leave the tree pointing
-at way 0, whose merge still waits for its write-back when a miss of the same
-set is looked up right behind them. The busy mask then moves the choice to
-way 3, the only way that is not busy. The extra testbench's run
-``test=victim_busy`` checks this case. The registered victim drives the
-clock-gate enables of the four tag macros.
+flight. The victim is the lowest-numbered way that is invalid and not
+busy. If there is none, the tree is walked from its root, and at each node
+the walk takes the half that the LRU bit points to, unless both ways of
+that half are busy, in which case it takes the other half. If every way is
+busy, the lookup and every younger one are cancelled and repeated without a
+miss. The LRU bits are updated at the descriptor read of a hit and at a
+fill.
+
+The busy mask can therefore change the victim. With no way busy and the
+tree updated at the read, the two most recently read ways are never the
+victim. The pseudo-LRU way can still be busy, because more than two
+segments of a set can be in the descriptor pipeline at once, and the walk
+then moves to its sibling or to the other half, which can hold a recently
+read way. Reads of ways 0, 1 and 2 in three one-beat segments, for example,
+leave the tree pointing at way 0, whose merge still waits for its
+write-back when a miss of the same set is looked up right behind them. Ways
+0 and 1 are both busy, so the walk takes the other half and chooses way 3,
+the only way that is not busy, where the pseudo-LRU way alone would be way
+0. The testbench case ``victim_busy`` checks this. Each tag macro's clock gate
+opens on that macro's own ``ce`` (see Register files and descriptor macros).
 
 A miss that moves into stage 3 holds the front of the delay line. The
 miss is served once the back is idle, which is when every older beat has
@@ -653,8 +660,9 @@ connection that is still in the spill register waits for it too.
 
 When the descriptor is in and names pages, the page-record read follows,
 then the page reads (``PAGE_READ``) range by range. Each range is decided
-at its turn, and never waits for a page. It is brought back only if at
-least ``PAGE_RESERVE`` pages stay free after it, otherwise it is discarded
+at its turn, and never waits for a page. It is brought back only if it
+passes the checks of section Descriptors from the host and at least
+``PAGE_RESERVE`` pages stay free after it, otherwise it is discarded
 at once and counted in ``RANGES_LOST``, and its bytes are left to TCP
 retransmission. An on-chip page is allocated as its ``PAGE_READ`` is sent.
 A page-record read error discards every range of the fill, and a page read
@@ -701,6 +709,100 @@ splits it. A message of an unknown type is dropped one word at a time.
 The address stage adds the connection to a 16-bit slice of the base, with
 the carries into the upper base bits computed ahead in registers. The
 bases must therefore not change while transactions are committed.
+
+Descriptors from the host
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A fill takes a host descriptor only in the form that a spill writes. The
+record walk matches each record to its range by slot in a single pass, so
+the kept ranges must lie in rising slot order below slot 63. The merge
+needs them in rising sequence order after ``E``, with a gap between them.
+A host copy that software or a fault has changed is therefore checked in
+the range decision, next to the reserve test. Whatever the host returns,
+the fill ends, every page that it allocates is either in a kept range or
+freed, slot 63 is never read as a page, and no other connection is touched.
+
+A range that fails a check is discarded at its turn like a range that does
+not fit above the reserve. No page is allocated or read for it, it is
+counted in ``RANGES_LOST``, and its bytes are left to TCP retransmission.
+Each range is compared with the last range that the same fill kept before
+it, and a discarded range moves neither bound. Before the first kept range
+the sequence bound is offset 0 and the slot bound is slot 0. Offsets are
+counted from ``E`` as in the host descriptor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Check
+     - Outcome of a bad value
+   * - valid bit
+     - none
+     - clear means no state. Nothing else in the descriptor is read.
+   * - connection ID
+     - equal to the connection that missed, when the valid bit is set
+     - the descriptor is refused. The connection starts with no state, as
+       with the valid bit clear, and each range with a nonzero length is
+       counted in ``RANGES_LOST``.
+   * - ``E``
+     - none
+     - trusted, and only that connection's segments are classified
+       against it
+   * - reserved bits
+     - none
+     - ignored
+   * - range length
+     - 0 marks an empty range
+     - an empty range is skipped and not counted, whatever its other
+       fields hold
+   * - range page count
+     - at least 1
+     - the range is discarded
+   * - range offset
+     - greater than the offset plus length of the last kept range, so at
+       least 1
+     - the range is discarded
+   * - range offset plus length
+     - at most 65,535
+     - the range is discarded
+   * - range first slot
+     - at or above the first slot plus page count of the last kept range
+     - the range is discarded
+   * - range first slot plus page count
+     - at most 63, so its last page is in slot 62 or below
+     - the range is discarded
+   * - ranges at and above ``NUM_RANGES``
+     - not read
+     - ignored
+   * - record byte count, for each slot of a kept range
+     - 1 to 256
+     - the range is discarded once its pages are back
+   * - record sequence number
+     - none
+     - trusted, as below
+   * - record bits 31:25, records of other slots
+     - not read
+     - ignored
+
+Because every kept range ends in slot 62 or below, the record walk has
+written every record of every kept range before the status word of the
+record read arrives.
+
+A bad byte count is seen only as the records arrive, after the range's
+pages were allocated. The range is then handled like a range with a page
+read error. Its pages are still read, its chain is freed in the discard
+step, and it is counted once in ``RANGES_LOST``.
+
+Record sequence numbers are trusted like the page data. The drain trims a
+refilled page by its record as it trims any page (see Page walk). When the
+next sequence number to deliver, taken modulo 2^16, falls in the page, the
+page is delivered from that byte to its last one and the number moves to
+the page's end. Otherwise the page is skipped whole. A wrong sequence
+number can therefore deliver other bytes of the page, leave a gap in the
+sequence numbers on ``delivery_tuser``, or deliver bytes past the end of
+the range, which the connection's next in-order segment delivers again.
+``E`` still moves to the end of the range, no beat has ``delivery_tkeep``
+all zero, and no other connection is affected.
 
 Messages
 ^^^^^^^^
@@ -1206,6 +1308,10 @@ pulse.
      - exactly two pulses (launch and capture) of each PLL clock, through
        its controller, and ``scan_clk`` at the ``clk_cfg`` registers
 
+With ``test_mode`` low and ``scan_en`` high the clocks are those of ``func``
+and every gate of the registers and memories is held open, so the slice
+behaves as in ``func`` (see Gated register groups).
+
 Clock controller
 ~~~~~~~~~~~~~~~~
 
@@ -1329,8 +1435,9 @@ Both are built alike:
 - The four clock pins sit in the middle of the south edge, two pitches of
   4.32 um apart, west to east ``clk_cfg``, ``clk_core_pll``, ``scan_clk``
   and ``clk_dma_pll``.
-- Each pin drives one ``BUFx12f`` at the core's edge beside it, and nothing
-  else.
+- Each functional pin drives one ``BUFx12f`` at the core's edge beside it,
+  and nothing else. ``scan_clk`` drives three, one for each controller,
+  stacked in the first three rows at its pin.
 - Each controller's two gates (``ICGx2``) stand side by side in the third
   row, midway between its own clock pin and ``scan_clk``, the functional
   gate towards its pin and the scan gate towards ``scan_clk``. The wire from
@@ -1338,12 +1445,15 @@ Both are built alike:
   (``OR2x6``) stands above the pair, and all nine cells are fixed.
 - The gates hang straight on the entry buffers' outputs. A controller's own
   flops hang behind one ``BUFx4`` on the same net, since they are outside
-  the targets and their timing needs no balance with the gates.
+  the targets and their timing needs no balance with the gates. Every entry
+  net therefore carries one gate and one ``BUFx4``, over wires that differ
+  by at most one row height plus the floorplan check's 1 um.
 
-The ``scan_clk`` entry buffer drives three gates where a functional entry
-buffer drives one, over a longer net, so the controller outputs are reached
-a few picoseconds later in ``shift`` than in ``func`` (see the budget
-below).
+Up to release 1.2 one ``scan_clk`` entry buffer drove all three scan gates,
+over a longer net, and the controller outputs were reached 5 to 8 ps later
+in ``shift`` than in ``func``. With an entry buffer for each controller,
+``shift`` and ``func`` reach each controller output within a few
+picoseconds of each other (see the run record Clock trees on extracted wires).
 
 .. list-table::
    :header-rows: 1
@@ -1388,8 +1498,27 @@ from the clock pin to 420 ps. The chain is common to every sink of the
 domain and to every mode. The clock tree stage pads to 25 ps below the
 target, the delay that routing added on earlier layouts, and a trim after
 routing lengthens a chain whose routed mean is more than half a stage
-short. An SRAM clock pin loads its net with about 25 fF, and hung on a
-leaf of the tree it arrives 50 to 65 ps late, so each macro clock pin has a
+short. The trim then sizes the last two pads of each chain among
+``BUFx2`` to ``BUFx12f`` in RVT and LVT. The last pad drives the tree's
+root net and moves the mean in steps of 2 to 24 ps, and the pad before it
+drives the last pad alone, which gives steps of one or two picoseconds.
+
+The mean insertion delay of each domain, over all its register and SRAM
+clock pins, must lie within 420 +/- 10 ps in every mode at SS. The port
+budgets count from the mean clock arrival (Integration notes of the
+reassembly cache slice, section Port budgets), so a mean that is off takes
+its error from every port budget of the domain, and from the protocol
+engine's paths into the slice, which assume 420 ps. 10 ps is a quarter of
+the window that every sink must keep, which leaves the rest to the spread
+of the sinks, and it is what the trim can hold after routing. The router's
+own extraction reads some clock nets up to 12% lighter than sign-off's,
+which put the ``clk_dma`` tree of release 1.2 about 6 ps early by the
+flow's figures. The trim therefore extracts the routed layout once more
+with the open tools' extraction, whose figures agree with sign-off's, and
+aims each domain at 420 ps less the gap between the two readings.
+
+An SRAM clock pin loads its net with about 25 fF, and hung on a leaf of
+the tree it arrives 50 to 65 ps late, so each macro clock pin has a
 driver of its own, fed from the net above the leaf. From release 1.2 a clock
 gate takes the place of that driver, and of the leaf buffer of each gated
 share of registers, so every gate is a leaf of the tree (see Clock gating
@@ -1417,9 +1546,8 @@ behind each tag gate and two levels of buffers behind each payload bank
 gate, which drives the clock pins of both macros of its bank. Timed at SS in
 ``func`` without derates, the tag gates' clocks therefore arrive 78 to
 81 ps before their pins and the bank gates' about 106 ps before. Their enables
-come from registers with almost no logic (the tag-macro enables from the
-registered victim), so the loss costs nothing there. From release 1.2 every
-gate drives its sinks directly, and most register groups, the register
+come from registers with little logic, so the loss costs nothing there.
+From release 1.2 every gate drives its sinks directly, and most register groups, the register
 files and the descriptor macros are gated as well, as the next section
 gives.
 
@@ -1475,6 +1603,17 @@ four base registers keep their values through ``rst_dma_n`` behind a gate
 that is open during the reset. Registers that load whenever they are free
 (``spare_data_q``, ``fill_data``, ``entry_q``, ``rx_word_q``) are gated on
 the condition under which the loaded word counts.
+
+Every gate outside the clock controllers takes ``scan_en`` on its test
+pin. With ``scan_en`` high and ``test_mode`` low, the controllers stay on
+the PLL clocks and every such gate is held open, so every gated register
+and memory takes each edge of its domain clock. The slice must then behave
+exactly as in ``func``, because each gated register still holds by its own
+load enable, and each register file and descriptor macro by its own ``ce``
+or read and write enables. This condition is not one of the three modes,
+and the integration keeps ``scan_en`` low while ``test_mode`` is low, but
+the rule makes each enable testable apart from its gate. The testbench case
+``gates_open`` runs page traffic in it.
 
 The page records ``record_q`` get one gate for each of their 64 entries of
 27 flops. The store writes the record of the page that it fills in each of
@@ -1784,6 +1923,20 @@ it drives (see Gates in the RTL and in the tree).
      - ``macro_ce``
      - about 8.3%
      - 4.44
+
+The four tag macros have had a gate each since release 1.0, but until
+release 1.2 its enable was a register that stood at 1 in every cycle
+except the one before a tag write, where it kept only the victim's way
+open. The tag macros therefore took every edge of ``clk_core``. From
+release 1.3 each tag macro's gate opens on that macro's own ``ce`` (a
+lookup read, the read again while the front holds, or the fill's tag
+write to its way). Every term of ``ce`` is a register output (the front's
+advance, the stage valid bits and the engine state), so the enable arrives
+early. The lookup loads its tags only in the cycle after a read of all
+four macros, which the RTL asserts, so a closed gate hides no late use.
+In the workload the gates are open in 4.2% of the cycles of the power
+window and 12.1% of the whole run, against every cycle before (register
+activity of the workload, ``make register-activity``).
 
 The read half shows the macro output as the word ahead and relies on the
 macro holding it while ``ren`` is low (see Crossing FIFO). A closed gate
@@ -2568,8 +2721,8 @@ Setup and hold are met in all three modes at SS and hold also at FF. In
 capture, the fast domains run their ``func`` paths at speed, each with its
 controller's own pulses as the capture clock. The insertion delay of every
 domain, from the clock pin that drives it in the mode (see Clock entry), is
-420 ps mean at SS in every mode, with every sink within 420 +/- 40 ps, and
-the skew within a domain is at most 80 ps, SRAM clock
+420 +/- 10 ps mean at SS in every mode, with every sink within
+420 +/- 40 ps, and the skew within a domain is at most 80 ps, SRAM clock
 pins included. The port budgets, measured from the mean clock arrival, are
 given in the Integration notes of the reassembly cache slice, section Port
 budgets.
@@ -2652,8 +2805,9 @@ not here.
        release and after a second reset from a known state.
    * - clock targets (``make clock-targets``)
      - from the layout: utilization, the SLVT share, and for each domain and
-       mode every sink within 420 +/- 40 ps of the clock pin and a skew of
-       at most 80 ps, SRAM clock pins and the sinks behind gates included,
+       mode a mean within 420 +/- 10 ps, every sink within 420 +/- 40 ps of
+       the clock pin and a skew of at most 80 ps, SRAM clock pins and the
+       sinks behind gates included,
        with the controller output's arrival beside it, and no buffer behind
        a clock gate
    * - standard-cell power (``make power-standard-cell``)
@@ -2674,6 +2828,15 @@ checks the reset values, programs the bases, and ends with every byte of
 every connection delivered exactly once, retransmitting what is missing. Each run is selected by
 ``+test=NAME``, and all runs together are kept under 40 seconds, because
 sign-off repeats them on netlists and mutants.
+
+Sign-off takes at most twelve runs, so a run can take further cases after
+its own with ``+test=NAME,CASE``. Each case follows in the same simulation
+without a new power-up, on sets and connections that the run has not used,
+and ends with every byte delivered and the counters checked. Each test
+keeps its own cycle budget, and the watchdog of the run is their sum. The
+runs ``victim``, ``pages`` and ``errors`` are given as
+``+test=victim,victim_busy``, ``+test=pages,gates_open`` and
+``+test=errors,write_errors``. Each case also runs alone from power-up.
 
 .. list-table::
    :header-rows: 1
@@ -2733,6 +2896,23 @@ sign-off repeats them on netlists and mutants.
      - four phases of a random mix of in-order, out-of-order, duplicate and
        out-of-window segments, over 41 connections and then 300, with
        source gaps and back-pressure
+   * - ``victim_busy`` (after ``victim``)
+     - four rounds in empty sets: ways 0 to 3 filled in order, then
+       one-beat segments to ways 0, 1 and 2 with a miss right behind them.
+       The miss must spill way 3, the only way that is not busy (see Tag
+       lookup)
+   * - ``gates_open`` (after ``pages``)
+     - ``scan_en`` high with ``test_mode`` low for the rest of the run (see
+       Gated register groups), then a spill and fill of a connection with
+       eight pages and the four fills whose page records run to slot 62,
+       with and without a record read error. Alone, it is the ``pages``
+       run in that condition
+   * - ``write_errors`` (after ``errors``)
+     - a page write error in successive spills, one page further each
+       round and shifted by a spill without pages every four rounds, until
+       each of the dma half's eight write jobs has answered one, with
+       ``LAST_ERROR`` checked after each. It fails if 32 rounds do not
+       reach all eight
 
 The workload run prints ``FIGURE arrival_beats_per_kcycle`` and ``FIGURE
 delivery_beats_per_kcycle`` from the full-rate window and ``FIGURE
