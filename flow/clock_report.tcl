@@ -15,6 +15,7 @@ if {[$root_net getWire] ne "NULL"} {
 # Stop if a domain misses its insertion delay or skew, or a gate stands elsewhere than in the place of a leaf
 set worst [report_clock_targets $stage]
 lassign [report_clock_gates $stage] misplaced late
+report_last_stage $stage
 report_clock_skew -clocks {clk_core clk_dma clk_cfg}
 if {$worst > $clock_latency_window} {
     error [format "a sink is %.1f ps from the %.0f ps insertion-delay target in %s mode" $worst $clock_latency_target $flow_mode]

@@ -601,6 +601,49 @@ proc mean_arrival {iterms} {
     return [expr {$sum / [llength $iterms]}]
 }
 
+# Write the last stage before every register and macro clock pin of each domain: its driver's kind and cells, the
+# pins it drives, and its delay from the driver's clock input to the sink, midway between early and late
+proc report_last_stage {stage} {
+    global reports_dir domain_roots macro_clock_pins flow_mode
+    set groups [dict create]
+    foreach {clock root} $domain_roots {
+        foreach sink [dict keys [clock_insertion $clock]] {
+            set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $sink]]]
+            set driver [[$iterm getNet] getFirstOutput]
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            set sink_kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "macro clock pin" : "register"}]
+            if {[string match ICG* $master]} {
+                set kind gate
+                set input [$inst findITerm CLK]
+            } else {
+                set kind [expr {$sink_kind eq "register" ? "leaf" : "memory driver"}]
+                set input [$inst findITerm A]
+            }
+            set delay [expr {[mean_arrival [list $iterm]] - [mean_arrival [list $input]]}]
+            set key [list $clock $sink_kind $kind]
+            set fanout [llength [lmap item [[$iterm getNet] getITerms] { expr {[$item isInputSignal] ? $item : [continue]} }]]
+            dict lappend groups $key [list [string map {_ASAP7_75t_ _} $master] $fanout $delay]
+        }
+    }
+    set report [open $reports_dir/${stage}_clock_last_stage_$flow_mode.txt w]
+    set line [format "%-9s %-16s %-14s %6s %8s %9s  %s" clock sink "last stage" pins fanout delay_ps cells]
+    puts $report $line
+    puts $line
+    dict for {key items} $groups {
+        lassign $key clock sink_kind kind
+        set fanouts [lsort -integer -unique [lmap item $items { lindex $item 1 }]]
+        set delays [lmap item $items { lindex $item 2 }]
+        set masters [lsort -unique [lmap item $items { lindex $item 0 }]]
+        set line [format "%-9s %-16s %-14s %6d %3d-%-4d %4.1f-%-4.1f  %s" $clock $sink_kind $kind [llength $items] \
+            [lindex $fanouts 0] [lindex $fanouts end] [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] \
+            [join $masters " "]]
+        puts $report $line
+        puts $line
+    }
+    close $report
+}
+
 # Clock gates on the domain trees, each with its domain and the buffers between the domain root and its clock pin
 # The controllers' gates are on the entry nets and are left out.
 proc tree_gates {} {
