@@ -82,7 +82,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ranges",
+      "+test=ranges,host_descriptors",
       "+test=victim,victim_busy",
       "+test=spill",
       "+test=pages,gates_open",

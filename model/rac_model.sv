@@ -465,6 +465,74 @@ package rac_model_pkg;
       state.remember();
     endfunction
 
+    // Ranges that a fill keeps of a host descriptor that the slice may never have written. The
+    // reads after the descriptor go to slots: 63 for the records first, then each page. Ranges
+    // with a bad record byte count are read, then discarded.
+    function logic [255:0] host_fill(int unsigned id, logic [255:0] descriptor, logic [31:0] records[64],
+                                     int free_pages, output int lost, output int slots[$]);
+      logic [255:0] kept = '0;
+      bit [3:0] keep_mask = '0;
+      int sequence_bound = 0;
+      int slot_bound = 0;
+      lost = 0;
+      slots.delete();
+
+      // valid bit and connection ID
+      if (!descriptor[32]) return kept;
+      if (descriptor[63:48] != 16'(id)) begin
+        for (int r = 0; r < num_ranges; r++) if (descriptor[64 + 48*r + 16 +: 16] != 0) lost++;
+        return kept;
+      end
+      kept[63:0] = descriptor[63:0];
+
+      // range decision, each range against the last kept one
+      for (int r = 0; r < num_ranges; r++) begin
+        int offset = descriptor[64 + 48*r +: 16];
+        int length = descriptor[64 + 48*r + 16 +: 16];
+        int first = descriptor[64 + 48*r + 32 +: 6];
+        int count = descriptor[64 + 48*r + 38 +: 6];
+        if (length == 0) continue;
+        if (count == 0 || offset <= sequence_bound || offset + length > WINDOW_BYTES || first < slot_bound ||
+            first + count > 63 || free_pages - count < reserve()) begin
+          lost++;
+          continue;
+        end
+        keep_mask[r] = 1;
+        sequence_bound = offset + length;
+        slot_bound = first + count;
+        free_pages -= count;
+      end
+      if (keep_mask != 0) slots.push_back(63);
+      for (int r = 0; r < num_ranges; r++) begin
+        int first = descriptor[64 + 48*r + 32 +: 6];
+        int count = descriptor[64 + 48*r + 38 +: 6];
+        if (!keep_mask[r]) continue;
+        for (int s = first; s < first + count; s++) slots.push_back(s);
+      end
+
+      // byte counts of the records, once the pages are back
+      for (int r = 0; r < num_ranges; r++) begin
+        int first = descriptor[64 + 48*r + 32 +: 6];
+        int count = descriptor[64 + 48*r + 38 +: 6];
+        bit sound = 1;
+        if (!keep_mask[r]) continue;
+        for (int s = first; s < first + count; s++) begin
+          if (records[s][24:16] == 0 || records[s][24:16] > PAGE_BYTES) sound = 0;
+        end
+        if (sound) kept[64 + 48*r +: 48] = descriptor[64 + 48*r +: 48];
+        else lost++;
+      end
+      return kept;
+    endfunction
+
+    // A fill of a host descriptor: the connection holds what the checks keep
+    function void fill_from_host(int unsigned id, logic [255:0] descriptor, logic [31:0] records[64],
+                                 int free_pages, output int lost, output int slots[$]);
+      logic [255:0] kept = host_fill(id, descriptor, records, free_pages, lost, slots);
+      ranges_lost += lost;
+      load(id, kept);
+    endfunction
+
     // Ranges of a descriptor, in canonical form
     function logic [255:0] descriptor_state(logic [255:0] descriptor);
       range_t items[$];

@@ -338,6 +338,7 @@ module rac_slice_tb;
       "victim_busy": return 60000;
       "gates_open": return 60000;
       "write_errors": return 60000;
+      "host_descriptors": return 80000;
       default: return 200000;
     endcase
   endfunction
@@ -390,6 +391,7 @@ module rac_slice_tb;
         "victim_busy": sequence_run.test_victim_busy();
         "gates_open": sequence_run.test_gates_open();
         "write_errors": sequence_run.test_write_errors();
+        "host_descriptors": sequence_run.test_host_descriptors();
         default: env.fail($sformatf("unknown test %s", test_name));
       endcase
       sequence_run.wait_quiet();

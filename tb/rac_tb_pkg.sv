@@ -203,6 +203,10 @@ package rac_tb_pkg;
     bit          loose_last[$];
     rac_burst    reads_waiting[$];
     bit          core_reset_cut;
+
+    // reads in issue order, slot -1 for a descriptor and 63 for page records
+    int unsigned read_log_conn[$];
+    int          read_log_slot[$];
     int          open_spills;
 
     // expected counters of the host side
@@ -877,6 +881,8 @@ package rac_tb_pkg;
       end
       owner = track(item.conn);
       state = model.conn(item.conn);
+      read_log_conn.push_back(item.conn);
+      read_log_slot.push_back(item.kind == KIND_DESC ? -1 : item.slot);
       case (item.kind)
         KIND_DESC: begin
           if (state.resident && !core_reset_cut)

@@ -2785,4 +2785,214 @@
       check_counters("at the end of the write error rounds");
     endtask
 
+    // ----------------------------------------------------------------
+    // fills of host descriptors that no spill wrote
+
+    localparam int unsigned HOST_E = 32'h0001_0F00;
+
+    // Queue in-order segments of at most 1460 bytes from one sequence number up to another
+    task send_span(int unsigned conn, int unsigned first, int unsigned last_end);
+      while (seq_diff(last_end, first) > 0) begin
+        int unsigned length = last_end - first;
+        if (length > 1460) length = 1460;
+        send(conn, first, length);
+        first += length;
+      end
+    endtask
+
+    // Bytes in page k of a host range
+    function int host_page_bytes(int length, int k);
+      int bytes = length - 256 * k;
+      if (bytes > 256) bytes = 256;
+      if (bytes < 1) bytes = 1;
+      return bytes;
+    endfunction
+
+    // Write the page image and the record of each slot of a host range below slot 63
+    function void write_host_range(int unsigned conn, int offset, int length, int first_slot, int count,
+                                   ref logic [31:0] records[64]);
+      for (int k = 0; k < count && first_slot + k < 63; k++) begin
+        int slot = first_slot + k;
+        int unsigned start = HOST_E + offset + 256 * k;
+        int bytes = host_page_bytes(length, k);
+        for (int w = 0; w < 16; w++) begin
+          logic [127:0] word = '0;
+          for (int b = 0; b < 16; b++) begin
+            if (16 * w + b < bytes) word[8*b +: 8] = payload_byte(conn, start + 16 * w + b);
+          end
+          env.mem.write(page_addr(conn, slot) + 16 * w, word, '1);
+        end
+        records[slot] = {7'd0, 9'(bytes), 16'(start)};
+      end
+    endfunction
+
+    function bit same_slots(int a[$], int b[$]);
+      if (a.size() != b.size()) return 0;
+      foreach (a[i]) if (a[i] != b[i]) return 0;
+      return 1;
+    endfunction
+
+    // Write a descriptor, its records and pages for a fresh connection, let a segment of the connection
+    // miss, and hold every outcome to the specification's table. Each range is given as offset from E,
+    // length, first slot and page count. The set mates then spill the connection, and the bytes up to the
+    // end of the last range come again, the kept ranges from their pages and the rest by retransmission.
+    task host_case(string name, int fields[$], int expect_lost, int expect_slots[$], int expect_kept,
+                   int expect_pages, bit valid = 1, bit other_conn = 0, int record_slot = -1, int record_bytes = 0);
+      int unsigned members[$];
+      int unsigned conn;
+      logic [255:0] descriptor = '0;
+      logic [255:0] written;
+      logic [255:0] kept_image;
+      logic [31:0] records[64];
+      logic [31:0] lost_before;
+      logic [31:0] lost_after;
+      logic [31:0] errors_before;
+      logic [31:0] errors_after;
+      logic [31:0] last_before;
+      logic [31:0] last_after;
+      int lost;
+      int slots[$];
+      int seen[$];
+      int mark;
+      int kept = 0;
+      int pages = 0;
+      int unsigned last_end = HOST_E + 5;
+      rac_conn state;
+
+      empty_set(5, members);
+      conn = members[0];
+      $display("[%0d] host descriptor case %s on connection %0d", core_cycle, name, conn);
+      foreach (records[s]) records[s] = '0;
+
+      // descriptor with its ranges
+      descriptor[31:0] = HOST_E;
+      descriptor[32] = valid;
+      descriptor[63:48] = 16'(other_conn ? conn ^ 1 : conn);
+      for (int r = 0; r < fields.size() / 4; r++) begin
+        descriptor[64 + 48*r +: 16] = 16'(fields[4*r]);
+        descriptor[64 + 48*r + 16 +: 16] = 16'(fields[4*r + 1]);
+        descriptor[64 + 48*r + 32 +: 6] = 6'(fields[4*r + 2]);
+        descriptor[64 + 48*r + 38 +: 6] = 6'(fields[4*r + 3]);
+        if (fields[4*r + 1] != 0 && seq_diff(HOST_E + fields[4*r] + fields[4*r + 1], last_end) > 0)
+          last_end = HOST_E + fields[4*r] + fields[4*r + 1];
+      end
+      env.mem.write(desc_addr(conn), descriptor[127:0], '1);
+      env.mem.write(desc_addr(conn) + 16, descriptor[255:128], '1);
+
+      // pages of the discarded ranges, then of the kept ones over any slot they share
+      foreach (records[s]) records[s] = 32'h0001_0000;
+      kept_image = env.model.host_fill(conn, descriptor, records, TOTAL_PAGES - env.model.used_high(core_cycle, conn), lost, slots);
+      foreach (records[s]) records[s] = '0;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int r = 0; r < fields.size() / 4; r++) begin
+          if (fields[4*r + 1] == 0 || (kept_image[64 + 48*r + 16 +: 16] != 0) != (pass == 1)) continue;
+          write_host_range(conn, fields[4*r], fields[4*r + 1], fields[4*r + 2], fields[4*r + 3], records);
+        end
+      end
+      if (record_slot >= 0) records[record_slot][24:16] = 9'(record_bytes);
+      for (int w = 0; w < 16; w++)
+        env.mem.write(page_addr(conn, 63) + 16 * w, {records[4*w + 3], records[4*w + 2], records[4*w + 1], records[4*w]}, '1);
+
+      // the model's outcome against the table
+      env.model.fill_from_host(conn, descriptor, records, TOTAL_PAGES - env.model.used_high(core_cycle, conn), lost, slots);
+      state = env.model.conn(conn);
+      foreach (state.ranges[r]) begin
+        kept++;
+        pages += state.ranges[r].pages;
+      end
+      if (lost != expect_lost || !same_slots(slots, expect_slots) || kept != expect_kept || pages != expect_pages)
+        env.fail($sformatf("%s: model gives %0d ranges lost, reads %p, %0d ranges and %0d pages kept; the table gives %0d, %p, %0d and %0d",
+                           name, lost, slots, kept, pages, expect_lost, expect_slots, expect_kept, expect_pages));
+
+      // the kept pages were sent before the spill, one segment each
+      env.sync_pointer(conn);
+      foreach (state.ranges[r]) begin
+        for (int k = 0; k < state.ranges[r].pages; k++)
+          env.track(conn).record_sent(state.ranges[r].first + 256 * k, host_page_bytes(state.ranges[r].length, k), core_cycle);
+      end
+
+      // a segment of the connection misses
+      reg_read(REG_RANGES_LOST, lost_before);
+      reg_read(REG_AXI_ERRORS, errors_before);
+      reg_read(REG_LAST_ERROR, last_before);
+      mark = env.read_log_conn.size();
+      send(conn, HOST_E, 5);
+      wait_quiet();
+      reg_read(REG_RANGES_LOST, lost_after);
+      reg_read(REG_AXI_ERRORS, errors_after);
+      reg_read(REG_LAST_ERROR, last_after);
+
+      // reads after the descriptor read
+      for (int i = mark; i < env.read_log_conn.size(); i++) if (env.read_log_conn[i] == conn) seen.push_back(env.read_log_slot[i]);
+      if (seen.size() == 0 || seen[0] != -1) begin
+        env.fail($sformatf("%s: connection %0d missed without a descriptor read first (reads %p)", name, conn, seen));
+      end else begin
+        seen.delete(0);
+        if (!same_slots(seen, expect_slots))
+          env.fail($sformatf("%s: reads after the descriptor went to slots %p, expected %p", name, seen, expect_slots));
+        else
+          $display("[%0d] %s: reads after the descriptor %p", core_cycle, name, seen);
+      end
+      if (lost_after - lost_before != 32'(expect_lost))
+        env.fail($sformatf("%s: RANGES_LOST rose by %0d, expected %0d", name, lost_after - lost_before, expect_lost));
+      if (errors_after != errors_before || last_after != last_before)
+        env.fail($sformatf("%s: AXI_ERRORS %0d to %0d, LAST_ERROR %h to %h, expected both unchanged", name,
+                           errors_before, errors_after, last_before, last_after));
+      check_counters($sformatf("after host descriptor case %s", name));
+
+      // the next spill writes the connection that missed, without the ranges that the fill discarded
+      force_spill(conn);
+      wait_quiet();
+      written = env.mem.read32(desc_addr(conn));
+      state = env.model.conn(conn);
+      if (written[32] !== 1'b1 || written[63:48] !== 16'(conn) || written[31:0] !== state.expected ||
+          env.model.descriptor_state(written) != canonical_state(state.expected, state.ranges))
+        env.fail($sformatf("%s: spill wrote valid %b, connection %0d, E %0d and %0d ranges; expected connection %0d, E %0d and %0d ranges",
+                           name, written[32], written[63:48], written[31:0], env.has_ranges(written) ? 1 : 0, conn,
+                           state.expected, state.ranges.size()));
+
+      // kept bytes come from their pages when E reaches them, the rest is sent again
+      if (state.known) begin
+        int unsigned next = state.expected;
+        range_t sorted[$] = state.ranges;
+        sorted.sort() with (item.first - state.expected);
+        foreach (sorted[r]) begin
+          send_span(conn, next, sorted[r].first);
+          next = sorted[r].first + sorted[r].length;
+        end
+        send_span(conn, next, last_end);
+        wait_quiet();
+        if (env.track(conn).pointer != last_end)
+          env.fail($sformatf("%s: connection %0d delivered to %0d, expected %0d", name, conn, env.track(conn).pointer, last_end));
+      end
+      complete_connection(conn);
+      check_counters($sformatf("after the delivery of host descriptor case %s", name));
+    endtask
+
+    task test_host_descriptors();
+      int good[$] = '{10, 100, 0, 1, 200, 300, 1, 2};
+      int none[$];
+      if (!chained) start_up(desc_base_value, page_base_value);
+      u_host.error_code = 2'b10;
+
+      host_case("good", good, 0, '{63, 0, 1, 2}, 2, 3);
+      host_case("slot 63 reached", '{10, 100, 60, 4}, 1, none, 0, 0);
+      host_case("slots past 63", '{10, 600, 62, 3}, 1, none, 0, 0);
+      host_case("last page in slot 62", '{10, 100, 62, 1}, 0, '{63, 62}, 1, 1);
+      host_case("offset 0", '{0, 100, 0, 1}, 1, none, 0, 0);
+      host_case("sequence order", '{500, 100, 0, 1, 100, 50, 1, 1, 600, 10, 2, 1, 601, 10, 3, 1}, 2, '{63, 0, 3}, 2, 2);
+      host_case("window end", '{65000, 536, 0, 3, 65000, 535, 3, 3}, 1, '{63, 3, 4, 5}, 1, 3);
+      host_case("slot order", '{10, 300, 5, 2, 400, 10, 3, 1, 500, 10, 7, 1}, 1, '{63, 5, 6, 7}, 2, 3);
+      host_case("slot overlap", '{10, 300, 5, 2, 400, 10, 6, 1}, 1, '{63, 5, 6}, 1, 2);
+      host_case("other connection", good, 2, none, 0, 0, 1, 1);
+      host_case("valid clear", good, 0, none, 0, 0, 0);
+      host_case("empty range", '{10, 0, 0, 5}, 0, none, 0, 0);
+      host_case("no pages", '{10, 100, 0, 0}, 1, none, 0, 0);
+      host_case("record of 0 bytes", good, 1, '{63, 0, 1, 2}, 1, 1, 1, 0, 2, 0);
+      host_case("record of 257 bytes", good, 1, '{63, 0, 1, 2}, 1, 1, 1, 0, 1, 257);
+      host_case("record of 256 bytes", good, 0, '{63, 0, 1, 2}, 2, 3, 1, 0, 1, 256);
+      complete_all();
+      check_counters("at the end of the host descriptor cases");
+    endtask
+
   endclass
