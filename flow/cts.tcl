@@ -249,18 +249,10 @@ clock_tree_synthesis -clk_nets $clock_roots -buf_list $cts_buffers -root_buf $ct
 
 # Hang the controllers' flops on each clock entry net behind one buffer of their own
 # The entry nets carry the controllers' gates and flops and get no tree, so that the functional and scan paths
-# into one controller stay alike. Each entry net's flops get one buffer, so that every entry net, scan_clk's
-# three included, carries one gate and one buffer. A buffer found on an entry net is taken off.
+# into one controller stay alike. Each entry net's flops get one buffer, so that the shared scan_clk entry
+# carries as few loads beyond its gates as a functional entry does. A buffer found on an entry net is taken off.
 set entry_flop_index 0
-set entry_names {}
 foreach name $clock_pin_order {
-    if {$name ne "scan_clk"} {
-        lappend entry_names $name
-        continue
-    }
-    foreach {clock root} $domain_roots { lappend entry_names scan_$clock }
-}
-foreach name $entry_names {
     set entry [$block findInst clock_entry_$name]
     set entry_net [[$entry findITerm Y] getNet]
 

@@ -150,44 +150,24 @@ foreach gate [macro_clock_gates] {
 }
 
 # Buffer each clock pin at the core's edge, with one cell kind for every clock
-# scan_clk gets one buffer for each controller, stacked a row apart at its pin, so that each of its entry nets
-# carries one gate and one controller's flops, as a functional entry net does.
 set block [ord::get_db_block]
 set db [ord::get_db]
 lassign $clock_entry_rows buffer_row gate_row or_row
 set entry_y [ord::microns_to_dbu [expr {$core_margin + $buffer_row * $row_height}]]
-proc add_clock_entry {name port_net loads x y} {
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::clock_entry_buffer] clock_entry_$name]
-    set entry_net [odb::dbNet_create [ord::get_db_block] clock_entry_net_$name]
+foreach name $clock_pin_order {
+    set port_net [[$block findBTerm $name] getNet]
+    set master [expr {$name eq "scan_clk" ? $clock_scan_entry_buffer : $clock_entry_buffer}]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] clock_entry_$name]
+    set entry_net [odb::dbNet_create $block clock_entry_net_$name]
     $entry_net setSigType CLOCK
-    foreach iterm $loads {
+    foreach iterm [$port_net getITerms] {
         $iterm disconnect
         $iterm connect $entry_net
     }
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $entry_net
-    place_beside $buffer [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
-    $buffer setDoNotTouch 1
-}
-foreach name $clock_pin_order {
-    set port_net [[$block findBTerm $name] getNet]
-    set loads [$port_net getITerms]
-    if {$name ne "scan_clk"} {
-        add_clock_entry $name $port_net $loads [dict get $clock_pin_x $name] $entry_y
-        continue
-    }
-    set row $buffer_row
-    foreach {clock root} $domain_roots {
-        set prefix [lindex [split $root /] 0]/
-        set own [lmap iterm $loads { expr {[string match $prefix* [plain_name [$iterm getInst]]] ? $iterm : [continue]} }]
-        if {[llength $own] == 0} { error "scan_clk reaches nothing in [string trimright $prefix /]" }
-        add_clock_entry scan_$clock $port_net $own [dict get $clock_pin_x $name] \
-            [ord::microns_to_dbu [expr {$core_margin + $row * $row_height}]]
-        incr row
-    }
-    if {[llength [$port_net getITerms]] != [llength $::domain_roots] / 2} {
-        error "scan_clk reaches cells outside the clock controllers"
-    }
+    set width [[$buffer getMaster] getWidth]
+    place_beside $buffer [expr {[dict get $clock_pin_x $name] - $width / 2}] $entry_y
 }
 
 # Place each controller's two gates side by side, midway between its clock pin and scan_clk, and its output OR above
@@ -215,6 +195,7 @@ foreach {clock root} $domain_roots {
         [ord::dbu_to_microns $middle] $port [ord::dbu_to_microns $functional_x] [ord::dbu_to_microns $scan_x]]
     foreach inst [list $functional_gate $scan_gate $or_inst] { $inst setDoNotTouch 1 }
 }
+foreach name $clock_pin_order { [$block findInst clock_entry_$name] setDoNotTouch 1 }
 
 report_design_area
 save_stage 1_floorplan

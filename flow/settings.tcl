@@ -70,6 +70,10 @@ set clock_pin_order {clk_cfg clk_core_pll scan_clk clk_dma_pll}
 set clock_pin_pitch 4.32
 set clock_pin_depth 0.384
 set clock_entry_buffer BUFx12f_ASAP7_75t_R
+# The scan_clk entry buffer drives the three controllers' scan gates and flop buffers where a functional one drives
+# one of each. An LVT cell brings each controller output within 2 ps of its time in func; three entry buffers on
+# the pin loaded its driving cell with three inputs and came 24 ps late.
+set clock_scan_entry_buffer BUFx12f_ASAP7_75t_L
 set clock_entry_gate ICGx2_ASAP7_75t_R
 set clock_entry_or OR2x6_ASAP7_75t_R
 # Largest difference between the wires from the two entry buffers to one controller's gates
@@ -153,12 +157,16 @@ set clock_latency_target 420.0
 set clock_latency_window 40.0
 # Delay that routing adds to the trees after their padding at the clock tree stage
 set clock_route_allowance 25.0
-# Trim after routing: how near the aim a domain's mean is left, and the cells that the last two pads are sized among
-set clock_trim_tolerance 4.0
+# Trim after routing: how near the aim a domain's mean is left, the cells that the pad on the tree's root net and
+# the pad before it are sized among, and the threshold voltages that the routed pads are swapped among
+set clock_trim_tolerance 2.0
+set clock_trim_root_masters {}
 set clock_trim_masters {}
 foreach vt {R L} {
+    foreach size {4 5 6f 8 12f} { lappend clock_trim_root_masters BUFx${size}_ASAP7_75t_$vt }
     foreach size {2 3 4 5 6f 8 12f} { lappend clock_trim_masters BUFx${size}_ASAP7_75t_$vt }
 }
+set clock_trim_flavors {R L SL}
 set clock_skew_limit 80.0
 # Sign-off's limit on the slew at a register or memory clock pin, at TT
 set clock_slew_limit 60.0

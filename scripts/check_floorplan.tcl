@@ -244,10 +244,14 @@ foreach name $clock_pin_order {
     if {abs($x - $expected) > [ord::microns_to_dbu 0.1] || [$box yMin] != [$die yMin]} {
         lappend faults [format "%s at %.2f um, expected %.2f um on the south edge" $name [um $x] [um $expected]]
     }
-    set entries [expr {$name eq "scan_clk" ? [lmap {clock root} $domain_roots { string cat scan_ $clock }] : [list $name]}]
-    set loads [lmap iterm [[[$block findBTerm $name] getNet] getITerms] { [$iterm getInst] getName }]
-    if {[lsort $loads] ne [lsort [lmap entry $entries { string cat clock_entry_ $entry }]]} {
-        lappend faults "$name drives [join $loads {, }], not its entry buffers alone"
+    set entry [$block findInst clock_entry_$name]
+    if {$entry eq "NULL" || [llength [[[$block findBTerm $name] getNet] getITerms]] != 1} {
+        lappend faults "$name does not drive one entry buffer alone"
+        continue
+    }
+    set master [expr {$name eq "scan_clk" ? $clock_scan_entry_buffer : $clock_entry_buffer}]
+    if {[[$entry getMaster] getName] ne $master} {
+        lappend faults "clock_entry_$name is [[$entry getMaster] getName], not $master"
     }
 }
 set plain_insts [dict create]
@@ -269,9 +273,6 @@ foreach {clock root} $domain_roots {
         lassign [[$gate findITerm CLK] getAvgXY] ok gate_x gate_y
         lassign [[$entry findITerm Y] getAvgXY] ok entry_x entry_y
         lappend wires [list [$entry getName] [um [expr {abs($gate_x - $entry_x) + abs($gate_y - $entry_y)}]]]
-    }
-    if {[llength $wires] == 2 && "clock_entry_scan_$clock" ni [lmap wire $wires { lindex $wire 0 }]} {
-        lappend faults "$clock: its scan gate is not on clock_entry_scan_$clock"
     }
     if {[llength $wires] == 2 && abs([lindex $wires 0 1] - [lindex $wires 1 1]) > $clock_entry_wire_tolerance} {
         lappend faults [format "%s: %.2f um from %s, %.2f um from %s" $clock [lindex $wires 0 1] [lindex $wires 0 0] \
