@@ -37,6 +37,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Rank a trial mean: at or above the aim by its excess, below it after every mean at or above
+proc trim_cost {mean aim} {
+    expr {$mean >= $aim - $::clock_trim_tolerance ? abs($mean - $aim) : 1000.0 + $aim - $mean}
+}
+
 # Lengthen each domain's pad chain at the controller output up to the target
 global_route -start_incremental
 set trim_index 0
@@ -45,11 +50,11 @@ foreach {clock root} $domain_roots {
     lassign [$root_inst getLocation] root_x root_y
     set insertion [clock_insertion $clock]
     set mean [expr {[tcl::mathop::+ {*}[dict values $insertion]] / [dict size $insertion]}]
-    # A BUFx4 stage at the root adds about 31 ps, so a stage is added only where it brings the mean nearer the target
-    set step 31.0
+    # A BUFx4 stage at the root adds about 31 ps. Stages are added until the mean reaches the aim, and the sizing
+    # below takes the rest off, so that the chain always ends in two pads that can be sized.
     puts [format "%s: mean insertion %.1f ps routed" $clock $mean]
     set aim [dict get $aims $clock]
-    while {$aim - $mean > $step / 2} {
+    while {$aim - $mean > $clock_trim_tolerance} {
         set net [[$root_inst findITerm Y] getNet]
         $root_inst setDoNotTouch 0
         insert_buffer -buffer_cell $clock_pad_buffer -net [get_nets [$net getName]] \
@@ -71,35 +76,28 @@ foreach {clock root} $domain_roots {
         set before $mean
         set insertion [clock_insertion $clock]
         set mean [expr {[tcl::mathop::+ {*}[dict values $insertion]] / [dict size $insertion]}]
-        set step [expr {max(5.0, $mean - $before)}]
         puts [format "%s: pad buffer added, mean insertion %.1f ps" $clock $mean]
     }
 
-    # Size the last two pads of the chain so that the mean comes nearest the aim
-    # A pad stage adds about 31 ps, so whole stages leave the mean up to 15 ps off. The last pad drives the tree's
-    # root net, and its drive and threshold voltage move the mean in steps of 2 to 24 ps; the pad before it drives
-    # that pad alone, which gives steps of a picosecond or two. The trials keep the extracted wires, and a pad's two
-    # nets are routed again only if its cell changes.
+    # Size the last two pads of the chain so that the mean comes nearest the aim from above
+    # The last pad drives the tree's root net, and its drive and threshold voltage move the mean in steps of 2 to
+    # 24 ps; it keeps a BUFx4 or stronger, since a weaker one slows the root net's slew and spreads the sinks. The pad
+    # before it drives that pad alone, which gives steps of a picosecond or two. The trials keep the extracted
+    # wires, and a pad's two nets are routed again only if its cell changes. A mean left above the aim can still be
+    # taken down by the threshold voltage swap after routing, which only speeds the pads up.
     if {abs($mean - $aim) <= $clock_trim_tolerance} continue
-    set chain {}
-    set net [[$root_inst findITerm Y] getNet]
-    while {1} {
-        set loads [net_loads_of $net]
-        if {[llength $loads] != 1 || ![regexp {^clock_(pad|trim)_} [[[lindex $loads 0] getInst] getName]]} break
-        set pad [[lindex $loads 0] getInst]
-        lappend chain $pad
-        set net [[$pad findITerm Y] getNet]
-    }
+    set chain [pad_chain $root_inst]
     set best [list $mean {}]
-    foreach pad [lreverse [lrange $chain end-1 end]] {
+    foreach pad [lreverse [lrange $chain end-1 end]] masters [list $clock_trim_root_masters $clock_trim_masters] {
+        if {$pad eq ""} break
         set start [[$pad getMaster] getName]
         set chosen $start
         $pad setDoNotTouch 0
-        foreach master $clock_trim_masters {
+        foreach master $masters {
             $pad swapMaster [$db findMaster $master]
             set insertion [clock_insertion $clock]
             set trial [expr {[tcl::mathop::+ {*}[dict values $insertion]] / [dict size $insertion]}]
-            if {abs($trial - $aim) < abs([lindex $best 0] - $aim)} {
+            if {[trim_cost $trial $aim] < [trim_cost [lindex $best 0] $aim]} {
                 set best [list $trial $pad]
                 set chosen $master
             }
@@ -126,8 +124,37 @@ detailed_route -output_drc $reports_dir/11_clock_trim_drc.rpt -bottom_routing_la
     -top_routing_layer $top_routing_layer -droute_end_iter 64 -verbose 1
 set violations [finish_route]
 puts "routing violations left: $violations"
-save_stage 11_clock_trim
 
-# Measure the trees again, on sign-off's extraction
-read_spef [reference_spef $results_dir/11_clock_trim.def $results_dir/11_clock_trim_reference.spef]
+# Swap the threshold voltage of the last two pads on sign-off's extraction of the routed trim
+# Rerouting the pads' nets moves each mean by a few picoseconds. The flavors of a cell share its layout, so a swap
+# needs no new routing, and the routed wires' parasitics stay valid.
+write_def $results_dir/11_clock_trim_routed.def
+read_spef [reference_spef $results_dir/11_clock_trim_routed.def $results_dir/11_clock_trim_reference.spef]
+foreach {clock root} $domain_roots {
+    set chain [lrange [pad_chain [$block findInst $root]] end-1 end]
+    set best [list [dict get [clock_means] $clock] [lmap pad $chain { [$pad getMaster] getName }]]
+    puts [format "%s: mean insertion %.1f ps by sign-off's extraction after routing" $clock [lindex $best 0]]
+    if {abs([lindex $best 0] - $clock_latency_target) <= $clock_trim_tolerance} continue
+    foreach pad $chain { $pad setDoNotTouch 0 }
+    set trials [list {}]
+    foreach pad $chain {
+        set base [regsub {_ASAP7_75t_[A-Z]+$} [[$pad getMaster] getName] ""]
+        set trials [concat {*}[lmap trial $trials { lmap flavor $clock_trim_flavors { concat $trial [list ${base}_ASAP7_75t_$flavor] } }]]
+    }
+    foreach trial $trials {
+        foreach pad $chain master $trial { $pad swapMaster [$db findMaster $master] }
+        set trial_mean [dict get [clock_means] $clock]
+        if {abs($trial_mean - $clock_latency_target) < abs([lindex $best 0] - $clock_latency_target)} {
+            set best [list $trial_mean $trial]
+        }
+    }
+    foreach pad $chain master [lindex $best 1] {
+        $pad swapMaster [$db findMaster $master]
+        $pad setDoNotTouch 1
+    }
+    puts [format "%s: %s as %s, mean insertion %.1f ps" $clock [join [lmap pad $chain { $pad getName }] ", "] \
+        [join [lindex $best 1] ", "] [lindex $best 0]]
+}
+save_stage 11_clock_trim
+file delete $results_dir/11_clock_trim_routed.def
 report_clock_targets 11_clock_trim

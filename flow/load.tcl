@@ -412,6 +412,20 @@ proc clock_insertion {clock {root_pin ""}} {
     return $found
 }
 
+# Pads of a domain's chain from its controller output, in order
+proc pad_chain {root_inst} {
+    set chain {}
+    set net [[$root_inst findITerm Y] getNet]
+    while {1} {
+        set loads [net_loads_of $net]
+        if {[llength $loads] != 1 || ![regexp {^clock_(pad|trim)_} [[[lindex $loads 0] getInst] getName]]} break
+        set pad [[lindex $loads 0] getInst]
+        lappend chain $pad
+        set net [[$pad findITerm Y] getNet]
+    }
+    return $chain
+}
+
 # Mean insertion delay of each domain clock, as a dict from clock to ps
 proc clock_means {} {
     set means [dict create]
