@@ -327,10 +327,13 @@ at five serious faults. Each case was then checked against the RTL.
        after the assertion was done in full, and the requester, which
        shares the reset, must ignore ``cfg_ack`` while ``rst_cfg_n`` is
        low. The Specification and the Interface say so.
-     - ``make reset-xcheck`` samples ``cfg_ack`` low at every falling edge
-       of ``clk_cfg`` in a 200 ns reset from an unknown start. An access
-       completed at the edge after the assertion is not simulated, and
-       rests on the argument above. A gated variant passed a check that
+     - ``make reset-xcheck`` samples ``cfg_ack`` at every falling edge of
+       ``clk_cfg`` in a 200 ns reset from an unknown start, and from
+       release 1.3 requires it low from the eighth cycle of the first reset
+       and the second of a later one, as the Specification's section Resets
+       gives, on the RTL and on the routed netlist. An access completed at
+       the edge after the assertion is not simulated, and rests on the
+       argument above. A gated variant passed a check that
        samples ``cfg_ack`` every 0.25 ns in reset, and was dropped for the
        budget above.
    * - T5
@@ -483,7 +486,8 @@ the tests and runs on the RTL and layout of release 1.2.
        without the reset term in the lookup gate (``make bench-bad``) and
        the four-state reset simulation of the gated registers. The
        assertions hold in every run of the testbench and the extra bench of
-       release 1.2, ``make reset-xcheck`` passes with its gated-register
+       release 1.2 (from release 1.3 the extra cases are runs of the
+       testbench itself), ``make reset-xcheck`` passes with its gated-register
        check and fails on its bad case without the reset term, and ``make
        bench-bad`` rejects all nine bench patches, the lookup and dma
        register gates without their reset terms among them (commit

@@ -1435,9 +1435,8 @@ Both are built alike:
 - The four clock pins sit in the middle of the south edge, two pitches of
   4.32 um apart, west to east ``clk_cfg``, ``clk_core_pll``, ``scan_clk``
   and ``clk_dma_pll``.
-- Each functional pin drives one ``BUFx12f`` at the core's edge beside it,
-  and nothing else. ``scan_clk`` drives three, one for each controller,
-  stacked in the first three rows at its pin.
+- Each pin drives one ``BUFx12f`` at the core's edge beside it, and nothing
+  else. The ``scan_clk`` entry buffer is an LVT cell (see below).
 - Each controller's two gates (``ICGx2``) stand side by side in the third
   row, midway between its own clock pin and ``scan_clk``, the functional
   gate towards its pin and the scan gate towards ``scan_clk``. The wire from
@@ -1445,15 +1444,17 @@ Both are built alike:
   (``OR2x6``) stands above the pair, and all nine cells are fixed.
 - The gates hang straight on the entry buffers' outputs. A controller's own
   flops hang behind one ``BUFx4`` on the same net, since they are outside
-  the targets and their timing needs no balance with the gates. Every entry
-  net therefore carries one gate and one ``BUFx4``, over wires that differ
-  by at most one row height plus the floorplan check's 1 um.
+  the targets and their timing needs no balance with the gates.
 
-Up to release 1.2 one ``scan_clk`` entry buffer drove all three scan gates,
-over a longer net, and the controller outputs were reached 5 to 8 ps later
-in ``shift`` than in ``func``. With an entry buffer for each controller,
-``shift`` and ``func`` reach each controller output within a few
-picoseconds of each other (see the run record Clock trees on extracted wires).
+The ``scan_clk`` entry buffer drives three gates and three flop buffers
+where a functional entry buffer drives one of each, over a longer net. As
+an RVT ``BUFx12f`` it reached the controller outputs 5 to 8 ps later in
+``shift`` than in ``func`` (release 1.2). It is therefore an LVT
+``BUFx12f``, with the same input load on the pin, and ``shift`` reaches
+each controller output within 2 ps of ``func`` (see the run record Clock
+trees on extracted wires). Three entry buffers on the ``scan_clk`` pin, one
+for each controller, were tried and loaded the pin's driving cell
+(``BUFx2``) with three inputs, so ``shift`` came 24 ps late.
 
 .. list-table::
    :header-rows: 1
@@ -1498,10 +1499,14 @@ from the clock pin to 420 ps. The chain is common to every sink of the
 domain and to every mode. The clock tree stage pads to 25 ps below the
 target, the delay that routing added on earlier layouts, and a trim after
 routing lengthens a chain whose routed mean is more than half a stage
-short. The trim then sizes the last two pads of each chain among
-``BUFx2`` to ``BUFx12f`` in RVT and LVT. The last pad drives the tree's
-root net and moves the mean in steps of 2 to 24 ps, and the pad before it
-drives the last pad alone, which gives steps of one or two picoseconds.
+short. The trim adds pads until the mean reaches its aim and then sizes
+the last two pads of each chain. The last pad drives the tree's root net
+and keeps a ``BUFx4`` to ``BUFx12f`` in RVT or LVT, which moves the mean in
+steps of 2 to 24 ps. The pad before it drives the last pad alone, and its
+sizes from ``BUFx2`` to ``BUFx12f`` give steps of one or two picoseconds.
+Once the pads' nets are routed again, the trim swaps the threshold voltage
+(RVT, LVT or SLVT) of the two pads on sign-off's extraction. The flavors of
+a cell share its layout, so the swap needs no new routing.
 
 The mean insertion delay of each domain, over all its register and SRAM
 clock pins, must lie within 420 +/- 10 ps in every mode at SS. The port
@@ -2798,11 +2803,16 @@ not here.
        flops included
    * - four-state reset simulation (``make reset-xcheck``)
      - the RTL or a netlist from all unknown, the three resets asserted
-       together and released. The gated handshake outputs are 0 during the
-       reset, and every control output (valid, ready, last, acknowledge)
-       is 0 or 1 from 16 cycles of its domain after the release. On the
-       RTL every gated register with a reset value holds it after that
-       release and after a second reset from a known state.
+       together and released. The handshake outputs that the port reset
+       gates are 0 during the reset, ``cfg_ack`` is 0 from the eighth
+       ``clk_cfg`` cycle of the first reset and the second of a later one
+       (see Resets), and every control output (valid, ready, last,
+       acknowledge) is 0 or 1 from 16 cycles of its domain after the
+       release. On the RTL the three synchronized domain resets are low in
+       reset and released, and every gated register with a reset value
+       holds it after that release and after a second reset from a known
+       state. ``make signoff`` runs it on the RTL and on the routed netlist
+       of the hand-off views (``make reset-xcheck-netlist``).
    * - clock targets (``make clock-targets``)
      - from the layout: utilization, the SLVT share, and for each domain and
        mode a mean within 420 +/- 10 ps, every sink within 420 +/- 40 ps of
@@ -2834,9 +2844,9 @@ its own with ``+test=NAME,CASE``. Each case follows in the same simulation
 without a new power-up, on sets and connections that the run has not used,
 and ends with every byte delivered and the counters checked. Each test
 keeps its own cycle budget, and the watchdog of the run is their sum. The
-runs ``victim``, ``pages`` and ``errors`` are given as
-``+test=victim,victim_busy``, ``+test=pages,gates_open`` and
-``+test=errors,write_errors``. Each case also runs alone from power-up.
+runs ``ranges``, ``victim``, ``pages`` and ``errors`` are given as
+``+test=ranges,host_descriptors``, ``+test=victim,victim_busy``,
+``+test=pages,gates_open`` and ``+test=errors,write_errors``. Each case also runs alone from power-up.
 
 .. list-table::
    :header-rows: 1
@@ -2913,6 +2923,16 @@ runs ``victim``, ``pages`` and ``errors`` are given as
        each of the dma half's eight write jobs has answered one, with
        ``LAST_ERROR`` checked after each. It fails if 32 rounds do not
        reach all eight
+   * - ``host_descriptors`` (after ``ranges``)
+     - fills of host descriptors that no spill wrote, each for a fresh
+       connection whose segment misses: ranges whose pages reach slot 63 or
+       pass it, ranges out of sequence or slot order, a range that ends past
+       offset 65,535, a range with no pages, an empty range, another
+       connection's ID, the valid bit clear, page records of 0, 256 and 257
+       bytes, and sound descriptors. Each case checks ``RANGES_LOST``,
+       ``AXI_ERRORS``, ``LAST_ERROR``, the reads after the descriptor read,
+       the next spill of the connection and the delivery of its bytes (see
+       Descriptors from the host)
 
 The workload run prints ``FIGURE arrival_beats_per_kcycle`` and ``FIGURE
 delivery_beats_per_kcycle`` from the full-rate window and ``FIGURE
@@ -3207,10 +3227,6 @@ Known limits and open points
   the placement changed, and on the layout of release 1.1 every path met
   at placement (+130.3 ps on ``clk_core``). Nothing in the page walk was
   changed, so a later placement can meet it again.
-- The ``scan_clk`` entry buffer drives three gates where a functional entry
-  buffer drives one, so in ``shift`` the controller outputs are reached 5
-  to 8 ps later than in ``func``, and every domain's insertion delay in
-  ``shift`` is that much longer.
 - The scan shift simulation has zero delay and proves connectivity, order,
   length and polarity of the chains, not their hold or ``scan_en``
   timing, and capture is not simulated.
@@ -3225,6 +3241,12 @@ Known limits and open points
   of a gate's latch when ``test_mode`` or ``scan_en`` change near a
   ``scan_clk`` edge, and the skew between the two inputs of the OR cell rest
   on the tester's rules and on static timing.
-- The top-level testbench keeps ``test_mode`` and ``scan_en`` low, so the
-  capture sequence and the ownership handshake are exercised only by the
-  controller simulation, and mutants in them survive the top-level runs.
+- The top-level testbench keeps ``test_mode`` low, and raises ``scan_en``
+  only in the case ``gates_open``, where the controllers stay on the PLL
+  clocks. The capture sequence and the ownership handshake are therefore
+  exercised only by the controller simulation, and mutants in them survive
+  the top-level runs.
+- A record byte count outside 1 to 256 is seen only as the page records
+  arrive, so the pages of its range are still allocated and read before
+  the range is discarded. Record sequence numbers are not checked against
+  the range (see Descriptors from the host).

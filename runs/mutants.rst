@@ -23,18 +23,19 @@ The draw
 Sign-off takes at most twelve runs, and the testbench already had twelve.
 Each new case therefore follows an existing test in the same simulation,
 which is left exactly as it was (the specification, section Testbench
-runs). The run was:
+runs). The run of the RTL and testbench of release 1.3 (commit 813f87d,
+RTL ``md5sum rtl/*.sv | md5sum`` ``c566dd86bf687331786b7b4a7df3bd17``)
+was:
 
 .. code-block:: text
 
    signoff run signoff/rac_slice.toml --only lock,design,bench,coverage,mutants \
-       --out /var/cache/damask-rac/helpers/bench/mut -j 4
+       --out build/signoff/mutants -j 4
 
-It read the RTL whose ``md5sum rtl/*.sv | md5sum`` is
-``e3e01a328c2224e8503e51137dd9126b``, which holds uncommitted changes to
-``rac_core.sv``, ``rac_tag_lookup.sv`` and ``rac_spill_fill_core.sv``. A
-later change to ``rac_spill_fill_core.sv`` was not run. Mutant 9 was set
-aside and replaced by mutant 30.
+Mutant 9 was set aside and replaced by mutant 30. An earlier run of the
+same command, before the descriptor checks and ``host_descriptors``
+(RTL ``e3e01a328c2224e8503e51137dd9126b``, uncommitted), gave the same
+figures and survivors.
 
 .. list-table::
    :header-rows: 1
@@ -42,9 +43,9 @@ aside and replaced by mutant 30.
    * - Check
      - Result
    * - bench
-     - 12 runs passed, 123 s with the build
+     - 12 runs passed, 148 s with the build
    * - coverage
-     - lines 98.8%, branches 98.3%
+     - lines 98.9% (1,945 of 1,966), branches 98.4% (963 of 979)
    * - mutants, all modules
      - 27 of 30 (90%), passed, 9 set aside
    * - mutants, control logic
@@ -54,7 +55,8 @@ aside and replaced by mutant 30.
 
 Mutants 5, 23 and 24 are caught by ``test=pages,gates_open`` and mutant 11
 by ``test=victim,victim_busy``, all four by the design's own testbench. The
-mutants stage took 534 s. Each run's time without a mutant, from the
+mutants stage took 559 s. ``test=ranges,host_descriptors`` catches no
+survivor. Each run's time without a mutant, from the
 simulator's own report in an earlier run of the same testbench on this RTL:
 
 .. list-table::
@@ -229,13 +231,17 @@ The table gives the survivors of the earlier run ``mut``. Of them, 8, 17,
    * - 97
      - ``rac_spill_fill_core.sv:1011``, ``rx_status`` stuck at 0 where it
        clears ``request_done_q`` after the page records
-     - Survives. ``request_done_q`` is already 0 there unless the last
-       kept range ends at slot 63, where no record word follows it. Slot
-       63 holds the page records, and the slice never writes a descriptor
-       with a page there. Only a host that returns such a descriptor
-       reaches it, and the specification does not say what the slice does
-       then, so no run was written. The module proof shows the effect:
-       the page read requests that follow name other slots.
+     - Survives (line 1046 of release 1.3). Up to release 1.2 it changed
+       the fill only where the last kept range ended at slot 63, which a
+       host could return. The specification now refuses such a range
+       (section Descriptors from the host), which ``test=ranges,host_descriptors``
+       tests. Every kept range ends in slot 62 or below, so the record walk
+       steps past the last kept range to the end of the ranges before the
+       record read's last word is taken, and at the status word
+       ``request_done_q`` is 0 and ``request_page_q`` is range 0's head
+       already. The RTL asserts the first in every run
+       (``a_records_complete``). The mutant is therefore equal to the RTL
+       on every input. No tool has proved it.
    * - release 1.0's 30
      - ``u_dma.write_job_q[96]`` inverted, bit 13 of the connection of
        write job 2
@@ -325,9 +331,9 @@ Not decided
   waits for the next free cycle, and no consumer takes the macros' output
   after it. Whether a held write-back can meet a second merge of the same
   index before that free cycle was not worked out.
-- Mutant 97 is reachable only from a descriptor that the slice never writes.
-  Whether the specification should define the fill of such a descriptor is
-  open.
+- Mutant 97 is equal to the RTL once the fill refuses ranges that reach
+  slot 63 (see its row above), by reasoning and the assertion, not by a
+  tool.
 - The release run of release 1.2 on run 18 (commit e754c94) counted 24
   of 30 (80%) against 26, with 2 set aside, and failed the mutants check.
   Its survivors were 5, 8, 11, 17, 23 and 29. The draw above, by the
