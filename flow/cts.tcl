@@ -22,12 +22,20 @@ proc split_by_place {loads} {
         if {$count < 2 * $clock_gate_group_min || $spread <= $clock_gate_group_spread} { return [list $loads] }
         set groups 2
     }
+    lassign [cut_by_place $loads $clock_gate_group_min $groups] first second
+    concat [split_by_place $first] [split_by_place $second]
+}
+
+# Cut loads {iterm x y} in two across the axis and at the place that leaves the sides the least spread, each side
+# with at least least loads and the two together needing groups groups of at most 32
+proc cut_by_place {loads least groups} {
+    set count [llength $loads]
     set best {}
     foreach axis {1 2} {
         set sorted [lsort -integer -index $axis $loads]
         set before [spreads $sorted]
         set after [lreverse [spreads [lreverse $sorted]]]
-        for {set cut $clock_gate_group_min} {$cut <= $count - $clock_gate_group_min} {incr cut} {
+        for {set cut $least} {$cut <= $count - $least} {incr cut} {
             if {[group_count $cut] + [group_count [expr {$count - $cut}]] != $groups} continue
             set cost [expr {[lindex $before [expr {$cut - 1}]] + [lindex $after $cut]}]
             if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $axis $cut] }
@@ -35,7 +43,21 @@ proc split_by_place {loads} {
     }
     lassign $best cost axis cut
     set sorted [lsort -integer -index $axis $loads]
-    concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]]] [split_by_place [lrange $sorted $cut end]]
+    list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
+}
+
+# Place a gate's copy at the centre of its loads {iterm x y}
+proc place_at_centre {copy loads} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    set master [$copy getMaster]
+    $copy setLocation [expr {$sum_x / [llength $loads] - [$master getWidth] / 2}] \
+        [expr {$sum_y / [llength $loads] - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
 }
 
 # Number of groups of at most 32 that a count of registers needs
@@ -390,6 +412,39 @@ foreach entry $copies {
     if {$driver ne "NULL"} { incr removed [take_off_unloaded [$driver getInst]] }
 }
 puts "register gates' copies hung again in the place of a leaf: $moved, tree buffers left without loads taken off: $removed"
+
+# Split each copy whose registers spread far, beside the place it has in the tree
+# Cut before the tree is built, such copies made the builder's branches up to 50 ps late (skew 71 to 104 ps on
+# trial layouts). Cut here, each half hangs on the copy's own net and adds one sink to that leaf.
+set split {}
+set far 0
+foreach entry $copies {
+    lassign $entry copy clock registers
+    set loads [lmap iterm $registers { lassign [$iterm getAvgXY] ok x y; list $iterm $x $y }]
+    set spread [expr {[lindex [spreads $loads] end] / double([$block getDbUnitsPerMicron])}]
+    if {$spread <= $clock_gate_group_far || [llength $loads] < 2 * $clock_gate_far_min} {
+        lappend split $entry
+        continue
+    }
+    lassign [cut_by_place $loads $clock_gate_far_min 2] first second
+    set twin [copy_gate $copy far]
+    [$twin findITerm CLK] connect [[$copy findITerm CLK] getNet]
+    set gated [[$twin findITerm GCLK] getNet]
+    foreach load $second {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $gated
+    }
+    reconnect [$twin findITerm SE] [scan_enable_net [lmap load $second { lindex $load 0 }] [[$copy findITerm SE] getNet]]
+    $copy setPlacementStatus PLACED
+    place_at_centre $copy $first
+    place_at_centre $twin $second
+    lappend split [list $copy $clock [lmap load $first { lindex $load 0 }]] [list $twin $clock [lmap load $second { lindex $load 0 }]]
+    incr far
+    puts [format "%s: %d registers over %.0f um split into %d and %d" [plain_name $copy] [llength $loads] $spread \
+        [llength $first] [llength $second]]
+}
+set copies $split
+puts "register gates' copies split after the tree, their registers over $clock_gate_group_far um: $far"
 
 # Size each register gate's copy so that its registers arrive nearest those of the leaves beside it
 estimate_parasitics -placement

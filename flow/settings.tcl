@@ -120,6 +120,8 @@ set scan_swap {
 }
 set scan_chain_count 16
 set scan_band_height 5.4
+# Cell that enables the scan flops' shift from scan_en and test_mode
+set scan_shift_gate AND2x2_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
 # Longest chain against the mean
 set scan_chain_balance 1.25
@@ -167,6 +169,8 @@ foreach vt {R L} {
     foreach size {2 3 4 5 6f 8 12f} { lappend clock_trim_masters BUFx${size}_ASAP7_75t_$vt }
 }
 set clock_trim_flavors {R L SL}
+# Room that the trim leaves between the latest or earliest sink and the 420 +/- 40 ps window
+set clock_trim_guard 5.0
 set clock_skew_limit 80.0
 # Sign-off's limit on the slew at a register or memory clock pin, at TT
 set clock_slew_limit 60.0
@@ -186,6 +190,10 @@ set clock_gate_group_max 32
 # A copy of 32 registers spread over 162 um drove them at 73 ps of slew at TT as ICGx8DC, the largest gate,
 # where sign-off allows 60 ps at a clock pin.
 set clock_gate_group_spread 60.0
+# Half perimeter above which a copy is cut in two once the tree is built, down to clock_gate_far_min registers
+# A copy of 26 registers spread over 163 um drove them at 71.2 ps at TT (the first layout of release 1.3).
+set clock_gate_group_far 120.0
+set clock_gate_far_min 8
 # ICG cells that copies are sized from, RVT first
 # A register gate's copy is taken first among the cells whose clock pin loads the net above as a leaf buffer
 # does (2.1 fF), so that the tree above keeps the balance it was built with, and among the DC cells, whose clock
