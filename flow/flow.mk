@@ -34,7 +34,7 @@ $(FLOW_RESULTS)/4_global_place.odb: flow/global_place.tcl $(FLOW_COMMON) $(FLOW_
 $(FLOW_RESULTS)/5_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/4_global_place.odb
 	$(call run_stage,5_scan_stitch,scan_stitch)
 
-$(FLOW_RESULTS)/6_place.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/5_scan_stitch.odb
+$(FLOW_RESULTS)/6_place.odb: flow/place.tcl flow/control_trees.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/5_scan_stitch.odb
 	$(call run_stage,6_place,place)
 
 $(FLOW_RESULTS)/5_scan_stitch.v: $(FLOW_RESULTS)/5_scan_stitch.odb
@@ -97,7 +97,7 @@ check-flow-stops: $(FLOW_RESULTS)/6_place.odb
 $(FLOW_RESULTS)/7_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/6_place.odb
 	$(call run_stage,7_cts,cts)
 
-$(FLOW_RESULTS)/8_cts_repair.odb: flow/cts_repair.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/7_cts.odb
+$(FLOW_RESULTS)/8_cts_repair.odb: flow/cts_repair.tcl flow/control_trees.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/7_cts.odb
 	$(call run_stage,8_cts_repair,cts_repair)
 
 $(FLOW_RESULTS)/9_global_route.odb: flow/global_route.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/8_cts_repair.odb
