@@ -130,11 +130,19 @@ puts "routing violations left: $violations"
 # needs no new routing, and the routed wires' parasitics stay valid.
 write_def $results_dir/11_clock_trim_routed.def
 read_spef [reference_spef $results_dir/11_clock_trim_routed.def $results_dir/11_clock_trim_reference.spef]
+# The mean is aimed at the target unless the latest or earliest sink would then come within clock_trim_guard of the
+# window, which the shift mode's entry and sign-off's own reading can take up.
 foreach {clock root} $domain_roots {
     set chain [lrange [pad_chain [$block findInst $root]] end-1 end]
-    set best [list [dict get [clock_means] $clock] [lmap pad $chain { [$pad getMaster] getName }]]
-    puts [format "%s: mean insertion %.1f ps by sign-off's extraction after routing" $clock [lindex $best 0]]
-    if {abs([lindex $best 0] - $clock_latency_target) <= $clock_trim_tolerance} continue
+    set insertion [dict values [clock_insertion $clock]]
+    set mean [expr {[tcl::mathop::+ {*}$insertion] / [llength $insertion]}]
+    set upper [expr {$clock_latency_target + $clock_latency_window - $clock_trim_guard - ([tcl::mathfunc::max {*}$insertion] - $mean)}]
+    set lower [expr {$clock_latency_target - $clock_latency_window + $clock_trim_guard + ($mean - [tcl::mathfunc::min {*}$insertion])}]
+    set aim [expr {min(max($clock_latency_target, $lower), $upper)}]
+    set best [list $mean [lmap pad $chain { [$pad getMaster] getName }]]
+    puts [format "%s: mean insertion %.1f ps by sign-off's extraction after routing, sinks %.1f to %.1f ps, aim %.1f ps" \
+        $clock $mean [tcl::mathfunc::min {*}$insertion] [tcl::mathfunc::max {*}$insertion] $aim]
+    if {abs($mean - $aim) <= $clock_trim_tolerance} continue
     foreach pad $chain { $pad setDoNotTouch 0 }
     set trials [list {}]
     foreach pad $chain {
@@ -144,7 +152,7 @@ foreach {clock root} $domain_roots {
     foreach trial $trials {
         foreach pad $chain master $trial { $pad swapMaster [$db findMaster $master] }
         set trial_mean [dict get [clock_means] $clock]
-        if {abs($trial_mean - $clock_latency_target) < abs([lindex $best 0] - $clock_latency_target)} {
+        if {abs($trial_mean - $aim) < abs([lindex $best 0] - $aim)} {
             set best [list $trial_mean $trial]
         }
     }
