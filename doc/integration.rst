@@ -284,7 +284,8 @@ Test mode and scan
 ``test_mode`` is 0 in the product, and the slice is then in ``func``. Keep
 ``scan_en`` at 0 as well whenever ``test_mode`` is 0. A high ``scan_en``
 there holds every clock gate of the registers and memories open, which
-leaves the function unchanged but costs the power that the gates save. With
+leaves the function unchanged but costs the power that the gates save. The
+scan flops shift only while ``test_mode`` and ``scan_en`` are both high. With
 ``test_mode`` high, ``scan_en`` high selects ``shift``, in which
 ``scan_clk`` clocks every register through the controllers and the cfg mux,
 and ``scan_en`` low selects ``capture``. In capture each controller gives

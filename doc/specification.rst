@@ -1506,7 +1506,11 @@ steps of 2 to 24 ps. The pad before it drives the last pad alone, and its
 sizes from ``BUFx2`` to ``BUFx12f`` give steps of one or two picoseconds.
 Once the pads' nets are routed again, the trim swaps the threshold voltage
 (RVT, LVT or SLVT) of the two pads on sign-off's extraction. The flavors of
-a cell share its layout, so the swap needs no new routing.
+a cell share its layout, so the swap needs no new routing. It aims each mean
+at 420 ps unless the latest or earliest sink would then come within 5 ps of
+the 420 +/- 40 ps window, which ``shift`` (up to 2 ps later at the
+controller outputs) and sign-off's own reading must not be able to cross;
+it then aims as near 420 ps as that room allows.
 
 The mean insertion delay of each domain, over all its register and SRAM
 clock pins, must lie within 420 +/- 10 ps in every mode at SS. The port
@@ -1617,8 +1621,10 @@ exactly as in ``func``, because each gated register still holds by its own
 load enable, and each register file and descriptor macro by its own ``ce``
 or read and write enables. This condition is not one of the three modes,
 and the integration keeps ``scan_en`` low while ``test_mode`` is low, but
-the rule makes each enable testable apart from its gate. The testbench case
-``gates_open`` runs page traffic in it.
+the rule makes each enable testable apart from its gate. The scan flops
+shift only with ``test_mode`` high as well (see Scan), so the rule holds in
+the routed netlist as in the RTL. The testbench case ``gates_open`` runs
+page traffic in it.
 
 The page records ``record_q`` get one gate for each of their 64 entries of
 27 flops. The store writes the record of the page that it fills in each of
@@ -1989,10 +1995,16 @@ ungated one:
 
 - The clock tree stage copies each register gate so that each copy drives
   16 to 32 of its registers, about the load of a leaf, and places the copy
-  at the centre of those registers. A copy of 32 registers that spread over
-  more than 60 um of half perimeter is split into two of 16, because the
-  wire then takes the clock slew at TT past the 60 ps that sign-off allows
-  at a clock pin, even from the largest gate cell.
+  at the centre of those registers. A copy of 32 registers that spread
+  over more than 60 um of half perimeter is split into two of 16, because
+  the wire then takes the clock slew at TT past the 60 ps that sign-off
+  allows at a clock pin, even from the largest gate cell. Once the tree is
+  built, a copy whose registers spread over more than 120 um is split in
+  two again beside its place, down to 8 registers a copy. On the first
+  layouts of release 1.3 a copy of 26 registers spread over 163 um gave
+  71.2 ps, which the flow's clock report caught. Split down to 8 before
+  the tree was built, such copies made the tree builder leave branches up
+  to 50 ps late.
 - It copies each macro gate so that each copy drives one macro clock pin,
   and fixes the copy within 20 um of its pin. This includes the tag and
   payload gates, so each payload bank gate becomes two.
@@ -2619,11 +2631,19 @@ to 11 hold 971 or 972 flops, chains 12 to 14 hold 736 and chain 15 holds
 
 Synthesis maps every register to the kit's ``DFFHQN`` flops. After the
 floorplan each is swapped for its scan twin (``SDFH``) of the same drive
-and threshold voltage, with ``scan_en`` on its enable, because the kit's
-own scan replacement does not work on ASAP7. After the first global
-placement the flops of each domain are ordered by location, west to east
-and back along bands 5.4 um high, and stitched from each flop's ``QN`` to
-the next one's ``SI``. The last flop of each chain drives ``scan_out``
+and threshold voltage, because the kit's own scan replacement does not work
+on ASAP7. The scan flops' enable is ``scan_en`` and ``test_mode`` together,
+through one ``AND2`` (``scan_shift_gate``) and a buffer tree of its own,
+while the clock gates take ``scan_en`` alone. With ``test_mode`` low a high
+``scan_en`` then only holds the gates open (see Gated register groups) and
+shifts no flop. Up to release 1.2 the flops took ``scan_en`` directly, so
+in that condition the routed netlist shifted its chains while the RTL ran
+as in ``func``, and sign-off's netlist simulation of the case
+``gates_open`` failed on the first layout of release 1.3.
+
+After the first global placement the flops of each domain are ordered by
+location, west to east and back along bands 5.4 um high, and stitched from
+each flop's ``QN`` to the next one's ``SI``. The last flop of each chain drives ``scan_out``
 through a buffer, and is never the first stage of a synchronizer.
 
 The flops of the controllers and of the reset synchronizers are not
@@ -2846,7 +2866,8 @@ and ends with every byte delivered and the counters checked. Each test
 keeps its own cycle budget, and the watchdog of the run is their sum. The
 runs ``ranges``, ``victim``, ``pages`` and ``errors`` are given as
 ``+test=ranges,host_descriptors``, ``+test=victim,victim_busy``,
-``+test=pages,gates_open`` and ``+test=errors,write_errors``. Each case also runs alone from power-up.
+``+test=pages,gates_open`` and ``+test=errors,write_errors``. Each case
+also runs alone from power-up.
 
 .. list-table::
    :header-rows: 1

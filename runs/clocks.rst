@@ -354,6 +354,116 @@ flow's extraction did (430.3 ps mean in ``func``), where run 17 showed a gap
 of under 3 ps. Sign-off's clocks check passed all 33 items, the clock slew
 at TT and the port skew included.
 
+The mean insertion delay of release 1.3
+---------------------------------------
+
+Release 1.3 holds each domain's mean at SS within 420 +/- 10 ps in every
+mode, and the clock-target script now judges it (nine more items). Run 18,
+the layout of release 1.2, had every sink within the window but means up
+to 23 ps over 420 ps. Three causes were found.
+
+The flow's extraction. The trim measured ``clk_dma`` at 430.3 ps in
+``func`` where the script and sign-off read 436.3 and 436.9 ps. The via
+resistance was not the cause: each stage's database carries the platform's
+17.2, 11.8 and 8.2 ohm cuts, and sourcing them again left 430.26 ps. The
+two extractions differ on the same wires (run 18, ``clk_dma`` mean in
+``func`` at SS, timed in the place-and-route tool):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - ``clk_core`` (ps)
+     - ``clk_dma`` (ps)
+     - ``clk_cfg`` (ps)
+   * - the flow's own extraction
+     - 419.56
+     - 430.26
+     - 433.89
+   * - the same, via resistance sourced again
+     - 419.56
+     - 430.26
+     - 433.89
+   * - the clock-target script's SPEF (open tools)
+     - 419.55
+     - 436.83
+     - 435.88
+   * - sign-off's mean clock arrival
+     - 419.64
+     - 436.92
+     - 435.91
+
+The root-level ``clk_dma`` net reads 9.89 fF against 10.53 fF, and that of
+``clk_cfg`` 12.63 against 14.12 fF (Tools, section Extraction). The trim
+and the flow's clock report now time the trees on the open tools' SPEF, and
+the trim aims the flow's own extractions at 420 ps less the gap it measures.
+
+The trim's steps. The last pad could only be resized, and on run 18 its
+nearest sizes gave 430.0 and 406.0 ps. The trim now pads each chain up to
+its aim, sizes the pad on the root net (``BUFx4`` to ``BUFx12f``, RVT or
+LVT) and the one before it (``BUFx2`` to ``BUFx12f``), and after routing
+swaps both pads' threshold voltage on the open tools' SPEF, which needs no
+new routing.
+
+The ``scan_clk`` entry. One RVT ``BUFx12f`` drove all three scan gates
+and their flop buffers, and ``shift`` reached the controller outputs 4.9 to
+7.8 ps after ``func``. Three entry buffers on the pin (run 19) loaded its
+driving cell with three inputs and came 24 ps late. One LVT ``BUFx12f``
+does it (controller outputs at SS, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout and entry
+     - ``clk_core`` func / shift
+     - ``clk_dma`` func / shift
+     - ``clk_cfg`` func / shift
+   * - run 18, RVT ``BUFx12f``
+     - 78.9 / 86.7
+     - 80.1 / 85.0
+     - 79.5 / 87.0
+   * - run 19, three RVT ``BUFx12f``
+     - 79.2 / 103.5
+     - 80.7 / 102.4
+     - 79.8 / 104.9
+   * - run 18 timed with an LVT ``BUFx12f``
+     - 78.9 / 80.5
+     - 80.1 / 78.8
+     - 79.5 / 80.8
+
+Trial layouts on the way:
+
+- Run 19 (RTL with the tag gate, before the descriptor checks; three scan
+  entry buffers): ``func`` means 420.1, 418.5 and 419.3 ps, but ``shift``
+  24 ps late, 85 sinks outside the window.
+- Run 20 (clean checkout of 982f196): the trim sized ``clk_core``'s only pad
+  to a ``BUFx2`` on the root net, the sinks spread to 462.8 ps and the
+  flow's clock report stopped the run.
+- Run 21: LVT scan entry, chains padded to their aim. All 33 items pass,
+  ``clk_cfg`` 5.4 ps low.
+- Run 22: the trim prefers a mean at or above its aim and swaps flavors
+  after routing. Means 420.7, 419.5 and 419.5 ps in ``func`` and 422.0,
+  418.1 and 420.3 ps in ``shift``. The flow's new TT slew judgement then
+  failed it: one copy of 26 registers spread over 163 um gave 71.2 ps.
+- Runs 23 and 24 split copies over 60 um down to 8 registers before the
+  tree was built (at 60 um in run 23, at 120 um in run 24). The builder
+  left branches up to 50 ps late: run 23 routed with a ``clk_core`` skew of
+  71.5 ps and 318 sinks outside the window, and run 24 was stopped after
+  the tree stage with 104.1 ps and 589 sinks outside.
+- Run 25 splits a copy whose registers spread over 120 um once the tree is
+  built, beside its place (three copies). Skew stayed at 46.5 ps, the worst
+  TT clock slew fell to 55.2 ps, and the means were 420.6, 420.0 and
+  421.7 ps in ``func`` and 421.8, 418.4 and 422.3 ps in ``shift``.
+- Run 26 put the scan flops' enable behind an AND of ``scan_en`` and
+  ``test_mode`` at the scan swap (see the Specification, section Scan). The
+  placement changed, and the tree builder left a 69.4 ps ``clk_core`` skew
+  and a gate out of place, so the clock tree stage stopped.
+- Run 27 puts the AND in at the repair stage after the tree, on run 25's
+  placement and tree. The flow's clock report stopped it: ``clk_core``'s
+  latest sink was 459.0 ps in ``func`` and 460.3 ps in ``shift``.
+- Run 28 keeps 5 ps between the latest or earliest sink and the window when
+  the trim sets a mean. It is the closing layout of release 1.3.
+
 Not checked
 -----------
 

@@ -71,6 +71,11 @@ segments. The fixes of the third design review took some of that back.
      - 51,061
      - 14,047
      - 16,741
+   * - 36f56ab, release 1.3 (frozen)
+     - ``make synth`` in the clean checkout of 975f659 that built the closing layout of release 1.3
+     - 51,531
+     - 14,082
+     - 16,788
 
 With ``NUM_RANGES`` at 4 the slice now synthesizes to 51,313 cells, 6.9%
 above the estimate of about 48,000. A range costs about 1,700 cells, so 3
@@ -90,3 +95,13 @@ same 51,061 cells, as did the clean checkout of bf4ea50 that built run 18,
 the layout of release 1.2 (51,047 by sign-off's size check). Placement and
 repair closed those paths (+149.4 ps on ``clk_core`` at placement), and run
 18 has 63,066 logic cells after routing.
+
+Release 1.3 changes the RTL twice. The tag macros' gates open on each
+macro's ``ce`` (4ffdb62), which takes out one register of enables and the
+engine's tag-prepare state. The fill checks each range of a returned
+descriptor (36f56ab), which adds the bounds of the last kept range
+(``fill_stop_q``, ``fill_slot_q``), the registered connection compare and
+the record byte-count check. Synthesis gives 470 cells and 35 registers
+more than release 1.2, still 114 clock gates, and a worst slack before
+placement of -314.0 ps (total -154.0 ns), against -453.9 ps (-104.6 ns).
+The RTL of release 1.3 is frozen at 36f56ab.
