@@ -2027,47 +2027,49 @@ ungated one:
   at most 80 ps in the domain, in ``func``, ``shift`` and ``capture``. The
   gates themselves are not sinks.
 
-.. list-table:: Last stage before a sink at SS. The leaves and memory drivers are those of run 15, the gates those of run 18, the layout of release 1.2
+.. list-table:: Last stage before a sink at SS in func on run 28, the layout of release 1.3, from the flow's clock report (``make clock-report``), delay from the driver's clock input to the sink
    :header-rows: 1
 
    * - Sink
      - Last stage
      - Delay
    * - ``clk_core`` register
-     - ``BUFx8`` leaf, 16 to 28 flops
-     - 41 to 49 ps
+     - ``BUFx12f`` or ``BUFx6f`` leaf, 3 to 25 flops (3,749 pins)
+     - 27.2 to 45.9 ps
    * - ``clk_core`` register behind a gate
-     - ``ICGx3`` to ``ICGx5`` (50 copies) or ``ICGx4DC`` to ``ICGx8DC``
-       (238 copies), 16 to 32 flops
-     - 19 to 38 ps in run 18
+     - ``ICGx2`` to ``ICGx8DC``, 8 to 32 flops (7,950 pins)
+     - 22.2 to 49.1 ps
    * - ``clk_dma`` register
-     - ``BUFx12f`` or ``BUFx6f`` leaf, 12 to 39 flops
-     - 32 to 36 ps
+     - ``BUFx12f`` or ``BUFx6f`` leaf, 5 to 17 flops (282 pins)
+     - 24.4 to 37.9 ps
    * - ``clk_dma`` register behind a gate
-     - ``ICGx4`` (1 copy) or ``ICGx5p33DC`` to ``ICGx8DC`` (64 copies), 16
-       to 32 flops
-     - 18 to 28 ps in run 18
-   * - macro clock pin
-     - memory driver, ``BUFx4`` to ``BUFx12f``
-     - 39 to 93 ps
+     - ``ICGx3`` to ``ICGx8DC``, 16 to 32 flops (1,928 pins)
+     - 17.5 to 28.7 ps
+   * - ``clk_cfg`` register
+     - ``BUFx12f``, ``BUFx8`` or ``BUFx6f`` leaf, 4 to 11 flops (129 pins)
+     - 29.2 to 35.8 ps
    * - macro clock pin behind a gate
-     - ``ICGx5p33DC`` to ``ICGx8DC``, one pin (25 to 30 fF)
-     - 25 to 35 ps in run 18
+     - ``ICGx6p67DC`` or ``ICGx8DC``, one pin (14 on ``clk_core``, 4 on
+       ``clk_dma``)
+     - 29.2 to 40.1 ps
+
+Release 1.1 hung each macro clock pin on a memory driver (``BUFx4`` to
+``BUFx12f``), which took 39 to 93 ps. That figure comes from a timing
+session on run 15 of which no record was kept, and it cannot be measured
+again, because from release 1.2 every macro clock pin is behind a gate.
 
 The plain ICG cells have the leaf buffers' 2.1 fF clock pin but drive 16
 to 32 flops more slowly than a leaf, so most copies came out as DC cells,
-whose 5.6 fF clock pin loads the net above them more. Run 18, the layout of
-release 1.2, has 353 copies of the 97 register gates (16 to 32 registers
-each, 27.9 on average, placed on average 1.4 um from the centre of their
-registers) and 18 copies of the macro gates. Every gate stands 8 stages
-from the controller output on ``clk_core`` and 9 on ``clk_dma``, as the
-leaves do. 316 of the 371 copies bring their sinks within the aim; 50 are
-up to 11.7 ps earlier and 5 up to 7.8 ps later than the leaves beside
-them. The table gives the flow's figures after the ECO stage, at SS, and
-the clock-target script's figures for the same layout, which take the
-platform's via resistance, are in the run record Clocks.
+whose 5.6 fF clock pin loads the net above them more. Run 28, the layout
+of release 1.3, has 373 copies of the 97 register gates (370 cut before the
+tree, three of them cut in two again after it) and 18 copies of the macro
+gates. 315 of the 391 copies stand 8 stages from their controller output
+and 76 stand 9, as the leaves beside them do. 308 bring their sinks within
+the aim; 72 are up to 16.8 ps earlier and 11 up to 9.5 ps later than the
+leaves beside them. The figures are the flow's clock report after the ECO
+stage, at SS, on the open tools' extraction.
 
-.. list-table:: Sinks behind gates and ungated sinks in run 18, func at SS (flow's clock report)
+.. list-table:: Sinks behind gates and ungated sinks in run 28, func at SS (flow's clock report)
    :header-rows: 1
 
    * - Domain
@@ -2076,23 +2078,21 @@ platform's via resistance, are in the run record Clocks.
      - Ungated sinks
      - Their arrivals (ps)
    * - ``clk_core``
-     - 7,947
-     - 410.4 to 433.3, mean 419.5
-     - 3,731
-     - 411.9 to 438.2, mean 419.8
+     - 7,964
+     - 401.9 to 452.8, mean 415.1
+     - 3,749
+     - 402.9 to 447.1, mean 413.4
    * - ``clk_dma``
      - 1,932
-     - 426.4 to 443.5, mean 430.1
+     - 415.7 to 455.0, mean 419.3
      - 282
-     - 428.0 to 442.0, mean 431.5
+     - 418.2 to 442.6, mean 419.8
 
 The gated and ungated sinks of a domain arrive alike, so a gate adds no
-skew of its own. The clock tree stage found a mean of 349.0 ps before
-padding on ``clk_core`` and 325.4 ps on ``clk_dma``, and the trim after
-routing sizes the pad that drives each tree so that each mean comes as near
-420 ps as the pad's sizes allow. In run 18 the nearest on ``clk_dma`` were
-430.0 ps as ``BUFx3`` and 406.0 ps as ``BUFx6f``, so that tree stays
-10 ps late, inside the window.
+skew of its own. The trim after routing brings each mean to 420 ps, or as
+near as the room at the window's edges allows (see Clock tree). In run 28
+it held ``clk_core`` at 414.5 ps, because its latest sink would otherwise
+have come within 5 ps of 460 ps.
 
 ``make clock-targets`` counts the registers and macro pins behind gates
 among the sinks of their domain, and fails a buffer between a gate and its
@@ -2377,7 +2377,10 @@ gives 56.46 mW, with 13.91 mW of standard cells, so both targets are met.
 The clock tree and gates draw 4.97 mW against the estimate's 2.76 mW,
 because each gate copy takes a leaf's place and the tree above it still
 runs, and the registers 5.92 mW against 5.12 mW (the run record Power of
-release 1.2).
+release 1.2). From release 1.3 the tag macros' gates open on each macro's
+``ce``, and on its layout (run 28) the check gives 47.61 mW, with 13.73 mW
+of standard cells; the tag macros draw 1.68 mW where they drew 10.18 mW
+(the run record Power of release 1.3).
 
 Resets
 ------

@@ -212,3 +212,53 @@ figures, where a run has them, are the ones that count.
      - 0 markers
      - 63,066 logic cells, 62%
      - `clocks <clocks.rst>`_, `sign-off <signoff.rst>`_
+   * - nineteenth full flow (run 19), tag gate on ce, three scan_clk entry buffers, trim on sign-off's extraction
+     - working tree before 837a25c (RTL 4ffdb62 without the descriptor checks)
+     - GDS after 14_eco
+     - placed +113.5 / +196.4; routed +83.2 / +64.4 (flow, with wires)
+     - 0
+     - +10.4 (flow, FF)
+     - 0
+     - 0 markers
+     - 62%
+     - `clocks <clocks.rst>`_
+   * - twentieth full flow (run 20), the RTL of release 1.3, and a whole sign-off run stopped after its layout checks
+     - 982f196 (RTL 36f56ab), clean checkout
+     - GDS after 14_eco; flow's clock report failed a sink at 462.8 ps
+     - routed +97.8 / +102.9 (flow, with wires)
+     - 0
+     - not read
+     - 0
+     - 0 markers
+     - 62%
+     - `clocks <clocks.rst>`_
+   * - runs 21 and 22, LVT scan entry, the trim's new steps; run 22 also as the whole sign-off run of 975f659 (clean checkout, byte for byte the same layout)
+     - working trees before 837a25c and 089d522; 975f659
+     - GDS after 14_eco; sign-off failed gatesim (``test=pages,gates_open`` on the routed netlist), and the flow's clock report the clock slew at TT (71.2 ps)
+     - placed +89.5 / +181.1; routed +97.8 / +102.9 (flow); sign-off slack 60 of 60 items
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - sign-off DRC pass
+     - 62%
+     - `clocks <clocks.rst>`_, `sign-off <signoff.rst>`_
+   * - runs 23 to 27, gate copies split by spread, the scan shift gate
+     - working trees before c9a68da and d90fa9c
+     - 23 and 27 to GDS; 24 and 26 stopped at the clock tree stage
+     - run 25: routed +118.6 / +110.2 (flow); run 27: +123.6 / +137.6
+     - 0
+     - +10.1 to +10.5 (flow, FF)
+     - 0
+     - 0 markers
+     - 62%
+     - `clocks <clocks.rst>`_
+   * - twenty-eighth full flow (run 28), the layout of release 1.3, and whole sign-off
+     - 42c825d (RTL 36f56ab), clean checkout and a copy of its tree
+     - GDS after 14_eco, sign-off
+     - placed +89.5 / +181.1; routed +123.6 / +137.6 (flow, with wires); sign-off setup +47.0 at SS (+136.6 between registers)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - 0 markers; sign-off DRC pass
+     - 65,607 logic cells, 62.8%
+     - `clocks <clocks.rst>`_, `sign-off <signoff.rst>`_, `power <power.rst>`_, `reset <reset.rst>`_

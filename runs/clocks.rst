@@ -464,6 +464,55 @@ Trial layouts on the way:
 - Run 28 keeps 5 ps between the latest or earliest sink and the window when
   the trim sets a mean. It is the closing layout of release 1.3.
 
+.. list-table:: Mean insertion delay at SS by mode and domain, ps from the clock pin: the clock-target script (``make clock-targets`` in the recording ``make signoff`` runs) and sign-off's mean clock arrivals (report figures ``clock_arrival_*_SS``)
+   :header-rows: 1
+
+   * - Mode, domain
+     - Run 18, script
+     - Run 18, sign-off
+     - Run 28, script
+     - Run 28, sign-off
+   * - func ``clk_core``
+     - 419.0
+     - 419.6
+     - 413.9
+     - 414.6
+   * - func ``clk_dma``
+     - 436.3
+     - 436.9
+     - 418.8
+     - 419.4
+   * - func ``clk_cfg``
+     - 435.4
+     - 435.9
+     - 419.8
+     - 420.2
+   * - shift ``clk_core``
+     - 426.8
+     - 427.4
+     - 415.1
+     - 415.7
+   * - shift ``clk_dma``
+     - 441.2
+     - 441.8
+     - 417.3
+     - 417.8
+   * - shift ``clk_cfg``
+     - 442.9
+     - 443.4
+     - 420.4
+     - 420.8
+
+Capture equals ``func`` on the fast domains and ``shift`` on ``clk_cfg`` in
+both runs. The script reads each mean 0.4 to 0.7 ps below sign-off's. On
+run 28 every sink lies between 401.4 and 455.0 ps, the skews are 50.5, 39.7
+and 6.5 ps, and ``clk_core``'s mean stands 6.1 ps below 420 ps by the
+trim's choice, because its latest sink would otherwise come within 5 ps of
+the window. The flow's clock report read the same layout within 0.7 ps of
+sign-off (414.5, 419.4 and 420.2 ps in ``func``). The tree builder's skew
+on ``clk_core`` (50.5 ps) is wider than run 18's 30.5 ps; it was not
+examined further.
+
 Not checked
 -----------
 

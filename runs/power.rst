@@ -1,3 +1,71 @@
+Power of release 1.3
+====================
+
+Release 1.3 opens each tag macro's clock gate on that macro's own ``ce``
+(the Specification, section Register files and descriptor macros). Up to
+release 1.2 the gate's enable was a register at 1 in every cycle but the one
+before a tag write, so the four tag macros took every edge of ``clk_core``.
+In the workload the new gates are open in 4.2% of the power window's cycles
+and 12.1% of the whole run (``make register-activity POWER_TABLE=`` on the
+RTL of 4ffdb62), against every cycle before.
+
+On run 28, the layout of release 1.3, the whole sign-off run with
+``--record`` gives 47.61 mW (``power_mw``), 23.21 mW from Liberty and
+the same fixed 24.4 mW of the macros, against 56.46 mW in release 1.2 and
+the goal of 71.3 mW. The standard cells draw 13.73 mW against 13.91 mW in
+release 1.2 and the goal of 15.4 mW (``make power-standard-cell`` on the
+run's instance table). The macro figures rest on the kit's typical-only
+views and are estimates.
+
+.. list-table:: By cell kind, from the instance tables of the whole sign-off runs of run 18 and run 28 (``make power-breakdown``)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2 (mW)
+     - Release 1.3 (mW)
+   * - four tag RAMs
+     - 10.18
+     - 1.68
+   * - four payload RAMs
+     - 6.54
+     - 6.36
+   * - two descriptor RAMs
+     - 0.76
+     - 0.76
+   * - four register files
+     - 0.67
+     - 0.67
+   * - registers
+     - 5.92
+     - 5.84
+   * - clock tree
+     - 4.09
+     - 3.94
+   * - clock gates
+     - 0.88
+     - 0.81
+   * - other logic
+     - 3.01
+     - 3.13
+   * - standard cells
+     - 13.91
+     - 13.73
+   * - all, from Liberty
+     - 32.06
+     - 23.21
+   * - fixed macro powers
+     - 24.4
+     - 24.4
+   * - ``power_mw``
+     - 56.46
+     - 47.61
+
+The tag RAMs give 8.50 mW of the 8.85 mW saved. Each tag macro now draws
+0.42 mW, of which 0.13 mW is leakage, where it drew 2.54 to 2.55 mW. The
+standard cells change little: the descriptor checks add 35 registers and
+their logic, and the tag gates' enable register and the engine's
+tag-prepare state are gone.
+
 Power of release 1.2
 ====================
 

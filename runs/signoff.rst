@@ -1,6 +1,99 @@
 Sign-off runs
 =============
 
+Release 1.3, the recording run
+------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a copy of the tree of commit
+42c825d whose build already held run 28, so its ``gds`` step built nothing.
+``make signoff`` in a clean checkout of the same commit rebuilt that layout
+byte for byte (``14_eco.def`` md5 9c2ede3cd76a5b725120b33dc0217c7e, see the
+next section). The sign-off command took 93 minutes, with the clean
+checkout's run beside it on the machine. It printed:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 72 s
+   PASS  size         2 of 2 items passed, 92 s
+   PASS  grid         7 of 7 items passed, 96 s
+   PASS  design       14 of 14 items passed, 98 s
+   PASS  structure    7 of 7 items passed, 112 s
+   PASS  lvs          7 of 7 items passed, 468 s
+   PASS  parasitics   3 of 3 items passed, 837 s
+   PASS  electrical   19 of 19 items passed, 838 s
+   PASS  slack        60 of 60 items passed, 845 s
+   PASS  corners      14 of 14 items passed, 846 s
+   PASS  bench        18 of 18 items passed, 893 s
+   PASS  crossings    13 of 13 items passed, 1069 s
+   PASS  coverage     3 of 3 items passed, 1146 s
+   PASS  routing      5 of 5 items passed, 1795 s
+   PASS  power        5 of 5 items passed, 2264 s
+   PASS  macros       15 of 15 items passed, 2580 s
+   PASS  ir           2 of 2 items passed, 3251 s
+   PASS  gatesim      24 of 24 items passed, 3263 s
+   PASS  drc          3 of 3 items passed, 3501 s
+   PASS  equiv        6 of 6 items passed, 3653 s
+   PASS  mutants      2 of 2 items passed, 3907 s
+   PASS  rtl          7 of 7 items passed, 4266 s
+   PASS  exceptions   3 of 3 items passed, 5586 s
+   PASS  constrained  26 of 26 items passed, 5586 s
+   PASS  clocks       33 of 33 items passed, 5587 s
+   PASS  sdc          35 of 35 items passed, 5590 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       29 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rac_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures went to ``runs/signoff.csv`` (commit ce5d427). The worst setup
+slack was +47.0 ps at SS in ``func`` and ``capture``, on the same output
+path as in release 1.2, from ``rst_core_n`` through the reset gate of
+``delivery_tvalid`` under the 1.0 ns bound, +136.6 ps between registers
+(``fifo_count_q`` into ``out_user_q`` in the delivery unit) and +305.0 ps in
+``shift``. The worst hold slack was +9.3 ps at FF in every mode. The static
+drop was 1.21% on VDD and 0.80% on VSS, and the power 47.61 mW. Sign-off's
+mean clock arrivals at SS were 414.6, 419.4 and 420.2 ps in ``func`` and
+415.7, 417.8 and 420.8 ps in ``shift`` (``clk_core``, ``clk_dma``,
+``clk_cfg``), and its worst clock slew at TT 58.1 ps, as the flow's clock
+report read it. The worst path of each mode and corner is in
+``closing/worst_paths.txt``, with the layout picture and the congestion map
+at global routing beside it.
+
+Why the setup margin fell in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's worst setup slack fell from +68.2 ps in release 1.1 to +44.9 ps
+in release 1.2 (``rst_core_n`` to ``delivery_tvalid``). Timed again on run
+18 with sign-off's SS libraries and the clock check's SPEF, the path
+reproduced +44.87 ps. Its budget, input external delay and route were
+unchanged, and ``rst_core_n`` kept its four loads (the gate enables' reset
+terms hang on the synchronized reset, not on the port). The 23.3 ps went
+into the data path: the timing repair after the clock tree had shrunk and
+moved to lower threshold voltage all six cells of the path, leaving an
+``HB1xp67`` as its output buffer (87.7 ps against 39.0 ps for release 1.1's
+``BUFx6f``). That repair resized 10,874 cells on run 18, most of them on
+paths that met. The flow reads this path about 78 ps more optimistically
+than sign-off, because its input external delay on ``rst_core_n`` is
+8.7 ps against sign-off's 86.7 ps; the cause of that difference was not
+found.
+
+Between registers the two releases report different paths. Release 1.1's
++94.4 ps was the drain's page walk, which read +162 ps or better on run 18.
+Release 1.2's +69.9 ps was the descriptor merge (``last_desc_q`` into
+``range_start_rel_q``), for which release 1.1 recorded no figure. On run 17,
+with the same RTL, that path read +218.3 ps. On run 18 its net clock cost
+(launch late against capture early, less the reconvergence credit) rose
+from 16.7 to 52.2 ps, because its launch and capture registers sat behind
+gate copies on opposite halves of the tree, and its logic from 643.4 to
+768.8 ps, which the repair after the clock tree had rebuilt. Release 1.1's layout is no longer on this
+machine, so its side of each comparison rests on the committed reports.
+Release 1.3 takes the port path back to +47.0 ps and the register paths to
++136.6 ps.
+
 Release 1.2 from a clean checkout
 ---------------------------------
 
