@@ -49,6 +49,32 @@ checkout's run beside it on the machine. It printed:
    N/A   record       29 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS rac_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The steps of ``make signoff`` around it:
+
+.. code-block:: text
+
+   === step gds: PASS in 0 s
+   === step clock-report: PASS in 35 s
+   === step clock-report-bad: PASS in 9 s
+   === step signoff-run: PASS in 5606 s
+   === step power-standard-cell: PASS in 3 s
+   === step power-breakdown-bad: PASS in 1 s
+   === step scan-sim: PASS in 10 s
+   === step reset-xcheck: PASS in 1 s
+   === step clock-targets: PASS in 107 s
+   === step ctrl-sim: PASS in 44 s
+   === step regs-unit: PASS in 54 s
+   === step views: PASS in 108 s
+   === step reset-xcheck-netlist: PASS in 7 s
+   === step check-views: PASS in 328 s
+   === step check-views-bad: PASS in 38 s
+   15 passed, 0 failed
+
+The flow's clock report read a worst clock slew of 58.1 ps at TT and made
+its bad case fail (198.5 ps). The reset check passed on the routed netlist
+of the hand-off views, and the views check passed its six models with gaps
+of at most 6.9 ps at SS and 2.8 ps at FF, its bad case failing as it must.
+
 Its figures went to ``runs/signoff.csv`` (commit ce5d427). The worst setup
 slack was +47.0 ps at SS in ``func`` and ``capture``, on the same output
 path as in release 1.2, from ``rst_core_n`` through the reset gate of
@@ -63,8 +89,49 @@ report read it. The worst path of each mode and corner is in
 ``closing/worst_paths.txt``, with the layout picture and the congestion map
 at global routing beside it.
 
+Release 1.3 from a clean checkout
+---------------------------------
+
+``make signoff`` ran in a clean clone of commit 42c825d with an empty build
+folder, beside the recording run. It synthesized the frozen RTL and built
+run 28 byte for byte (``14_eco.def`` md5
+9c2ede3cd76a5b725120b33dc0217c7e). Its steps:
+
+.. code-block:: text
+
+   === step gds: PASS in 1246 s
+   === step clock-report: PASS in 91 s
+   === step clock-report-bad: PASS in 6 s
+   === step signoff-run: FAIL in 5614 s
+   === step power-standard-cell: PASS in 3 s
+   === step power-breakdown-bad: PASS in 1 s
+   === step scan-sim: PASS in 11 s
+   === step reset-xcheck: PASS in 1 s
+   === step clock-targets: PASS in 129 s
+   === step ctrl-sim: PASS in 48 s
+   === step regs-unit: PASS in 65 s
+   === step views: PASS in 116 s
+   === step reset-xcheck-netlist: PASS in 9 s
+   === step check-views: PASS in 311 s
+   === step check-views-bad: PASS in 40 s
+   14 passed, 1 failed
+
+Its sign-off run passed 28 checks and failed ``record`` alone, because the
+commit still held release 1.2's ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  record       29 of 31 items passed, 0 s
+           fail excepted_endpoints: 5964, recorded as 5932 (within 0.02)
+           fail power_mw: 47.607, recorded as 56.456 (within 1.13)
+   SIGNOFF FAIL rac_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A clean-checkout run at a commit that holds release 1.3's figures, and the
+release run (``--release``, started at ce5d427 on run 28), were not
+completed in this work.
+
 Why the setup margin fell in release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+----------------------------------------
 
 Sign-off's worst setup slack fell from +68.2 ps in release 1.1 to +44.9 ps
 in release 1.2 (``rst_core_n`` to ``delivery_tvalid``). Timed again on run
