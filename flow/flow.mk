@@ -192,6 +192,15 @@ clock-report-bad: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb $(CLOCK_SPEF) flow/clock_sl
 		echo "$$case: rejected, $$(grep -m 1 '^clock slew at TT' $$log)"; \
 	done
 
+# The worst path from each reset port, with and without the launch clock's source latency that sign-off's timer adds
+.PHONY: reset-port-path
+reset-port-path: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb $(CLOCK_SPEF) flow/reset_port_path.tcl
+	@for port in rst_core_n rst_dma_n rst_cfg_n; do \
+		FLOW_STAGE=$(CLOCK_STAGE) FLOW_SPEF=$(CLOCK_SPEF) RESET_PORT=$$port $(FLOW_ENV) $(PNR) flow/reset_port_path.tcl \
+			> $(FLOW_LOGS)/reset_port_path_$$port.log 2>&1 || { tail -20 $(FLOW_LOGS)/reset_port_path_$$port.log; exit 1; }; \
+		grep '^reset port path:' $(FLOW_LOGS)/reset_port_path_$$port.log; \
+	done
+
 .PHONY: cts cts-repair
 cts: $(FLOW_RESULTS)/7_cts.odb
 cts-repair: $(FLOW_RESULTS)/8_cts_repair.odb

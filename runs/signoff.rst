@@ -145,8 +145,32 @@ moved to lower threshold voltage all six cells of the path, leaving an
 ``BUFx6f``). That repair resized 10,874 cells on run 18, most of them on
 paths that met. The flow reads this path about 78 ps more optimistically
 than sign-off, because its input external delay on ``rst_core_n`` is
-8.7 ps against sign-off's 86.7 ps; the cause of that difference was not
-found.
+8.7 ps against sign-off's 86.7 ps.
+
+The cause of that difference was found on run 28 (``make reset-port-path``,
+``flow/reset_port_path.tcl``, on the open tools' SPEF of ``14_eco``). The
+reset ports are timed by ``set_max_delay -ignore_clock_latency`` alone,
+with an input delay of 0 on the domain clock, which is a generated clock at
+its controller's output cell. Sign-off's timer (OpenSTA 3.1.0) starts such
+a path after the generated clock's source latency, the path from
+``clk_core_pll`` through the entry buffer and controller A to
+``u_ctrl_a/u_clk_out/Y``; the flow's timer starts it at the input delay.
+Neither adds the capture clock's latency. On run 28 the source latencies
+are 87.4, 88.3 and 87.8 ps (``clk_core``, ``clk_dma``, ``clk_cfg``), and
+the flow's slack less this latency equals sign-off's:
+
+.. code-block:: text
+
+   reset port path: rst_core_n to delivery_tvalid, slack 134.4 ps as the flow times it; clk_core source latency 87.4 ps at u_ctrl_a/u_clk_out/Y; slack 47.0 ps with it
+   reset port path: rst_dma_n to host_bready, slack 259.3 ps as the flow times it; clk_dma source latency 88.3 ps at u_ctrl_b/u_clk_out/Y; slack 171.1 ps with it
+   reset port path: rst_cfg_n to u_rst_cfg/u_bypass/A2, slack 949.8 ps as the flow times it; clk_cfg source latency 87.8 ps at u_cfg_mux/u_clk_out/Y; slack 862.0 ps with it
+
+Sign-off read +47.0 ps and +171.0 ps for the first two (its ``func`` SS
+report). The flow's timing repair therefore sees about 87 ps more margin on
+these paths than sign-off grants, which is why the repair after the clock
+tree could shrink the ``rst_core_n`` path of release 1.2. The layout of
+release 1.3 is not changed for it; a later layout can give the flow the
+latency on these three ports.
 
 Between registers the two releases report different paths. Release 1.1's
 +94.4 ps was the drain's page walk, which read +162 ps or better on run 18.

@@ -134,9 +134,14 @@ Open:
   the window. The tree builder's skew is 50.5 ps on `clk_core`, where run 18
   had 30.5 ps.
 - The reset check tries a later reset only from an idle register port.
-- The flow reads the delivery port path about 78 ps more optimistically than
-  sign-off, whose input external delay on `rst_core_n` is larger; the cause
-  was not found.
+- The flow reads each reset port's paths about 87 ps more optimistically
+  than sign-off. The cause is found: under `set_max_delay
+  -ignore_clock_latency`, sign-off's timer starts the path after the source
+  latency of the generated launch clock (the controller path, 87.4 ps for
+  `clk_core` on run 28) and the flow's timer does not; with that latency
+  added, the flow's slack equals sign-off's +47.0 ps (`make
+  reset-port-path`, [runs/signoff.rst](runs/signoff.rst)). The flow's
+  repair does not yet count it.
 
 ## Using it
 
@@ -155,6 +160,7 @@ step.
 | `make bench-bad` | every broken RTL variant in `tests/cases` must fail the bench (outside CI) |
 | `make place`, `make gds` | the flow to a legal placement, or to the GDS, under `build/flow` |
 | `make clock-report`, `make clock-targets` | the flow's clock report of each gate, domain and last stage in each mode with the clock slew at TT, on the open tools' extraction (`make clock-report-bad` shows a weak gate copy failing it), and the clock-target script: utilization, SLVT share, and each domain's mean, sinks and skew in each mode |
+| `make reset-port-path` | the worst path from each reset port on the routed layout, as the flow times it and with the launch clock's source latency that sign-off's timer adds |
 | `make reset-xcheck`, `make reset-xcheck-netlist` | the four-state reset check on the RTL, and on the routed netlist of the hand-off views |
 | `make ctrl-sim`, `make regs-unit`, `make dma-unit` | the controller simulation, the register bridge bench, the dma half's unit bench |
 | `make model` | the Murphi models of spill and fill and of the lookup pipeline (outside CI) |
