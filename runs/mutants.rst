@@ -53,6 +53,11 @@ figures and survivors.
    * - survivors
      - 8, 17, 29 (all modules), 94, 97 (control logic)
 
+The release run of release 1.3 (``--release``, at commit 8013dec on run 28;
+``runs/signoff.rst``), which counts the design's own testbench alone, gave
+the same figures and the same survivors: 27 of 30 with mutant 9 set aside,
+and 18 of 20 with mutants 90 and 92 proved equal by sign-off.
+
 Mutants 5, 23 and 24 are caught by ``test=pages,gates_open`` and mutant 11
 by ``test=victim,victim_busy``, all four by the design's own testbench. The
 mutants stage took 559 s. ``test=ranges,host_descriptors`` catches no

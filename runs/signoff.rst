@@ -126,9 +126,64 @@ commit still held release 1.2's ``runs/signoff.csv``:
            fail power_mw: 47.607, recorded as 56.456 (within 1.13)
    SIGNOFF FAIL rac_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-A clean-checkout run at a commit that holds release 1.3's figures, and the
-release run (``--release``, started at ce5d427 on run 28), were not
-completed in this work.
+The release run of release 1.3
+------------------------------
+
+``signoff run signoff/rac_slice.toml --release -j 6 --out
+build/signoff/release`` ran in a clean clone checked out at commit 8013dec,
+whose build folder held run 28 from the clean-checkout run above (the flow's
+inputs are the same at 42c825d and 8013dec; the commits between them change
+records and the README). It gave SIGNOFF PASS in 5,488 s:
+
+.. code-block:: text
+
+   signoff 1.6d: rac_slice (block, asap7); logs in build/signoff/release
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 59 s
+   PASS  size         2 of 2 items passed, 71 s
+   PASS  grid         7 of 7 items passed, 81 s
+   PASS  structure    7 of 7 items passed, 86 s
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  lvs          7 of 7 items passed, 366 s
+   PASS  crossings    13 of 13 items passed, 776 s
+   PASS  routing      5 of 5 items passed, 1073 s
+   PASS  coverage     3 of 3 items passed, 1081 s
+   PASS  bench        18 of 18 items passed, 1172 s
+   PASS  parasitics   3 of 3 items passed, 1515 s
+   PASS  electrical   19 of 19 items passed, 1516 s
+   PASS  slack        60 of 60 items passed, 1529 s
+   PASS  corners      14 of 14 items passed, 1534 s
+   PASS  power        5 of 5 items passed, 1538 s
+   PASS  macros       15 of 15 items passed, 1993 s
+   PASS  ir           2 of 2 items passed, 2115 s
+   PASS  drc          3 of 3 items passed, 2692 s
+   PASS  gatesim      24 of 24 items passed, 2704 s
+   PASS  equiv        6 of 6 items passed, 2832 s
+   PASS  mutants      2 of 2 items passed, 3057 s
+           all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+           control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+           note: survivor 8 (all): rtl/rac_spill_fill_core.sv:847: u_core.u_engine.walk_range_q[1] stuck at 1
+           note: survivor 17 (all): rtl/rac_core_regs.sv:180: bit 25 of 'seg_ooo_q + 32'(event_q[4])' stuck at 0
+           note: survivor 29 (all): rtl/rac_dma.sv:621: u_dma.read_job_q[11] stuck at 1
+           note: survivor 94 (control): rtl/rac_desc_pipe.sv:206: '!drop4_q' stuck at 1
+           note: survivor 97 (control): rtl/rac_spill_fill_core.sv:1046: u_core.u_engine.rx_status stuck at 0
+   PASS  rtl          7 of 7 items passed, 3486 s
+   PASS  exceptions   3 of 3 items passed, 5485 s
+   PASS  clocks       33 of 33 items passed, 5485 s
+   PASS  constrained  26 of 26 items passed, 5485 s
+   PASS  sdc          35 of 35 items passed, 5488 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS rac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(The two mutant items are quoted from the run's report.json, and the survivors' notes are shortened to their place and change.)
+At the release, sign-off counted the design's own testbench alone: 27 of
+30 mutants over all modules against the bar of 26, and 18 of 20 in control
+logic against 14. The survivors are those of the recording run, with the
+reasons in ``runs/mutants.rst``; the two control mutants that sign-off
+proved equivalent, 90 and 92, are not among them. The record check
+compared the run's figures with ``runs/signoff.csv`` of commit ce5d427 and
+passed all 31.
 
 Why the setup margin fell in release 1.2
 ----------------------------------------
