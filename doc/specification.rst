@@ -3093,7 +3093,11 @@ What the models leave out, to stay within five minutes:
   pushed in the cycle in which a dma reset rises, are not modelled.
 - The pipeline model has two ways and one LRU bit instead of four ways and
   the tree, no classification into in order, out of order and duplicate,
-  no drains or page allocation, and no errors or resets.
+  no drains or page allocation, and no errors or resets. With two ways its
+  victim rule (a free way, else the LRU way, else the other way) is the
+  tree walk of section Tag lookup; the walk's move to the other half of
+  four ways when both ways of a half are busy is tested by the testbench
+  case ``victim_busy`` alone, not model-checked.
 
 Each broken variant fails as it must:
 
