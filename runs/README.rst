@@ -262,3 +262,13 @@ figures, where a run has them, are the ones that count.
      - 0 markers; sign-off DRC pass
      - 65,607 logic cells, 62.8%
      - `clocks <clocks.rst>`_, `sign-off <signoff.rst>`_, `power <power.rst>`_, `reset <reset.rst>`_
+   * - run 28 again: release run of release 1.3, and ``make signoff`` from a clean checkout
+     - 8013dec (RTL 36f56ab); the release run on run 28 in a clean clone, ``make signoff`` in a fresh clone that rebuilt run 28 byte for byte
+     - release run SIGNOFF PASS (29 passed); ``make signoff`` 15 of 15 steps
+     - sign-off setup +47.0 at SS, as recorded; the flow reads the ``rst_core_n`` path +134.4, and +47.0 with ``clk_core``'s source latency (``make reset-port-path``)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - sign-off DRC pass
+     - 65,607 logic cells, 62.8%
+     - `sign-off <signoff.rst>`_, `mutants <mutants.rst>`_

@@ -185,6 +185,41 @@ proved equivalent, 90 and 92, are not among them. The record check
 compared the run's figures with ``runs/signoff.csv`` of commit ce5d427 and
 passed all 31.
 
+Release 1.3 from a clean checkout of 8013dec
+--------------------------------------------
+
+``make signoff`` then ran with an empty ``HOME`` in a fresh clone of commit
+8013dec, which holds release 1.3's ``runs/signoff.csv``, beside the release
+run. It synthesized the frozen RTL, built run 28 byte for byte again
+(``14_eco.def`` md5 9c2ede3cd76a5b725120b33dc0217c7e) and passed every
+step:
+
+.. code-block:: text
+
+   === step gds: PASS in 1166 s
+   === step clock-report: PASS in 100 s
+   === step clock-report-bad: PASS in 7 s
+   === step signoff-run: PASS in 5315 s
+   === step power-standard-cell: PASS in 4 s
+   === step power-breakdown-bad: PASS in 1 s
+   === step scan-sim: PASS in 10 s
+   === step reset-xcheck: PASS in 2 s
+   === step clock-targets: PASS in 122 s
+   === step ctrl-sim: PASS in 37 s
+   === step regs-unit: PASS in 56 s
+   === step views: PASS in 107 s
+   === step reset-xcheck-netlist: PASS in 7 s
+   === step check-views: PASS in 289 s
+   === step check-views-bad: PASS in 34 s
+   15 passed, 0 failed
+
+Its sign-off run gave ``SIGNOFF PASS rac_slice: 29 passed``, the record
+check passing 31 of 31 against ``runs/signoff.csv``. The flow's clock report
+read 58.1 ps of clock slew at TT and rejected its bad case (198.5 ps), the
+standard-cell power was 13.73 mW against 15.4 mW, the clock-target script
+passed its 33 items, and the views check passed its six models with gaps
+of at most 6.9 ps at SS and 2.8 ps at FF, as in the recording run.
+
 Why the setup margin fell in release 1.2
 ----------------------------------------
 

@@ -23,9 +23,11 @@ and a run for descriptors the slice never writes. The layout puts the scan
 flops' shift behind `test_mode`, splits far-spread gate copies after the
 clock tree, gives `scan_clk` an LVT entry buffer, and trims each tree on
 the open tools' extraction. Release 1.3's layout is run 28, which `make
-signoff` built byte for byte in a clean checkout of commit 42c825d, and the
-figures below come from that layout and its whole sign-off run, recorded in
-[runs/](runs/README.rst), unless the run column says otherwise.
+signoff` built byte for byte in clean checkouts of commits 42c825d and
+8013dec, and the figures below come from that layout and its whole sign-off
+run, recorded in [runs/](runs/README.rst), unless the run column says
+otherwise. Release 1.3 builds from commit 8013dec, with its release run at
+the same commit.
 
 Earlier releases still build from their commits: release 1.2 (RTL a37da28,
 run 18) from bf4ea50, with its release run at e754c94; release 1.1 (RTL
@@ -47,7 +49,7 @@ run 18) from bf4ea50, with its release run at e754c94; release 1.1 (RTL
 | 1,000 arrival and delivery beats per kcycle, 500 segments per kcycle | 1000, 1000, 500 | the same | bench workload run |
 | Reordered traffic at the port's 200 Gb/s | swapped pairs 1000 / 1000, bursts reordered over 64 connections 979 / 973 beats per kcycle (at least 950 and 870 asserted), 500 segments per kcycle behind a drain | swapped pairs 1000 / 1000, reordered 983 / 980, 500 | bench workload run |
 | DRC and LVS of the GDS | pass | pass | sign-off |
-| Mutants at a release, the design's own testbench alone: 26 of 30, 14 of 20 in control logic | 27 of 30 and 18 of 20 by the design's own testbench alone on the default draw, in every whole run of release 1.3; the release run's own verdict is not yet recorded (see below) | 24 of 30 (failed), control passed | release run |
+| Mutants at a release, the design's own testbench alone: 26 of 30, 14 of 20 in control logic | 27 of 30 and 18 of 20 by the design's own testbench alone on the default draw, passed in the release run | 24 of 30 (failed), control passed | release run |
 | Power on the workload run at most 71.3 mW (release 1.2's goal) | 47.61 mW | 56.46 mW | sign-off power, goals |
 | Standard-cell power at most 15.4 mW (release 1.2's goal) | 13.73 mW | 13.91 mW | `make power-standard-cell` |
 
@@ -69,23 +71,27 @@ controller and register checks, the hand-off views, the reset check on
 their routed netlist, and the views check ([runs/signoff.rst](runs/signoff.rst)).
 Its figures are in [runs/signoff.csv](runs/signoff.csv) (commit ce5d427).
 Every domain's mean insertion delay lies within 420 +/- 10 ps in every mode.
-Nothing stands in the list of open items, [tb/pending](tb/pending).
+No sign-off item is pending: the list of pending items,
+[tb/pending](tb/pending), is empty.
 
-`make signoff` in a clean checkout of 42c825d rebuilt run 28 byte for byte
-and passed 14 of its 15 steps. Its sign-off run passed every check but
-`record`, which compared the run with the `runs/signoff.csv` of release
-1.2 that this commit still held (power 47.61 against 56.46 mW, 5,964
-against 5,932 excepted endpoints). A clean-checkout run at a commit that
-holds release 1.3's `runs/signoff.csv`, and the release run
-(`signoff run signoff/rac_slice.toml --release`, started at ce5d427 on run
-28), have not been completed for this commit, so release 1.3 is not yet
-signed off at the release bars. The figures of this README come from
-commit ce5d427 and its records.
+Release 1.3 is signed off at the release bars. The release run, `signoff
+run signoff/rac_slice.toml --release` at commit 8013dec on run 28, gave
+`SIGNOFF PASS rac_slice: 29 passed`, with the mutants bars passed by the
+design's own testbench alone (27 of 30, 18 of 20) and the record check
+passing 31 of 31. `make signoff` in a fresh clone of 8013dec, with an empty
+`HOME`, rebuilt run 28 byte for byte and passed all fifteen steps, its
+sign-off run giving `SIGNOFF PASS` as well ([runs/signoff.rst](runs/signoff.rst)).
+An earlier clean checkout of 42c825d had failed only `record`, because that
+commit still held release 1.2's `runs/signoff.csv`. The figures of this
+README come from commit ce5d427 and its records, and those of the reset
+port paths from `make reset-port-path` on run 28 at commit 40bdd96; the
+commits after 8013dec change records, the README and that report target,
+not the design or the flow.
 
 Closed in release 1.3, with their records:
 
 - The mutants bars by the design's own testbench alone, which a release
-  counts (to be confirmed by the release run): the testbench takes
+  counts, passed in the release run: the testbench takes
   `victim_busy`, `gates_open` and `write_errors` (each after an existing
   run, since sign-off allows twelve) and `host_descriptors`, and catches 27
   of 30 and 18 of 20 on the default draw ([runs/mutants.rst](runs/mutants.rst)).
@@ -116,14 +122,11 @@ Closed in release 1.3, with their records:
 - The last-stage delays in the specification's gating section are measured
   on run 28 by the flow's clock report.
 - Why setup margin fell in release 1.2: see [runs/signoff.rst](runs/signoff.rst).
+  The flow had read the path about 87 ps more optimistically than
+  sign-off; the cause is the launch clock's source latency, below.
 
 Open:
 
-- The release run of release 1.3 and a `make signoff` from a clean
-  checkout of a commit that holds release 1.3's `runs/signoff.csv` (both
-  about two hours) were not completed here. Every check they make passed
-  in the two whole runs above, the record comparison against release 1.3's
-  figures aside.
 - The SRAMs have only typical views, so every figure that includes them is
   an estimate.
 - Mutants 8, 17, 29 (all modules) and 94, 97 (control) survive; 94 is not
