@@ -125,12 +125,16 @@ diff -ruN a/rtl/rac_core_regs.sv b/rtl/rac_core_regs.sv
      end else begin
        lost_q <= lost_q + 32'(lost_event_q);
      end
-@@ -241,10 +278,14 @@
+@@ -241,10 +278,18 @@
      access || !rst_n |-> access_enable);
    a_lost_gate: assert property (@(posedge clk) disable iff (!check_reset_seen)
      lost_event_q != 4'd0 || !rst_n |-> count_enable[6]);
 +  a_lost_clear_gate: assert property (@(posedge clk) disable iff (!check_reset_seen)
 +    clear[6] |-> count_enable[6]);
++
++  // The read data holds while the acknowledge is high, in reset too, since the bridge captures it across clocks
++  a_rdata_held: assert property (@(posedge clk) disable iff (!check_reset_seen)
++    ack_q && $past(ack_q) |-> $stable(rdata_q));
  
    for (genvar c = 0; c < 6; c++) begin : g_count_check
      a_count_gate: assert property (@(posedge clk) disable iff (!check_reset_seen)
@@ -140,6 +144,20 @@ diff -ruN a/rtl/rac_core_regs.sv b/rtl/rac_core_regs.sv
    end
  
  endmodule
+diff -ruN a/rtl/rac_delivery.sv b/rtl/rac_delivery.sv
+--- a/rtl/rac_delivery.sv
++++ b/rtl/rac_delivery.sv
+@@ -731,8 +731,9 @@
+     !(segment_push && drain_push));
+   a_close_newest: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
+     drain_close |-> queue_count_q != 3'd0 && queue_segment_q[queue_newest] && queue_pending_q[queue_newest]);
++  // A segment far behind E passes as a cut-through segment behind queued commands, but delivers no beat
+   a_prefetch_alone: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
+-    prefetch |-> !cut_busy && queue_segment_q[load_index]);
++    prefetch |-> !out7_d && !(valid7_q && out7_q) && queue_segment_q[load_index]);
+   a_skid_room: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
+     (push_cut || push_drain) |-> skid_count != 2'd2 || pop);
+ 
 diff -ruN a/rtl/rac_desc_pipe.sv b/rtl/rac_desc_pipe.sv
 --- a/rtl/rac_desc_pipe.sv
 +++ b/rtl/rac_desc_pipe.sv
@@ -204,11 +222,13 @@ diff -ruN a/rtl/rac_dma.sv b/rtl/rac_dma.sv
    // Gate the register groups
    // Every gate is open for the whole reset, and each register keeps its own
 -  // load enable behind it. The transaction gate opens on the header and
-+  // load enable behind it. The register gate is the exception: it stays closed in
-+  // reset while the acknowledge is high, so that the read data holds still. The transaction gate opens on the header and
-   // address flags rather than on the commits, whose room check is too slow
-   // for a gate's enable.
+-  // address flags rather than on the commits, whose room check is too slow
+-  // for a gate's enable.
 -  assign register_gate_enable = ~rst_n | reg_access;
++  // load enable behind it. The register gate is the exception: it stays closed
++  // in reset while the acknowledge is high, so that the read data holds still.
++  // The transaction gate opens on the header and address flags rather than on
++  // the commits, whose room check is too slow for a gate's enable.
 +  assign register_gate_enable = (~rst_n & ~reg_ack) | reg_access;
    assign header_gate_enable = ~rst_n | header_take;
    assign desc_data_gate_enable = ~rst_n | desc_want;
@@ -263,7 +283,7 @@ diff -ruN a/rtl/rac_dma.sv b/rtl/rac_dma.sv
        end
      end
    end
-@@ -789,9 +804,9 @@
+@@ -789,11 +804,15 @@
      check_enable <= check_reset_seen & rst_n;
    end
  
@@ -274,8 +294,14 @@ diff -ruN a/rtl/rac_dma.sv b/rtl/rac_dma.sv
 +    !rst_n |-> (register_gate_enable || reg_ack) && header_gate_enable && desc_data_gate_enable
                 && transaction_gate_enable && fill_data_gate_enable && error_gate_enable);
  
++  // The read data holds while the acknowledge is high, in reset too, since the bridge captures it across clocks
++  a_rdata_held: assert property (@(posedge clk) disable iff (!check_reset_seen)
++    reg_ack && $past(reg_ack) |-> $stable(reg_rdata));
++
    // Each gate is open for every load that counts
-@@ -807,7 +822,7 @@
+   a_register_gate: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
+     reg_access |-> register_gate_enable);
+@@ -807,7 +826,7 @@
      push_now |-> fill_data_gate_enable);
    a_error_gate: assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
      write_answered || read_error || write_error || read_error_q || write_error_q || error_add_q != 2'd0
