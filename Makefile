@@ -81,13 +81,12 @@ regs-unit:
 	done
 	@echo "regs unit bench: 3 seeds PASS, bad cases rejected"
 
-# Whole sign-off: release 1.3's layout to GDS, the sign-off command and the project's own checks, then the ECO of
-# release 1.4 on that layout, its sign-off and the same checks on it
-SIGNOFF_STEPS = gds clock-report clock-report-bad signoff-run power-standard-cell power-breakdown-bad scan-sim reset-xcheck \
-	clock-targets ctrl-sim regs-unit views reset-xcheck-netlist check-views check-views-bad \
-	eco-compare eco-gds eco-gate-enable-paths eco-gate-enable-paths-bad eco-signoff-run \
-	eco-power-standard-cell eco-clock-report eco-reset-port-path eco-scan-sim eco-clock-targets eco-check-floorplan \
-	eco-views eco-reset-xcheck-netlist eco-check-views
+# Whole sign-off of the delivered release: release 1.3's layout, the ECOs of releases 1.4 and 1.5 on it, the sign-off
+# command on the result and the project's own checks on it
+SIGNOFF_STEPS = eco-compare eco-gds eco-gate-enable-paths eco-gate-enable-paths-bad eco-signoff-run \
+	eco-power-standard-cell power-breakdown-bad eco-clock-report eco-clock-report-bad eco-reset-port-path eco-scan-sim \
+	reset-xcheck eco-clock-targets ctrl-sim regs-unit eco-check-floorplan eco-views eco-reset-xcheck-netlist \
+	eco-check-views eco-check-views-bad
 
 .PHONY: signoff signoff-run
 signoff:
@@ -97,7 +96,7 @@ signoff:
 signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# Release 1.4: the ECO's sign-off, and the function checks of its patched copy
+# The ECO's sign-off, and the function checks of its patched copy
 ECO_SIGNOFF_CONFIG = signoff/rac_slice_eco.toml
 
 .PHONY: eco-bench eco-signoff-run

@@ -1,4 +1,5 @@
-# Release 1.4: the counter clear as a functional ECO on release 1.3's routed database
+# Release 1.4's counter clear as a functional ECO on release 1.3's routed database, and release 1.5's four repairs
+# as a second ECO on that result
 
 ECO_BUILD ?= build/eco
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -17,15 +18,25 @@ eco-copy: $(ECO_BUILD)/design.json
 ECO_START = build/flow/results/14_eco.odb
 ECO_RESULTS = $(ECO_BUILD)/results
 ECO_LOGS = $(ECO_BUILD)/logs
-ECO_STAGE = 15_functional_eco
+CLEAR_STAGE = 15_functional_eco
+ECO_STAGE = 16_fixes_eco
+ECO_SCRIPTS = flow/eco_start.tcl flow/eco_finish.tcl
 
-$(ECO_RESULTS)/$(ECO_STAGE).odb: flow/functional_eco.tcl $(FLOW_COMMON) $(ECO_START)
+$(ECO_RESULTS)/$(CLEAR_STAGE).odb: flow/functional_eco.tcl $(ECO_SCRIPTS) $(FLOW_COMMON) $(ECO_START)
+	@mkdir -p $(ECO_LOGS)
+	@echo "flow: $(CLEAR_STAGE)"
+	FLOW_DIR=$(ECO_BUILD) FLOW_THREADS=4 ECO_START=$(ECO_START) $(PNR) flow/functional_eco.tcl \
+		> $(ECO_LOGS)/$(CLEAR_STAGE).log 2>&1 || { tail -40 $(ECO_LOGS)/$(CLEAR_STAGE).log; rm -f $@; exit 1; }
+	@grep -E '^(cells added|new cells placed|routing violations|gate )' $(ECO_LOGS)/$(CLEAR_STAGE).log
+
+$(ECO_RESULTS)/$(ECO_STAGE).odb: flow/fixes_eco.tcl $(ECO_SCRIPTS) $(FLOW_COMMON) $(ECO_RESULTS)/$(CLEAR_STAGE).odb
 	@mkdir -p $(ECO_LOGS)
 	@echo "flow: $(ECO_STAGE)"
-	FLOW_DIR=$(ECO_BUILD) FLOW_THREADS=4 ECO_START=$(ECO_START) $(PNR) flow/functional_eco.tcl \
+	FLOW_DIR=$(ECO_BUILD) FLOW_THREADS=4 ECO_START=$(ECO_RESULTS)/$(CLEAR_STAGE).odb $(PNR) flow/fixes_eco.tcl \
 		> $(ECO_LOGS)/$(ECO_STAGE).log 2>&1 || { tail -40 $(ECO_LOGS)/$(ECO_STAGE).log; rm -f $@; exit 1; }
-	@grep -E '^(cells added|new cells placed|routing violations|gate )' $(ECO_LOGS)/$(ECO_STAGE).log
+	@grep -E '^(cells added|new cells placed|routing violations|far duplicates|gate )' $(ECO_LOGS)/$(ECO_STAGE).log
 
+$(ECO_RESULTS)/$(CLEAR_STAGE).def $(ECO_RESULTS)/$(CLEAR_STAGE).v: $(ECO_RESULTS)/$(CLEAR_STAGE).odb
 $(ECO_RESULTS)/$(ECO_STAGE).def $(ECO_RESULTS)/$(ECO_STAGE).v: $(ECO_RESULTS)/$(ECO_STAGE).odb
 
 # The flow's own rule makes it where make runs again with FLOW_BUILD set to the ECO's folder.
@@ -45,9 +56,13 @@ eco-gds: $(ECO_RESULTS)/rac_slice.gds
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) FLOW_FINAL=$(ECO_STAGE) CLOCK_STAGE=$(ECO_STAGE) \
 	CHECKS_BUILD=$(ECO_BUILD)/checks
 
-.PHONY: eco-clock-report eco-reset-port-path eco-views eco-check-views eco-reset-xcheck-netlist
+.PHONY: eco-clock-report eco-clock-report-bad eco-reset-port-path eco-views eco-check-views eco-check-views-bad \
+	eco-reset-xcheck-netlist
 eco-clock-report: eco-gds
 	$(ECO_MAKE) clock-report
+
+eco-clock-report-bad: eco-gds
+	$(ECO_MAKE) clock-report-bad
 
 eco-reset-port-path: eco-gds
 	$(ECO_MAKE) reset-port-path
@@ -57,6 +72,9 @@ eco-views: eco-gds
 
 eco-check-views: eco-views
 	$(ECO_MAKE) check-views
+
+eco-check-views-bad: eco-views
+	$(ECO_MAKE) check-views-bad
 
 eco-reset-xcheck-netlist: eco-views
 	$(ECO_MAKE) reset-xcheck-netlist
