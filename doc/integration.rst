@@ -26,72 +26,60 @@ south-west corner, along the edge.
      - Layer
      - Pins
      - Region
-     - Span in release 1.2
    * - ``arrival_*``
      - west
      - M4
      - 339
      - 31.55 to 111.55
-     - 31.60 to 111.47
    * - ``delivery_*``
      - east
      - M4
      - 339
      - 31.55 to 111.55
-     - 31.60 to 106.57
    * - ``host_*``
      - north
      - M5
      - 458
      - 54.48 to 174.48
-     - 54.54 to 174.44
    * - ``cfg_*``
      - south
      - M5
      - 83
      - 54.48 to 174.48
-     - 54.54 to 62.41
    * - ``scan_out[15:0]``, ``rst_cfg_n``, ``rst_core_n``
      - south
      - M5
      - 18
      - 54.48 to 174.48
-     - 62.51 to 65.48 (``scan_out``), 88.43, 118.86
    * - ``scan_en``, ``rst_dma_n``, ``test_mode``
      - south
      - M5
      - 3
      - 54.48 to 174.48
-     - 131.72, 96.11, 118.76
    * - ``clk_cfg``, ``clk_core_pll``, ``scan_clk``, ``clk_dma_pll``
      - south
      - M5
      - 4
-     - fixed
-     - 97.21, 105.85, 114.49, 123.13
+     - fixed at 97.21, 105.85, 114.49 and 123.13
    * - ``scan_in[15:0]``
      - south
      - M5
      - 16
      - 54.48 to 174.48
-     - 168.01 to 174.44
 
 The four clock pins are fixed by the floorplan: ``scan_clk`` on the middle
 of the south edge and the others 8.64 um apart on either side of it, so
 their places do not move from one layout to the next. Each is a shape 24 nm
 wide that reaches 384 nm into the outline. Every other signal pin is a
 shape 24 nm wide that reaches 84 nm into the outline, and neighbouring pins
-stand at least 96 nm apart. Note that the other south pins are not centred
-on their edge. Most of them gather at the west end of the region, and
-``scan_in[15:0]`` sit at its east end.
+stand at least 96 nm apart.
 
 Keep-outs
 ~~~~~~~~~
 
 The abstract blocks M1 to M7 over the whole outline, because the slice's
-wiring fills those layers up to the edge. On routed run 7 its signal wires
-come within 0.1 um of the edge on every layer from M2 to M7. Its own cells
-stop 2.16 um inside the outline. Around the slice, the top must leave free:
+wiring fills those layers up to the edge. Its own cells stop 2.16 um inside
+the outline. Around the slice, the top must leave free:
 
 - M1 to M7 over the outline. Cross the slice on M8 and M9 only.
 - A routing channel in front of each pin span, on the layer of its pins
@@ -170,67 +158,18 @@ every sink within 420 +/- 40 ps, counts from the slice's clock pin, through
 the controller or the cfg test mux, to the registers and SRAM clock pins,
 so that the slice's registers see each clock when the protocol engine's
 registers see it. Balance the registers of your neighbours against the
-mean arrival that ``make views`` writes for each mode and corner into
-``sdc/rac_slice_MODE_CORNER_latency.tcl``. The port budgets count from it
-too (see Port budgets). The views leave out the driving cell at the clock
-pin, which your own constraints give. With the slice's constraints, which
-drive each clock pin from a ``BUFx2``, the clock-target script reads the
-mean arrival at SS in ``func`` as 419.0, 436.3 and 435.4 ps (``clk_core``,
-``clk_dma``, ``clk_cfg``).
-
-.. list-table:: Mean clock arrival at the slice's registers from the clock pin, layout of release 1.2 (run 18), early and late with the slice's 5% derates, without a driving cell at the pin, in ps
-   :header-rows: 1
-
-   * - Mode
-     - Corner
-     - ``clk_core``
-     - ``clk_dma``
-     - ``clk_cfg``
-   * - ``func``
-     - SS
-     - 372.8 to 435.4
-     - 383.5 to 446.0
-     - 389.9 to 447.0
-   * - ``func``
-     - FF
-     - 199.4 to 231.5
-     - 203.5 to 235.5
-     - 202.9 to 231.8
-   * - ``capture``
-     - SS
-     - 372.8 to 435.4
-     - 383.5 to 446.0
-     - 397.1 to 455.5
-   * - ``capture``
-     - FF
-     - 199.4 to 231.5
-     - 203.5 to 235.5
-     - 207.1 to 236.5
-   * - ``shift``
-     - SS
-     - 380.3 to 444.5
-     - 388.0 to 451.5
-     - 397.1 to 455.5
-   * - ``shift``
-     - FF
-     - 203.7 to 236.4
-     - 206.3 to 238.6
-     - 207.1 to 236.5
+mean arrival in the latency files of the delivered views,
+``sdc/rac_slice_MODE_CORNER_latency.tcl``, which give the early and late
+mean arrival of each clock for one mode and corner. The port budgets count
+from it too (see Port budgets). The views leave out the driving cell at the
+clock pin, which your own constraints give.
 
 The arrivals count from ``clk_core_pll`` and ``clk_dma_pll`` in ``func``
 and ``capture`` and from ``scan_clk`` in ``shift``. ``clk_cfg`` counts from
 its pin in ``func`` and from ``scan_clk`` in ``shift`` and ``capture``,
 because the cfg test mux passes ``scan_clk`` whenever ``test_mode`` is
-high.
-
-Without derates, the layout of release 1.2 measures 419.0, 436.3 and
-435.4 ps mean at SS in ``func`` (``clk_core``, ``clk_dma``, ``clk_cfg``)
-and 426.8, 441.2 and 442.9 ps in ``shift``, with every sink, the registers
-behind clock gates included, within 420 +/- 40 ps and a skew of 30.5, 18.6
-and 4.6 ps, in all three modes (``make clock-targets``, with the routed
-wires extracted). Of this, 79 to 80 ps lie between the pin and the
-controller output in ``func`` and 85 to 87 ps in ``shift``. The clock pins sit in the middle of the south edge, in
-the order and at the places given under Pins.
+high. The clock pins sit in the middle of the south edge, in the order and
+at the places given under Pins.
 
 Resets
 ------
@@ -238,13 +177,14 @@ Resets
 Each domain has its own active-low reset: ``rst_core_n`` for ``clk_core``,
 ``rst_dma_n`` for ``clk_dma`` and ``rst_cfg_n`` for ``clk_cfg``. Assert them
 asynchronously, at any time. The handshake outputs of the streams and of
-the host port fall with the pin itself, through one AND gate each. The
-domain's registers take the reset at the next edge of its clock and leave
-it on the second edge after the pin is released, so the clock must run for
-the reset to take effect. At power-up, hold all three asserted until every
-clock has run for at least 10 of its cycles (6 for ``clk_cfg``), so that
-the controllers have taken over and every register has seen a clock edge
-in reset. Release them in any order.
+the host port fall with the pin itself, through one AND gate each, and stay
+low until the second edge of the domain's clock after the pin is released.
+The domain's registers take the reset at the next edge of its clock and
+leave it on that second edge, so the clock must run for the reset to take
+effect. At power-up, hold all three asserted until every clock has run for
+at least 10 of its cycles (6 for ``clk_cfg``), so that the controllers have
+taken over and every register has seen a clock edge in reset. Release them
+in any order.
 
 What a reset of one domain alone does is given in the Interface of the
 reassembly cache slice, section Resets. Two rules follow from it for the
@@ -266,8 +206,10 @@ blocks around the slice:
 ``rst_cfg_n`` and stays low for the rest of the reset. An access that it
 completes in those two cycles was done in full. Any other access that is
 open when the cfg reset is asserted is lost, and the requester must start
-it again after the release. At power-up ``cfg_ack`` is unknown until the
-cfg mux passes ``clk_cfg``, so the requester must ignore it while
+it again after the release. Before the first access to a domain with a slow
+clock, it must keep the wait that the Interface of the reassembly cache
+slice, section Register port, gives. At power-up ``cfg_ack`` is unknown
+until the cfg mux passes ``clk_cfg``, so the requester must ignore it while
 ``rst_cfg_n`` is low.
 
 Before traffic starts, software must zero the host memory areas of
@@ -281,12 +223,14 @@ domain's reset, so after ``rst_core_n`` software must write
 Identity and statistics
 -----------------------
 
-Release 1.4 reads ``ID`` as 0x5241_4302, also after every reset, where
-release 1.3 read 0x5241_4301, so software can tell the two releases apart
-by it. Apart from that value and the clear of the counters below, release
-1.4 behaves at the ports and registers as release 1.3 does. It keeps the
-outline, pins and pin order of release 1.3, so its abstract has the same
-pins in the same places.
+Releases 1.4 and 1.5 read ``ID`` as 0x5241_4302, also after every reset,
+where release 1.3 read 0x5241_4301, so software can tell them from release
+1.3 by it, but not from each other. Apart from that value, the clear of the
+counters below and the four repairs of release 1.5 (see the Specification
+of the reassembly cache slice, section Release 1.5 as an ECO), both behave
+at the ports and registers as release 1.3 does. They keep the outline, pins
+and pin order of release 1.3, so their abstract has the same pins in the
+same places.
 
 To zero the statistics without a reset, write any value to each counter
 that you want cleared (``SEG_IN``, ``SEG_OOO``, ``SEG_DUP``, ``SEG_DROP``,
@@ -304,10 +248,12 @@ A reset of the core or dma domain sets that domain's counters to 0. A clear
 that was still waiting for its acknowledge when the reset was asserted can
 be made once after the release, and it then removes the events counted
 since. A read cannot show whether that happened. When you need a known
-start, write the clear again after the domain's reset has been released for
-four ``clk_cfg`` cycles, the window in which the bridge may still answer as
-in reset. A clear that was open when ``rst_cfg_n`` was asserted may or may
-not have been made, so write it again after the release.
+start, write the clear again once the domain's reset has been released for
+``2 T_dst + 4 T_cfg``, with ``T_dst`` the domain's clock period and
+``T_cfg`` that of ``clk_cfg`` (four ``clk_cfg`` cycles at the rated
+clocks). That is the window in which the bridge may still answer as in
+reset. A clear that was open when ``rst_cfg_n`` was asserted may or may not
+have been made, so write it again after the release.
 
 Test mode and scan
 ------------------
@@ -327,33 +273,28 @@ the reset synchronizers are bypassed, and the reset pins drive the domain
 resets directly.
 
 The 16 chains each stay within one clock domain. Chain ``n`` runs from
-``scan_in[n]`` to ``scan_out[n]``. They are stitched by location in every
-layout, so take their order and lengths from the chain description of your
-release (see Netlist and scan chains).
+``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains of the closing layout (run 12), 13,997 flops
+.. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops in each
-   * - 0 to 9
+   * - 0 to 11
      - ``clk_core``
-     - 972
-   * - 10 and 11
-     - ``clk_core``
-     - 971
    * - 12 to 14
      - ``clk_dma``
-     - 736
    * - 15
      - ``clk_cfg``
-     - 127
 
-A full load therefore takes 972 ``scan_clk`` cycles. The shifted data
-inverts at every flop and at ``scan_out``, because the ASAP7 scan flop has
-only a ``QN`` output, and the chain description flags each inversion (see
-Netlist and scan chains).
+The flops of each domain are shared out among its chains so that the
+longest chain is as short as it can be. The chains are stitched by location
+in every layout, so take their order and lengths from the chain description
+of the delivered views, ``rac_slice_scan_chains.txt`` (see Netlist and scan
+chains). A full load takes as many ``scan_clk`` cycles as the longest chain
+has flops. The shifted data inverts at every flop and at ``scan_out``,
+because the ASAP7 scan flop has only a ``QN`` output, and the chain
+description flags each inversion.
 
 The tester must keep these rules:
 
@@ -368,8 +309,10 @@ The tester must keep these rules:
   starts from the fall of ``scan_en``, synchronized in each PLL domain, and
   each controller gives its launch pulse 7 to 8 PLL periods after the fall
   and its capture pulse on the next PLL edge, each one full PLL high phase.
-  The pair ends at most 8.5 PLL periods after the fall (9.4 ns for
-  ``clk_core``), so keep ``scan_en`` low for at least 10 ns.
+  The pair ends at most 9.5 PLL periods after the fall (10.6 ns for
+  ``clk_core``, 9.5 ns for ``clk_dma``), so keep ``scan_en`` low for at
+  least 11 ns, and for 9.5 periods of the slower PLL clock when the PLL
+  clocks run slower than rated.
 - ``scan_clk`` pulses during capture clock the ``clk_cfg`` registers and
   may come at any time in the window. They never reach ``clk_core`` or
   ``clk_dma``.
@@ -393,10 +336,11 @@ from the mean clock arrival at the slice's registers of the port's domain
 maximum input delay of the budget plus the late arrival and a minimum
 input delay of the early arrival. An output budget becomes a maximum output
 delay of the budget less the late arrival and a minimum output delay of
-minus the early arrival. Both count from the clock at the slice's pin. For
-``arrival_*`` in ``func`` at SS on the closing layout, data launched by a
-``clk_core_pll`` edge at the pin may therefore reach the arrival pins from
-444.8 ps to 963.8 ps after that edge.
+minus the early arrival. Both count from the clock at the slice's pin, and
+the arrivals are those of the latency file of the mode and corner. For
+``arrival_*`` in ``func`` at SS, data launched by a ``clk_core_pll`` edge at
+the pin may therefore reach the arrival pins from the early arrival of
+``clk_core`` to 450 ps plus its late arrival after that edge.
 
 In shift, the arrival and delivery ports, ``scan_en`` and the chains of
 ``clk_core`` count from ``clk_core``, the host ports and the chains of
@@ -496,12 +440,13 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the slice from the flow's final
-routed database (``FLOW_FINAL``, today ``13_fill``) into
-``build/flow/views/``, or into the folder that ``VIEWS_DIR`` names. It runs
-one layout session for the netlist, abstract, parasitics and scan chains,
-and one timing session for each mode and corner. On routed run 7 it took
-about 3 minutes. Every view is built by ``make`` from a clean checkout, and
-none is committed.
+routed database (``FLOW_FINAL``) into ``build/flow/views/``, or into the
+folder that ``VIEWS_DIR`` names. The delivered views come
+from the ECO layout, and ``make eco-views`` writes them into
+``build/eco/views/``. Both run one layout session for the netlist,
+abstract, parasitics and scan chains, and one timing session for each mode
+and corner. Every view is built by ``make`` from a clean checkout, and none
+is committed.
 
 .. list-table::
    :header-rows: 1
@@ -568,8 +513,6 @@ position from ``scan_in`` and an inversion flag. A flag of 1
 says that the flop holds the complement of the bit that was applied at
 ``scan_in``, and ``scan_out_inverted 1`` says that ``scan_out`` gives the
 complement of the last flop's state. Your pattern tool must apply both.
-On routed run 7 no inverter stands between two flops, so the flags
-alternate. Its chains are listed in the section Test mode and scan.
 
 Parasitics
 ~~~~~~~~~~
@@ -651,11 +594,7 @@ nearest the mean arrival, and its sign-off credits the clock path that a
 port's register shares with that register. Your neighbours share no clock
 path inside the slice, so the boundary constraints count from the mean and
 take no such credit. The port slack that you read at the boundary can
-therefore differ from the slice's own. On routed run 7, leaving the credit
-aside, the two differed by up to 9 ps in ``func`` and ``capture``, and by up
-to 34 ps on the ``cfg_*`` outputs in ``shift`` at SS, where the register
-that the slice counts from is far from the mean. The credit itself was
-about 9 ps at SS on routed run 6.
+therefore differ from the slice's own.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
@@ -680,12 +619,12 @@ class that carries a budget must agree within 10 ps. The resets,
 ``test_mode`` and the scan pins outside ``shift`` are not compared, because
 they are asynchronous or held constant.
 
-The 10 ps are about 1% of the ``clk_core`` period. A good view set came
-within 6.7 ps on routed run 7, and the gap that remains comes from the
-model's tables, which are interpolated in slew and load. A view set written
-with the driving cell was 23 to 42 ps off. Note that the model writer leaves
-the driving cell out of the arcs, so that model came out the same, but the
-clock arrivals that the budgets count from moved by about 35 ps.
+The 10 ps are about 1% of the ``clk_core`` period. The gap that remains
+in a good view set comes from the model's tables, which are interpolated in
+slew and load. A view set written with the driving cell fails the check.
+The model writer leaves the driving cell out of the arcs, so the model
+comes out the same, but the clock arrivals that the budgets count from
+move.
 
 ``make check-views-bad`` runs the check on the bad cases in
 ``tests/cases/views_*.tcl`` and passes only if each fails with the line
@@ -693,32 +632,5 @@ that it expects: an abstract with ``arrival_tvalid`` moved to the east
 edge, and a view set of ``func`` at SS written with the inputs' driving
 cell.
 
-Results on the closing layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - pins
-     - pass: outline 228.96 x 143.10 um, 1,260 port bits, 339 pins on the
-       west edge, 339 on the east, 458 on the north and 124 on the south,
-       VDD and VSS on M7, M1 to M7 blocked
-   * - model against the flat netlist, widest gap
-     - pass: ``func`` 6.3 ps at SS and 2.3 ps at FF, ``shift`` 6.6 and
-       2.3 ps, ``capture`` 6.3 and 2.3 ps
-   * - abstract with ``arrival_tvalid`` on the east edge
-     - fails as expected
-   * - view set of ``func`` at SS written with the driving cell
-     - fails as expected, 38.5 ps off at the widest
-
-On the closing layout ``make views`` took 174 s and the check 334 s, with
-two flat timing sessions side by side. The bad cases took 35 s, since they
-reuse the flat figures of ``func`` at SS. The first check of these views
-failed ``capture`` at the register port's inputs by 26.5 ps, because the
-boundary constraints still clocked ``clk_cfg`` from its pin in capture; the
-figures above are from the check after that fix.
-
-The slice is signed off at its level: the whole sign-off run on the
-closing layout passed (see the run records).
+``make eco-check-views`` runs the check on the delivered views. It is a
+step of the slice's sign-off, and the run records give its result.

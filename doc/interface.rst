@@ -6,8 +6,10 @@ on the arrival stream, delivers each connection's bytes in sequence order on
 the delivery stream, and keeps the state of cold connections in host memory
 through its AXI4 master. This page gives what you see at every port and
 register, in enough detail to verify the slice from its pins. It describes
-release 1.4, which differs from release 1.3 only in the clear of the
-counters and the ``ID`` value (see Changes from release 1.3).
+release 1.5, which differs from release 1.3 in the clear of the counters
+and the ``ID`` value (see Changes from release 1.3) and in four repairs
+that bring it to the rules given here (see the Specification of the
+reassembly cache slice, section Release 1.5 as an ECO).
 
 Ports
 -----
@@ -191,6 +193,10 @@ sequence number ``E``:
    * - ends beyond ``E + 65,535``
      - outside the window, dropped and counted (``SEG_DROP``)
 
+Because sequence numbers are compared modulo 2^32, a segment that starts 1
+to 2^31 - 1 bytes after ``E`` is out of order or outside the window. Any
+other segment is in order or a duplicate, as its end decides.
+
 An out-of-order segment that lies wholly inside a stored range is a
 duplicate. One that would need a new range while ``NUM_RANGES`` ranges are
 in use, or that finds no free page above the page reserve
@@ -238,7 +244,9 @@ cycle later. The latency ``L`` of an access is counted in ``clk_cfg``
 cycles, from the edge that first samples ``cfg_req`` high to the edge that
 first samples ``cfg_ack`` high. ``ID`` and ``SCRATCH`` answer with ``L`` =
 1, as does an address that names no register, which reads 0 and ignores
-writes.
+writes. When the request is first sampled in the two ``clk_cfg`` cycles
+after ``rst_cfg_n`` is released, ``L`` is up to 3, because the bridge is
+still in reset.
 
 A register of the core or dma domain is reached through a four-phase
 handshake whose request and acknowledge each cross a two-flop synchronizer,
@@ -259,14 +267,22 @@ low for exactly one cycle), an access to a running domain takes
 The last term is taken for the last access to each domain, and the larger
 one applies. The bound assumes that the destination clock runs.
 
+The read data crosses without a synchronizer, because the slave holds it
+while its acknowledge is high, also in its reset. A read that meets a reset
+of its domain therefore returns the register's value or 0, never a mixture
+of the two.
+
 An access to a domain that is in reset completes with read data 0 and the
 write is lost. It is answered with ``L`` = 1 when its request comes at least
 ``T_dst`` plus ``4 T_cfg`` after the domain's reset is asserted, because the
-bridge sees that reset through a synchronizer on ``clk_cfg``. For the same
-reason the in-reset answer holds until four ``clk_cfg`` cycles after
-``rst_core_n`` or ``rst_dma_n`` is released, and an access that starts in
-that window may take either outcome. You must wait those four cycles before
-an access that must reach the domain.
+bridge sees the domain's synchronized reset through a two-flop synchronizer
+on ``clk_cfg``. The synchronized reset is released on the second rising
+edge of the domain's clock after the pin, so the in-reset answer holds until
+about ``2 T_dst + 4 T_cfg`` after ``rst_core_n`` or ``rst_dma_n`` is
+released, which is four ``clk_cfg`` cycles at the rated clocks. An access
+that starts in that window may take either outcome. You must wait
+``2 T_dst + 4 T_cfg`` after the release before an access that must reach
+the domain.
 
 A reset that is asserted later, while the access waits for its acknowledge,
 can make the bridge answer the access as in reset while its request is still
@@ -286,6 +302,20 @@ take effect. The slave can perform it before its reset, which clears
 reset when the request reaches it only then. You can read the register back
 to learn which, except after a counter clear (see Clearing the counters). A
 read answered in this way returns 0.
+
+A reset of the cfg domain drops the request of an open remote access,
+while the slave may still see that request and acknowledge it. With a slow
+destination clock, an access that starts right after ``rst_cfg_n`` is
+released can be completed by that acknowledge. A read then returns the data
+of the dropped access, a write is answered and never made, and either can
+complete below the lower end of the bound. After ``rst_cfg_n`` is released,
+you must therefore wait about ``3 T_dst + 3 T_cfg`` before the first access
+to a domain whose period is longer than a third of ``T_cfg``. More
+precisely, the request must be first sampled no earlier than ``clk_cfg``
+edge ``3 + floor(3 T_dst / T_cfg)`` after the release, counting the first
+edge after it as edge 1. At the rated clocks no wait is needed, because the
+slave answers and drops its acknowledge within one ``clk_cfg`` cycle. The
+bound holds for accesses that keep this wait.
 
 With ``clk_cfg`` at 100 MHz and the previous remote access made to the same
 domain, the bound gives these latencies:
@@ -495,7 +525,8 @@ the counter as it stands in its own access cycle.
    * - a domain in reset when the access starts
      - As with any write to a domain in reset, the clear has no effect and
        returns read data 0. The reset has already set the counters to 0.
-   * - the four ``clk_cfg`` cycles after the domain's reset is released
+   * - the window of ``2 T_dst + 4 T_cfg`` after the domain's reset is
+       released
      - A clear that starts in this window is either made or answered as in
        reset without effect.
    * - a reset of its domain asserted while it waits for its acknowledge
@@ -512,7 +543,7 @@ the counter as it stands in its own access cycle.
 
 If you need a known start after a clear that was open at a reset, write the
 clear again once the reset has been released, and for a reset of the core
-or dma domain once the four ``clk_cfg`` cycles of the in-reset answer have
+or dma domain once the in-reset window of ``2 T_dst + 4 T_cfg`` has
 passed. The bridge starts a remote access only when the handshakes of the
 one before have returned to zero, so the repeated clear is made after any
 clear that was still crossing.
@@ -640,7 +671,8 @@ Transactions
        response
    * - fill a connection
      - a 2-beat read of the descriptor, then, if it names pages, a 16-beat
-       read of the page records and a 16-beat read for each page brought back
+       read of the page records and a 16-beat read for each page of a kept
+       range
 
 All writes use ID 0 and all reads use ID 1, so responses return in order.
 
@@ -650,13 +682,16 @@ Error responses
 Every transaction that ends with an error response (``SLVERR`` or
 ``DECERR`` on its write response or on any beat of its read data) adds one to
 ``AXI_ERRORS`` and sets ``LAST_ERROR``, also when the work it belonged to was
-abandoned by a reset. ``LAST_ERROR`` names the error counted last. A read
-error is counted two ``clk_dma`` cycles later, after the last beat of its
-read data, than a write error after its write response, and when a read and
-a write are counted in the same cycle, ``LAST_ERROR`` names the read. So when
-the last beat of a failed read comes up to two cycles before the response
-of a failed write, ``LAST_ERROR`` names the read. ``EXOKAY`` counts as
-``OKAY``. A page record
+abandoned by a reset. ``LAST_ERROR`` names the error counted last, and the
+read when a read and a write error are counted in the same cycle. A read
+error is counted one ``clk_dma`` cycle later, after the last beat of its
+read data, than a write error after its write response. It is counted two
+cycles later when that last beat waits behind an earlier beat of the same
+read in the two-entry read-data slice at the port, as the second beat of a
+descriptor read does when it follows the first directly. So when the last
+beat of a failed read comes one cycle before the response of a failed
+write, ``LAST_ERROR`` names the read, and when it comes two cycles before,
+either error can be named. ``EXOKAY`` counts as ``OKAY``. A page record
 write or read error is reported as a page write or read.
 
 .. list-table::
@@ -686,6 +721,15 @@ write or read error is reported as a page write or read.
 Resets
 ------
 
+The handshake outputs of the core domain (``arrival_tready`` and
+``delivery_tvalid``) and of the dma domain (``host_awvalid``,
+``host_wvalid``, ``host_bready``, ``host_arvalid`` and ``host_rready``)
+fall as the domain's reset pin is asserted. They stay low until the second
+rising edge of the domain's clock after the pin is released, when the
+domain's reset synchronizer releases. This holds for a pulse of any width,
+one shorter than a clock period included. In test mode the synchronizers
+are bypassed, and the pin alone gates these outputs.
+
 A reset of one domain, while the other domains run, does this:
 
 .. list-table::
@@ -695,17 +739,15 @@ A reset of one domain, while the other domains run, does this:
      - Outcome
    * - ``rst_core_n``
      - every resident connection and stored page is lost, and host copies
-       stay as they were. ``arrival_tready`` and ``delivery_tvalid`` fall
-       as the reset is asserted. Both crossing FIFOs are cleared. A page
-       write burst that the host master has started is finished with
+       stay as they were. Both crossing FIFOs are cleared. A page write
+       burst that the host master has started is finished with
        ``host_wstrb`` zero, and a descriptor write that has started completes
        with its data, so a host descriptor is never left half written. Both
        stream neighbours must abandon an open packet and start again with a
        first beat.
    * - ``rst_dma_n``
-     - the host master and both crossing FIFOs are cleared, and every AXI
-       handshake output falls as the reset is asserted. A pending fill ends
-       as a descriptor read error does. A miss that comes while the crossing
+     - the host master and both crossing FIFOs are cleared. A pending fill
+       ends as a descriptor read error does. A miss that comes while the crossing
        is still in reset, after a reset of either fast domain, waits with the
        arrival held until the crossing is released. A connection whose spill had not
        received the response of its descriptor write is written again, with
@@ -720,7 +762,9 @@ A reset of one domain, while the other domains run, does this:
        test mux passes ``clk_cfg`` from its fourth cycle, so ``cfg_ack`` is
        low from the eighth cycle of the first reset. You must ignore
        ``cfg_ack`` while ``rst_cfg_n`` is low. Registers of the other
-       domains keep their values.
+       domains keep their values. Before the first access to a slow
+       domain after the release, keep the wait given in section Register
+       port.
 
 After any reset is released, each port accepts a transfer from the first
 cycle in which its handshake output is high.
@@ -733,7 +777,7 @@ Changes from release 1.3
 
    * - Register
      - Release 1.3
-     - Release 1.4
+     - Releases 1.4 and 1.5
    * - ``SEG_IN``, ``SEG_OOO``, ``SEG_DUP``, ``SEG_DROP``, ``MISSES``,
        ``SPILLS``, ``RANGES_LOST``
      - RO, writes ignored

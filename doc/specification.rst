@@ -14,10 +14,11 @@ What you see at the ports and registers is given in the Interface of the
 reassembly cache slice, and how the slice is connected into the NIC in the
 Integration notes of the reassembly cache slice.
 
-This specification describes release 1.4. It is release 1.3 with one
+This specification describes release 1.5. It is release 1.3 with one
 functional change, a clear of the statistics counters by a register write,
 and a new ``ID`` value, made as an ECO on release 1.3's routed layout (see
-Release 1.4 as an ECO).
+Release 1.4 as an ECO), and with four faults repaired by a second ECO on
+that result (see Release 1.5 as an ECO).
 
 How a segment passes through
 ----------------------------
@@ -386,8 +387,8 @@ The pages of a stored segment are allocated as its beats reach stage 6,
 before the merge has decided. If the merge drops an out-of-order segment (a
 duplicate inside a range, outside the window, no range left, or no page),
 the chain is freed again, so a duplicate holds pages for a short time. A
-stored in-order segment is never dropped, and its chain is freed by its
-drain.
+stored in-order segment is never dropped, also when its end makes it a
+duplicate, and its chain is freed by its drain (see In-order delivery).
 
 Pages are allocated while a drain runs. A drain therefore frees a page only
 in the cycle in which it issues the read of the last beat it keeps from it
@@ -456,7 +457,13 @@ segments A and B two cycles apart, where A closes a gap: A is classified in
 cycle ``t`` and cut through, its merge in cycle ``t + 1`` reaches the
 stored range and registers its drain, and B, classified in cycle ``t + 2``,
 is stored behind that drain. Out-of-order, duplicate and dropped segments
-issue no command.
+issue no command, with one exception. An in-order segment that starts no
+more than 2,046 bytes before ``E`` and arrives while a drain is owed is
+stored and drained as in-order data, even when its end makes it a duplicate.
+Its drain then delivers nothing, its pages stay allocated until the drain
+reaches them, and it is counted in ``SEG_DUP``. A segment that starts 2,047
+bytes or more before ``E`` is never stored. It is dropped and counted in
+``SEG_DUP`` whether or not a drain is owed.
 
 .. list-table::
    :header-rows: 1
@@ -670,11 +677,12 @@ passes the checks of section Descriptors from the host and at least
 ``PAGE_RESERVE`` pages stay free after it, otherwise it is discarded
 at once and counted in ``RANGES_LOST``, and its bytes are left to TCP
 retransmission. An on-chip page is allocated as its ``PAGE_READ`` is sent.
-A page-record read error discards every range of the fill, and a page read
-error discards that range and frees its pages. A refilled
-page has start bank 0 and is marked as the last page of its segment,
-because the host's page record has no such bit, so after a fill each page
-is delivered as a packet of its own. The arrival stays stalled until each
+A page-record read error discards every range of the fill, and no page read
+follows it. A page read error discards that range and frees its pages, but
+the fill still makes every remaining page read and drops the data of the
+discarded range. A refilled page has start bank 0 and is marked as the
+last page of its segment, because the host's page record has no such bit,
+so after a fill each page is delivered as a packet of its own. The arrival stays stalled until each
 range of the filled descriptor has all its pages back, with its head and
 tail updated, or has been removed. A range that drains before its pages
 are back would deliver the bytes of the connection that last used those
@@ -688,7 +696,9 @@ header and every data word of the message are in the spill FIFO, so a
 burst is never started that the FIFO cannot finish. Every transaction
 reserves its words in the fill FIFO when it is committed (1 for a write, 4
 for a descriptor read, 18 for a page read), so ``host_bready`` is always
-high and read data is never refused for want of room. A read response is
+high and read data is never refused for want of room in the fill FIFO.
+``host_rready`` can still fall during a read response while the read-data
+slice (``rac_axi_in_slice``) is full. A read response is
 pushed whole, header, data and status word, so a ``WRITE_DONE`` never
 splits it. A message of an unknown type is dropped one word at a time.
 
@@ -902,13 +912,14 @@ these synchronizers is reset, so a reset on one side never shows the other
 side a false request or acknowledge.
 
 When the destination domain is in reset (its synchronized reset seen in
-``clk_cfg``), the access completes at once with read data 0. The bridge
-sees the domain's reset through a two-flop synchronizer, so for up to three
-``clk_cfg`` cycles after the domain's logic leaves reset it still answers
-in this way, and the write is lost. Each slave
-makes the access on the rising request alone, and its acknowledge follows
-the request during its own reset, so a request that arrives or is pending
-during the reset is answered without an access.
+``clk_cfg``), the access completes at once with read data 0. The domain's
+logic leaves reset on the second edge of its clock after the pin is
+released. The bridge sees that release through a two-flop synchronizer, so
+it still answers in this way for up to four ``clk_cfg`` cycles after it,
+and the write is lost. Each slave makes the access on the rising request
+alone, and its acknowledge follows the request during its own reset, so a
+request that arrives or is pending during the reset is answered without an
+access.
 
 A reset that is asserted while an access waits for its acknowledge makes
 the bridge answer the access at once, but its request stays up until the
@@ -916,13 +927,31 @@ acknowledge comes back, and the next remote access starts only when both
 handshakes are at zero again. Dropping the request with the answer would
 let a request still crossing reach the slave after its reset, whose
 acknowledge would then complete the next access with this one's data. A
-write answered in this way may therefore still be made. A running
-destination at 900 MHz or 1.0 GHz answers in 5 to 7 ``clk_cfg`` cycles.
-The Interface of the reassembly cache slice, section Register port, gives
-the bound for any pair of clock periods, and ``make regs-unit`` checks it
-from 1 GHz down to 10 MHz.
-Each counter is read from one register of its own domain, so it reads as
-one value.
+write answered in this way may therefore still be made.
+
+A running destination at 900 MHz or 1.0 GHz answers in 5 to 7 ``clk_cfg``
+cycles. The Interface of the reassembly cache slice, section Register port,
+gives the bound for any pair of clock periods, and ``make regs-unit`` checks
+it from 1 GHz down to 10 MHz. Each counter is read from one register of
+its own domain, so it reads as one value.
+
+A reset of ``clk_cfg`` clears the bridge's request registers and so drops
+the request of an open access, which the slave may still see and
+acknowledge. If that acknowledge comes back after the next remote access
+has started, the bridge takes it for the next access's own. It completes
+that access with the dropped access's data, and the next access is never
+made. The dropped request falls at the latest on the bridge's last reset
+edge, the second ``clk_cfg`` edge after ``rst_cfg_n`` is released. The
+first stage of the request synchronizer takes the fall within one
+destination period ``T_dst``, the second stage one destination edge later
+and the slave's acknowledge one edge after that, so the acknowledge is low
+``3 T_dst`` after the bridge's last reset edge. An access that the bridge
+first samples later than that starts only after the dropped handshake has
+ended, which is at most ``3 T_dst + 3 T_cfg`` after the release, with
+``T_cfg`` the ``clk_cfg`` period. With ``T_dst`` below a third of
+``T_cfg`` this is already the bridge's first cycle out of reset, so the
+rated clocks need no wait. The Interface of the reassembly cache slice,
+section Register port, gives the wait.
 
 Counters
 ~~~~~~~~
@@ -1059,10 +1088,13 @@ least 950 of both, over at least 100 pairs.
 
 Reordering over 64 connections is measured with bursts of eight segments
 of one connection, of 2 to 47 beats, each displaced by up to three places
-within its burst, the connection of each burst picked at random. The
-out-of-order segments of a burst are stored, and so are most in-order
-ones, because a drain is queued when they are issued. The drain reads the
-segments of a burst in sequence order and the store wrote them in arrival
+within its burst, the connection of each burst picked at random. With
+``NUM_RANGES`` below 4 the displacements are drawn so that no connection
+needs more ranges than it has, and a segment that would need one more is
+dropped and retransmitted. The out-of-order segments of a burst are
+stored, and so are most in-order ones, because a drain is queued when they
+are issued. The drain reads the segments of a burst in sequence order and
+the store wrote them in arrival
 order, so the read stream breaks its alternation at about half of the
 segment boundaries, and about half of those breaks bring the two bank
 streams into phase. That is one slip for about four segments, about one
@@ -2360,7 +2392,7 @@ are still to be written, except where an existing run is named.
        ``reg_access`` in ``rac_dma``), which comes from the second stage of
        the request synchronizer and the slave's acknowledge register, and
        the dma error gate opens on every register access.
-     - ``make eco-gate-enable-paths`` times the layout of release 1.4 in every
+     - ``make eco-gate-enable-paths`` times the ECO layout in every
        mode and fails if it finds a path from a ``clk_cfg`` register or
        port to the enable of any gate outside the controllers. ``make
        eco-gate-enable-paths-bad`` must fail on two copies with such a
@@ -2430,8 +2462,8 @@ runs, and the registers 5.92 mW against 5.12 mW (the run record Power of
 release 1.2). From release 1.3 the tag macros' gates open on each macro's
 ``ce``, and on its layout (run 28) the check gives 47.61 mW, with 13.73 mW
 of standard cells; the tag macros draw 1.68 mW where they drew 10.18 mW
-(the run record Power of release 1.3). Release 1.4 keeps both goals (see
-Release 1.4 as an ECO).
+(the run record Power of release 1.3). Releases 1.4 and 1.5 keep both
+goals (see Release 1.4 as an ECO).
 
 Resets
 ------
@@ -2455,12 +2487,19 @@ take their values from the domain resets through their own logic, and the
 synchronizers of every handshake have no reset.
 
 The handshake outputs of the streams and of the host port are ANDed at the
-top level with the reset port of their domain itself: ``arrival_tready``
+top level with the reset port of their domain itself and with the
+``handshake_open`` output of its reset synchronizer: ``arrival_tready``
 and ``delivery_tvalid`` with ``rst_core_n``, and ``host_awvalid``,
 ``host_wvalid``, ``host_bready``, ``host_arvalid`` and ``host_rready``
 with ``rst_dma_n``. They fall as the reset is asserted, between clock
 edges, so no transfer completes on the edge at which the reset reaches the
-logic behind the port. ``cfg_ack`` comes from a register and falls within
+logic behind the port. ``handshake_open`` is high only while both stages
+of the synchronizer are released, so the outputs stay low until the second
+rising edge after the port is released. A pulse shorter than two clock
+periods can end before the domain's registers take the reset, and the port
+reset alone would then reopen the handshakes on the state from before it.
+In test mode ``handshake_open`` is held high, and the port reset alone
+gates the outputs. ``cfg_ack`` comes from a register and falls within
 two ``clk_cfg`` cycles of the assertion of ``rst_cfg_n``, and an access that
 it completes in those cycles was done in full, so no transfer is accepted
 while the logic behind the port is in reset. ``cfg_ack`` is not gated by
@@ -2933,6 +2972,58 @@ these targets of its own:
 into gate enables (see Clock gating of registers and memories, section
 Hazards).
 
+Release 1.5 as an ECO
+---------------------
+
+Release 1.5 repairs four faults of the RTL as a second ECO, on release
+1.4's routed layout. The ports, registers and ``ID`` value stay those of
+release 1.4.
+
+.. list-table:: Repairs in release 1.5
+   :header-rows: 1
+
+   * - Fault in release 1.4
+     - Repair
+   * - A duplicate that starts 65,536 bytes or more before ``E`` and arrives
+       while a drain is owed is delivered as bytes from ``E`` on, because the
+       page walk trims with 16-bit sequence numbers
+     - A segment is stored behind a drain only while its trim is below 2,047
+       bytes. A segment further behind ``E`` passes as a cut-through
+       segment, whose trim keeps none of its bytes (``rac_desc_pipe``)
+   * - A dma reset while a fill's page-record read is outstanding leaves the
+       pages of its kept ranges allocated until ``rst_core_n``
+     - The fill keeps its kept ranges through that reset, and the fail state
+       frees their chains (``rac_spill_fill_core``)
+   * - A reset pulse shorter than about two clock periods reopens the
+       handshake outputs before the domain's registers take the reset
+     - The outputs stay low until both stages of the domain's reset
+       synchronizer have released (``rac_reset_sync``, ``rac_slice``)
+   * - A reset of the core or dma domain clears the register slave's read
+       data while its acknowledge is high and the bridge may be capturing it
+     - Both slaves keep the read data in reset while the acknowledge is high
+       (``rac_core_regs``, ``rac_dma``)
+
+The repairs are patches in ``eco/`` on the same copy as release 1.4's, and
+the ECO is a second scripted stage, ``flow/fixes_eco.tcl``, on the routed
+database of the first. It adds cells and no register, so the scan chains
+and the clock tree are those of run 28, and it holds every cell of release
+1.4 in place:
+
+- the saturated-trim test on the 11 ``trim_q`` bits of the descriptor
+  pipeline, driven to the readers of ``behind_q``, which keeps its own
+  output for the scan chain and its hold path
+- a hold term on the four ``kept_q`` bits of the spill and fill engine in
+  the record read with the dma reset
+- for each fast domain, the release term from its synchronizer's two
+  stages, and one OR gate at the register input of each handshake output's
+  gate
+- a hold term on each of the 32 read-data bits of ``rac_core_regs``, and
+  the acknowledge on the enable of the register gate of ``rac_dma``
+
+``rac_slice_eco`` signs off release 1.5, with the frozen table taken from
+release 1.4's routed database and the targets of section Release 1.4 as an
+ECO, the cells added counted from that database.
+
 Verification
 ------------
 
@@ -2996,10 +3087,10 @@ not here.
      - the standard cells' share of the sign-off power check's instance
        table, at most 15.4 mW
    * - gate enable paths (``make eco-gate-enable-paths``)
-     - from the layout of release 1.4, no path from ``clk_cfg`` into a gate
+     - from the ECO layout, no path from ``clk_cfg`` into a gate
        enable, with its bad case (see Clock gating of registers and
        memories, section Hazards)
-   * - sign-off of release 1.4 (``rac_slice_eco``)
+   * - sign-off of release 1.5 (``rac_slice_eco``)
      - the checks of sign-off on the ECO layout, with the frozen table, the
        equivalence of the ECO netlist with the resynthesized patched RTL,
        and the targets of section Release 1.4 as an ECO
@@ -3145,6 +3236,39 @@ follows the clear.
      - a register access in the first cycle after each domain's reset ends
    * - ``id_reset``
      - ``ID`` read after each of the three resets
+
+Release 1.5 adds four cases, one for each repair, in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it drives
+   * - ``duplicate_behind_drain`` (after ``victim_busy``)
+     - a duplicate of a resident connection with ``E`` at 100,000, arriving
+       0 to 16 cycles after another connection's in-order segment has
+       queued a drain, starting 65,537 to 67,035 bytes before ``E`` or at
+       ``E`` + 2^31. Nothing of it may be delivered, and ``SEG_DUP`` rises
+       by one each time
+   * - ``record_read_reset`` (after ``reset_spill_fill``)
+     - a fill of a connection with one stored range of 2 to 6 pages,
+       ``rst_dma_n`` asserted for five cycles while the host holds the
+       page-record read, then one-page out-of-order segments of other
+       connections with ``PAGE_RESERVE`` at 6, which must find every page
+       free again
+   * - ``reset_pulse`` (after ``record_read_reset``)
+     - ``rst_core_n`` pulses of 0.1 to 1.9 ``clk_core`` periods between two
+       edges with traffic on both streams, and ``rst_dma_n`` pulses in
+       spills and in a fill. Every handshake output must stay low from the
+       fall of the pin to the second clock edge after its release, and no
+       AXI valid may fall without a handshake
+   * - ``read_across_reset`` (after ``id_reset``)
+     - reads of ``PAGE_RESERVE`` (0x7f) and ``DESC_BASE_LO`` with the
+       domain's reset asserted 0 to 45 ns after the request. Each read
+       must return the value or 0, and the slaves' assertion
+       ``a_rdata_held`` that the read data holds while the acknowledge is
+       high judges the crossing itself, since without wire delays the
+       port sees only the value or 0
 
 The workload run prints ``FIGURE arrival_beats_per_kcycle`` and ``FIGURE
 delivery_beats_per_kcycle`` from the full-rate window and ``FIGURE
@@ -3466,7 +3590,7 @@ Known limits and open points
   still crossing can be made once after the reset ends, and then removes
   the events counted since the release. A read cannot tell, so software
   that needs a known start repeats the clear after the in-reset window of
-  four ``clk_cfg`` cycles (the Interface of the reassembly cache slice,
+  about ``2 T_dst + 4 T_cfg`` (the Interface of the reassembly cache slice,
   section Clearing the counters).
 - A read and a clear are two accesses, so the events counted between them
   are removed without being read, and counters cleared one after another
