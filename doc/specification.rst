@@ -1089,9 +1089,10 @@ least 950 of both, over at least 100 pairs.
 Reordering over 64 connections is measured with bursts of eight segments
 of one connection, of 2 to 47 beats, each displaced by up to three places
 within its burst, the connection of each burst picked at random. With
-``NUM_RANGES`` below 4 the displacements are drawn so that no connection
-needs more ranges than it has, and a segment that would need one more is
-dropped and retransmitted. The out-of-order segments of a burst are
+``NUM_RANGES`` below 4 a burst can need more ranges than its connection
+has. The draws do not depend on ``NUM_RANGES``, so a segment that would need
+one more range is dropped, and the testbench sends its bytes again at the
+end of the run. The out-of-order segments of a burst are
 stored, and so are most in-order ones, because a drain is queued when they
 are issued. The drain reads the segments of a burst in sequence order and
 the store wrote them in arrival
