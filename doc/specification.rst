@@ -2499,6 +2499,14 @@ of the synchronizer are released, so the outputs stay low until the second
 rising edge after the port is released. A pulse shorter than two clock
 periods can end before the domain's registers take the reset, and the port
 reset alone would then reopen the handshakes on the state from before it.
+The first stage thus has a second load beside the second stage. It can be
+unresolved only in the cycle after the edge at which it releases, and in
+that cycle the second stage, which took the first stage's earlier value at
+the same edge, holds ``handshake_open`` low by itself, so no unresolved
+value reaches a port. Sign-off's crossing check asks that a first stage
+feed the second stage alone, so the sign-off configuration lists the
+crossings of ``rst_core_n`` and ``rst_dma_n`` into their first stages as
+waived, with this reason, and their structure is not verified by it.
 In test mode ``handshake_open`` is held high, and the port reset alone
 gates the outputs. ``cfg_ack`` comes from a register and falls within
 two ``clk_cfg`` cycles of the assertion of ``rst_cfg_n``, and an access that
