@@ -43,7 +43,7 @@ rac_slice_eco,bench_segments_per_kcycle,500
 rac_slice_eco,bench_swapped_pairs_arrival_beats_per_kcycle,1000
 rac_slice_eco,bench_swapped_pairs_beats_per_kcycle,1000
 rac_slice_eco,bench_swapped_pairs_delivery_beats_per_kcycle,1000
-rac_slice_eco,cell_area_um2,9658.77
+rac_slice_eco,cell_area_um2,9667.88
 rac_slice_eco,core_area_um2,31175.5
 rac_slice_eco,die_area_um2,32764.2
 rac_slice_eco,die_aspect,1.6
@@ -52,8 +52,8 @@ rac_slice_eco,exceptions,23
 rac_slice_eco,hold_slack_ns,0.009266
 rac_slice_eco,max_delays_ns,1
 rac_slice_eco,period_ns,1.111
-rac_slice_eco,power_mw,47.6102
-rac_slice_eco,setup_slack_ns,0.047449
-rac_slice_eco,synth_cells,51357
+rac_slice_eco,power_mw,47.6121
+rac_slice_eco,setup_slack_ns,0.047846
+rac_slice_eco,synth_cells,51182
 rac_slice_eco,timed_endpoints,91256
-rac_slice_eco,wire_length_um,629279
+rac_slice_eco,wire_length_um,630378
