@@ -368,8 +368,9 @@ at five serious faults. Each case was then checked against the RTL.
      - The outcome of a register access right after a fast-domain reset is
        released was not defined.
      - minor
-     - The Interface gives the window of four ``clk_cfg`` cycles in which
-       either outcome can happen.
+     - The Interface gives the window of about ``2 T_dst + 4 T_cfg`` (four
+       ``clk_cfg`` cycles at the rated clocks) in which either outcome can
+       happen.
      - ``make regs-unit`` sweeps reset pulses through accesses. It also
        found that a short reset could make a read return the previous
        access's data, which is fixed in the register bridge.
@@ -576,7 +577,7 @@ test or check that covers each fix, and the run records keep their results.
        tell.
      - minor
      - The Interface states it, and software repeats the clear once the
-       in-reset window of four ``clk_cfg`` cycles has passed.
+       in-reset window of about ``2 T_dst + 4 T_cfg`` has passed.
      - testbench case ``clear_reset``
    * - E4
      - The ``ID`` change is missing from the ECO's cells. The ECO netlist

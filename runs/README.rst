@@ -302,3 +302,23 @@ figures, where a run has them, are the ones that count.
      - sign-off DRC pass
      - 65,975 logic cells, 62.9%
      - `sign-off <signoff.rst>`_
+   * - release 1.5 ECO, first layouts of the repairs, and a sign-off run of frozen, equiv, slack and electrical
+     - working tree before 6ad3811 (patched RTL of eco/rtl.patch at d398600), on release 1.4's layout
+     - second ECO stage; sign-off groups
+     - flow +12.8 on the trim path before its strong buffer, +20.4 to ``delivery_tvalid`` before the far outputs got buffers
+     - 0
+     - +10.1 (flow)
+     - 0
+     - sign-off equiv failed (``behind_q``'s hold path moved, the dma outputs' test-mode input), electrical failed (that input's long wire)
+     - 66,078 logic cells (103 added)
+     - `ECO <eco.rst>`_
+   * - release 1.5 ECO (the layout of release 1.5), the recording sign-off of ``rac_slice_eco`` and ``make signoff``
+     - 784cf11 (the layout of 6ad3811), working tree, built from an empty build folder
+     - ECO stages, GDS, sign-off; ``make signoff`` 20 of 20 steps
+     - flow +59.3 / +50.2; sign-off setup +47.8 at SS (+80.6 between registers)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - 0 markers; sign-off DRC pass
+     - 66,078 logic cells (103 added, none moved), 62.9%
+     - `ECO <eco.rst>`_, `sign-off <signoff.rst>`_
