@@ -322,3 +322,13 @@ figures, where a run has them, are the ones that count.
      - 0 markers; sign-off DRC pass
      - 66,078 logic cells (103 added, none moved), 62.9%
      - `ECO <eco.rst>`_, `sign-off <signoff.rst>`_
+   * - release 1.5 again: release run of ``rac_slice_eco``
+     - 6e6c7d8, on the layout of the recording run
+     - release run SIGNOFF PASS (30 passed)
+     - sign-off setup +47.8 at SS, as recorded
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - sign-off DRC pass
+     - 66,078 logic cells, 62.9%
+     - `sign-off <signoff.rst>`_
